@@ -332,10 +332,11 @@ by a test.
      - unchanged
      - unchanged
 
-The full-coverage bit is the only case in which a bound can move inward.
-Without it, covered pixels take new depths while uncovered ones keep theirs,
-so the range can only widen. A line becomes dirty when an entry's range
-changes.
+The "full = 1" column applies only when the full-coverage bit is 1 and the
+stencil outcome is accept. Otherwise the "full = 0" column applies, because
+pixels that are not covered, or that fail the stencil test, keep their old
+depth. So a bound moves inward only when every pixel of the tile is known to
+take part. A line becomes dirty when an entry's range changes.
 
 Address mapping
 ---------------
@@ -386,7 +387,7 @@ line of those surfaces, clean ones included, before its result is returned.
 After the result, you can rewrite the surface's metadata in memory and no old
 value stays cached. The flush result's error bit is the sticky error flag,
 which is then cleared. While the banks are not on, a flush is answered at
-once with the error flag.
+once, and its error bit is the sticky error flag as well.
 
 Surface state
 -------------
@@ -419,6 +420,17 @@ while the banks held lines. Every test of a stale surface is answered
 ambiguous without a lookup, so no test is decided against a range that may
 no longer contain the depths in memory. You clear the bit by loading the
 descriptor again after reinitializing the surface's metadata.
+
+Metadata ownership
+------------------
+
+From the first test of a surface until a flush of that surface has
+completed, the unit owns the surface's metadata lines. No other agent may
+write them in that time, because a write-back stores the whole line,
+stencil summary and plane mode included, as the unit read it. The stencil
+summary and plane mode are kept by software and the depth unit. A draw that
+writes stencil must be followed by a flush of the surface and a rewrite of
+the summary in memory before a later test relies on the stencil function.
 
 Errors
 ------
@@ -454,8 +466,14 @@ Power-up, after ``pm_off_req`` falls:
 3. The bank reset is released, then the clamps open.
 4. The banks are on and ``pm_off_ack`` falls.
 
-Nothing is retained, so the banks come back empty. Every bank output reaches
-the top through an AND clamp that gives 0 while the clamps are closed. In
+The sequencer finishes a sequence that it has begun and then follows the
+current level of ``pm_off_req``, so you should hold ``pm_off_req`` until
+``pm_off_ack`` has followed it. Nothing is retained, so the banks come back
+empty. Every bank output reaches
+the top through an AND clamp that gives 0 while the clamps are closed. The
+clamp control is a register on the core clock that follows the sequencer's
+request through a synchronizer, so every bank output is cut at one edge of
+``clk`` and no channel register captures part of a bank result. In
 ``test_mode`` the clamps are transparent and ``pm_pwr_req`` is 1.
 
 Resets
@@ -476,7 +494,8 @@ synchronously, two cycles of its clock after the input rises.
        bits and the error flag are cleared; packets not yet answered are
        lost; the sequencer goes on
    * - ``pm_rst_n`` alone
-     - ``pm_pwr_req`` and ``pm_off_ack`` fall, the clamps close
+     - ``pm_pwr_req`` and ``pm_off_ack`` fall; the clamps close at an edge of
+       ``clk`` within four cycles
      - the sequencer takes its off values (clamps closed, bank clocks
        stopped, bank reset, supply request low) with no write-back; see below
 
