@@ -1,0 +1,26 @@
+// Line SRAM wrapper
+
+module hzm_line_ram (
+  input  logic clk,
+  input  logic read,
+  input  logic [6:0] read_address,
+  output logic [63:0] read_data,
+  input  logic write,
+  input  logic [6:0] write_address,
+  input  logic [63:0] write_data
+);
+
+  // Write whole words only
+  fakeregfile_128x64 u_ram (
+    .rclk(clk),
+    .ren_in(read),
+    .raddr_in(read_address),
+    .rdata_out(read_data),
+    .wclk(clk),
+    .wen_in(write),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}})
+  );
+
+endmodule
