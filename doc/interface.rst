@@ -386,8 +386,9 @@ named surfaces, waits for all of their write responses, and invalidates every
 line of those surfaces, clean ones included, before its result is returned.
 After the result, you can rewrite the surface's metadata in memory and no old
 value stays cached. The flush result's error bit is the sticky error flag,
-which is then cleared. While the banks are not on, a flush is answered at
-once, and its error bit is the sticky error flag as well.
+which is then cleared. While the banks are not on, a flush does not visit
+the banks and is answered as soon as every write-back already under way has
+its B response. Its error bit is the sticky error flag as well.
 
 Surface state
 -------------
@@ -416,7 +417,7 @@ A surface becomes stale when an update it asked for may not have been made:
 a test with update = 1 answered without a lookup while the banks are not on,
 a test with update = 1 of an entry whose error bit is set, a write-back whose
 B response is an error, and, for all four surfaces, a power-management reset
-while the banks held lines. Every test of a stale surface is answered
+while the banks held lines or while a write-back was being assembled. Every test of a stale surface is answered
 ambiguous without a lookup, so no test is decided against a range that may
 no longer contain the depths in memory. You clear the bit by loading the
 descriptor again after reinitializing the surface's metadata.
@@ -503,7 +504,9 @@ After a power-management reset the core answers every test that the banks
 held as ambiguous, makes every surface stale if the banks held any line,
 drops the fills of those misses, discards every write-back that was not yet
 fully assembled, and reuses no AXI read ID until its outstanding read has
-returned. Write-backs already assembled still complete. The sequencer then
+returned. Write-backs already assembled still complete, and every later flush result
+waits for their B responses. A power-management reset during the power-down
+drain ends the drain. The sequencer then
 keeps ``pm_pwr_req`` low and the clamps closed until the synchronized
 ``pm_pwr_ack`` is 0, and powers the banks up through the normal sequence if
 ``pm_off_req`` is 0.
@@ -659,9 +662,12 @@ refuses a beat for which it granted a credit.
 An address beat holds the tag in bits [35:0] and the set in [40:36]; a miss
 request adds its slot in [44:41] and a write-back address its surface in
 [42:41]. The other bits are 0. A write-back address is followed by four data
-beats, entry 0 first, and no other beat of that bank comes between them. The
-line bus of a bank is in order: a victim's address beat leaves before any
-later miss request of the bank.
+beats, entry 0 first, and no other beat of that bank comes between them. The line bus of a bank is in order. A miss request leaves only after every
+data beat of its own victim, and the top issues a bank's AXI reads in the
+order of its miss requests, so a read held behind a pending write-back also
+holds that bank's later reads. A bank raises ``res_flush`` only when every
+line-bus credit has come back, so the top has taken the address beat of every
+write-back that the flush caused before it sees the flush finish.
 
 The four beats of one fill are sent in entry order, and no beat of another
 fill comes between them. ``fb_error`` is the same on all four.

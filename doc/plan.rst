@@ -126,6 +126,16 @@ bypasses keep every test consistent with the tests before it.
   free and no update to the victim is in flight.
 * In the top, an AR that matches a pending write-back is held from that
   write-back's address beat until its B response.
+* A test held in B2 or B3 takes every cycle's slot allocation, retirement,
+  victim invalidation and tag write into its match, not only those of the
+  cycle before it.
+* A replay takes B4 and holds B1 to B3 for one cycle. The slot's tag is
+  written in its first replay cycle and the way becomes valid then. The slot
+  retires in the cycle of its last replay, and waiting tests replay oldest
+  first among those whose fill is complete.
+* B5 forwards from B6 and from the write that left B6 one cycle earlier,
+  the younger first, because a line SRAM read in the same cycle as a write
+  returns the old word.
 
 Memories
 --------

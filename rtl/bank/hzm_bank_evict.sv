@@ -239,7 +239,9 @@ module hzm_bank_evict
     end
   end
 
-  assign idle = queue_count == '0 && !beat_valid;
+  // Report idle once the top has taken every beat
+  // A flush result must not overtake a write-back address beat still queued in the top, so every line credit has to be back.
+  assign idle = queue_count == '0 && !beat_valid && credits == ($clog2(LINE_CREDITS + 1))'(LINE_CREDITS);
 
   // Buffer fill beats
   assign fill_head = fill_buffer[fill_read_pointer];

@@ -1,0 +1,275 @@
+Testbench
+=========
+
+The top-level testbench ``hzm_tb`` drives ``hzm_top`` through its ports
+alone. It offers packets on the request port, takes every result, answers
+the AXI master with an L2 model, and answers ``pm_pwr_req`` with a model of
+the VDD_HZ regulator. Every result is compared with the reference model,
+which is written from the Interface page and the specification and knows
+nothing of the RTL. Each partition is tested where it stands in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/hzm_ref_model.sv``
+     - package ``hzm_ref_model_pkg`` with the reference model class
+       ``hzm_ref_model`` and the generator ``hzm_random``
+   * - ``tb/hzm_tb.sv``
+     - top ``hzm_tb``, clocks, resets, request driver, stimulus of every run
+   * - ``tb/hzm_l2_slave.sv``
+     - AXI4 slave with a memory of metadata lines, wait states, out-of-order
+       read data and error injection
+   * - ``tb/hzm_regulator.sv``
+     - VDD_HZ regulator that follows ``pm_pwr_req`` after a switching time
+   * - ``tb/hzm_result_checker.sv``
+     - result port, ``res_ready`` backpressure and latency measurement
+
+Reference model
+---------------
+
+The cache is not visible at the ports, so the model works on the true
+metadata: the lines in memory with every update applied in request order.
+For each accepted packet it predicts the 16-bit result from the depth and
+stencil tables, the range-update table with the full-coverage bit, the
+address mapping, the descriptors, the stale bits, the sticky error flag and
+the state of the banks. A test is predicted when it is accepted, so two tests
+of one entry are always decided in request order, as the Interface page
+requires for tests that meet.
+
+Beside the metadata, the model keeps a shadow of the lines that the banks may
+hold, with the surface that fetched each and whether it is dirty. From it the
+model predicts how often each line is read and written on AXI between two
+checkpoints, which lines a flush writes back, which lines carry the error bit
+after a read error, and whether a power-management reset makes the surfaces
+stale. The shadow is exact while no set has been asked to hold more than four
+lines. Once one has, the eviction order is not specified, so the traffic
+counts are not compared until every line has been invalidated again.
+
+Checks
+------
+
+Any failed check prints one line that starts with ``BENCH FAIL`` and ends the
+run. For a wrong test result the bench also prints the packet, the stored
+entry of every tile, and the outcome and update flag that were expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - result
+     - every result equals the model's prediction in kind, outcomes, update
+       flags and flush error bit, in request order
+   * - result port
+     - ``res_valid`` and ``res_data`` hold while ``res_ready`` is low, and no
+       result arrives without a packet owed
+   * - memory
+     - after a flush or a power-down every line in the L2 equals the model
+   * - AXI traffic
+     - while the cache shadow is exact, each line is read and written exactly
+       as often as the model predicts (one read for two tests of a cold line,
+       one write-back for two updated entries of one line, no write-back of a
+       clean or error line)
+   * - AXI fields
+     - one aligned 32-byte INCR beat, ``wstrb`` all ones, ``wlast`` 1, read ID
+       {bank, slot}, write ID {bank, 4'b0000}, valid and payload held until
+       ready, bits [63:59] of every written entry 0
+   * - read after write
+     - no AR for a line is accepted while a write of that line is waiting on
+       AW, or has its address beat taken and its B response not yet given
+   * - read IDs
+     - no AR reuses an ID whose read has not returned
+   * - ``rst_n``
+     - ``req_ready``, ``res_valid`` and every AXI valid and ready are 0 within
+       0.1 ns of ``rst_n`` falling and while it is low, ``req_ready``,
+       ``axi_bready`` and ``axi_rready`` are 0 in the two release cycles, and
+       a packet offered across the reset is taken within ten cycles
+   * - ``pm_rst_n``
+     - ``pm_pwr_req`` and ``pm_off_ack`` are 0 within 0.5 ns of ``pm_rst_n``
+       falling
+   * - power sequence
+     - ``pm_pwr_req`` rises only with ``pm_off_req`` low and ``pm_pwr_ack``
+       low, and falls only with ``pm_off_req`` high or in ``pm_rst_n``.
+       ``pm_off_ack`` rises only with ``pm_pwr_req`` and ``pm_pwr_ack`` low,
+       and falls only with ``pm_off_req`` low and both supply signals high.
+       When ``pm_off_ack`` rises no AXI transaction is outstanding, and no
+       AXI address is taken while it stays high
+   * - throughput and latency
+     - at least 3.99 tile tests per cycle on hits and at most 16 cycles of
+       hit latency
+   * - progress
+     - a result owed for 4,000 cycles, a request refused for 4,000 cycles or a
+       run longer than 400 us fails
+
+Building and running
+--------------------
+
+The bench is built with the RTL files of ``design.json`` followed by the
+bench files in this order: ``model/hzm_ref_model.sv``,
+``tb/hzm_l2_slave.sv``, ``tb/hzm_regulator.sv``,
+``tb/hzm_result_checker.sv`` and ``tb/hzm_tb.sv``. The time scale is
+1ns/1ps. Sign-off builds it with ``verilator --binary --timing`` and runs it
+once for each run below, from the project root, with ``+period_ns=1``
+appended. You can do the same by hand:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module hzm_tb \
+     -o bench RTL_FILES BENCH_FILES
+   obj_dir/bench +test=workload +period_ns=1
+
+``clk`` runs at ``+period_ns`` (1.0 ns unless given), ``pm_clk`` at 20 ns and
+``scan_clk`` at 10 ns. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. Every
+run starts with both resets asserted, releases ``pm_rst_n`` and then
+``rst_n``, offers an other-type packet in the first cycle after the release,
+loads its descriptors, and offers harmless tests (depth and stencil ALWAYS,
+no update) until one is accepted by the banks. Every run ends with a flush
+of all surfaces, the memory and traffic checks, ``FIGURE cycles`` and
+``BENCH PASS``.
+
+Stimulus comes from a generator seeded by the run's name, so a run is the
+same on every simulator and netlist. The tile records of a test are drawn
+when the packet is offered, from the entry that the model holds at that
+moment, so most ranges sit on or next to a stored bound and a missed update
+changes the outcome.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Content
+     - Design-review findings
+   * - ``+test=hit``
+     - 3,000 groups that all hit, back to back, with updates. Prints the
+       sustained rate and checks that no line is read again
+     -
+   * - ``+test=latency``
+     - 24 single hits on an idle unit. Prints the longest latency
+     -
+   * - ``+test=update``
+     - updates of one entry on consecutive cycles and with gaps of 0 to 11
+       cycles, all entries of one line in turn, dense traffic on four regions.
+       Every depth function with full and partial coverage
+     -
+   * - ``+test=miss``
+     - two to six consecutive groups in one cold region, in every bank.
+       A new test of a line swept from 0 to 47 cycles after its waiting tests,
+       so that one meets the last replay. Bursts of misses beyond the miss
+       slots with read data out of order
+     - R1, R2
+   * - ``+test=victim``
+     - a miss followed at once by tests of each line of its set, with clean
+       and with dirty victims. Evicted dirty lines missed again while their
+       write-backs wait on a slow or stopped W channel. Eight cold lines of
+       one set back to back
+     - R3, R4
+   * - ``+test=flush``
+     - flush of one surface, then new metadata written into the L2 (clean
+       lines included), tests on both sides of a flush, descriptor loads
+       between tests, a disabled surface, a flush behind waiting tests,
+       back-to-back flushes, a surface whose lines wrap at 2^48
+     -
+   * - ``+test=backpressure``
+     - 1,600 mixed packets on four surfaces with ``res_ready`` low in 40% of
+       cycles and stalls of up to 200 cycles, AXI wait states on every
+       channel and read data out of order
+     -
+   * - ``+test=power``
+     - ``pm_off_req`` in mid-traffic, tests, a flush and a descriptor load
+       while the banks are off, power-up, the stale-surface rule, and a
+       second power-down with misses in flight and slow write responses
+     -
+   * - ``+test=resets``
+     - ``rst_n`` alone while a write-back address waits for its data, and
+       again while results are held and reads are outstanding.
+       ``pm_rst_n`` alone with reads and write-backs in flight and a
+       regulator that switches off in 400 ns against a 60 ns pulse, the stale
+       surfaces that follow, and ``pm_rst_n`` while the banks are off
+     - R10, R11
+   * - ``+test=errors``
+     - SLVERR and DECERR read responses with waiting tests, the sticky flag
+       in the next flush, an update of an error entry, a flush that drops
+       error lines, and a SLVERR write response on a flush
+     - R15
+   * - ``+test=pitch``
+     - region columns of surfaces with pitches of 64 and 96 regions, read
+       once and then hit twice with no AXI read
+     - R14
+   * - ``+test=workload``
+     - the peak workload: one group offered every cycle, every test
+       updating, one line in eight missing, an L2 without wait states. Prints
+       the accepted rate and the window over which it was measured
+     - R5
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``hit_tests_per_cycle``
+     - hit
+     - four times the groups accepted over 2,600 groups after a warm-up of
+       200, divided by the cycles they took
+   * - ``hit_latency_cycles``
+     - latency
+     - the most cycles from the edge that accepts a request to the edge after
+       which ``res_valid`` is high
+   * - ``accepted_tests_per_cycle``
+     - workload
+     - four times the groups accepted per cycle over the steady part of the
+       stream
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - workload
+     - the window of that measurement, for power analysis
+   * - ``cycles``
+     - every run
+     - ``clk`` cycles of the run
+
+Where results may differ
+------------------------
+
+The Interface page leaves the moment free at which the top sees
+``pm_off_req``, and which tests the banks still hold at ``pm_rst_n``. The
+bench keeps its checks exact around these moments as follows.
+
+* While ``pm_off_req`` takes effect, the bench offers only tests without
+  update on lines already fetched. A result may be the prediction or all
+  ambiguous, and once one is all ambiguous every later one must be.
+* After ``pm_off_req`` falls, the same kind of tests may be ambiguous until
+  eight cycles after ``pm_off_ack`` falls, and once one is decided every
+  later one must be.
+* At ``pm_rst_n``, each tile of a test still owed may be the prediction or
+  ambiguous without update. The memory is reinitialized and the descriptors
+  loaded again before exact checking resumes.
+* A flush while the banks are off may return the error bit set or clear when
+  the sticky flag is clear.
+* After an update of an error entry or a flush with a write error, the bench
+  waits for the result before it tests that surface again, because the
+  moment at which the stale bit is set is not specified.
+* Results owed at ``rst_n`` are dropped, and the memory then becomes the
+  true metadata.
+
+The traffic counts and the pitch run assume that a line is evicted only when
+its set has no invalid way.
+
+What is not checked
+-------------------
+
+* The order of AXI transactions of different lines, and the order of fill
+  data, which the Interface page leaves free.
+* The plane mode and stencil fields of a written entry beyond their equality
+  with memory, since a test never changes them.
+* Scan, ``test_mode`` and the clamp transparency in test.
+* Which tests a core reset loses, and the exact cycle at which a power
+  request takes effect.
+* Results of tile records with minimum above maximum, which are not
+  specified.
