@@ -690,4 +690,4 @@ Performance
    * - hit latency, request accepted to result valid, no contention
      - at most 16 cycles
    * - in-flight misses per bank (MISS_SLOTS)
-     - 8
+     - 12

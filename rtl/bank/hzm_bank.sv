@@ -4,7 +4,7 @@ module hzm_bank
   import hzm_pkg::*;
   import hzm_bank_pkg::*;
 #(
-  parameter int MISS_SLOTS = 8
+  parameter int MISS_SLOTS = 12
 ) (
   input  logic clk,
   input  logic rst_n,
