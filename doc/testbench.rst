@@ -32,8 +32,8 @@ Reference model
 The cache is not visible at the ports, so the model works on the true
 metadata: the lines in memory with every update applied in request order.
 For each accepted packet it predicts the 16-bit result from the depth and
-stencil tables, the range-update table with the full-coverage bit, the
-address mapping, the descriptors, the stale bits, the sticky error flag and
+stencil tables, the range-update table (whose full-coverage column applies
+only on a stencil accept), the address mapping, the descriptors, the stale bits, the sticky error flag and
 the state of the banks. A test is predicted when it is accepted, so two tests
 of one entry are always decided in request order, as the Interface page
 requires for tests that meet.
@@ -94,8 +94,8 @@ entry of every tile, and the outcome and update flag that were expected.
        low, and falls only with ``pm_off_req`` high or in ``pm_rst_n``.
        ``pm_off_ack`` rises only with ``pm_pwr_req`` and ``pm_pwr_ack`` low,
        and falls only with ``pm_off_req`` low and both supply signals high.
-       When ``pm_off_ack`` rises no AXI transaction is outstanding, and no
-       AXI address is taken while it stays high
+       When ``pm_off_ack`` answers ``pm_off_req``, no AXI transaction is
+       outstanding, and no AXI address is taken until ``pm_off_req`` falls
    * - throughput and latency
      - at least 3.99 tile tests per cycle on hits and at most 16 cycles of
        hit latency
@@ -185,11 +185,12 @@ Runs
        second power-down with misses in flight and slow write responses
      -
    * - ``+test=resets``
-     - ``rst_n`` alone while a write-back address waits for its data, and
-       again while results are held and reads are outstanding.
-       ``pm_rst_n`` alone with reads and write-backs in flight and a
-       regulator that switches off in 400 ns against a 60 ns pulse, the stale
-       surfaces that follow, and ``pm_rst_n`` while the banks are off
+     - ``rst_n`` alone while a write-back address waits for its data, while
+       results are held and reads are outstanding, and while the request port
+       takes a packet every cycle. ``pm_rst_n`` alone with reads and
+       write-backs in flight and a regulator that switches off in 400 ns
+       against a pulse of about 70 ns, the stale surfaces that follow (one of
+       them only held clean lines), and ``pm_rst_n`` while the banks are off
      - R10, R11
    * - ``+test=errors``
      - SLVERR and DECERR read responses with waiting tests, the sticky flag
@@ -250,8 +251,6 @@ bench keeps its checks exact around these moments as follows.
 * At ``pm_rst_n``, each tile of a test still owed may be the prediction or
   ambiguous without update. The memory is reinitialized and the descriptors
   loaded again before exact checking resumes.
-* A flush while the banks are off may return the error bit set or clear when
-  the sticky flag is clear.
 * After an update of an error entry or a flush with a write error, the bench
   waits for the result before it tests that surface again, because the
   moment at which the stale bit is set is not specified.

@@ -4,16 +4,15 @@ package hzm_ref_model_pkg;
 
   import hzm_pkg::*;
 
-  // what a result may differ by
+  // list result tolerances
   typedef enum int {
     TOL_EXACT,
     TOL_OFFGOING,
     TOL_ONCOMING,
-    TOL_TILE,
-    TOL_FLUSH_ERROR
+    TOL_TILE
   } tolerance_t;
 
-  // expected result of one accepted packet
+  // hold one expected result
   typedef struct {
     logic [15:0] value;
     tolerance_t tolerance;
@@ -25,7 +24,7 @@ package hzm_ref_model_pkg;
     bit measure_latency;
   } hzm_expected_t;
 
-  // xorshift64* generator, so that a run never depends on the simulator's seed
+  // Draw from an own xorshift64* generator, so that no run depends on the simulator's seed.
   class hzm_random;
     longint unsigned state;
 
@@ -57,7 +56,7 @@ package hzm_ref_model_pkg;
 
   class hzm_ref_model;
 
-    // surface state
+    // track surface state
     logic [47:0] base [4];
     logic [15:0] pitch [4];
     bit enable [4];
@@ -65,11 +64,11 @@ package hzm_ref_model_pkg;
     bit sticky_error;
     bit banks_on;
 
-    // true metadata by line address bits [47:5]
+    // keep true metadata by line address bits [47:5]
     logic [255:0] truth [longint unsigned];
     bit unknown [longint unsigned];
 
-    // lines that the banks may hold, with the surface that fetched them
+    // shadow the lines that the banks may hold
     int cached [longint unsigned];
     bit dirty [longint unsigned];
     bit error_line [longint unsigned];
@@ -77,11 +76,11 @@ package hzm_ref_model_pkg;
     bit shadow_exact;
     bit counts_exact;
 
-    // armed AXI errors
+    // arm AXI errors
     logic [1:0] read_error [longint unsigned];
     logic [1:0] write_error [longint unsigned];
 
-    // AXI traffic expected since the last checkpoint
+    // count expected AXI traffic
     int expected_reads [longint unsigned];
     int expected_writes [longint unsigned];
 
@@ -106,7 +105,7 @@ package hzm_ref_model_pkg;
       fault = "";
     endfunction
 
-    // address mapping
+    // map tiles to lines
 
     function logic [47:0] line_address(int surface, int group_x, int group_y, int tile);
       longint unsigned region_x;
@@ -146,7 +145,7 @@ package hzm_ref_model_pkg;
       return line[64 * entry_of(group_x, group_y) +: 64];
     endfunction
 
-    // tile test
+    // test one tile
 
     static function logic [1:0] depth_outcome(logic [2:0] func, logic [23:0] pmin, logic [23:0] pmax,
                                               logic [23:0] smin, logic [23:0] smax);
@@ -244,7 +243,7 @@ package hzm_ref_model_pkg;
       endcase
     endfunction
 
-    // cache shadow
+    // update the cache shadow
 
     local function void fetch(longint unsigned key, int surface);
       logic [47:0] address;
@@ -294,10 +293,9 @@ package hzm_ref_model_pkg;
       end
     endfunction
 
-    // packets
+    // predict packets
 
-    function logic [15:0] predict(logic [255:0] packet, output tolerance_t tolerance, output logic [3:0][63:0] entries);
-      tolerance = TOL_EXACT;
+    function logic [15:0] predict(logic [255:0] packet, output logic [3:0][63:0] entries);
       entries = '0;
       reason = "";
       case (packet[1:0])
@@ -306,7 +304,7 @@ package hzm_ref_model_pkg;
         PKT_DESC:
           return predict_descriptor(packet);
         PKT_FLUSH:
-          return predict_flush(packet, tolerance);
+          return predict_flush(packet);
         default:
           return {RES_OTHER, 14'b0};
       endcase
@@ -351,6 +349,7 @@ package hzm_ref_model_pkg;
         longint unsigned key;
         logic [255:0] line;
         logic [63:0] stored;
+        logic [1:0] stencil;
         logic [1:0] outcome;
         logic [47:0] range;
 
@@ -367,7 +366,7 @@ package hzm_ref_model_pkg;
         stored = line[64 * index +: 64];
         entries[tile] = stored;
 
-        // error entries answer ambiguous and keep their range
+        // skip error entries
         if (error_line.exists(key)) begin
           reason = {reason, $sformatf("tile %0d error entry ", tile)};
           if (update)
@@ -375,14 +374,16 @@ package hzm_ref_model_pkg;
           continue;
         end
 
+        stencil = stencil_outcome(stencil_func, record[TILE_STENCIL_REF +: 8], stored[ENT_STENCIL +: 8], stored[ENT_UNIFORM]);
         outcome = tile_outcome(depth_outcome(depth_func, record[TILE_MIN +: 24], record[TILE_MAX +: 24],
                                              stored[ENT_MIN +: 24], stored[ENT_MAX +: 24]),
-                               stencil_outcome(stencil_func, record[TILE_STENCIL_REF +: 8], stored[ENT_STENCIL +: 8],
-                                               stored[ENT_UNIFORM]));
+                               stencil);
         outcomes[2 * tile +: 2] = outcome;
         if (!update || outcome == OUT_REJECT)
           continue;
-        range = updated_range(depth_func, full, record[TILE_MIN +: 24], record[TILE_MAX +: 24],
+
+        // Pixels that may fail the stencil keep their depth, so full coverage counts only on a stencil accept.
+        range = updated_range(depth_func, full && stencil == OUT_ACCEPT, record[TILE_MIN +: 24], record[TILE_MAX +: 24],
                               stored[ENT_MIN +: 24], stored[ENT_MAX +: 24]);
         if (range != stored[47:0]) begin
           stored[47:0] = range;
@@ -407,21 +408,18 @@ package hzm_ref_model_pkg;
       return {RES_DESC, 14'b0};
     endfunction
 
-    function logic [15:0] predict_flush(logic [255:0] packet, output tolerance_t tolerance);
+    function logic [15:0] predict_flush(logic [255:0] packet);
       logic [3:0] mask;
       longint unsigned keys [$];
       bit error;
 
-      tolerance = TOL_EXACT;
       mask = packet[HDR_FLUSH_ALL] ? 4'b1111 : 4'b0001 << packet[HDR_SURFACE +: 2];
 
-      // Answered at once while off; the bit may be read as the sticky flag or as a flush not made.
+      // answer without the banks
       if (!banks_on) begin
         reason = "banks off";
         error = sticky_error;
         sticky_error = 0;
-        if (!error)
-          tolerance = TOL_FLUSH_ERROR;
         return {RES_FLUSH, 13'b0, error};
       end
 
@@ -440,7 +438,7 @@ package hzm_ref_model_pkg;
       return {RES_FLUSH, 13'b0, error};
     endfunction
 
-    // power and resets
+    // apply power events and resets
 
     function void power_down();
       longint unsigned keys [$];
@@ -456,6 +454,7 @@ package hzm_ref_model_pkg;
       banks_on = 0;
     endfunction
 
+    // A write-back still being assembled also makes every surface stale, which the bench avoids by resetting only while lines are held or after every write-back has finished.
     function void power_reset();
       if (cached.num() > 0)
         for (int s = 0; s < 4; s++)
@@ -487,7 +486,7 @@ package hzm_ref_model_pkg;
       counts_exact = 0;
     endfunction
 
-    // metadata and traffic bookkeeping
+    // keep metadata and traffic
 
     function void set_line(longint unsigned key, logic [255:0] line);
       truth[key] = line;
@@ -522,7 +521,7 @@ package hzm_ref_model_pkg;
       return expected_writes.exists(key) ? expected_writes[key] : 0;
     endfunction
 
-    // readable packet
+    // describe a packet
 
     static function string describe(logic [255:0] packet);
       string text;
