@@ -56,6 +56,8 @@ module hzm_bank
 
   localparam int SLOT_INDEX_BITS = $clog2(MISS_SLOTS);
 
+  logic local_rst_n;
+  logic output_rst_n;
   bank_request_t arriving_request;
   logic head_valid;
   bank_request_t head_request;
@@ -76,7 +78,8 @@ module hzm_bank
   logic [1:0] allocate_surface;
   logic [1:0] allocate_way;
   logic park;
-  logic [SLOT_INDEX_BITS-1:0] park_slot;
+  logic [MISS_SLOTS-1:0] claim_select;
+  logic [MISS_SLOTS-1:0] match_select;
   bank_test_t park_test;
   logic hit_issue;
   bank_test_t hit_test;
@@ -126,8 +129,8 @@ module hzm_bank
   logic [LINE_WORD_BITS-1:0] fill_write_data;
   logic [WAYS-1:0][LINE_WORD_BITS-1:0] line_read_data;
 
-  logic [SET_BITS-1:0] victim_query_set;
-  logic [1:0] victim_preferred;
+  logic [1:0][SET_BITS-1:0] lru_query_set;
+  logic [1:0][2:0] lru_query_bits;
   logic touch_valid;
   logic [SET_BITS-1:0] touch_set;
   logic [1:0] touch_way;
@@ -157,6 +160,16 @@ module hzm_bank
   logic [WAYS-1:0][TAG_WORD_BITS-1:0] tag_read_data;
   logic [SETS-1:0][WAYS-1:0] valid_bits;
   logic [SETS-1:0][WAYS-1:0] dirty_bits;
+
+  // Register the bank reset
+  // The reset port arrives late in the cycle and reaches every control flop, so the bank spreads a
+  // registered copy. The input queue takes the port directly and so refuses nothing in the first
+  // cycle after reset, and the output registers are held in reset by both.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  assign output_rst_n = rst_n && local_rst_n;
 
   // Queue requests
   assign arriving_request.flush = req_flush;
@@ -190,7 +203,7 @@ module hzm_bank
     .MISS_SLOTS(MISS_SLOTS)
   ) u_lookup (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .head_valid(head_valid),
     .head_request(head_request),
     .pop(pop),
@@ -220,8 +233,8 @@ module hzm_bank
     .dirty_valid(test_write_valid),
     .dirty_set(test_write_address[6:2]),
     .dirty_way(test_write_way),
-    .victim_query_set(victim_query_set),
-    .victim_preferred(victim_preferred),
+    .lru_query_set(lru_query_set),
+    .lru_query_bits(lru_query_bits),
     .touch_valid(touch_valid),
     .touch_set(touch_set),
     .touch_way(touch_way),
@@ -231,7 +244,8 @@ module hzm_bank
     .miss_push(miss_push),
     .miss_command(miss_command),
     .park(park),
-    .park_slot(park_slot),
+    .claim_select(claim_select),
+    .match_select(match_select),
     .park_test(park_test),
     .allocate(allocate),
     .allocate_set(allocate_set),
@@ -261,7 +275,7 @@ module hzm_bank
     .MISS_SLOTS(MISS_SLOTS)
   ) u_miss_tracker (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .slot_active(slot_active),
     .slot_set(slot_set),
     .slot_tag(slot_tag),
@@ -276,7 +290,8 @@ module hzm_bank
     .allocate_surface(allocate_surface),
     .allocate_way(allocate_way),
     .park(park),
-    .park_slot(park_slot),
+    .claim_select(claim_select),
+    .match_select(match_select),
     .park_test(park_test),
     .fill_done(fill_done),
     .fill_slot(fill_slot),
@@ -306,7 +321,8 @@ module hzm_bank
   // Test tiles
   hzm_bank_test u_test (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
+    .output_rst_n(output_rst_n),
     .issue_valid(issue_valid),
     .issue_test(issue_test),
     .issue_set(issue_set),
@@ -338,9 +354,10 @@ module hzm_bank
     .MISS_SLOTS(MISS_SLOTS)
   ) u_evict (
     .clk(clk),
-    .rst_n(rst_n),
-    .victim_query_set(victim_query_set),
-    .victim_preferred(victim_preferred),
+    .rst_n(local_rst_n),
+    .output_rst_n(output_rst_n),
+    .lru_query_set(lru_query_set),
+    .lru_query_bits(lru_query_bits),
     .touch_valid(touch_valid),
     .touch_set(touch_set),
     .touch_way(touch_way),
@@ -348,6 +365,7 @@ module hzm_bank
     .command_first(flush_write_back_push ? flush_write_back_command : lookup_write_back_command),
     .push_second(miss_push),
     .command_second(miss_command),
+    .lookup_pushes(2'(lookup_write_back_push) + 2'(miss_push)),
     .space_two(line_space_two),
     .space_one(line_space_one),
     .idle(line_idle),
@@ -384,7 +402,7 @@ module hzm_bank
 
   hzm_bank_flush u_flush (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .start(flush_start),
     .mask(flush_mask),
     .done(flush_done),

@@ -8,10 +8,11 @@ module hzm_bank_evict
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic output_rst_n,
 
   // pseudo-LRU
-  input  logic [SET_BITS-1:0] victim_query_set,
-  output logic [1:0] victim_preferred,
+  input  logic [1:0][SET_BITS-1:0] lru_query_set,
+  output logic [1:0][2:0] lru_query_bits,
   input  logic touch_valid,
   input  logic [SET_BITS-1:0] touch_set,
   input  logic [1:0] touch_way,
@@ -21,6 +22,7 @@ module hzm_bank_evict
   input  bank_line_command_t command_first,
   input  logic push_second,
   input  bank_line_command_t command_second,
+  input  logic [1:0] lookup_pushes,
   output logic space_two,
   output logic space_one,
   output logic idle,
@@ -77,7 +79,6 @@ module hzm_bank_evict
   } fill_beat_t;
 
   logic [SETS-1:0][2:0] lru_bits;
-  logic [2:0] query_bits;
   logic [2:0] touched_bits;
   logic [2:0] turned_bits;
 
@@ -95,6 +96,7 @@ module hzm_bank_evict
   logic issue;
   logic queue_pop;
   logic [QUEUE_POINTER_BITS:0] queue_push_count;
+  logic [QUEUE_POINTER_BITS:0] queue_committed;
 
   logic beat_valid;
   logic [1:0] beat_kind;
@@ -116,9 +118,9 @@ module hzm_bank_evict
   logic blocked;
   logic [1:0] blocked_cycles;
 
-  // Point to the pseudo-LRU way
-  assign query_bits = lru_bits[victim_query_set];
-  assign victim_preferred = query_bits[0] ? {1'b1, query_bits[2]} : {1'b0, query_bits[1]};
+  // Read the trees of the lookup's sets
+  assign lru_query_bits[0] = lru_bits[lru_query_set[0]];
+  assign lru_query_bits[1] = lru_bits[lru_query_set[1]];
 
   // Turn the tree away from the touched way
   // Start each set's tree at a different way. The first lines of neighbouring sets then spread over
@@ -146,9 +148,12 @@ module hzm_bank_evict
   end
 
   // Queue line bus commands
+  // Count the lookup's pushes of this cycle as queued. The lookup checks its space a cycle before it
+  // pushes, and the flush walk cannot push in the same cycle because it starts with no slot active.
   assign queue_push_count = (QUEUE_POINTER_BITS + 1)'(push_first) + (QUEUE_POINTER_BITS + 1)'(push_second);
-  assign space_two = queue_count <= (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH - 2);
-  assign space_one = queue_count <= (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH - 1);
+  assign queue_committed = queue_count + (QUEUE_POINTER_BITS + 1)'(lookup_pushes);
+  assign space_two = queue_committed <= (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH - 2);
+  assign space_one = queue_committed <= (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH - 1);
   assign head = queue[queue_read_pointer];
 
   always_ff @(posedge clk) begin
@@ -220,7 +225,7 @@ module hzm_bank_evict
   // Register the line bus
   // Clear bits [63:59] of data beats, because the error bit must never reach memory.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!output_rst_n) begin
       lb_valid <= 1'b0;
       lb_kind <= '0;
     end else begin
@@ -241,7 +246,7 @@ module hzm_bank_evict
 
   // Report idle once the top has taken every beat
   // A flush result must not overtake a write-back address beat still queued in the top, so every line credit has to be back.
-  assign idle = queue_count == '0 && !beat_valid && credits == ($clog2(LINE_CREDITS + 1))'(LINE_CREDITS);
+  assign idle = queue_committed == '0 && !beat_valid && credits == ($clog2(LINE_CREDITS + 1))'(LINE_CREDITS);
 
   // Buffer fill beats
   assign fill_head = fill_buffer[fill_read_pointer];
@@ -284,7 +289,6 @@ module hzm_bank_evict
       fill_read_pointer <= '0;
       fill_count <= '0;
       arrival_entry <= '0;
-      fb_credit <= 1'b0;
     end else begin
       if (fb_valid) begin
         fill_write_pointer <= fill_write_pointer + 1'b1;
@@ -299,6 +303,13 @@ module hzm_bank_evict
       if (!fb_valid && fill_pop) begin
         fill_count <= fill_count - 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_rst_n) begin
+      fb_credit <= 1'b0;
+    end else begin
       fb_credit <= fill_pop;
     end
   end

@@ -48,9 +48,9 @@ module hzm_bank_lookup
   input  logic [SET_BITS-1:0] dirty_set,
   input  logic [1:0] dirty_way,
 
-  // pseudo-LRU
-  output logic [SET_BITS-1:0] victim_query_set,
-  input  logic [1:0] victim_preferred,
+  // pseudo-LRU trees of the sets in B2 and B3
+  output logic [1:0][SET_BITS-1:0] lru_query_set,
+  input  logic [1:0][2:0] lru_query_bits,
   output logic touch_valid,
   output logic [SET_BITS-1:0] touch_set,
   output logic [1:0] touch_way,
@@ -64,7 +64,8 @@ module hzm_bank_lookup
 
   // B3 outcome
   output logic park,
-  output logic [$clog2(MISS_SLOTS)-1:0] park_slot,
+  output logic [MISS_SLOTS-1:0] claim_select,
+  output logic [MISS_SLOTS-1:0] match_select,
   output bank_test_t park_test,
   output logic allocate,
   output logic [SET_BITS-1:0] allocate_set,
@@ -93,6 +94,20 @@ module hzm_bank_lookup
 
   localparam int SLOT_INDEX_BITS = $clog2(MISS_SLOTS);
 
+  typedef struct packed {
+    logic [WAYS-1:0] valid;
+    logic [WAYS-1:0] dirty;
+    logic [WAYS-1:0] slot_held;
+    logic [2:0] lru;
+  } set_state_t;
+
+  typedef struct packed {
+    logic valid;
+    logic [1:0] way;
+    logic entered;
+    logic stayed;
+  } line_event_t;
+
   logic b2_valid;
   bank_request_t b2_request;
   logic [MISS_SLOTS-1:0] b2_slot_match;
@@ -100,8 +115,36 @@ module hzm_bank_lookup
 
   logic b3_valid;
   bank_request_t b3_request;
+  logic [SETS-1:0] b3_set_select;
   logic [MISS_SLOTS-1:0] b3_slot_match;
   logic b3_same_line;
+  logic b3_entered;
+  set_state_t b2_state;
+  set_state_t b3_state;
+  set_state_t entered_state;
+  set_state_t stayed_state;
+  set_state_t live_state;
+  line_event_t last_victim;
+  logic last_retire_valid;
+  logic [1:0] last_retire_way;
+  line_event_t previous_retire;
+  line_event_t last_flush;
+  line_event_t last_dirty;
+  line_event_t last_touch;
+  line_event_t previous_touch;
+  logic [SET_BITS-1:0] last_touch_set;
+  logic b3_touch;
+  logic [1:0] b3_touch_way;
+  logic [SET_BITS-1:0] last_retire_set;
+  logic retire_bypass;
+  logic earlier_retire_bypass;
+  logic dirty_bypass;
+  logic flush_bypass;
+  logic victim_bypass;
+  logic touch_bypass;
+  logic earlier_touch_bypass;
+  logic [2:0] live_lru;
+  logic [1:0] victim_preferred;
   logic b3_stall;
   logic tag_fresh;
   logic allocated_last;
@@ -118,13 +161,17 @@ module hzm_bank_lookup
   logic [1:0] tag_hit_way;
   logic [MISS_SLOTS-1:0] slot_hits;
   logic slot_hit;
-  logic [SLOT_INDEX_BITS-1:0] slot_hit_index;
   logic [WAYS-1:0] held;
   logic [WAYS-1:0] candidates;
   logic [WAYS-1:0] empty_candidates;
   logic victim_found;
   logic [1:0] victim_way;
   logic [TAG_WORD_BITS-1:0] victim_word;
+  logic [TAG_WORD_BITS-1:0] queued_victim_word;
+  logic [TAG_BITS-1:0] queued_tag;
+  logic [SET_BITS-1:0] queued_set;
+  logic [SLOT_INDEX_BITS-1:0] queued_slot;
+  logic [1:0] queued_way;
   logic allocate_ready;
   logic park_in_flight;
   logic miss_issue;
@@ -150,8 +197,8 @@ module hzm_bank_lookup
   // Compare tags over four ways
   assign b3_test = b3_valid && !b3_request.flush;
   assign b3_flush = b3_valid && b3_request.flush;
-  assign set_valid = valid_bits[b3_request.set];
-  assign set_dirty = dirty_bits[b3_request.set];
+  assign set_valid = live_state.valid;
+  assign set_dirty = live_state.dirty;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_match
     assign way_match[w] = tag_read_data[w][TAG_BITS-1:0] == b3_request.tag;
@@ -179,25 +226,97 @@ module hzm_bank_lookup
     end
   end
 
+  assign slot_hit = |slot_hits;
+
+  // Read the set state for B2 and for a held B3
+  // Both are registered every cycle and the choice between them is made in B3, so the victim choice
+  // starts from registers. The slot part can hold a way one cycle after its slot retired, which only
+  // narrows the choice.
+  assign lru_query_set[0] = b2_request.set;
+  assign lru_query_set[1] = b3_request.set;
+
   always_comb begin
-    slot_hit_index = '0;
+    b2_state.valid = valid_bits[b2_request.set];
+    b2_state.dirty = dirty_bits[b2_request.set];
+    b2_state.lru = lru_query_bits[0];
+    b2_state.slot_held = '0;
+    b3_state.valid = valid_bits[b3_request.set];
+    b3_state.dirty = dirty_bits[b3_request.set];
+    b3_state.lru = lru_query_bits[1];
+    b3_state.slot_held = '0;
     for (int s = 0; s < MISS_SLOTS; s++) begin
-      if (slot_hits[s]) begin
-        slot_hit_index = SLOT_INDEX_BITS'(s);
+      if (slot_active[s] && slot_set[s] == b2_request.set) begin
+        b2_state.slot_held[slot_way[s]] = 1'b1;
+      end
+      if (slot_active[s] && slot_set[s] == b3_request.set) begin
+        b3_state.slot_held[slot_way[s]] = 1'b1;
       end
     end
   end
 
-  assign slot_hit = |slot_hits;
+  // Bypass the last cycle's changes into the set state
+  // Most changes carry their set match against both candidates for B3, made a cycle early. The
+  // latest retirement is matched here instead, because its set settles late. A retirement reaches
+  // the valid bits one cycle late, so the two latest are bypassed.
+  assign retire_bypass = last_retire_valid && last_retire_set == b3_request.set;
+  assign earlier_retire_bypass = previous_retire.valid && (b3_entered ? previous_retire.entered : previous_retire.stayed);
+  assign dirty_bypass = last_dirty.valid && (b3_entered ? last_dirty.entered : last_dirty.stayed);
+  assign flush_bypass = last_flush.valid && (b3_entered ? last_flush.entered : last_flush.stayed);
+  assign victim_bypass = last_victim.valid && (b3_entered ? last_victim.entered : last_victim.stayed);
+  assign touch_bypass = last_touch.valid && (b3_entered ? last_touch.entered : last_touch.stayed);
+  assign earlier_touch_bypass = previous_touch.valid && (b3_entered ? previous_touch.entered : previous_touch.stayed);
+
+  always_comb begin
+    live_state = b3_entered ? entered_state : stayed_state;
+    for (int w = 0; w < WAYS; w++) begin
+      if (retire_bypass && last_retire_way == 2'(w)) begin
+        live_state.valid[w] = 1'b1;
+      end
+      if (earlier_retire_bypass && previous_retire.way == 2'(w)) begin
+        live_state.valid[w] = 1'b1;
+      end
+      if (dirty_bypass && last_dirty.way == 2'(w)) begin
+        live_state.dirty[w] = 1'b1;
+      end
+      if (flush_bypass && last_flush.way == 2'(w)) begin
+        live_state.valid[w] = 1'b0;
+        live_state.dirty[w] = 1'b0;
+      end
+      if (victim_bypass && last_victim.way == 2'(w)) begin
+        live_state.valid[w] = 1'b0;
+        live_state.dirty[w] = 1'b0;
+        live_state.slot_held[w] = 1'b1;
+      end
+    end
+  end
+
+  // Turn the tree away from the ways touched in the last two cycles
+  // The pseudo-LRU bits take a touch one cycle late, like the valid bits take a retirement.
+  function automatic logic [2:0] turned(input logic [2:0] bits, input logic [1:0] way);
+    turned = bits;
+    turned[0] = !way[1];
+    if (way[1]) begin
+      turned[2] = !way[0];
+    end else begin
+      turned[1] = !way[0];
+    end
+  endfunction
+
+  always_comb begin
+    live_lru = live_state.lru;
+    if (earlier_touch_bypass) begin
+      live_lru = turned(live_lru, previous_touch.way);
+    end
+    if (touch_bypass) begin
+      live_lru = turned(live_lru, last_touch.way);
+    end
+  end
+
+  assign victim_preferred = live_lru[0] ? {1'b1, live_lru[2]} : {1'b0, live_lru[1]};
 
   // Mark ways that cannot be a victim
   always_comb begin
-    held = '0;
-    for (int s = 0; s < MISS_SLOTS; s++) begin
-      if (slot_active[s] && slot_set[s] == b3_request.set) begin
-        held[slot_way[s]] = 1'b1;
-      end
-    end
+    held = live_state.slot_held;
     for (int k = 0; k < 3; k++) begin
       if (stage_valid[k] && stage_set[k] == b3_request.set) begin
         held[stage_way[k]] = 1'b1;
@@ -206,7 +325,6 @@ module hzm_bank_lookup
   end
 
   // Choose the victim
-  assign victim_query_set = b3_request.set;
   assign candidates = ~held;
   assign empty_candidates = candidates & ~set_valid;
 
@@ -288,7 +406,9 @@ module hzm_bank_lookup
       b3_stall <= 1'b0;
       tag_fresh <= 1'b0;
       allocated_last <= 1'b0;
+      b3_entered <= 1'b0;
     end else begin
+      b3_entered <= b3_leave;
       if (b2_free) begin
         b2_valid <= pop;
       end
@@ -307,6 +427,9 @@ module hzm_bank_lookup
     end
     if (b3_leave) begin
       b3_request <= b2_request;
+      for (int s = 0; s < SETS; s++) begin
+        b3_set_select[s] <= b2_request.set == SET_BITS'(s);
+      end
       b3_slot_match <= b2_slot_match;
       b3_same_line <= b2_same_line;
     end
@@ -315,7 +438,56 @@ module hzm_bank_lookup
     end
   end
 
+  // Register the set state and this cycle's changes
+  always_ff @(posedge clk) begin
+    entered_state <= b2_state;
+    stayed_state <= b3_state;
+    last_victim.way <= victim_way;
+    last_victim.entered <= b3_request.set == b2_request.set;
+    last_victim.stayed <= 1'b1;
+    last_retire_set <= retire_set;
+    last_retire_way <= retire_way;
+    previous_retire.way <= last_retire_way;
+    previous_retire.entered <= last_retire_set == b2_request.set;
+    previous_retire.stayed <= last_retire_set == b3_request.set;
+    last_flush.way <= flush_invalidate_way;
+    last_flush.entered <= flush_invalidate_set == b2_request.set;
+    last_flush.stayed <= flush_invalidate_set == b3_request.set;
+    last_dirty.way <= dirty_way;
+    last_dirty.entered <= dirty_set == b2_request.set;
+    last_dirty.stayed <= dirty_set == b3_request.set;
+    last_touch.way <= b3_touch_way;
+    last_touch.entered <= b3_request.set == b2_request.set;
+    last_touch.stayed <= 1'b1;
+    last_touch_set <= b3_request.set;
+    previous_touch.way <= last_touch.way;
+    previous_touch.entered <= last_touch_set == b2_request.set;
+    previous_touch.stayed <= last_touch_set == b3_request.set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_victim.valid <= 1'b0;
+      last_retire_valid <= 1'b0;
+      previous_retire.valid <= 1'b0;
+      last_flush.valid <= 1'b0;
+      last_dirty.valid <= 1'b0;
+      last_touch.valid <= 1'b0;
+      previous_touch.valid <= 1'b0;
+    end else begin
+      last_victim.valid <= miss_issue;
+      last_retire_valid <= retire_valid;
+      previous_retire.valid <= last_retire_valid;
+      last_flush.valid <= flush_invalidate;
+      last_dirty.valid <= dirty_valid;
+      last_touch.valid <= b3_touch;
+      previous_touch.valid <= last_touch.valid;
+    end
+  end
+
   // Keep valid and dirty bits
+  // Set a retired line's valid bit a cycle after the retirement, because the retire choice settles
+  // late in the cycle. The stale slot part of the set state keeps the way from victim choice meanwhile.
   for (genvar s = 0; s < SETS; s++) begin : g_set
     for (genvar w = 0; w < WAYS; w++) begin : g_way
       logic dirty_hit;
@@ -324,8 +496,8 @@ module hzm_bank_lookup
       logic flush_hit;
 
       assign dirty_hit = dirty_valid && dirty_set == SET_BITS'(s) && dirty_way == 2'(w);
-      assign retire_hit = retire_valid && retire_set == SET_BITS'(s) && retire_way == 2'(w);
-      assign victim_hit = miss_issue && b3_request.set == SET_BITS'(s) && victim_way == 2'(w);
+      assign retire_hit = last_retire_valid && last_retire_set == SET_BITS'(s) && last_retire_way == 2'(w);
+      assign victim_hit = miss_issue && b3_set_select[s] && victim_way == 2'(w);
       assign flush_hit = flush_invalidate && flush_invalidate_set == SET_BITS'(s) && flush_invalidate_way == 2'(w);
 
       always_ff @(posedge clk) begin
@@ -349,7 +521,8 @@ module hzm_bank_lookup
 
   // Hand the test on
   assign park = park_in_flight || miss_issue;
-  assign park_slot = slot_hit ? slot_hit_index : free_slot;
+  assign claim_select = park_in_flight ? slot_hits : '0;
+  assign match_select = b3_test ? slot_hits : '0;
   assign park_test = b3_request.test;
 
   assign allocate = miss_issue;
@@ -362,24 +535,44 @@ module hzm_bank_lookup
   assign hit_set = b3_request.set;
   assign hit_way = tag_hit_way;
 
-  assign touch_valid = hit_issue || miss_issue;
-  assign touch_set = b3_request.set;
-  assign touch_way = hit_issue ? tag_hit_way : victim_way;
+  assign b3_touch = hit_issue || miss_issue;
+  assign b3_touch_way = hit_issue ? tag_hit_way : victim_way;
+  assign touch_valid = last_touch.valid;
+  assign touch_set = last_touch_set;
+  assign touch_way = last_touch.way;
 
   // Queue the victim's write-back ahead of the miss
-  assign write_back_push = miss_issue && set_valid[victim_way] && set_dirty[victim_way];
-  assign write_back_command.write_back = 1'b1;
-  assign write_back_command.tag = victim_word[TAG_BITS-1:0];
-  assign write_back_command.set = b3_request.set;
-  assign write_back_command.field = SLOT_BITS'(victim_word[TAG_BITS+1:TAG_BITS]);
-  assign write_back_command.way = victim_way;
+  // Push both in the cycle after B3, so the wide queue write does not wait for the classification.
+  // The line space that B3 checks counts these two as already queued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_back_push <= 1'b0;
+      miss_push <= 1'b0;
+    end else begin
+      write_back_push <= miss_issue && set_valid[victim_way] && set_dirty[victim_way];
+      miss_push <= miss_issue;
+    end
+  end
 
-  assign miss_push = miss_issue;
+  always_ff @(posedge clk) begin
+    queued_victim_word <= victim_word;
+    queued_tag <= b3_request.tag;
+    queued_set <= b3_request.set;
+    queued_slot <= free_slot;
+    queued_way <= victim_way;
+  end
+
+  assign write_back_command.write_back = 1'b1;
+  assign write_back_command.tag = queued_victim_word[TAG_BITS-1:0];
+  assign write_back_command.set = queued_set;
+  assign write_back_command.field = SLOT_BITS'(queued_victim_word[TAG_BITS+1:TAG_BITS]);
+  assign write_back_command.way = queued_way;
+
   assign miss_command.write_back = 1'b0;
-  assign miss_command.tag = b3_request.tag;
-  assign miss_command.set = b3_request.set;
-  assign miss_command.field = SLOT_BITS'(free_slot);
-  assign miss_command.way = victim_way;
+  assign miss_command.tag = queued_tag;
+  assign miss_command.set = queued_set;
+  assign miss_command.field = SLOT_BITS'(queued_slot);
+  assign miss_command.way = queued_way;
 
   assign flush_pending = b3_flush;
   assign flush_mask = b3_request.flush_mask;

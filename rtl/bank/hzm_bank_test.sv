@@ -6,6 +6,7 @@ module hzm_bank_test
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic output_rst_n,
 
   // B4 entry, a hit from B3 or a replay
   input  logic issue_valid,
@@ -315,6 +316,15 @@ module hzm_bank_test
       b6_valid <= 1'b0;
       b6_write <= 1'b0;
       b7_write <= 1'b0;
+    end else begin
+      b6_valid <= b5_valid;
+      b6_write <= b5_write;
+      b7_write <= b6_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_rst_n) begin
       res_valid <= 1'b0;
       res_seq <= '0;
       res_flush <= 1'b0;
@@ -322,9 +332,6 @@ module hzm_bank_test
       res_updated <= 1'b0;
       res_skipped <= 1'b0;
     end else begin
-      b6_valid <= b5_valid;
-      b6_write <= b5_write;
-      b7_write <= b6_write;
       res_valid <= b5_valid || flush_done;
       res_flush <= flush_done;
       if (flush_done) begin

@@ -26,7 +26,8 @@ module hzm_miss_tracker
   input  logic [1:0] allocate_surface,
   input  logic [1:0] allocate_way,
   input  logic park,
-  input  logic [$clog2(MISS_SLOTS)-1:0] park_slot,
+  input  logic [MISS_SLOTS-1:0] claim_select,
+  input  logic [MISS_SLOTS-1:0] match_select,
   input  bank_test_t park_test,
 
   // fills
@@ -70,24 +71,37 @@ module hzm_miss_tracker
   bank_test_t wait_test [WAIT_ENTRIES];
   logic [WAIT_INDEX_BITS-1:0] wait_next [WAIT_ENTRIES];
 
+  logic [MISS_SLOTS-1:0] free_slot_select;
   logic [WAIT_INDEX_BITS-1:0] free_entry;
   logic [MISS_SLOTS-1:0] replay_candidates;
-  logic [SLOT_INDEX_BITS-1:0] replay_slot;
+  logic [MISS_SLOTS-1:0] replay_select;
   logic [WAIT_INDEX_BITS-1:0] replay_entry;
   logic [MISS_SLOTS-1:0] retire_candidates;
-  logic [SLOT_INDEX_BITS-1:0] retire_slot;
-  logic retire_candidate_valid;
+  logic [MISS_SLOTS-1:0] retire_select;
+  logic [MISS_SLOTS-1:0] idle_candidates;
+  logic [MISS_SLOTS-1:0] last_replay;
+  logic [MISS_SLOTS-1:0] idle_select;
+  logic [MISS_SLOTS-1:0] replay_retire_select;
+  logic [SET_BITS-1:0] idle_set;
+  logic [1:0] idle_way;
+  logic [SET_BITS-1:0] replay_retire_set;
+  logic [1:0] replay_retire_way;
   logic [SLOT_INDEX_BITS-1:0] tag_write_slot;
   logic [MISS_SLOTS-1:0] fill_hits;
+  logic [COUNT_BITS-1:0] link_count;
+  logic [WAIT_INDEX_BITS-1:0] link_tail;
 
   // Pick a free slot and a free waiting entry
   always_comb begin
     free_slot_valid = 1'b0;
     free_slot = '0;
+    free_slot_select = '0;
     for (int s = MISS_SLOTS - 1; s >= 0; s--) begin
       if (!slot_active[s]) begin
         free_slot_valid = 1'b1;
         free_slot = SLOT_INDEX_BITS'(s);
+        free_slot_select = '0;
+        free_slot_select[s] = 1'b1;
       end
     end
   end
@@ -107,43 +121,78 @@ module hzm_miss_tracker
 
   // Choose the filled slot to replay from
   always_comb begin
-    replay_slot = '0;
+    replay_select = '0;
     for (int s = MISS_SLOTS - 1; s >= 0; s--) begin
       replay_candidates[s] = slot_active[s] && slot_filled[s] && (slot_count[s] != '0);
       if (replay_candidates[s]) begin
-        replay_slot = SLOT_INDEX_BITS'(s);
+        replay_select = '0;
+        replay_select[s] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    replay_entry = '0;
+    replay_set = '0;
+    replay_way = '0;
+    for (int s = 0; s < MISS_SLOTS; s++) begin
+      if (replay_select[s]) begin
+        replay_entry = replay_entry | slot_head[s];
+        replay_set = replay_set | slot_set[s];
+        replay_way = replay_way | slot_way[s];
       end
     end
   end
 
   assign replay_ready = |replay_candidates;
-  assign replay_entry = slot_head[replay_slot];
   assign replay_test = wait_test[replay_entry];
-  assign replay_set = slot_set[replay_slot];
-  assign replay_way = slot_way[replay_slot];
 
   // Choose one slot to retire
-  // The park of this cycle cancels the retirement, because the new test must replay from the slot.
+  // Choose with and without this cycle's replay, so the late replay decision only selects. A park
+  // behind the slot in this cycle cancels the retirement, because that test must replay from it.
   always_comb begin
-    retire_slot = '0;
-    retire_candidate_valid = 1'b0;
+    for (int s = 0; s < MISS_SLOTS; s++) begin
+      idle_candidates[s] = slot_active[s] && slot_filled[s] && !slot_tag_pending[s] && slot_count[s] == '0;
+      last_replay[s] = slot_active[s] && slot_filled[s] && !slot_tag_pending[s] && slot_count[s] == COUNT_BITS'(1)
+                    && replay_select[s];
+    end
+    idle_select = '0;
+    replay_retire_select = '0;
     for (int s = MISS_SLOTS - 1; s >= 0; s--) begin
-      retire_candidates[s] = slot_active[s] && slot_filled[s] && !slot_tag_pending[s];
-      if (replay_issue && replay_slot == SLOT_INDEX_BITS'(s)) begin
-        retire_candidates[s] = retire_candidates[s] && (slot_count[s] == COUNT_BITS'(1));
-      end else begin
-        retire_candidates[s] = retire_candidates[s] && (slot_count[s] == '0);
+      if (idle_candidates[s]) begin
+        idle_select = '0;
+        idle_select[s] = 1'b1;
       end
-      if (retire_candidates[s]) begin
-        retire_slot = SLOT_INDEX_BITS'(s);
-        retire_candidate_valid = 1'b1;
+      if (idle_candidates[s] || last_replay[s]) begin
+        replay_retire_select = '0;
+        replay_retire_select[s] = 1'b1;
       end
     end
   end
 
-  assign retire_valid = retire_candidate_valid && !(park && park_slot == retire_slot);
-  assign retire_set = slot_set[retire_slot];
-  assign retire_way = slot_way[retire_slot];
+  assign retire_candidates = replay_issue ? (idle_candidates | last_replay) : idle_candidates;
+  assign retire_select = replay_issue ? replay_retire_select : idle_select;
+
+  always_comb begin
+    idle_set = '0;
+    idle_way = '0;
+    replay_retire_set = '0;
+    replay_retire_way = '0;
+    for (int s = 0; s < MISS_SLOTS; s++) begin
+      if (idle_select[s]) begin
+        idle_set = idle_set | slot_set[s];
+        idle_way = idle_way | slot_way[s];
+      end
+      if (replay_retire_select[s]) begin
+        replay_retire_set = replay_retire_set | slot_set[s];
+        replay_retire_way = replay_retire_way | slot_way[s];
+      end
+    end
+  end
+
+  assign retire_set = replay_issue ? replay_retire_set : idle_set;
+  assign retire_way = replay_issue ? replay_retire_way : idle_way;
+  assign retire_valid = |retire_candidates && !(|(claim_select & retire_select));
 
   // Choose one pending tag install
   always_comb begin
@@ -181,12 +230,13 @@ module hzm_miss_tracker
       slot_count <= '0;
     end else begin
       for (int s = 0; s < MISS_SLOTS; s++) begin
-        if (allocate && free_slot == SLOT_INDEX_BITS'(s)) begin
+        if (allocate && free_slot_select[s]) begin
           slot_active[s] <= 1'b1;
           slot_filled[s] <= 1'b0;
           slot_tag_pending[s] <= 1'b1;
+          slot_count[s] <= COUNT_BITS'(1);
         end
-        if (retire_valid && retire_slot == SLOT_INDEX_BITS'(s)) begin
+        if (retire_valid && retire_select[s]) begin
           slot_active[s] <= 1'b0;
         end
         if (fill_hits[s]) begin
@@ -195,10 +245,10 @@ module hzm_miss_tracker
         if (tag_write_grant && tag_write_slot == SLOT_INDEX_BITS'(s)) begin
           slot_tag_pending[s] <= 1'b0;
         end
-        if ((park && park_slot == SLOT_INDEX_BITS'(s)) && !(replay_issue && replay_slot == SLOT_INDEX_BITS'(s))) begin
+        if (claim_select[s] && !(replay_issue && replay_select[s])) begin
           slot_count[s] <= slot_count[s] + 1'b1;
         end
-        if (!(park && park_slot == SLOT_INDEX_BITS'(s)) && (replay_issue && replay_slot == SLOT_INDEX_BITS'(s))) begin
+        if (!claim_select[s] && (replay_issue && replay_select[s])) begin
           slot_count[s] <= slot_count[s] - 1'b1;
         end
       end
@@ -206,9 +256,11 @@ module hzm_miss_tracker
   end
 
   // Record the line of a new slot
+  // Write B3's line into the free slot in every cycle, because only its active bit needs the late
+  // allocate decision. An inactive slot's line is never read.
   always_ff @(posedge clk) begin
     for (int s = 0; s < MISS_SLOTS; s++) begin
-      if (allocate && free_slot == SLOT_INDEX_BITS'(s)) begin
+      if (free_slot_select[s]) begin
         slot_set[s] <= allocate_set;
         slot_tag[s] <= allocate_tag;
         slot_surface[s] <= allocate_surface;
@@ -218,30 +270,51 @@ module hzm_miss_tracker
   end
 
   // Link waiting tests in arrival order per slot
+  // Start the free slot's list at the free entry in every cycle, so that an allocation needs no late
+  // enable here. An inactive slot's list is never read. Link the free entry behind the tail of the
+  // slot that B3 matches, parked or not, because a tail's link is read only after a later park,
+  // which writes it again.
+  always_comb begin
+    link_count = '0;
+    link_tail = '0;
+    for (int s = 0; s < MISS_SLOTS; s++) begin
+      if (match_select[s]) begin
+        link_count = link_count | slot_count[s];
+        link_tail = link_tail | slot_tail[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < MISS_SLOTS; s++) begin
-      if (replay_issue && replay_slot == SLOT_INDEX_BITS'(s)) begin
+      if (replay_issue && replay_select[s]) begin
         if (slot_count[s] == COUNT_BITS'(1)) begin
           slot_head[s] <= free_entry;
         end else begin
           slot_head[s] <= wait_next[replay_entry];
         end
       end
-      if (park && park_slot == SLOT_INDEX_BITS'(s)) begin
+      if (free_slot_select[s]) begin
+        slot_head[s] <= free_entry;
+        slot_tail[s] <= free_entry;
+      end
+      if (claim_select[s]) begin
         if (slot_count[s] == '0) begin
           slot_head[s] <= free_entry;
         end
         slot_tail[s] <= free_entry;
       end
     end
-    if (park && slot_count[park_slot] != '0) begin
-      wait_next[slot_tail[park_slot]] <= free_entry;
+    if (link_count != '0) begin
+      wait_next[link_tail] <= free_entry;
     end
   end
 
   // Store waiting tests
+  // Write B3's test into the free entry in every cycle, so that a park needs no late enable here.
+  // A free entry is never read.
   always_ff @(posedge clk) begin
-    if (park) begin
+    if (wait_space) begin
       wait_test[free_entry] <= park_test;
     end
   end
