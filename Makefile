@@ -1,0 +1,213 @@
+# Esposende-HZM build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+BUILD := $(CURDIR)/build
+RUNS := $(CURDIR)/runs
+FLOW := $(CURDIR)/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS := 8
+OPENROAD := openroad -threads $(THREADS) -no_splash -exit
+
+BANK := $(BUILD)/hzm_bank
+TOP := $(BUILD)/hzm_top
+BANK_SDC ?= $(FLOW)/sdc/hzm_bank.sdc
+TOP_SDC ?= $(FLOW)/sdc/hzm_top.sdc
+
+RTL_PACKAGE := rtl/hzm_pkg.sv
+RTL_LIB := $(sort $(wildcard rtl/lib/*.sv))
+RTL_BANK := $(sort $(wildcard rtl/bank/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+
+# Write a stage's input hash only when its content changes
+# A stage then reruns when what it reads changes, never because a file was merely touched.
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+# Run one OpenROAD stage and log its time
+define run_stage
+	@echo "running $(1)$(4) for $(2)"
+	@start=$$(date +%s); \
+	$(3) $(OPENROAD) $(FLOW)/scripts/$(1).tcl > $(dir $@)$(1)$(4).log 2>&1 \
+	  || { tail -20 $(dir $@)$(1)$(4).log; exit 1; }; \
+	echo "$$(date '+%Y-%m-%d %H:%M') $(2) $(1)$(4): $$(( $$(date +%s) - start )) s" >> $(BUILD)/flow_runs.txt
+endef
+
+# Synthesis
+ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(1)/orfs DESIGN_CONFIG=$(FLOW)/$(2)/config.mk SDC_FILE=$(3) CORNER=WC \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  do-yosys-canonicalize do-yosys
+
+define synthesize
+	@echo "synthesizing $(2)"
+	@rm -rf $(1)/orfs
+	@start=$$(date +%s); \
+	$(call ORFS_SYNTH,$(1),$(2),$(3)) > $(1)/1_synth.log 2>&1 || { tail -20 $(1)/1_synth.log; exit 1; }; \
+	cp $(1)/orfs/results/asap7/$(2)/base/1_2_yosys.v $(1)/1_synth.v; \
+	cp $(1)/orfs/reports/asap7/$(2)/base/synth_stat.txt $(1)/1_synth_stat.txt; \
+	echo "$$(date '+%Y-%m-%d %H:%M') $(2) 1_synth: $$(( $$(date +%s) - start )) s, $$(grep -E '^ +[0-9]+ +[0-9.Ee+]+ +cells' $(1)/1_synth_stat.txt | tail -1)" >> $(BUILD)/flow_runs.txt
+	@tail -1 $(BUILD)/flow_runs.txt
+endef
+
+# Partition views
+BANK_LEFS := $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BANK_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+BANK_ENV = DESIGN_NAME=hzm_bank BUILD_DIR=$(BANK) FLOW_DIR=$(FLOW) SDC_FILE=$(BANK_SDC) LIB_CORNER=SS \
+  MACRO_LEFS="$(BANK_LEFS)" MACRO_LIBS="$(BANK_LIBS)"
+
+# Top views
+TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK)/hzm_bank.lef
+TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK)/hzm_bank_SS.lib
+TOP_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
+  MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
+
+COMMON := $(FLOW)/scripts/common.tcl
+
+.PHONY: synth-bank floorplan-bank place-bank abstract-bank
+synth-bank: $(BANK)/1_synth.v
+floorplan-bank: $(BANK)/2_3_scan.odb
+place-bank: $(BANK)/3_place_report.txt
+abstract-bank: $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_FF.lib
+
+.PHONY: synth-top floorplan-top place-top groute-top
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_3_scan.odb
+place-top: $(TOP)/3_place_report.txt
+groute-top: $(TOP)/4_channels.txt
+
+# Partition synthesis
+$(BANK)/1_synth.inputs: $(RTL_PACKAGE) $(RTL_LIB) $(RTL_BANK) $(FLOW)/hzm_bank/config.mk \
+  $(FLOW)/synth/hzm_synth.tcl $(BANK_SDC) FORCE
+	$(call hash_inputs,$(call ORFS_SYNTH,$(BANK),hzm_bank,$(BANK_SDC)))
+$(BANK)/1_synth.v: $(BANK)/1_synth.inputs
+	$(call synthesize,$(BANK),hzm_bank,$(BANK_SDC))
+
+# Partition floorplan, grid and scan flops
+$(BANK)/2_1_floorplan.inputs: $(BANK)/1_synth.v $(FLOW)/scripts/bank_floorplan.tcl $(COMMON) $(BANK_LEFS) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/2_1_floorplan.odb: $(BANK)/2_1_floorplan.inputs
+	$(call run_stage,bank_floorplan,hzm_bank,$(BANK_ENV))
+
+$(BANK)/2_2_pdn.inputs: $(BANK)/2_1_floorplan.odb $(FLOW)/scripts/bank_pdn.tcl $(COMMON) $(BANK_SDC) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/2_2_pdn.odb: $(BANK)/2_2_pdn.inputs
+	$(call run_stage,bank_pdn,hzm_bank,$(BANK_ENV))
+
+$(BANK)/2_3_scan.inputs: $(BANK)/2_2_pdn.odb $(FLOW)/scripts/scan_swap.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/2_3_scan.odb: $(BANK)/2_3_scan.inputs
+	$(call run_stage,scan_swap,hzm_bank,$(BANK_ENV))
+
+# Partition placement
+$(BANK)/3_1_global_place.inputs: $(BANK)/2_3_scan.odb $(FLOW)/scripts/global_place.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/3_1_global_place.odb: $(BANK)/3_1_global_place.inputs
+	$(call run_stage,global_place,hzm_bank,$(BANK_ENV))
+
+$(BANK)/3_2_scan_chain.inputs: $(BANK)/3_1_global_place.odb $(FLOW)/scripts/scan_stitch.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/3_2_scan_chain.odb: $(BANK)/3_2_scan_chain.inputs
+	$(call run_stage,scan_stitch,hzm_bank,$(BANK_ENV))
+
+$(BANK)/3_3_resize.inputs: $(BANK)/3_2_scan_chain.odb $(FLOW)/scripts/resize.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/3_3_resize.odb: $(BANK)/3_3_resize.inputs
+	$(call run_stage,resize,hzm_bank,$(BANK_ENV))
+
+$(BANK)/3_place.inputs: $(BANK)/3_3_resize.odb $(FLOW)/scripts/detail_place.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/3_place.odb: $(BANK)/3_place.inputs
+	$(call run_stage,detail_place,hzm_bank,$(BANK_ENV))
+
+$(BANK)/3_place_report.inputs: $(BANK)/3_place.odb $(FLOW)/scripts/report_place.tcl \
+  $(FLOW)/scripts/layout_image.py $(COMMON) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/3_place_report.txt: $(BANK)/3_place_report.inputs
+	$(call run_stage,report_place,hzm_bank,$(BANK_ENV))
+	$(call layout_image,$(BANK)/3_place.def,$(BANK_LEFS),$(RUNS)/hzm_bank_place.png)
+
+# Partition abstract
+# Each corner is written in a session of its own, so a view never carries another corner's latencies.
+$(BANK)/abstract.inputs: $(BANK)/3_place.odb $(FLOW)/scripts/abstract.tcl $(COMMON) $(BANK_SDC) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_FF.lib &: $(BANK)/abstract.inputs
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=SS,_SS)
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=FF,_FF)
+
+# Top synthesis
+$(TOP)/1_synth.inputs: $(RTL_PACKAGE) $(RTL_LIB) $(RTL_BANK) $(RTL_TOP) $(FLOW)/hzm_top/config.mk \
+  $(FLOW)/synth/hzm_synth.tcl $(TOP_SDC) FORCE
+	$(call hash_inputs,$(call ORFS_SYNTH,$(TOP),hzm_top,$(TOP_SDC)))
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	$(call synthesize,$(TOP),hzm_top,$(TOP_SDC))
+
+# Top floorplan, grid and scan flops
+$(TOP)/2_1_floorplan.inputs: $(TOP)/1_synth.v $(FLOW)/scripts/top_floorplan.tcl $(COMMON) $(TOP_LEFS) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.inputs
+	$(call run_stage,top_floorplan,hzm_top,$(TOP_ENV))
+
+$(TOP)/2_2_pdn.inputs: $(TOP)/2_1_floorplan.odb $(FLOW)/scripts/top_pdn.tcl $(COMMON) $(TOP_SDC) $(TOP_LIBS) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.inputs
+	$(call run_stage,top_pdn,hzm_top,$(TOP_ENV))
+
+$(TOP)/2_3_scan.inputs: $(TOP)/2_2_pdn.odb $(FLOW)/scripts/scan_swap.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/2_3_scan.odb: $(TOP)/2_3_scan.inputs
+	$(call run_stage,scan_swap,hzm_top,$(TOP_ENV))
+
+# Top placement
+$(TOP)/3_1_global_place.inputs: $(TOP)/2_3_scan.odb $(FLOW)/scripts/global_place.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.inputs
+	$(call run_stage,global_place,hzm_top,$(TOP_ENV))
+
+$(TOP)/3_2_scan_chain.inputs: $(TOP)/3_1_global_place.odb $(FLOW)/scripts/scan_stitch.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/3_2_scan_chain.odb: $(TOP)/3_2_scan_chain.inputs
+	$(call run_stage,scan_stitch,hzm_top,$(TOP_ENV))
+
+$(TOP)/3_3_resize.inputs: $(TOP)/3_2_scan_chain.odb $(FLOW)/scripts/resize.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/3_3_resize.odb: $(TOP)/3_3_resize.inputs
+	$(call run_stage,resize,hzm_top,$(TOP_ENV))
+
+$(TOP)/3_place.inputs: $(TOP)/3_3_resize.odb $(FLOW)/scripts/detail_place.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/3_place.odb: $(TOP)/3_place.inputs
+	$(call run_stage,detail_place,hzm_top,$(TOP_ENV))
+
+$(TOP)/3_place_report.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/report_place.tcl \
+  $(FLOW)/scripts/layout_image.py $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/3_place_report.txt: $(TOP)/3_place_report.inputs
+	$(call run_stage,report_place,hzm_top,$(TOP_ENV))
+	$(call layout_image,$(TOP)/3_place.def,$(TOP_LEFS),$(RUNS)/hzm_top_place.png)
+
+# Top global route and channel use
+$(TOP)/4_groute.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/global_route.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/4_channels.txt: $(TOP)/4_groute.inputs
+	$(call run_stage,global_route,hzm_top,$(TOP_ENV))
+
+# Layout pictures
+define layout_image
+	@echo "drawing $(3)"
+	@LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2)" \
+	  DEF=$(1) PNG=$(3) klayout -zz -r $(FLOW)/scripts/layout_image.py
+endef
+
+# Models and bench
+.PHONY: model bench
+model:
+	bash model/run_models.sh
+
+bench:
+	signoff run signoff/hzm_top.toml --only lock,design,bench --out build/signoff-bench

@@ -1,0 +1,202 @@
+Floorplan
+=========
+
+Esposende-HZM is one row of blocks between the raster engine to the north and
+the L2 crossbar stop to the south: ``u_bank0``, a gap, ``u_bank1``, the top
+region, ``u_bank2``, a gap and ``u_bank3``. The banks are one hardened
+``hzm_bank`` placed four times, ``u_bank0`` and ``u_bank1`` in R0 and
+``u_bank2`` and ``u_bank3`` in MY, so that every bank's own east end faces the
+top region. A channel runs along the north and the south of every bank. Both
+outlines are computed by the floorplan scripts from the synthesized netlist,
+so they follow the RTL. The figures on this page come from the placement run
+listed under `Runs`_.
+
+The flow is ORFS through synthesis and then the project's own OpenROAD stages,
+each of which reads the previous stage's database:
+
+=====================  ==============================  ===============================
+Stage                  Script                          Result
+=====================  ==============================  ===============================
+synthesis              ``flow/synth/hzm_synth.tcl``    ``1_synth.v``
+floorplan and pins     ``bank_floorplan.tcl``,         ``2_1_floorplan.odb``
+                       ``top_floorplan.tcl``
+taps and grid          ``bank_pdn.tcl``,               ``2_2_pdn.odb``
+                       ``top_pdn.tcl``
+scan flops             ``scan_swap.tcl``               ``2_3_scan.odb``
+global placement       ``global_place.tcl``            ``3_1_global_place.odb``
+scan chains            ``scan_stitch.tcl``             ``3_2_scan_chain.odb``
+electrical repair      ``resize.tcl``                  ``3_3_resize.odb``
+detailed placement     ``detail_place.tcl``            ``3_place.odb``
+partition views        ``abstract.tcl``                ``hzm_bank.lef``,
+                                                       ``hzm_bank_SS.lib``,
+                                                       ``hzm_bank_FF.lib``
+top global route       ``global_route.tcl``            ``4_groute.odb``,
+                                                       ``4_channels.txt``
+=====================  ==============================  ===============================
+
+The Makefile keeps a hash of every stage's inputs (scripts, the previous
+database, constraints, views and settings) and reruns a stage only when that
+hash changes.
+
+Partition outline
+-----------------
+
+The core height is fixed and the width follows from area. The die is about
+80 um high and a channel of 10 um runs on either side of a bank, so the bank
+die is 60.48 um high (224 rows), with a core of 216 rows (58.32 um) inside a
+margin of 1.08 um. The core area is the cell area and the memory area over the
+starting utilization of 53%. The cell area counts every flop at the size of
+the scan flop that replaces it, because the swap comes before placement.
+
+==========================================  ===================
+Item                                        Value
+==========================================  ===================
+cells at first synthesis                    |bank_cells|
+cell area with scan flops                   |bank_cell_area|
+memories (4 x 68.1 + 4 x 280.9 um2)         1,396.0 um2
+core, (cells + memories) / 0.53             |bank_core|
+die                                         |bank_die|
+==========================================  ===================
+
+Partition memories
+------------------
+
+The four tag SRAMs (``fakeram_32x46``) line the north side and the four data
+SRAMs (``fakeregfile_128x64``) the south side, both flush with the core edge.
+The ways form two pairs. Each pair is mirrored about a logic column 16.2 um
+wide, the left memory in MY and the right one in R0, so that both memories'
+pin edges (all pins are on M4 at one side edge) face the column. The column
+of ways 0 and 1 is centered at a quarter of the core width, and that of ways 2
+and 3 at three quarters, with the tag pair above the data pair of the same
+ways. Memories are taken in the order of their instance names, which follows
+the way index.
+
+Rows are cut 2.16 um beside and 1.08 um above and below every memory. The
+space between a tag pair and the data pair below it (about 12 um) holds the
+lookup and test logic of those ways.
+
+Partition pins
+--------------
+
+===========  ==========================================================  =====
+Edge         Pins                                                        Layer
+===========  ==========================================================  =====
+north        ``req_*``, ``res_*``, ``clk``, ``rst_n``, ``scan_en``,      M5
+             ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+south        ``lb_*``, ``fb_*``                                          M5
+===========  ==========================================================  =====
+
+Pins are at least two M5 tracks apart, and their order along each edge is
+chosen by the pin placer.
+
+Partition grid
+--------------
+
+============  =========  ========  ===========================================
+Layer         Width      Pitch     Use
+============  =========  ========  ===========================================
+M1, M2        0.018 um   0.54 um   cell rails
+M5            0.12 um    5.4 um    straps, also joining the memories' M4 rails
+M6            0.288 um   5.4 um    straps
+M7            0.544 um   10.8 um   straps, which are the partition's VDD and
+                                   VSS pins
+============  =========  ========  ===========================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the
+tool's default places the V6 cuts closer than the deck allows. Signals route
+on M1 to M6. Taps (``TAPCELL_ASAP7_75t_R``) are placed in a checkerboard 25 um
+apart, and every row piece ends in a tap, so the short rows beside the
+memories are tapped at both ends. Row pieces narrower than 5.4 um are removed,
+because no M5 strap would reach their rails.
+
+Top outline
+-----------
+
+The banks are read from their abstract. The die height is the bank height with
+a channel of 38 rows (10.26 um, of which one empty row lies at the die edge) on
+either side. The gaps between ``u_bank0`` and ``u_bank1`` and between
+``u_bank2`` and ``u_bank3`` are 8.1 um. They carry no bus, and leave room for
+routes from the north channel to the south channel. The top region spans the
+full die height between ``u_bank1`` and ``u_bank2``, and its width is the top's
+cell area and memory area over the starting utilization of 50%. All of the
+top's cells are counted in the top region, although the channel registers and
+clamps are placed in the channels.
+
+==========================================  ===================
+Item                                        Value
+==========================================  ===================
+top cells at first synthesis                |top_cells|
+top cell area with scan flops               |top_cell_area|
+staging SRAMs (2 x 1,556.1 um2)             3,112.2 um2
+top region width, area / 0.50 / die height  |top_width|
+die, 4 banks + 2 gaps + top region          |top_die|
+==========================================  ===================
+
+The two staging SRAMs (``fakeram7_64x256``) sit on the south edge of the top
+region, mirrored about a logic column of 24.3 um in its middle, so that both
+pin edges face the AXI logic between them.
+
+Top pins
+--------
+
+===================================  =========================================  ==========
+Pins                                 Place                                      Layer
+===================================  =========================================  ==========
+``req_*``, ``res_*``                 north edge over the top region, 4 um in    M3, M5
+                                     from its sides
+``clk``, ``rst_n``                   north edge, the 4 um just west of the      M3, M5
+                                     request pins
+``axi_*``                            south edge over the top region             M3, M5
+``scan_*``, ``test_mode``            west edge, in the south channel            M4
+``pm_*``                             west edge, in the north channel            M4
+===================================  =========================================  ==========
+
+The west edge is taken by ``u_bank0`` between the channels, so the
+power-management and test pins use the channels' ends.
+
+Top grid and bumps
+------------------
+
+The cell rails and the M5, M6 and M7 straps of the top have the partition's
+sizes and carry VDD and VSS, so the cells in the channels and the top region
+are all on VDD. M8 and M9 form a mesh of 1.6 um straps, 8.4 um apart, that
+carries VDD, VSS and VDD_HZ side by side over the whole die. VDD therefore
+runs on M8 over the banks between VDD_HZ and VSS, and reaches the channel
+cells over many parallel straps rather than along the channels alone. VDD_HZ
+also crosses the top region, which joins the two pairs of banks. Every bank's
+VDD pin is connected to VDD_HZ and its VSS pin to VSS, and its M7 pins meet
+the M8 straps of the same net. The vias between M8 and M9 use a cut pitch of
+0.114 um, and those between M6 and M7 the partition's cut pitch.
+
+Bumps are on a 50 um grid of two rows, 25 um above and below the die's middle,
+and as many columns as fit the die width less 30 um at each end. Power and VSS
+alternate in a checkerboard. A power bump over the top region is VDD, and any
+other is VDD_HZ. Each bump feeds the M9 straps of its net that lie under its
+16 um pad, at five points along each strap. ``top_pdn.tcl`` writes these feed
+points as ``[power] sources`` to ``build/hzm_top/bumps.toml``, and the bump
+list to ``build/hzm_top/bumps.txt``.
+
+=========  ==================
+Net        Bumps
+=========  ==================
+VDD        |bumps_vdd|
+VDD_HZ     |bumps_vdd_hz|
+VSS        |bumps_vss|
+=========  ==================
+
+Channel use
+-----------
+
+``global_route.tcl`` routes the placed top on M2 to M7 and counts, for every
+bank's north and south channel, the nets that cross a vertical cut through the
+channel every 5 um. The busiest cut of each channel is compared with the
+channel's horizontal tracks on M2, M4 and M6, and with those on M4 and M6
+alone. The limit is 60% of the tracks. Nets of more than 500 pins are not
+routed at this stage, because the clocks have no tree yet.
+
+|channel_table|
+
+Runs
+----
+
+|runs_table|

@@ -1,0 +1,89 @@
+# hzm_top floorplan
+
+source $::env(FLOW_DIR)/scripts/common.tcl
+read_physical_views
+read_timing_views
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design hzm_top
+set block [ord::get_db_block]
+
+# Measure the top's own cell and memory area
+lassign [synthesized_area] cell_area memory_area
+puts [format "top cell area %.1f um2, memory area %.1f um2" $cell_area $memory_area]
+
+# Size the die
+# The height is the partition's with a 10 um channel on either side, in whole rows, and the top region takes the
+# top's cells and memories at the starting utilization.
+# One empty row at the north and south die edges keeps the edge rails' vias inside the die.
+set banks [instances_of hzm_bank]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / 1000.0}]
+set bank_height [expr {[$bank_master getHeight] / 1000.0}]
+set row 0.27
+set channel [expr {38 * $row}]
+set die_height [expr {$bank_height + 2 * $channel}]
+set utilization 0.50
+set top_width [expr {($cell_area + $memory_area) / $utilization / $die_height}]
+set top_width [expr {ceil($top_width / 0.54) * 0.54}]
+set gap 8.1
+set die_width [expr {4 * $bank_width + 2 * $gap + $top_width}]
+puts [format "die %.2f x %.2f um, top region %.2f um wide, banks %.2f x %.2f um" \
+  $die_width $die_height $top_width $bank_width $bank_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row $die_width [expr {$die_height - $row}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the partitions
+# Banks east of the top region are mirrored, so every bank's own east end faces the top region.
+set top_west [expr {2 * $bank_width + $gap}]
+set top_east [expr {$top_west + $top_width}]
+set bank_x [list 0 [expr {$bank_width + $gap}] $top_east [expr {$top_east + $bank_width + $gap}]]
+set bank_y [format %.3f $channel]
+foreach inst $banks x $bank_x orientation {R0 R0 MY MY} {
+  place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $bank_y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Place the staging memories
+# The pair sits on the top region's south edge, mirrored about a logic column that faces both pin edges.
+# The column's M3, M5 and M7 tracks take the pair's 1,046 pins at about 35%.
+set memories [instances_of fakeram7_64x256]
+set column_width 48.6
+place_pair $memories [expr {($top_west + $top_east) / 2}] $row $column_width
+foreach inst $memories {
+  $inst setPlacementStatus FIRM
+}
+
+# Group the ports by interface
+set groups [dict create north {} clock {} south {} west_test {} west_power {}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch -glob $name {
+    req_* - res_* {dict lappend groups north $name}
+    clk - rst_n {dict lappend groups clock $name}
+    axi_* {dict lappend groups south $name}
+    pm_* {dict lappend groups west_power $name}
+    default {dict lappend groups west_test $name}
+  }
+}
+
+# Place ports
+# Request and result ports sit over the top region with the clock and reset beside them, AXI below it.
+# Power management and test ports use the west edge where it meets the north and south channels.
+set north_span "[format %.2f [expr {$top_west + 4}]]-[format %.2f [expr {$top_east - 4}]]"
+set clock_span "[format %.2f [expr {$top_west - 4}]]-[format %.2f $top_west]"
+set_io_pin_constraint -pin_names [dict get $groups north] -region top:$north_span
+set_io_pin_constraint -pin_names [dict get $groups clock] -region top:$clock_span
+set_io_pin_constraint -pin_names [dict get $groups south] -region bottom:$north_span
+set_io_pin_constraint -pin_names [dict get $groups west_test] \
+  -region left:0.5-[format %.2f [expr {$channel - 0.5}]]
+set_io_pin_constraint -pin_names [dict get $groups west_power] \
+  -region left:[format %.2f [expr {$die_height - $channel + 0.5}]]-[format %.2f [expr {$die_height - 0.5}]]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+
+dict for {group names} $groups {
+  puts "$group pins [llength $names]"
+}
+save_stage 2_1_floorplan

@@ -1,0 +1,125 @@
+# Esposende-HZM top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Read alone, as place and route does, this file defines every clock and leaves test_mode and scan_en free, so that
+# repair covers the shift paths too. A sign-off mode sets its case analysis and its clocks first, then sources it.
+if {![info exists clocks]} {
+    set clocks {clk pm_clk scan_clk}
+}
+set functional [expr {"clk" in $clocks}]
+set shifting [expr {"scan_clk" in $clocks}]
+
+# Create the clocks
+if {$functional} {
+    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name pm_clk -period 20000 [get_ports pm_clk]
+}
+if {$shifting} {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate them once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Separate functional and shift clocks
+# clk and pm_clk reach every register through a scan clock mux that passes scan_clk instead while test_mode is 1,
+# so no path is ever launched by one side and captured by the other.
+if {$functional && $shifting} {
+    set_clock_groups -logically_exclusive -group {clk pm_clk} -group {scan_clk}
+}
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The staging SRAM has a typical view alone, so it gets twice the derate of the kit's cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+if {$functional} {
+    set outside [at_mean_arrival clk]
+
+    # Request and result ports
+    set raster_inputs [get_ports -filter "direction == input" {req_* res_*}]
+    set raster_outputs [get_ports -filter "direction == output" {req_* res_*}]
+    set_input_delay {*}$outside -max 400 $raster_inputs
+    set_input_delay {*}$outside -min 0 $raster_inputs
+    set_output_delay {*}$outside -max 400 $raster_outputs
+    set_output_delay {*}$outside -min 0 $raster_outputs
+
+    # AXI master
+    set axi_inputs [get_ports -filter "direction == input" axi_*]
+    set axi_outputs [get_ports -filter "direction == output" axi_*]
+    set_input_delay {*}$outside -max 550 $axi_inputs
+    set_input_delay {*}$outside -min 0 $axi_inputs
+    set_output_delay {*}$outside -max 550 $axi_outputs
+    set_output_delay {*}$outside -min 0 $axi_outputs
+
+    # Scan outputs in mission mode
+    # Nothing samples scan_out outside shift, and the far banks' chains cross the whole die to reach it, so only its
+    # hold is checked against clk.
+    if {!$shifting} {
+        set_output_delay {*}$outside 0 [get_ports scan_out*]
+        set_false_path -setup -to [get_ports scan_out*]
+    }
+
+    # Power-management handshake
+    # The chip's power controller may sit far off on its own branch of pm_clk, so pm_off_req gets half of the 20 ns
+    # period outside. pm_off_ack and pm_pwr_req also fall straight from pm_rst_n, and that path's 1 ns bound counts
+    # their output delay, so they leave 600 ps outside and 400 ps for the gate at the pins.
+    set outside [at_mean_arrival pm_clk]
+    set_input_delay {*}$outside -max 10000 [get_ports pm_off_req]
+    set_input_delay {*}$outside -min 0 [get_ports pm_off_req]
+    set_output_delay {*}$outside -max 600 [get_ports {pm_off_ack pm_pwr_req}]
+    set_output_delay {*}$outside -min 0 [get_ports {pm_off_ack pm_pwr_req}]
+
+    # Bound the crossings between clk and pm_clk
+    # Every functional path between the two clocks ends in a synchronizer, and the scan links between them carry
+    # data only in shift, so each is held to 1 ns of its own delay with no hold check, since the clocks have no phase
+    # relation.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pm_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pm_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pm_clk]
+    set_false_path -hold -from [get_clocks pm_clk] -to [get_clocks clk]
+}
+
+# Shift ports
+# While shifting, the tester reaches the ports through the chip's test access logic, which is given 4 ns of the
+# 10 ns shift period on each side. Every data port is timed to scan_clk in shift mode, and the scan ports and test
+# controls alone when the functional clocks exist too.
+if {$shifting} {
+    set outside [at_mean_arrival scan_clk]
+    if {$functional} {
+        set test_inputs [get_ports {scan_in* scan_en}]
+        set test_outputs [get_ports scan_out*]
+
+        # test_mode changes only while every clock is stopped, and it also selects the clocks at the scan clock
+        # muxes, so place and route leaves its paths untimed rather than see gating checks on the muxes.
+        set_false_path -from [get_ports test_mode]
+    } else {
+        set test_inputs [get_ports -filter "direction == input" {req_* res_* axi_* pm_off_req scan_in*}]
+        set test_outputs [all_outputs]
+    }
+    set_input_delay {*}$outside -max 4000 -add_delay $test_inputs
+    set_input_delay {*}$outside -min 0 -add_delay $test_inputs
+    set_output_delay {*}$outside -max 4000 -add_delay $test_outputs
+    set_output_delay {*}$outside -min 0 -add_delay $test_outputs
+}
+
+# Bound the asynchronous inputs
+# The resets and the supply acknowledge have no clock. Each enters a synchronizer, and the resets also clear the
+# port handshakes at once, so each is held to 1 ns of its own delay with no hold check.
+set asynchronous [get_ports {rst_n pm_rst_n pm_pwr_ack}]
+set_max_delay 1000 -ignore_clock_latency -from $asynchronous
+set_false_path -hold -from $asynchronous
