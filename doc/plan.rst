@@ -448,11 +448,13 @@ cycle on R and on W, well under one.
 Sizes
 ~~~~~
 
-``MISS_SLOTS`` is 8 (4 to 16 are acceptable, and the 4-bit slot field allows
-16). At the peak miss rate of one per nine cycles, eight slots cover a slot
-lifetime of 72 cycles. About 14 of them are spent in the bank and the top
-(line bus, AR, fill beats and replay), which leaves about 58 cycles for the
-L2 read. The reorder buffer has 64 groups, which at 8/9 group a cycle also
+``MISS_SLOTS`` is 12 (4 to 16 are acceptable, and the 4-bit slot field
+allows 16). The plan started from 8, and 12 was chosen from the first
+synthesis counts because it comes nearest the 24,000-cell estimate (see the
+partition sizing record in ``runs/``). At the peak miss rate of one per nine
+cycles, 12 slots cover a slot lifetime of 108 cycles. About 14 of them are
+spent in the bank and the top (line bus, AR, fill beats and replay), which
+leaves about 94 cycles for the L2 read. Eight slots would leave 58. The reorder buffer has 64 groups, which at 8/9 group a cycle also
 covers 72 cycles of head-of-line wait.
 
 The cell estimates rest on the register bits below, from the interface

@@ -274,8 +274,13 @@ module hzm_axi_wr
         pending_line[b][pending_tail[b]] <= {line_data[b][LBA_TAG +: TAG_BITS], line_data[b][LBA_SET +: SET_BITS]};
         pending_surface[b][pending_tail[b]] <= line_data[b][LBA_SURFACE +: 2];
       end
-      if (accept_data[b]) begin
-        assembly[b][64*beat[b] +: 64] <= line_data[b];
+
+      // Write each beat through a fixed slice. Yosys turns a slice at 64*beat into a shift by a negative amount,
+      // and Verilator misreads that shift in the Verilog that Yosys writes back.
+      for (int i = 0; i < 4; i++) begin
+        if (accept_data[b] && beat[b] == 2'(i)) begin
+          assembly[b][64*i +: 64] <= line_data[b];
+        end
       end
     end
   end
