@@ -35,7 +35,7 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Scan ports outside shift, held to hold alone
+# Scan ports outside shift, checked for hold alone
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bank_off"]
@@ -111,6 +111,7 @@ what = "constant_output"
 names = ["axi_wlast"]
 reason = "the only beat of every write is its last"
 
+# Unread AXI fields
 [[allow]]
 what = "unread_input"
 names = ["axi_bid[0]", "axi_bid[1]", "axi_bid[2]", "axi_bid[3]"]
@@ -171,10 +172,11 @@ sources.VDD = [
   ["M9", 580.600, 7.500], ["M9", 580.600, 11.500], ["M9", 580.600, 15.500], ["M9", 580.600, 19.500], ["M9", 580.600, 23.500], ["M9", 572.200, 7.500], ["M9", 572.200, 11.500], ["M9", 572.200, 15.500], ["M9", 572.200, 19.500], ["M9", 572.200, 23.500],
 ]
 sources.VDD_HZ = [
-  ["M9", 31.800, 57.500], ["M9", 31.800, 61.500], ["M9", 31.800, 65.500], ["M9", 31.800, 69.500], ["M9", 31.800, 73.500], ["M9", 23.400, 57.500], ["M9", 23.400, 61.500], ["M9", 23.400, 65.500], ["M9", 23.400, 69.500], ["M9", 23.400, 73.500],
-  ["M9", 82.200, 7.500], ["M9", 82.200, 11.500], ["M9", 82.200, 15.500], ["M9", 82.200, 19.500], ["M9", 82.200, 23.500], ["M9", 73.800, 7.500], ["M9", 73.800, 11.500], ["M9", 73.800, 15.500], ["M9", 73.800, 19.500], ["M9", 73.800, 23.500],
-  ["M9", 132.600, 57.500], ["M9", 132.600, 61.500], ["M9", 132.600, 65.500], ["M9", 132.600, 69.500], ["M9", 132.600, 73.500], ["M9", 124.200, 57.500], ["M9", 124.200, 61.500], ["M9", 124.200, 65.500], ["M9", 124.200, 69.500], ["M9", 124.200, 73.500],
-  ["M9", 174.600, 7.500], ["M9", 174.600, 11.500], ["M9", 174.600, 15.500], ["M9", 174.600, 19.500], ["M9", 174.600, 23.500], ["M9", 225.000, 57.500], ["M9", 225.000, 61.500], ["M9", 225.000, 65.500], ["M9", 225.000, 69.500], ["M9", 225.000, 73.500],
+  ["M9", 23.400, 57.500], ["M9", 23.400, 61.500], ["M9", 23.400, 65.500], ["M9", 23.400, 69.500], ["M9", 23.400, 73.500], ["M9", 15.000, 57.500], ["M9", 15.000, 61.500], ["M9", 15.000, 65.500], ["M9", 15.000, 69.500], ["M9", 15.000, 73.500],
+  ["M9", 73.800, 7.500], ["M9", 73.800, 11.500], ["M9", 73.800, 15.500], ["M9", 73.800, 19.500], ["M9", 73.800, 23.500], ["M9", 65.400, 7.500], ["M9", 65.400, 11.500], ["M9", 65.400, 15.500], ["M9", 65.400, 19.500], ["M9", 65.400, 23.500],
+  ["M9", 124.200, 57.500], ["M9", 124.200, 61.500], ["M9", 124.200, 65.500], ["M9", 124.200, 69.500], ["M9", 124.200, 73.500], ["M9", 115.800, 57.500], ["M9", 115.800, 61.500], ["M9", 115.800, 65.500], ["M9", 115.800, 69.500], ["M9", 115.800, 73.500],
+  ["M9", 174.600, 7.500], ["M9", 174.600, 11.500], ["M9", 174.600, 15.500], ["M9", 174.600, 19.500], ["M9", 174.600, 23.500], ["M9", 166.200, 7.500], ["M9", 166.200, 11.500], ["M9", 166.200, 15.500], ["M9", 166.200, 19.500], ["M9", 166.200, 23.500],
+  ["M9", 225.000, 57.500], ["M9", 225.000, 61.500], ["M9", 225.000, 65.500], ["M9", 225.000, 69.500], ["M9", 225.000, 73.500], ["M9", 216.600, 57.500], ["M9", 216.600, 61.500], ["M9", 216.600, 65.500], ["M9", 216.600, 69.500], ["M9", 216.600, 73.500],
   ["M9", 275.400, 7.500], ["M9", 275.400, 11.500], ["M9", 275.400, 15.500], ["M9", 275.400, 19.500], ["M9", 275.400, 23.500], ["M9", 267.000, 7.500], ["M9", 267.000, 11.500], ["M9", 267.000, 15.500], ["M9", 267.000, 19.500], ["M9", 267.000, 23.500],
   ["M9", 325.800, 57.500], ["M9", 325.800, 61.500], ["M9", 325.800, 65.500], ["M9", 325.800, 69.500], ["M9", 325.800, 73.500], ["M9", 317.400, 57.500], ["M9", 317.400, 61.500], ["M9", 317.400, 65.500], ["M9", 317.400, 69.500], ["M9", 317.400, 73.500],
   ["M9", 628.200, 57.500], ["M9", 628.200, 61.500], ["M9", 628.200, 65.500], ["M9", 628.200, 69.500], ["M9", 628.200, 73.500], ["M9", 619.800, 57.500], ["M9", 619.800, 61.500], ["M9", 619.800, 65.500], ["M9", 619.800, 69.500], ["M9", 619.800, 73.500],
@@ -191,12 +193,12 @@ sources.VSS = [
   ["M9", 129.800, 7.500], ["M9", 129.800, 11.500], ["M9", 129.800, 15.500], ["M9", 129.800, 19.500], ["M9", 129.800, 23.500], ["M9", 121.400, 7.500], ["M9", 121.400, 11.500], ["M9", 121.400, 15.500], ["M9", 121.400, 19.500], ["M9", 121.400, 23.500],
   ["M9", 180.200, 57.500], ["M9", 180.200, 61.500], ["M9", 180.200, 65.500], ["M9", 180.200, 69.500], ["M9", 180.200, 73.500], ["M9", 171.800, 57.500], ["M9", 171.800, 61.500], ["M9", 171.800, 65.500], ["M9", 171.800, 69.500], ["M9", 171.800, 73.500],
   ["M9", 230.600, 7.500], ["M9", 230.600, 11.500], ["M9", 230.600, 15.500], ["M9", 230.600, 19.500], ["M9", 230.600, 23.500], ["M9", 222.200, 7.500], ["M9", 222.200, 11.500], ["M9", 222.200, 15.500], ["M9", 222.200, 19.500], ["M9", 222.200, 23.500],
-  ["M9", 281.000, 57.500], ["M9", 281.000, 61.500], ["M9", 281.000, 65.500], ["M9", 281.000, 69.500], ["M9", 281.000, 73.500], ["M9", 272.600, 57.500], ["M9", 272.600, 61.500], ["M9", 272.600, 65.500], ["M9", 272.600, 69.500], ["M9", 272.600, 73.500],
-  ["M9", 331.400, 7.500], ["M9", 331.400, 11.500], ["M9", 331.400, 15.500], ["M9", 331.400, 19.500], ["M9", 331.400, 23.500], ["M9", 323.000, 7.500], ["M9", 323.000, 11.500], ["M9", 323.000, 15.500], ["M9", 323.000, 19.500], ["M9", 323.000, 23.500],
-  ["M9", 381.800, 57.500], ["M9", 381.800, 61.500], ["M9", 381.800, 65.500], ["M9", 381.800, 69.500], ["M9", 381.800, 73.500], ["M9", 373.400, 57.500], ["M9", 373.400, 61.500], ["M9", 373.400, 65.500], ["M9", 373.400, 69.500], ["M9", 373.400, 73.500],
-  ["M9", 432.200, 7.500], ["M9", 432.200, 11.500], ["M9", 432.200, 15.500], ["M9", 432.200, 19.500], ["M9", 432.200, 23.500], ["M9", 423.800, 7.500], ["M9", 423.800, 11.500], ["M9", 423.800, 15.500], ["M9", 423.800, 19.500], ["M9", 423.800, 23.500],
-  ["M9", 482.600, 57.500], ["M9", 482.600, 61.500], ["M9", 482.600, 65.500], ["M9", 482.600, 69.500], ["M9", 482.600, 73.500], ["M9", 474.200, 57.500], ["M9", 474.200, 61.500], ["M9", 474.200, 65.500], ["M9", 474.200, 69.500], ["M9", 474.200, 73.500],
-  ["M9", 524.600, 7.500], ["M9", 524.600, 11.500], ["M9", 524.600, 15.500], ["M9", 524.600, 19.500], ["M9", 524.600, 23.500], ["M9", 575.000, 57.500], ["M9", 575.000, 61.500], ["M9", 575.000, 65.500], ["M9", 575.000, 69.500], ["M9", 575.000, 73.500],
+  ["M9", 272.600, 57.500], ["M9", 272.600, 61.500], ["M9", 272.600, 65.500], ["M9", 272.600, 69.500], ["M9", 272.600, 73.500], ["M9", 323.000, 7.500], ["M9", 323.000, 11.500], ["M9", 323.000, 15.500], ["M9", 323.000, 19.500], ["M9", 323.000, 23.500],
+  ["M9", 373.400, 57.500], ["M9", 373.400, 61.500], ["M9", 373.400, 65.500], ["M9", 373.400, 69.500], ["M9", 373.400, 73.500], ["M9", 365.000, 57.500], ["M9", 365.000, 61.500], ["M9", 365.000, 65.500], ["M9", 365.000, 69.500], ["M9", 365.000, 73.500],
+  ["M9", 423.800, 7.500], ["M9", 423.800, 11.500], ["M9", 423.800, 15.500], ["M9", 423.800, 19.500], ["M9", 423.800, 23.500], ["M9", 415.400, 7.500], ["M9", 415.400, 11.500], ["M9", 415.400, 15.500], ["M9", 415.400, 19.500], ["M9", 415.400, 23.500],
+  ["M9", 474.200, 57.500], ["M9", 474.200, 61.500], ["M9", 474.200, 65.500], ["M9", 474.200, 69.500], ["M9", 474.200, 73.500], ["M9", 465.800, 57.500], ["M9", 465.800, 61.500], ["M9", 465.800, 65.500], ["M9", 465.800, 69.500], ["M9", 465.800, 73.500],
+  ["M9", 524.600, 7.500], ["M9", 524.600, 11.500], ["M9", 524.600, 15.500], ["M9", 524.600, 19.500], ["M9", 524.600, 23.500], ["M9", 516.200, 7.500], ["M9", 516.200, 11.500], ["M9", 516.200, 15.500], ["M9", 516.200, 19.500], ["M9", 516.200, 23.500],
+  ["M9", 575.000, 57.500], ["M9", 575.000, 61.500], ["M9", 575.000, 65.500], ["M9", 575.000, 69.500], ["M9", 575.000, 73.500], ["M9", 566.600, 57.500], ["M9", 566.600, 61.500], ["M9", 566.600, 65.500], ["M9", 566.600, 69.500], ["M9", 566.600, 73.500],
   ["M9", 625.400, 7.500], ["M9", 625.400, 11.500], ["M9", 625.400, 15.500], ["M9", 625.400, 19.500], ["M9", 625.400, 23.500], ["M9", 617.000, 7.500], ["M9", 617.000, 11.500], ["M9", 617.000, 15.500], ["M9", 617.000, 19.500], ["M9", 617.000, 23.500],
   ["M9", 675.800, 57.500], ["M9", 675.800, 61.500], ["M9", 675.800, 65.500], ["M9", 675.800, 69.500], ["M9", 675.800, 73.500], ["M9", 667.400, 57.500], ["M9", 667.400, 61.500], ["M9", 667.400, 65.500], ["M9", 667.400, 69.500], ["M9", 667.400, 73.500],
   ["M9", 726.200, 7.500], ["M9", 726.200, 11.500], ["M9", 726.200, 15.500], ["M9", 726.200, 19.500], ["M9", 726.200, 23.500], ["M9", 717.800, 7.500], ["M9", 717.800, 11.500], ["M9", 717.800, 15.500], ["M9", 717.800, 19.500], ["M9", 717.800, 23.500],

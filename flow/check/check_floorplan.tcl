@@ -14,6 +14,7 @@ set chain_limit 1500
 set passed 0
 set failed 0
 
+# Count and print one result
 proc report {name ok detail} {
   global passed failed
   if {$ok} {
@@ -25,8 +26,9 @@ proc report {name ok detail} {
   }
 }
 
-proc um {dbu} {
-  return [expr {$dbu / 1000.0}]
+proc um {length} {
+  global dbu
+  return [expr {double($length) / $dbu}]
 }
 
 proc read_text {path} {
@@ -89,6 +91,7 @@ proc port_x {bterm} {
 
 # Edge of a macro that holds its signal pins
 proc pin_edge {inst} {
+  global dbu
   set box [$inst getBBox]
   set west 0
   set east 0
@@ -98,9 +101,9 @@ proc pin_edge {inst} {
       continue
     }
     set pin [$iterm getBBox]
-    if {[$pin xMin] - [$box xMin] < 1000} {
+    if {[$pin xMin] - [$box xMin] < $dbu} {
       incr west
-    } elseif {[$box xMax] - [$pin xMax] < 1000} {
+    } elseif {[$box xMax] - [$pin xMax] < $dbu} {
       incr east
     } else {
       incr other
@@ -169,6 +172,7 @@ if {[catch {read_db $placed_db} message]} {
   exit 1
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set start_db [odb::dbDatabase_create]
 if {[catch {odb::read_db $start_db $build_dir/2_1_floorplan.odb} message]} {
@@ -219,18 +223,23 @@ report halo_setting [expr {$halo_x > 0 && $halo_y > 0}] \
   "[dict get $target grid_script] keeps $halo_x um beside and $halo_y um above and below each macro"
 
 set macros {}
+set bank_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
+  if {[[$inst getMaster] getName] eq "hzm_bank"} {
+    lappend bank_names [$inst getName]
+  }
 }
+set bank_names [lsort -dictionary $bank_names]
 set intruders {}
 foreach macro $macros {
   set box [$macro getBBox]
-  set x0 [expr {[$box xMin] - round($halo_x * 1000)}]
-  set x1 [expr {[$box xMax] + round($halo_x * 1000)}]
-  set y0 [expr {[$box yMin] - round($halo_y * 1000)}]
-  set y1 [expr {[$box yMax] + round($halo_y * 1000)}]
+  set x0 [expr {[$box xMin] - round($halo_x * $dbu)}]
+  set x1 [expr {[$box xMax] + round($halo_x * $dbu)}]
+  set y0 [expr {[$box yMin] - round($halo_y * $dbu)}]
+  set y1 [expr {[$box yMax] + round($halo_y * $dbu)}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
@@ -250,11 +259,9 @@ if {$design eq "hzm_bank"} {
   set sides {{lb_* south} {fb_* south} {* north}}
   set region_span {}
 } else {
-  set bank_boxes [lmap inst [lsort -dictionary [lmap inst $macros {
-    if {[[$inst getMaster] getName] ne "hzm_bank"} continue
-    $inst getName
-  }]] {[$block findInst $inst] getBBox}]
-  set region_span [list [um [[lindex $bank_boxes 1] xMax]] [um [[lindex $bank_boxes 2] xMin]]]
+  set west_box [[$block findInst [lindex $bank_names 1]] getBBox]
+  set east_box [[$block findInst [lindex $bank_names 2]] getBBox]
+  set region_span [list [um [$west_box xMax]] [um [$east_box xMin]]]
   set sides {{req_* north_mid} {res_* north_mid} {clk north_mid} {rst_n north_mid} {axi_* south_mid} {pm_* west} {* west}}
 }
 set misplaced {}
@@ -294,10 +301,7 @@ foreach macro $macros {
   set orient [$macro getOrient]
   set center [expr {([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2}]
   if {[$master getName] eq "hzm_bank"} {
-    set rank [lsearch [lsort -dictionary [lmap inst $macros {
-      if {[[$inst getMaster] getName] ne "hzm_bank"} continue
-      $inst getName
-    }]] [$macro getName]]
+    set rank [lsearch $bank_names [$macro getName]]
     set wanted_orient [expr {$rank < 2 ? "R0" : "MY"}]
     if {$orient ne $wanted_orient} {
       lappend wrong "[$macro getName] $orient, not $wanted_orient"

@@ -4,10 +4,11 @@ source /opt/signoff/sdc.tcl
 
 # Read alone, as place and route does, this file leaves scan_en free and times every path at clk's period. The
 # shift clock arrives on the same pin ten times slower, so that also covers the scan paths. A sign-off mode sets
-# its case analysis and names its clock first, then sources it.
-if {![info exists clock]} {
-    set clock clk
+# its case analysis and its name first, then sources it.
+if {![info exists sdc_mode]} {
+    set sdc_mode implementation
 }
+set clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "clk"}]
 
 # Create the clock
 set period [dict get {clk 1000 scan_clk 10000} $clock]
@@ -44,3 +45,11 @@ set_input_delay {*}$outside -max 600 $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Relax the scan enable
+# scan_en switches between shift and capture at scan_clk's rate, so place and route gives its paths ten clk cycles
+# instead of buffering its whole fanout for one. Every sign-off mode holds it constant.
+if {$sdc_mode eq "implementation"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
+}

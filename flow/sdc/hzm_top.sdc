@@ -3,12 +3,12 @@
 source /opt/signoff/sdc.tcl
 
 # Read alone, as place and route does, this file defines every clock and leaves test_mode and scan_en free, so that
-# repair covers the shift paths too. A sign-off mode sets its case analysis and its clocks first, then sources it.
-if {![info exists clocks]} {
-    set clocks {clk pm_clk scan_clk}
+# repair covers the shift paths too. A sign-off mode sets its case analysis and its name first, then sources it.
+if {![info exists sdc_mode]} {
+    set sdc_mode implementation
 }
-set functional [expr {"clk" in $clocks}]
-set shifting [expr {"scan_clk" in $clocks}]
+set functional [expr {$sdc_mode ne "shift"}]
+set shifting [expr {$sdc_mode in {shift implementation}}]
 
 # Create the clocks
 if {$functional} {
@@ -47,6 +47,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
+# Ports on clk
 if {$functional} {
     set outside [at_mean_arrival clk]
 
@@ -73,7 +74,10 @@ if {$functional} {
         set_output_delay {*}$outside 0 [get_ports scan_out*]
         set_false_path -setup -to [get_ports scan_out*]
     }
+}
 
+# Ports on pm_clk
+if {$functional} {
     # Power-management handshake
     # The chip's power controller may sit far off on its own branch of pm_clk, so pm_off_req gets half of the 20 ns
     # period outside. pm_off_ack and pm_pwr_req also fall straight from pm_rst_n, and that path's 1 ns bound counts
@@ -94,19 +98,15 @@ if {$functional} {
     set_false_path -hold -from [get_clocks pm_clk] -to [get_clocks clk]
 }
 
-# Shift ports
+# Ports on scan_clk
 # While shifting, the tester reaches the ports through the chip's test access logic, which is given 4 ns of the
-# 10 ns shift period on each side. Every data port is timed to scan_clk in shift mode, and the scan ports and test
-# controls alone when the functional clocks exist too.
+# 10 ns shift period on each side. Shift mode times every data port to scan_clk, and place and route, which also
+# has the functional clocks, only the scan ports and the test controls.
 if {$shifting} {
     set outside [at_mean_arrival scan_clk]
     if {$functional} {
-        set test_inputs [get_ports {scan_in* scan_en}]
+        set test_inputs [get_ports {scan_in* scan_en test_mode}]
         set test_outputs [get_ports scan_out*]
-
-        # test_mode changes only while every clock is stopped, and it also selects the clocks at the scan clock
-        # muxes, so place and route leaves its paths untimed rather than see gating checks on the muxes.
-        set_false_path -from [get_ports test_mode]
     } else {
         set test_inputs [get_ports -filter "direction == input" {req_* res_* axi_* pm_off_req scan_in*}]
         set test_outputs [all_outputs]

@@ -18,5 +18,5 @@ set_case_analysis 0 [get_ports scan_in*]
 # free, so the banks' input pins keep their clock and their checks.
 set_case_analysis 0 [get_pins {g_bank*/u_clamp/*/B}]
 
-set clocks {clk pm_clk}
+set sdc_mode bank_off
 source [file join [file dirname [info script]] hzm_top.sdc]

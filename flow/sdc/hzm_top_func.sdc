@@ -13,5 +13,5 @@ set_case_analysis 0 [get_ports scan_en]
 # The chip's test access keeps scan_in low outside shift, so the chains' first registers see no data at clk's rate.
 set_case_analysis 0 [get_ports scan_in*]
 
-set clocks {clk pm_clk}
+set sdc_mode func
 source [file join [file dirname [info script]] hzm_top.sdc]

@@ -14,5 +14,5 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports pm_rst_n]
 
-set clocks {scan_clk}
+set sdc_mode shift
 source [file join [file dirname [info script]] hzm_top.sdc]
