@@ -20,7 +20,8 @@ nothing of the RTL. Each partition is tested where it stands in the top.
      - top ``hzm_tb``, clocks, resets, request driver, stimulus of every run
    * - ``tb/hzm_l2_slave.sv``
      - AXI4 slave with a memory of metadata lines, wait states, out-of-order
-       read data and error injection
+       read data, error injection and a stray B response in the reset
+       release
    * - ``tb/hzm_regulator.sv``
      - VDD_HZ regulator that follows ``pm_pwr_req`` after a switching time
    * - ``tb/hzm_result_checker.sv``
@@ -85,7 +86,10 @@ entry of every tile, and the outcome and update flag that were expected.
      - ``req_ready``, ``res_valid`` and every AXI valid and ready are 0 within
        0.1 ns of ``rst_n`` falling and while it is low, ``req_ready``,
        ``axi_bready`` and ``axi_rready`` are 0 in the two release cycles, and
-       a packet offered across the reset is taken within ten cycles
+       a packet offered across the reset is taken within ten cycles. After
+       every release the L2 model offers a SLVERR B response in each cycle in
+       which ``axi_bready`` is still 0, so a unit that takes it shows an error
+       flag or a missing write response in a later flush
    * - ``pm_rst_n``
      - ``pm_pwr_req`` and ``pm_off_ack`` are 0 within 0.5 ns of ``pm_rst_n``
        falling
@@ -94,7 +98,9 @@ entry of every tile, and the outcome and update flag that were expected.
        low, and falls only with ``pm_off_req`` high or in ``pm_rst_n``.
        ``pm_off_ack`` rises only with ``pm_pwr_req`` and ``pm_pwr_ack`` low,
        and falls only with ``pm_off_req`` low and both supply signals high.
-       When ``pm_off_ack`` answers ``pm_off_req``, no AXI transaction is
+       When ``pm_pwr_req`` falls at a power-down, no AXI transaction is
+       outstanding and every line in the L2 equals the model. When
+       ``pm_off_ack`` answers ``pm_off_req``, no AXI transaction is
        outstanding, and no AXI address is taken until ``pm_off_req`` falls
    * - throughput and latency
      - at least 3.99 tile tests per cycle on hits and at most 16 cycles of
@@ -181,8 +187,10 @@ Runs
      -
    * - ``+test=power``
      - ``pm_off_req`` in mid-traffic, tests, a flush and a descriptor load
-       while the banks are off, power-up, the stale-surface rule, and a
-       second power-down with misses in flight and slow write responses
+       while the banks are off, power-up, the stale-surface rule,
+       ``pm_off_req`` while a flush of one surface waits for its held B
+       responses and the other surfaces hold dirty lines, and a power-down
+       with misses in flight and slow write responses
      -
    * - ``+test=resets``
      - ``rst_n`` alone while a write-back address waits for its data, while
@@ -270,5 +278,8 @@ What is not checked
 * Scan, ``test_mode`` and the clamp transparency in test.
 * Which tests a core reset loses, and the exact cycle at which a power
   request takes effect.
+* Which way a miss evicts from a full set, because the Interface page names
+  pseudo-LRU without giving its order, and how long a dirty victim's data
+  beats may wait for the way's read port, for which no bound is given.
 * Results of tile records with minimum above maximum, which are not
   specified.

@@ -62,6 +62,7 @@ module hzm_l2_slave
   bit hold_w = 0;
   bit hold_b = 0;
   bit forbid_traffic = 0;
+  bit offer_stray = 0;
 
   // store metadata lines by address bits [47:5]
   logic [255:0] memory [longint unsigned];
@@ -105,13 +106,25 @@ module hzm_l2_slave
 
   hzm_random random = new(64'h4C32);
 
+  // drive B from the response list or a stray error
+  // The stray SLVERR response is offered only while B ready is low, so a unit that refuses it never takes it.
+  logic b_valid;
+  logic [5:0] b_id;
+  logic [1:0] b_response;
+  logic stray_valid;
+
+  assign stray_valid = offer_stray && rst_n && !axi_bready;
+  assign axi_bvalid = b_valid || stray_valid;
+  assign axi_bid = b_valid ? b_id : 6'h30;
+  assign axi_bresp = b_valid ? b_response : 2'b10;
+
   initial begin
     axi_awready = 0;
     axi_wready = 0;
     axi_arready = 0;
-    axi_bvalid = 0;
-    axi_bid = '0;
-    axi_bresp = '0;
+    b_valid = 0;
+    b_id = '0;
+    b_response = '0;
     axi_rvalid = 0;
     axi_rid = '0;
     axi_rdata = '0;
@@ -142,7 +155,7 @@ module hzm_l2_slave
   endfunction
 
   function automatic int outstanding();
-    return aw_queue.size() + w_queue.size() + b_list.size() + r_list.size() + int'(axi_bvalid) + int'(axi_rvalid);
+    return aw_queue.size() + w_queue.size() + b_list.size() + r_list.size() + int'(b_valid) + int'(axi_rvalid);
   endfunction
 
   function automatic int writes_in_flight();
@@ -320,7 +333,7 @@ module hzm_l2_slave
       axi_awready <= 0;
       axi_wready <= 0;
       axi_arready <= 0;
-      axi_bvalid <= 0;
+      b_valid <= 0;
       axi_rvalid <= 0;
       previous_awvalid = 0;
       previous_wvalid = 0;
@@ -350,7 +363,7 @@ module hzm_l2_slave
         last_activity = cycle;
       end
       pair_writes();
-      if (axi_bvalid && axi_bready) begin
+      if (b_valid && axi_bready) begin
         longint unsigned key;
         key = key_of(b_current.address);
         pending_write[key] = pending_write[key] - 1;
@@ -380,8 +393,12 @@ module hzm_l2_slave
       axi_wready <= !hold_w && !random.percent(w_stall);
       axi_arready <= !random.percent(ar_stall);
 
+      // stop the stray response once B ready rises
+      if (axi_bready)
+        offer_stray = 0;
+
       // present the next B response
-      if (!axi_bvalid || axi_bready) begin
+      if (!b_valid || axi_bready) begin
         int chosen;
         chosen = -1;
         if (!hold_b && !random.percent(response_stall))
@@ -389,11 +406,11 @@ module hzm_l2_slave
         if (chosen >= 0) begin
           b_current = b_list[chosen];
           b_list.delete(chosen);
-          axi_bvalid <= 1;
-          axi_bid <= b_current.id;
-          axi_bresp <= b_current.response;
+          b_valid <= 1;
+          b_id <= b_current.id;
+          b_response <= b_current.response;
         end else begin
-          axi_bvalid <= 0;
+          b_valid <= 0;
         end
       end
 

@@ -638,6 +638,10 @@ module hzm_tb;
   task automatic release_core_reset();
     int first;
     @(negedge clk);
+
+    // offer a stray SLVERR response
+    // The next flush result must show no error flag, and no surface may turn stale.
+    u_l2.offer_stray = 1;
     rst_n = 1;
     for (int edge_count = 1; edge_count <= 2; edge_count++) begin
       @(posedge clk);
@@ -709,12 +713,14 @@ module hzm_tb;
   task automatic power_off(int surface, int groups_x [$], int groups_y [$]);
     step_t step;
     longint unsigned start;
+    bit supply_requested;
     drain_offer();
     u_checker.open_window();
     @(negedge pm_clk);
     pm_off_req = 1;
     note("pm_off_req raised");
     start = cycle;
+    supply_requested = pm_pwr_req;
     while (!pm_off_ack) begin
       if (steps.size() < 2 && groups_x.size() > 0) begin
         int pick;
@@ -724,6 +730,15 @@ module hzm_tb;
         steps.push_back(step);
       end
       tick();
+
+      // check the write-backs as the supply request falls
+      if (supply_requested && !pm_pwr_req && pm_rst_n) begin
+        if (u_l2.outstanding() > 0)
+          fail($sformatf("pm_pwr_req fell with %0d AXI transactions outstanding", u_l2.outstanding()));
+        note("pm_pwr_req fell with every write-back done");
+        compare_memory();
+      end
+      supply_requested = pm_pwr_req;
       if (cycle - start > 40000)
         fail("pm_off_ack did not rise within 40000 cycles of pm_off_req");
     end
@@ -1310,6 +1325,7 @@ module hzm_tb;
 
   task automatic run_power();
     area_t areas [4];
+    longint unsigned start;
     int warm_x [$];
     int warm_y [$];
     int spare_x [$];
@@ -1372,6 +1388,51 @@ module hzm_tb;
       send_area_group(1, areas[1]);
     drain();
     check_traffic();
+
+    // switch off behind a flush that waits for its write responses
+    note("pm_off_req while a flush of one surface waits for its B responses and other surfaces hold dirty lines");
+    warm_x.delete();
+    warm_y.delete();
+    for (int i = 0; i < 64; i++) begin
+      step_t step;
+      int x;
+      int y;
+      x = random.below(16);
+      y = random.below(8);
+      step = test_step(i % 3 == 0 ? 0 : 2 + i % 2, x, y, 1);
+      step.depth_func = FUNC_ALWAYS;
+      step.stencil_func = FUNC_ALWAYS;
+      step.full = 1;
+      steps.push_back(step);
+      if (step.surface == 2) begin
+        warm_x.push_back(x);
+        warm_y.push_back(y);
+      end
+    end
+    drain();
+    u_l2.hold_b = 1;
+    send_flush(0);
+    drain_offer();
+    start = cycle;
+    while (u_l2.b_list.size() == 0) begin
+      tick();
+      if (cycle - start > 4000)
+        fail("the flush of surface 0 wrote nothing back");
+    end
+
+    // release the B responses once the drain request has reached the core
+    fork
+      begin
+        wait (pm_off_req);
+        tick(300);
+        note("B responses of the flush released");
+        u_l2.hold_b = 0;
+      end
+    join_none
+    power_off(2, warm_x, warm_y);
+    send_flush(0, 1);
+    drain();
+    power_on(2, spare_x, spare_y);
 
     // switch off with misses and write-backs in flight
     note("pm_off_req with misses in flight and slow write responses");
