@@ -72,13 +72,13 @@ COMMON := $(FLOW)/scripts/common.tcl
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank
 synth-bank: $(BANK)/1_synth.v
 floorplan-bank: $(BANK)/2_3_scan.odb
-place-bank: $(BANK)/3_place_report.txt
-abstract-bank: $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_FF.lib
+place-bank: $(BANK)/3_place_report.txt $(BANK)/3_place_check.txt
+abstract-bank: $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib
 
 .PHONY: synth-top floorplan-top place-top groute-top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_3_scan.odb
-place-top: $(TOP)/3_place_report.txt
+place-top: $(TOP)/3_place_report.txt $(TOP)/3_place_check.txt
 groute-top: $(TOP)/4_channels.txt
 
 # Partition synthesis
@@ -132,12 +132,22 @@ $(BANK)/3_place_report.txt: $(BANK)/3_place_report.inputs
 	$(call run_stage,report_place,hzm_bank,$(BANK_ENV))
 	$(call layout_image,$(BANK)/3_place.def,$(BANK_LEFS),$(RUNS)/hzm_bank_place.png)
 
+# Partition placement gate
+# The flow stops here on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
+# unconnected supply pin.
+$(BANK)/3_place_check.inputs: $(BANK)/3_place.odb $(FLOW)/scripts/check_place.tcl $(COMMON) $(BANK_SDC) FORCE
+	$(call hash_inputs,$(BANK_ENV))
+$(BANK)/3_place_check.txt: $(BANK)/3_place_check.inputs
+	$(call run_stage,check_place,hzm_bank,$(BANK_ENV))
+	@cp $(BANK)/check_place.log $@
+
 # Partition abstract
 # Each corner is written in a session of its own, so a view never carries another corner's latencies.
 $(BANK)/abstract.inputs: $(BANK)/3_place.odb $(FLOW)/scripts/abstract.tcl $(COMMON) $(BANK_SDC) FORCE
 	$(call hash_inputs,$(BANK_ENV))
-$(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_FF.lib &: $(BANK)/abstract.inputs
+$(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib &: $(BANK)/abstract.inputs
 	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=SS,_SS)
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=TT,_TT)
 	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=FF,_FF)
 
 # Top synthesis
@@ -191,11 +201,23 @@ $(TOP)/3_place_report.txt: $(TOP)/3_place_report.inputs
 	$(call run_stage,report_place,hzm_top,$(TOP_ENV))
 	$(call layout_image,$(TOP)/3_place.def,$(TOP_LEFS),$(RUNS)/hzm_top_place.png)
 
+# Top placement gate
+$(TOP)/3_place_check.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/check_place.tcl $(COMMON) $(TOP_SDC) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/3_place_check.txt: $(TOP)/3_place_check.inputs
+	$(call run_stage,check_place,hzm_top,$(TOP_ENV))
+	@cp $(TOP)/check_place.log $@
+
 # Top global route and channel use
 $(TOP)/4_groute.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/global_route.tcl $(COMMON) FORCE
 	$(call hash_inputs,$(TOP_ENV))
-$(TOP)/4_channels.txt: $(TOP)/4_groute.inputs
+$(TOP)/4_groute.odb: $(TOP)/4_groute.inputs
 	$(call run_stage,global_route,hzm_top,$(TOP_ENV))
+
+$(TOP)/4_channels.inputs: $(TOP)/4_groute.odb $(FLOW)/scripts/channel_use.tcl $(COMMON) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/4_channels.txt: $(TOP)/4_channels.inputs
+	$(call run_stage,channel_use,hzm_top,$(TOP_ENV))
 
 # Layout pictures
 define layout_image

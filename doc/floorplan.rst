@@ -30,8 +30,8 @@ detailed placement     ``detail_place.tcl``            ``3_place.odb``
 partition views        ``abstract.tcl``                ``hzm_bank.lef``,
                                                        ``hzm_bank_SS.lib``,
                                                        ``hzm_bank_FF.lib``
-top global route       ``global_route.tcl``            ``4_groute.odb``,
-                                                       ``4_channels.txt``
+top global route       ``global_route.tcl``            ``4_groute.odb``
+channel use            ``channel_use.tcl``             ``4_channels.txt``
 =====================  ==============================  ===============================
 
 The Makefile keeps a hash of every stage's inputs (scripts, the previous
@@ -51,11 +51,11 @@ the scan flop that replaces it, because the swap comes before placement.
 ==========================================  ===================
 Item                                        Value
 ==========================================  ===================
-cells at first synthesis                    |bank_cells|
-cell area with scan flops                   |bank_cell_area|
+cells at first synthesis                    24,951
+cell area with scan flops                   3,793.6 um2
 memories (4 x 68.1 + 4 x 280.9 um2)         1,396.0 um2
-core, (cells + memories) / 0.53             |bank_core|
-die                                         |bank_die|
+core, (cells + memories) / 0.53             9,792 um2, 167.94 x 58.32 um
+die                                         170.10 x 60.48 um
 ==========================================  ===================
 
 Partition memories
@@ -63,9 +63,10 @@ Partition memories
 
 The four tag SRAMs (``fakeram_32x46``) line the north side and the four data
 SRAMs (``fakeregfile_128x64``) the south side, both flush with the core edge.
-The ways form two pairs. Each pair is mirrored about a logic column 16.2 um
+The ways form two pairs. Each pair is mirrored about a logic column 21.6 um
 wide, the left memory in MY and the right one in R0, so that both memories'
-pin edges (all pins are on M4 at one side edge) face the column. The column
+pin edges (all pins are on M4 at one side edge) face the column. The 424 pins
+of a data pair then take about 40% of the column's M3 and M5 tracks. The column
 of ways 0 and 1 is centered at a quarter of the core width, and that of ways 2
 and 3 at three quarters, with the tag pair above the data pair of the same
 ways. Memories are taken in the order of their instance names, which follows
@@ -125,16 +126,18 @@ clamps are placed in the channels.
 ==========================================  ===================
 Item                                        Value
 ==========================================  ===================
-top cells at first synthesis                |top_cells|
-top cell area with scan flops               |top_cell_area|
+top cells at first synthesis                43,858
+top cell area with scan flops               6,952.1 um2
 staging SRAMs (2 x 1,556.1 um2)             3,112.2 um2
-top region width, area / 0.50 / die height  |top_width|
-die, 4 banks + 2 gaps + top region          |top_die|
+top region width, area / 0.50 / die height  248.94 um
+die, 4 banks + 2 gaps + top region          945.54 x 81.00 um
 ==========================================  ===================
 
 The two staging SRAMs (``fakeram7_64x256``) sit on the south edge of the top
-region, mirrored about a logic column of 24.3 um in its middle, so that both
-pin edges face the AXI logic between them.
+region, mirrored about a logic column of 48.6 um in its middle, so that both
+pin edges face the AXI logic between them. The pair's 1,046 pins take about
+35% of the column's M3, M5 and M7 tracks. The SRAMs stay clear of the top
+region's corners, where the south channels enter.
 
 Top pins
 --------
@@ -146,7 +149,8 @@ Pins                                 Place                                      
                                      from its sides
 ``clk``, ``rst_n``                   north edge, the 4 um just west of the      M3, M5
                                      request pins
-``axi_*``                            south edge over the top region             M3, M5
+``axi_*``                            south edge over the top region, 4 um in    M3, M5
+                                     from its sides
 ``scan_*``, ``test_mode``            west edge, in the south channel            M4
 ``pm_*``                             west edge, in the north channel            M4
 ===================================  =========================================  ==========
@@ -179,24 +183,79 @@ list to ``build/hzm_top/bumps.txt``.
 =========  ==================
 Net        Bumps
 =========  ==================
-VDD        |bumps_vdd|
-VDD_HZ     |bumps_vdd_hz|
-VSS        |bumps_vss|
+VDD        5, over the top region
+VDD_HZ     14, three or four over each bank
+VSS        19
 =========  ==================
 
 Channel use
 -----------
 
-``global_route.tcl`` routes the placed top on M2 to M7 and counts, for every
-bank's north and south channel, the nets that cross a vertical cut through the
-channel every 5 um. The busiest cut of each channel is compared with the
+``global_route.tcl`` routes the placed top on M2 to M7, and
+``channel_use.tcl`` counts, for every bank's north and south channel, the nets
+whose route guides cross a vertical cut through the channel, every 5 um along
+it. The busiest cut of each channel is compared with the
 channel's horizontal tracks on M2, M4 and M6, and with those on M4 and M6
 alone. The limit is 60% of the tracks. Nets of more than 500 pins are not
 routed at this stage, because the clocks have no tree yet.
 
-|channel_table|
+=============  =========  ======  ======  ======  ============  ================
+Channel        Cut (um)   M2      M4      M6      All tracks    M4 and M6 tracks
+=============  =========  ======  ======  ======  ============  ================
+u_bank0 north  97.5       107     99      41      39.6%         38.5%
+u_bank0 south  157.5      108     54      26      30.1%         21.9%
+u_bank1 north  335.7      164     161     101     68.4%         72.0%
+u_bank1 south  340.7      148     172     125     71.3%         81.4%
+u_bank2 north  649.8      173     201     103     76.6%         83.5%
+u_bank2 south  659.8      163     193     144     80.1%         92.3%
+u_bank3 north  778.0      68      67      5       22.5%         19.8%
+u_bank3 south  788.0      48      69      29      23.4%         26.8%
+=============  =========  ======  ======  ======  ============  ================
+
+A 10 um channel has 623 horizontal tracks (259 on M2, 208 on M4 and 156 on
+M6). The four channels next to the top region are over the limit, north as
+well as south, and the busiest cuts lie at the banks' ends next to the top
+region. Moving the fill bus to the banks' north edge would therefore not
+bring the south channels under 60% without pushing the north channels further
+over. The global router reports a total overflow of 8,579 (3,569 on M2, 1,834
+on M4 and 1,192 on M6), most of it in the north channel of ``u_bank2`` next to
+the top region and around the staging SRAM west of the logic column, whose
+read data crosses the SRAM on M6 to reach the logic of ``u_bank0`` and
+``u_bank1``.
 
 Runs
 ----
 
-|runs_table|
+The figures come from one build of the RTL as it stood when the bank was
+synthesized, with the project's implementation constraints. Timing is at SS
+with ideal clocks, 5% derates and 30 ps of setup uncertainty, after electrical
+repair and detailed placement. No timing repair has run yet.
+
+=================================  ==================  ==================
+Figure                             ``hzm_bank``        ``hzm_top``
+=================================  ==================  ==================
+cells at synthesis                 24,951              43,858
+cells placed (without taps)        24,348              45,795
+cell area placed                   3,752.0 um2         7,172.2 um2
+flops, clock gates                 5,326, 97           11,087, 171
+scan chains, longest               4, 1,332 flops      8 of 24, 1,386 flops
+utilization of the core            53.2%               67.8%
+utilization of the top region                          48.0%
+utilization of the channels                            5.4%
+SLVT share of the cells            19.2%               21.1%
+setup WNS, TNS                     -13.4 ps, -281 ps   -14.8 ps, -23 ps
+register to register WNS           20.1 ps             -14.8 ps
+hold WNS                           18.6 ps             16.4 ps
+global route overflow                                  8,579
+run time, floorplan to placement   2.5 min             6 min
+run time, global route                                 67 min
+=================================  ==================  ==================
+
+The partition's worst path starts at ``scan_en``, which takes the boundary's
+600 ps input delay and then drives 5,326 scan enables through a buffer tree.
+Its worst path between registers has 20 ps to spare. The top's worst path runs
+from the synchronized core reset (``u_pm_ctrl/u_sync_reset``) to the read
+data SRAM's inputs in ``u_axi_rd``, across most of the top region. The top's
+cell utilization and channel figures rest on the partition's abstract, and
+every figure that includes an SRAM rests on the kit's typical-only SRAM
+views, so these are estimates.

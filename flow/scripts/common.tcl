@@ -30,12 +30,14 @@ proc read_timing_views {} {
   }
 }
 
+# Estimate clock wires on M5, where the tree runs, instead of the platform's far higher default
 proc set_parasitics_model {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
 
+# Keep repair off scan flops, clock gates and DFFHQx4, which has no scan twin
 proc set_cell_limits {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }

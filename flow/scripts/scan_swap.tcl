@@ -34,6 +34,42 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops to scan flops"
 
+# Bypass clock gates that are always enabled
+# Logic optimization after clock gating can leave a gate whose enable is tied high. OpenSTA passes no clock edge
+# through such a gate, so its flops would go untimed, and the flops are moved onto the gate's input clock instead.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL"} {
+    continue
+  }
+  set tied_high 0
+  foreach iterm [$enable getITerms] {
+    if {[string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied_high 1
+    }
+  }
+  if {!$tied_high} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+  }
+  puts "bypassed [$inst getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+puts "bypassed $bypassed always enabled clock gates"
+
 # Join clock gate test enables to scan_en
 # Synthesis ties them low, so the gates open during shift only once they reach scan_en.
 set joined 0

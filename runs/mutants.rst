@@ -1,0 +1,64 @@
+Mutant check: a slice that the mutant run misread
+=================================================
+
+The first mutant run of the top failed before any mutant was applied::
+
+  with no mutant on, run test=hit of hzm_tb does not pass on the RTL as Yosys
+  reads it: BENCH FAIL: line 0x000020000000 in the L2 differs from the model
+  (test hit, cycle 4097), after: entry 3: memory 0x0000000000000000
+
+All twelve runs failed the same way, while they passed on the RTL itself, and
+the partition's mutant run passed. Beats 1 to 3 of every written-back line
+came out as 0. The write-back assembly register in ``hzm_axi_wr`` took each
+beat through a slice at ``64*beat``. Yosys turns that into a masked write
+whose data is shifted by a negative amount, and the Verilog that the mutant
+run writes back holds a select that starts below bit 0. Verilator 5.046 reads
+that select as if it started at bit 0 for every offset, where the language
+places it at ``64*i``. A three-line case showed the same in Verilator and not
+in Icarus.
+
+Synthesis maps the shift straight to gates and never writes it back, so the
+netlist was not affected. A simulation of the synthesized ``hzm_axi_wr``
+beside its RTL over 200,000 random cycles matched on every W beat.
+
+The RTL now writes each beat through one of four fixed slices chosen by a
+compare (commit 37b85a2). The function is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - ``hzm_top``
+     - after the slice fix
+     - 26 of 30
+     - 17 of 20
+   * - ``hzm_top``
+     - with the two checks below
+     - 27 of 30
+     - 18 of 20
+   * - ``hzm_bank``
+     - both
+     - 27 of 30
+     - 20 of 20
+
+Two survivors were answered with checks inside existing runs. After every
+``rst_n`` release the L2 model offers an error B response while
+``axi_bready`` is still 0, and the next flush result must show no error. In
+the power run a flush waits on held B responses while ``pm_off_req`` rises,
+and every dirty line must be in the L2 when ``pm_pwr_req`` falls.
+
+Remaining survivors:
+
+* The pseudo-LRU root bit at the top and a pseudo-LRU turn bit in the
+  partition. The specification does not fix the replacement order, so no
+  port-level check can tell these mutants apart. The order must be stated
+  before a test can be written.
+* The write-back starvation guard. The specification gives no bound on how
+  long a dirty victim may wait for its way's read port.
+* The partition's output registers leaving reset one cycle early. The top
+  holds every bank input at 0 in that cycle, so no port shows it.
+* The tag SRAM enable while idle, the clock gate's test enable and one step
+  order of the sequencer, which change nothing at the ports.

@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run that decided something has a record beside this page. Slack is
+setup at SS in ``func`` with 5% derates and 30 ps of uncertainty; before the
+clock tree the clocks are ideal. Hold is the placement estimate at the same
+corner. Overflow is the global router's total. No run has reached detailed
+routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placement
+     - hzm_bank
+     - placement
+     - -200.8
+     - -72,782
+     - 39.5
+     - 
+     - 
+     - 3,051
+     - ``bank_place.rst``
+   * - restructured RTL
+     - hzm_bank
+     - placement
+     - +45.7
+     - 0
+     - 17.9
+     - 
+     - 
+     - 3,894
+     - ``bank_place.rst``
+   * - first placement
+     - hzm_top
+     - placement
+     - -14.8
+     - -22.6
+     - 16.4
+     - 
+     - 
+     - 7,172
+     - ``top_place.rst``
+   * - current RTL
+     - hzm_top
+     - placement
+     - +26.5
+     - 0
+     - 16.1
+     - 
+     - 
+     - 7,074
+     - ``top_place.rst``
+   * - first global route
+     - hzm_top
+     - global route
+     - 
+     - 
+     - 
+     - 8,579
+     - 
+     - 7,172
+     - ``top_groute.rst``
