@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Every finding below was shown with a concrete
 failing case. The fix is in the specification, and the last column names the
-test or run that covers it. Runs marked as planned do not exist yet.
+test or run that covers it. One finding (R7) is still open. Runs marked as
+planned do not exist yet.
 
 Findings on the plan
 --------------------
@@ -25,7 +26,7 @@ Findings on the plan
      - serious
      - B3 classifies against the live state, with the previous cycle's
        allocation, victim and tag install bypassed into it.
-     - ``hzm_tb +test=miss`` (planned), Murphi pipeline model (planned)
+     - ``hzm_tb +test=miss``, Murphi pipeline model
    * - R2
      - A slot retires after its last replay while a new test of its line,
        matched in B2, enters B3. The test parks on a dead slot and the
@@ -33,7 +34,7 @@ Findings on the plan
      - serious
      - The same live classification. A test whose slot retired in the
        previous cycle is a hit.
-     - ``hzm_tb +test=miss`` (planned), Murphi pipeline model (planned)
+     - ``hzm_tb +test=miss``, Murphi pipeline model
    * - R3
      - A miss in B3 chooses way 2 (line V) as victim while a test of V,
        which read the old tag in B2, hits way 2 in the next cycle. V's update
@@ -42,7 +43,7 @@ Findings on the plan
      - The victim's invalidation is bypassed into B3. A way with an active
        slot, a fill in flight or an update in B4 to B6 is never a victim, and
        a victim's data beats wait for updates in flight.
-     - ``hzm_tb +test=victim`` (planned), Murphi pipeline model (planned)
+     - ``hzm_tb +test=victim``, Murphi pipeline model
    * - R4
      - A dirty victim V waits for its way's read port, and a later miss of V
        reaches AXI first. The read returns the stale V from L2.
@@ -50,8 +51,8 @@ Findings on the plan
      - The line bus is in order, with the victim's address beat first. The
        top holds an AR that matches a pending write-back until its B
        response.
-     - ``hzm_tb +test=victim`` with the L2 read-after-write check (planned),
-       Murphi message model (planned)
+     - ``hzm_tb +test=victim`` with the L2 read-after-write check, Murphi
+       message model
    * - R5
      - At one miss in eight tests, a tag-write cycle per allocation and
        single-port staging SRAMs cap the unit below the named peak workload,
@@ -60,24 +61,23 @@ Findings on the plan
      - The tag write takes a replay's slot, and the staging SRAMs are only
        an overflow. The peak run prints its accepted rate, and the IR figure
        is scaled by four over that rate on the non-macro power.
-     - ``hzm_tb +test=workload`` and ``+test=hit`` (planned), sign-off power
-       and IR, IR scaling script (planned)
+     - ``hzm_tb +test=workload`` and ``+test=hit``, sign-off power and IR
+       (planned), IR scaling script (planned)
    * - R6
      - Writing one 64-bit beat into a staging SRAM without a write mask
        overwrites the rest of the line.
      - minor
      - A 256-bit fill register and assembly register per bank in the top,
        about 2,000 flops in its budget.
-     - first synthesis of ``hzm_top`` (planned), ``hzm_tb +test=backpressure``
-       (planned)
+     - first synthesis of ``hzm_top``, ``hzm_tb +test=backpressure``
    * - R7
      - With 8 um channels the south channel at bank1 needs about 300 signals
        against about 370 usable tracks, and nothing can route over a bank.
      - serious
-     - Channels of 10 um, a shared group bus, and 64-bit line and fill buses
-       per bank. The fill bus moves north if a channel exceeds 60% of its
-       tracks.
-     - global route of ``hzm_top`` with its channel track report (planned)
+     - Open. Channels of 10 um, a shared group bus, and 64-bit line and fill
+       buses per bank were not enough (see `Channel use`_). The bank pins are
+       being moved to the end of each bank that faces the top region.
+     - global route of ``hzm_top`` with its channel track report
    * - R8
      - About 1.2 W/mm\ :sup:`2` of SRAM power over a bank, fed from three
        bumps at one point each, needs about 2.25% at the top against a share
@@ -92,7 +92,8 @@ Findings on the plan
      - serious
      - VDD also runs on M8 straps over the banks, interleaved with VDD_HZ and
        VSS.
-     - sign-off IR of VDD at the top, VDD drop map in the hand-off (planned)
+     - sign-off IR of VDD at the top (planned), VDD drop map in the hand-off
+       (planned)
    * - R10
      - ``rst_n`` falls while the L2 still owes a W beat for an accepted AW,
        and the next write is paired with the old address. A request accepted
@@ -100,15 +101,15 @@ Findings on the plan
      - serious
      - ``rst_n`` is the AXI reset at both ends, and every reset is asserted at
        once at its ports and released synchronously.
-     - ``hzm_tb +test=resets`` (planned)
+     - ``hzm_tb +test=resets``
    * - R11
      - Any reset value of the supply request and clamp control either clamps
        live banks or unclamps unpowered ones.
      - serious
      - The sequencer resets to its off values. The core answers held tests
        ambiguous, drops their fills and reuses no read ID until it returns.
-     - ``hzm_tb +test=resets`` (planned), power-sequence simulation with
-       ``pm_rst_n`` in mid-traffic (planned)
+     - ``hzm_tb +test=resets``, power-sequence simulation on the final
+       netlist with ``pm_rst_n`` in mid-traffic (planned)
    * - R12
      - Holding the bank clock gates off in ``bank_off`` leaves the partition
        clock pins unclocked, so the mode's timing checks are not clean.
@@ -122,21 +123,21 @@ Findings on the plan
      - minor
      - None. Settings alone move the count by half, so the limit is a ceiling
        at twice the estimate. ``MISS_SLOTS`` holds the size and the count is
-       reported against 24,000 and 15,000.
-     - first synthesis of each level (planned)
+       reported against 24,000 and 15,000 (see `Cell counts`_).
+     - first synthesis and placement of each level
    * - R14
      - With a pitch of 64 regions the set is region X modulo 32 in every row,
        so five lines of one column thrash one set.
      - minor
      - The set is address bits [11:7] XOR [16:12].
-     - ``hzm_tb +test=pitch`` (planned)
+     - ``hzm_tb +test=pitch``
    * - R15
      - An error RRESP was installed as data, and an error BRESP counted as a
        completed flush.
      - minor
      - Errors make results ambiguous, a failed fill answers ambiguous, and the
        sticky error flag is returned in the next flush result.
-     - ``hzm_tb +test=errors`` (planned)
+     - ``hzm_tb +test=errors``
    * - R16
      - A partition timing view written with ``scan_en`` at 0 drops the scan
        arcs, so the top's ``shift`` mode times nothing at the boundary.
@@ -148,8 +149,9 @@ Findings on the plan
 Findings on the specification
 -----------------------------
 
-These cases were found while the port contract was written. All five are
-resolved on the Interface page.
+S1 to S5 were found while the port contract was written, and S6 to S12 while
+the RTL and the Murphi models were built. S11 is resolved in the bank
+pipeline of the specification, and every other case on the Interface page.
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +172,14 @@ resolved on the Interface page.
        lines are lost. Tests of a stale surface are answered ambiguous. A
        descriptor load clears the bit after software has reinitialized the
        metadata.
-     - ``hzm_tb +test=power`` (planned)
+     - ``hzm_tb +test=power``
    * - S2
      - The test packet carried no coverage, so no update rule could keep the
        range correct when only part of a tile is covered.
      - serious
      - Header bit 8 marks full coverage of all four tiles. Only then may a
        bound move inward. Otherwise an update can only widen the range.
-     - ``hzm_tb +test=update`` (planned)
+     - ``hzm_tb +test=update``
    * - S3
      - A flush wrote back dirty lines but kept clean lines cached, so a
        surface that software rewrote after the flush was tested against old
@@ -185,7 +187,7 @@ resolved on the Interface page.
      - serious
      - A flush invalidates every line of the named surfaces, clean ones
        included, before its result is returned.
-     - ``hzm_tb +test=flush`` (planned)
+     - ``hzm_tb +test=flush``
    * - S4
      - After a power-management reset, ``pm_pwr_ack`` was still high from the
        previous handshake, and the banks started while VDD_HZ was switching
@@ -194,8 +196,8 @@ resolved on the Interface page.
      - After ``pm_rst_n`` is released, the sequencer keeps ``pm_pwr_req`` low
        and the clamps closed until the synchronized ``pm_pwr_ack`` is 0, and
        only then powers up.
-     - ``hzm_tb +test=resets`` with a regulator slower than the reset pulse
-       (planned)
+     - ``hzm_tb +test=resets`` with a regulator slower than the reset
+       pulse
    * - S5
      - A power-management reset during a write-back left an incomplete
        assembly register and an AR hold that never cleared.
@@ -203,7 +205,111 @@ resolved on the Interface page.
      - At a power-management reset, each write-back that is not fully
        assembled is discarded with its assembly register, beat count and AR
        hold. Assembled write-backs complete.
-     - ``hzm_tb +test=resets`` with a write-back in flight (planned)
+     - ``hzm_tb +test=resets`` with a write-back in flight
+   * - S6
+     - With full coverage and an ambiguous stencil outcome, an update
+       tightened the range, although pixels that fail the stencil keep their
+       depth.
+     - serious
+     - The inward column of the update rules applies only when the stencil
+       outcome is accept.
+     - ``hzm_tb +test=update``
+   * - S7
+     - Closing the clamps straight from ``pm_rst_n`` could tear a bank result
+       in a channel register.
+     - serious
+     - The clamp control is a register on the core clock that follows the
+       synchronized request and the synchronized reset, so every bank
+       output is cut at one edge of ``clk``.
+     - ``hzm_tb +test=resets``
+   * - S8
+     - A write-back stores the whole line. An agent that rewrites the plane
+       mode or stencil summary while the line is cached loses its write.
+     - serious
+     - The unit owns a surface's lines from its first test until a flush of
+       the surface completes. This is a software rule on the Interface page
+       and in the integration notes.
+     - none, because the rule binds other agents
+   * - S9
+     - A power-management reset during a write-back on the line bus lost the
+       update even when the banks held no line.
+     - serious
+     - Every surface becomes stale in that case too.
+     - Murphi message model, which found it
+   * - S10
+     - A flush answered while the banks are off could return before a
+       write-back left running by a power-management reset, so the
+       reinitialized metadata was overwritten.
+     - serious
+     - Such a flush waits for the B responses of those write-backs.
+     - Murphi message model, which found it
+   * - S11
+     - A test held in B2 during a replay missed the retirement of its slot
+       and was parked on a free slot.
+     - serious
+     - A held test takes every cycle's bypass.
+     - Murphi pipeline model, which found it
+   * - S12
+     - A bank's flush result could reach the top before the address beat of
+       the flush's last write-back had left the top's line-bus FIFO.
+     - serious
+     - A bank reports a flush as finished only when every line-bus credit
+       has come back.
+     - Murphi message model with its planted fault, ``hzm_tb +test=flush``
 
 The runs ``hzm_tb +test=hit`` and ``hzm_tb +test=latency`` also measure the
-throughput and latency figures of the specification.
+throughput and latency figures of the specification. Every run of ``hzm_tb``
+passes (hit, latency, update, miss, victim, flush, backpressure, power,
+resets, errors, pitch and workload), and both Murphi models pass, as the
+Model check page records.
+
+Channel use
+-----------
+
+R7 is still open. The first global route of the top measured, at the cut
+nearest the top region, the following share of all M2, M4 and M6 tracks
+against the limit of 60% (``runs/top_groute.rst``).
+
+=======  =====  =====
+Bank     North  South
+=======  =====  =====
+bank1    91%    118%
+bank2    130%   143%
+=======  =====  =====
+
+The global router reported an overflow of 8,579 in total, concentrated
+within about 75 um east and west of the top region. The plan's fallback of
+moving the fill bus to the banks' north edge cannot help, because the north
+channels are as full as the south ones. Two causes add up. The bank pins sat
+in the middle of each bank's edge, and the top holds about 44,500 cells
+instead of 15,000. The fix under trial moves the bank pins to the end of each
+bank that faces the top region. The top's global route and its channel track
+report decide whether that is enough.
+
+Cell counts
+-----------
+
+The first synthesis counted 20,765 cells in the partition at ``MISS_SLOTS`` =
+8, 24,265 at 12 and 28,076 at 16. ``MISS_SLOTS`` was set to 12
+(``runs/bank_sizing.rst``). The top counted 43,858 cells. After the timing
+restructure of the bank pipeline the partition synthesizes to 25,767 cells and
+places at 25,282, and the top synthesizes to 42,566 and places at 44,511
+(``runs/bank_place.rst`` and ``runs/runs.rst``).
+
+The top is about three times the plan's estimate of 15,000 cells. Its
+registers alone come to about 11,000 flops, against the 6,900 bits that the
+plan counted. The top still stays under the specification's size bar of 1.5
+times 30,000 cells.
+
+=====================================  =============
+Top register group                     Flops
+=====================================  =============
+line-bus FIFOs                         2,100
+reorder buffer                         1,470
+fill and assembly registers            2,040
+pipeline                               1,700
+channel registers                      970
+pending tables                         690
+W slice                                512
+total, with the smaller groups         about 11,000
+=====================================  =============

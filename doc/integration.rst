@@ -2,8 +2,8 @@ Integration
 ===========
 
 You place one ``hzm_top`` beside each raster engine, eight in all. The block
-is about 710 x 80 um, with the raster engine to the north and an L2 crossbar
-stop to the south. Request and result pins are mid-north, AXI pins mid-south,
+is 949.86 x 81.00 um as last placed (``runs/runs.rst``), with the raster
+engine to the north and an L2 crossbar stop to the south. Request and result pins are mid-north, AXI pins mid-south,
 and the power-management and scan pins on the west edge. Every functional
 port is registered next to its pin. The port list, packet layouts and
 ordering rules are on the Interface page.
@@ -14,15 +14,17 @@ Supplies
 ======  ==========================================  =======================
 Supply  Feeds                                       Bumps
 ======  ==========================================  =======================
-VDD     top logic, channels, clamps, staging SRAMs  2, over the top region
-VDD_HZ  the four bank partitions, switched by the   3 over each bank, 12 in
-        board regulator                             all
-VSS     all logic and SRAMs                         14, in a checkerboard
-                                                    with the supplies
+VDD     top logic, channels, clamps, staging SRAMs  over the top region
+VDD_HZ  the four bank partitions, switched by the   over the banks
+        board regulator
+VSS     all logic and SRAMs                         throughout, in a
+                                                    checkerboard with the
+                                                    supplies
 ======  ==========================================  =======================
 
-Bumps are on a 50 um pitch. M8 and M9 carry only the block's supply grid, and
-VDD reaches the channel logic over M8 straps that cross the banks.
+Bumps are on a 50 um pitch, and the Floorplan page gives their positions and
+counts. M8 and M9 carry only the block's supply grid, and VDD reaches the
+channel logic over M8 straps that cross the banks.
 
 The regulator of VDD_HZ follows ``pm_pwr_req`` with ``pm_pwr_ack``. It must
 raise ``pm_pwr_ack`` only once VDD_HZ is within its operating range, and
@@ -30,6 +32,11 @@ lower it only once VDD_HZ is switched off. The unit waits for each edge as
 long as it takes and never counts cycles, so any regulator delay is
 acceptable, and soft start is left to the regulator. ``pm_pwr_ack`` is
 synchronized inside the block and can change at any time.
+
+After ``pm_pwr_req`` falls, VDD_HZ must stay within its operating range for at
+least 10 ns. A power-management reset drops ``pm_pwr_req`` at once, while the
+clamps close at an edge of ``clk`` up to four cycles after ``pm_rst_n``
+falls.
 
 Clocks
 ------
@@ -98,7 +105,8 @@ The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``,
 each at most about 1,500 flops long, shifted by ``scan_clk``. ``test_mode``
 is static and selects ``scan_clk`` for every register, makes the clamps
 transparent and forces the supply request on. ``scan_en`` selects shift.
-Both must be 0 in functional operation.
+Both must be 0 in functional operation. Hold ``scan_in`` at 0 outside shift,
+because the ``func`` and ``bank_off`` timing modes assume it.
 
 AXI
 ---
@@ -111,8 +119,8 @@ interconnect supplies their values.
 ============================  =================  ==============================
 Transfer                      ID                 Outstanding
 ============================  =================  ==============================
-read of one line for a miss   {bank, miss slot}  up to 8 per bank, 32 in all,
-                                                 each ID once
+read of one line for a miss   {bank, miss slot}  up to 12 per bank, 48 in
+                                                 all, each ID once
 write-back of one dirty line  {bank, 4'b0000}    B responses of a bank return
                                                  in order
 ============================  =================  ==============================
@@ -120,6 +128,10 @@ write-back of one dirty line  {bank, 4'b0000}    B responses of a bank return
 Responses of SLVERR or DECERR are errors. A read error makes the line answer
 ambiguous, and a write error makes the surface stale. Both set the sticky
 error flag.
+
+Which line of a full set a miss evicts is not part of the interface. Do not
+rely on the replacement order, or on the write-backs and reads that it
+causes.
 
 Software rules
 --------------
@@ -130,6 +142,10 @@ Software rules
 * Flush a surface, and wait for the flush result, before you rewrite its
   metadata in memory. The flush writes back dirty lines and invalidates every
   line of the surface.
+* From the first test of a surface until a flush of it has completed, the
+  unit owns the surface's metadata lines, and no other agent may write them.
+  A write-back stores the whole line as the unit read it, so a plane mode or
+  stencil summary written in that time is lost.
 * A surface becomes stale when an update may have been lost, for example when
   tests with updates arrive while the banks are off or after a
   power-management reset. Every test of a stale surface is answered

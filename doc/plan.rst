@@ -77,7 +77,8 @@ pseudo-LRU bits are registers that any stage can read and write.
 Stage  Work
 =====  ========================================================================
 B1     input register, fed from the eight-entry input queue
-B2     read of the four tag SRAMs, match of the line against the miss slots
+B2     read of the four tag SRAMs, match of the line against the miss slots,
+       read of the set state for victim choice
 B3     tag compare, classification as hit, miss or in-flight, slot allocation
        and victim choice
 B4     read of the hit way's data SRAM only
@@ -86,7 +87,7 @@ B6     result register and the data SRAM write of the updated entry
 =====  ========================================================================
 
 A hit takes B1 to B6 once. A miss allocates a slot and a victim way in B3,
-sends its miss request on the line bus, and is parked in the waiting-test
+queues its miss request for the line bus, and is parked in the waiting-test
 buffer. A test that matches an active slot is parked behind it. When the
 slot's four fill beats have been written, its waiting tests replay through
 B4 to B6 with their way known, in arrival order, and the slot retires after
@@ -101,6 +102,14 @@ and B1 to B3 stall, when that test needs a slot and none is free, when every
 way of its set is held, or when the buffer is full. Tests already in B4 to B6
 and replays go on, and fills keep arriving on their own credits. A stall
 therefore always clears.
+
+Victim choice does not read the set state in B3, because that loop missed
+the clock period by 200 ps at the first placement (``runs/bank_place.rst``).
+The valid, dirty, pseudo-LRU and slot-held bits of the sets of the tests in B2
+and B3 are read one cycle early and registered. The previous cycle's changes
+and the last two retirements and touches are bypassed into them. The line-bus queue is written one cycle after B3, the
+victim's write-back first, so a victim's write-back still leaves ahead of
+the miss request that displaced it.
 
 Hazards and bypasses
 ~~~~~~~~~~~~~~~~~~~~
@@ -120,7 +129,9 @@ bypasses keep every test consistent with the tests before it.
   the previous cycle, and takes the youngest match instead of the SRAM data.
   A test of the same entry in the next cycle therefore sees the update.
 * A way is never chosen as victim while it has an active slot, a fill in
-  flight or an update in B4 to B6.
+  flight or an update in B4 to B6. Because the slot-held bits are read a
+  cycle early, a way can stay excluded for one more cycle after its slot
+  retires.
 * A dirty victim's address beat leaves on the line bus before any later miss
   request of the bank. Its four data beats follow once the way's read port is
   free and no update to the victim is in flight.
@@ -130,9 +141,12 @@ bypasses keep every test consistent with the tests before it.
   victim invalidation and tag write into its match, not only those of the
   cycle before it.
 * A replay takes B4 and holds B1 to B3 for one cycle. The slot's tag is
-  written in its first replay cycle and the way becomes valid then. The slot
-  retires in the cycle of its last replay, and waiting tests replay oldest
-  first among those whose fill is complete.
+  written in its first replay cycle. The slot retires in the cycle of its
+  last replay, and waiting tests replay oldest first among those whose fill
+  is complete.
+* The valid bit of a retired slot's way is set one cycle after the
+  retirement. The retirement is bypassed into B3, so B3 sees the way as
+  valid from the cycle after the retirement.
 * B5 forwards from B6 and from the write that left B6 one cycle earlier,
   the younger first, because a line SRAM read in the same cycle as a write
   returns the old word.
@@ -284,7 +298,9 @@ The bank reset is asserted while either the synchronized core reset or the
 sequencer's reset control is asserted. Because it is synchronous, it takes
 effect only while the bank clock runs, which the power-up order provides. The
 credit counters in the top return to their reset values while it is
-asserted.
+asserted. The partition registers its ``rst_n`` pin before use, so the
+bank's logic leaves reset one cycle after the pin rises. The top sends
+nothing to the bank in that cycle.
 
 Test
 ----
@@ -325,6 +341,12 @@ of 8 um between bank0 and bank1 and between bank2 and bank3 carry no bus and
 leave room for the vertical routes that join the north and south channels.
 The outline is set again from the cell area of the first synthesis.
 
+With the synthesized netlists the partition is 171.72 x 60.48 um at 54.1%
+utilization. The top die is 949.86 x 81.00 um, with a top region 246.74 um
+wide at 47.7% (``runs/runs.rst``). The outline is therefore about 11.7:1
+instead of 9:1, because the top holds three times its estimate of cells. The
+Floorplan page gives the placement of every block and pin.
+
 Request and result pins sit mid-north over the top region, AXI pins
 mid-south, and the power-management and scan pins on the west edge. In the
 top region the request register, address unit, dispatch and reorder buffer
@@ -360,10 +382,18 @@ M4 (0.048 um pitch) and 156 on M6 (0.064 um pitch), 623 in all. The channel
 cells and rails take most of M2 and the grid straps part of M6, which leaves
 about 330 tracks on M4 and M6. The south channel is the tight one at 45% of
 all tracks and 84% of the M4 and M6 tracks, so part of its routing must use
-the M2 tracks left free by the channel cells. The first global route of the top
-must show every channel under 60% of its tracks. If the south
-channel fails, the fill bus moves to the banks' north edge, which gives
-368 signals north (59%) and 136 south.
+the M2 tracks left free by the channel cells. The first global route of the
+top must show every channel under 60% of its tracks. If the south channel
+fails, the fill bus moves to the banks' north edge, which gives 368 signals
+north (59%) and 136 south.
+
+The first global route of the top failed this budget in every channel next to
+the top region, north as well as south (``runs/top_groute.rst``). Moving the
+fill bus north therefore cannot help. The bank pins sat in the middle of each
+bank's edge, and the top holds about 44,500 cells instead of 15,000. The bank
+pins are being moved to the end of each bank that faces the top region, and
+the next global route of the top decides whether that is enough. The Design
+review page gives the figures under Channel use.
 
 Supply and bumps
 ~~~~~~~~~~~~~~~~
@@ -454,15 +484,19 @@ synthesis counts because it comes nearest the 24,000-cell estimate (see the
 partition sizing record in ``runs/``). At the peak miss rate of one per nine
 cycles, 12 slots cover a slot lifetime of 108 cycles. About 14 of them are
 spent in the bank and the top (line bus, AR, fill beats and replay), which
-leaves about 94 cycles for the L2 read. Eight slots would leave 58. The reorder buffer has 64 groups, which at 8/9 group a cycle also
-covers 72 cycles of head-of-line wait.
+leaves about 94 cycles for the L2 read. Eight slots would leave 58. The
+reorder buffer has 64 groups, which at 8/9 group a cycle also covers 72 cycles
+of head-of-line wait.
 
 The cell estimates rest on the register bits below, from the interface
 widths. The top is register-heavy, and its estimate of 15,000 cells leaves
-about 8,000 for logic. First synthesis replaces both estimates and is held to the
-specification's ceilings of 48,000 and 30,000.
+about 8,000 for logic. First synthesis replaced both estimates. The counts
+are held to the specification's limits of 48,000 and 30,000 cells, which
+allow 1.5 times those figures. The top came out at about three times its
+estimate, with about 11,000 flops, and the Design review page lists the
+counts under R13 and Cell counts.
 
-.. table:: Partition registers
+.. table:: Partition registers, planned with ``MISS_SLOTS`` at 8
 
    ================================  ===========
    Group                             Bits
@@ -535,10 +569,9 @@ model`` runs the models at the smallest size at which requests collide. The
 message model covers one bank, the top's AXI units and an L2, and treats any
 message that a state does not expect as an error. The pipeline model steps
 B1 to B6 cycle by cycle with all the tables and only the bypasses and stalls
-stated above, for three lines, two ways, two entries, two slots and four
-tests. Both check ownership, data, order and deadlock. Every counterexample
-becomes a testbench case, and what the models leave out is recorded with
-their results.
+stated above. Both check ownership, data, order and deadlock, and both pass.
+Every counterexample becomes a testbench case. The Model check page gives the
+sizes of the models, their results and what they leave out.
 
 Sign-off runs at two levels, ``hzm_bank`` (one hardened design, placed four
 times) and ``hzm_top`` with the four partitions as hardened blocks. The
@@ -548,18 +581,49 @@ the four-state power-sequence simulation on the final netlist, flat timing
 across the hierarchy, the IR figure scaled from the accepted rate, and the
 floorplan and scan targets.
 
-.. table:: Targets and results
+.. list-table:: Targets and results
+   :header-rows: 1
 
-   =======================================  ==========================  ==============
-   Figure                                   Target                      Result
-   =======================================  ==========================  ==============
-   tile tests per cycle, all hits           at least 3.99               to be measured
-   hit latency                              at most 16 cycles           to be measured
-   accepted tests per cycle, peak workload  about 3.6 (derived)         to be measured
-   cells per partition, top                 about 24,000, about 15,000  to be measured
-   static IR drop, VDD and VDD_HZ           2.0% top, 0.4% partition    to be measured
-   south channel track use                  under 60%                   to be measured
-   =======================================  ==========================  ==============
+   * - Figure
+     - Target
+     - Result
+     - Source
+   * - tile tests per cycle, all hits
+     - at least 3.99
+     - 4.0
+     - ``hzm_tb +test=hit``
+   * - hit latency
+     - at most 16 cycles
+     - 14 cycles
+     - ``hzm_tb +test=latency``
+   * - accepted tests per cycle, peak workload
+     - 3.56 (derived)
+     - 3.364
+     - ``hzm_tb +test=workload``
+   * - cells per partition
+     - about 24,000
+     - 25,282 placed (25,767 synthesized)
+     - ``runs/runs.rst``
+   * - cells in the top
+     - about 15,000
+     - 44,511 placed (42,566 synthesized)
+     - ``runs/runs.rst``
+   * - setup WNS at SS in ``func``, placed, before the clock tree
+     - at least 0
+     - +45.7 ps partition, +26.5 ps top
+     - ``runs/runs.rst``
+   * - static IR drop, VDD and VDD_HZ
+     - 2.0% top, 0.4% partition
+     - not yet measured
+     -
+   * - south channel track use, all M2, M4 and M6 tracks
+     - under 60%
+     - 118% at bank1, 143% at bank2, first global route
+     - ``runs/top_groute.rst``
+
+The accepted rate under the peak workload is about 5% below the derived 3.56 tests
+a cycle. The cause of the gap is not yet known, and it stays open. The
+channel figure fails its target, as the channel budget above describes.
 
 References
 ----------
