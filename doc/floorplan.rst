@@ -27,8 +27,12 @@ global placement       ``global_place.tcl``            ``3_1_global_place.odb``
 scan chains            ``scan_stitch.tcl``             ``3_2_scan_chain.odb``
 electrical repair      ``resize.tcl``                  ``3_3_resize.odb``
 detailed placement     ``detail_place.tcl``            ``3_place.odb``
+placement reports      ``report_place.tcl``            ``3_place_report.txt``, the
+                                                       picture in ``runs/``
+placement gate         ``check_place.tcl``             ``3_place_check.txt``
 partition views        ``abstract.tcl``                ``hzm_bank.lef``,
                                                        ``hzm_bank_SS.lib``,
+                                                       ``hzm_bank_TT.lib``,
                                                        ``hzm_bank_FF.lib``
 top global route       ``global_route.tcl``            ``4_groute.odb``
 channel use            ``channel_use.tcl``             ``4_channels.txt``
@@ -51,11 +55,11 @@ the scan flop that replaces it, because the swap comes before placement.
 ==========================================  ===================
 Item                                        Value
 ==========================================  ===================
-cells at first synthesis                    24,951
-cell area with scan flops                   3,793.6 um2
+cells at synthesis                          25,767
+cell area with scan flops                   3,843.6 um2
 memories (4 x 68.1 + 4 x 280.9 um2)         1,396.0 um2
-core, (cells + memories) / 0.53             9,792 um2, 167.94 x 58.32 um
-die                                         170.10 x 60.48 um
+core, (cells + memories) / 0.53             9,889 um2, 169.56 x 58.32 um
+die                                         171.72 x 60.48 um
 ==========================================  ===================
 
 Partition memories
@@ -126,11 +130,11 @@ clamps are placed in the channels.
 ==========================================  ===================
 Item                                        Value
 ==========================================  ===================
-top cells at first synthesis                43,858
-top cell area with scan flops               6,952.1 um2
+top cells at synthesis                      42,566
+top cell area with scan flops               6,868.7 um2
 staging SRAMs (2 x 1,556.1 um2)             3,112.2 um2
-top region width, area / 0.50 / die height  248.94 um
-die, 4 banks + 2 gaps + top region          945.54 x 81.00 um
+top region width, area / 0.50 / die height  246.78 um
+die, 4 banks + 2 gaps + top region          949.86 x 81.00 um
 ==========================================  ===================
 
 The two staging SRAMs (``fakeram7_64x256``) sit on the south edge of the top
@@ -202,60 +206,60 @@ routed at this stage, because the clocks have no tree yet.
 =============  =========  ======  ======  ======  ============  ================
 Channel        Cut (um)   M2      M4      M6      All tracks    M4 and M6 tracks
 =============  =========  ======  ======  ======  ============  ================
-u_bank0 north  97.5       107     99      41      39.6%         38.5%
-u_bank0 south  157.5      108     54      26      30.1%         21.9%
-u_bank1 north  335.7      164     161     101     68.4%         72.0%
-u_bank1 south  340.7      148     172     125     71.3%         81.4%
-u_bank2 north  649.8      173     201     103     76.6%         83.5%
-u_bank2 south  659.8      163     193     144     80.1%         92.3%
-u_bank3 north  778.0      68      67      5       22.5%         19.8%
-u_bank3 south  788.0      48      69      29      23.4%         26.8%
+u_bank0 north  112.5      124     89      37      40.1%         34.6%
+u_bank0 south  152.5      96      55      35      29.8%         24.7%
+u_bank1 north  332.4      150     164     99      66.3%         72.3%
+u_bank1 south  342.4      149     157     79      61.7%         64.7%
+u_bank2 north  650.8      130     157     75      58.1%         63.7%
+u_bank2 south  605.8      171     157     94      67.6%         68.8%
+u_bank3 north  795.5      62      67      13      22.8%         22.0%
+u_bank3 south  800.5      43      72      27      22.8%         27.1%
 =============  =========  ======  ======  ======  ============  ================
 
 A 10 um channel has 623 horizontal tracks (259 on M2, 208 on M4 and 156 on
-M6). The four channels next to the top region are over the limit, north as
-well as south, and the busiest cuts lie at the banks' ends next to the top
-region. Moving the fill bus to the banks' north edge would therefore not
-bring the south channels under 60% without pushing the north channels further
-over. The global router reports a total overflow of 8,579 (3,569 on M2, 1,834
-on M4 and 1,192 on M6), most of it in the north channel of ``u_bank2`` next to
-the top region and around the staging SRAM west of the logic column, whose
-read data crosses the SRAM on M6 to reach the logic of ``u_bank0`` and
-``u_bank1``.
+M6). Three of the four channels next to the top region are over the limit,
+and the fourth (north of ``u_bank2``) is at 58%. The busiest cuts lie at the
+banks' ends next to the top region, where the top's own logic spills out of
+the top region into the channels. The north channel of ``u_bank1`` is over
+the limit as well as the south one, so moving the fill bus to the banks'
+north edge would not bring every channel under 60%. The global router, run
+with 20 rounds of congestion repair, reports a total overflow of 7,878 (3,150
+on M2, 1,816 on M4 and 691 on M6), most of it where the north channel of
+``u_bank2`` and the south channel of ``u_bank1`` meet the top region.
 
 Runs
 ----
 
-The figures come from one build of the RTL as it stood when the bank was
-synthesized, with the project's implementation constraints. Timing is at SS
+The figures come from one build of the RTL as it stood when both levels were
+last synthesized, with the project's implementation constraints. Timing is at SS
 with ideal clocks, 5% derates and 30 ps of setup uncertainty, after electrical
 repair and detailed placement. No timing repair has run yet.
 
 =================================  ==================  ==================
 Figure                             ``hzm_bank``        ``hzm_top``
 =================================  ==================  ==================
-cells at synthesis                 24,951              43,858
-cells placed (without taps)        24,348              45,795
-cell area placed                   3,752.0 um2         7,172.2 um2
-flops, clock gates                 5,326, 97           11,087, 171
-scan chains, longest               4, 1,332 flops      8 of 24, 1,386 flops
-utilization of the core            53.2%               67.8%
+cells at synthesis                 25,767              42,566
+cells placed (without taps)        25,282              44,602
+cell area placed                   3,893.9 um2         7,088.2 um2
+flops, clock gates                 5,324, 97           11,087, 167
+scan chains, longest               4, 1,331 flops      8 of 24, 1,386 flops
+utilization of the core            54.1%               67.9%
 utilization of the top region                          48.0%
-utilization of the channels                            5.4%
-SLVT share of the cells            19.2%               21.1%
-setup WNS, TNS                     -13.4 ps, -281 ps   -14.8 ps, -23 ps
-register to register WNS           20.1 ps             -14.8 ps
-hold WNS                           18.6 ps             16.4 ps
-global route overflow                                  8,579
-run time, floorplan to placement   2.5 min             6 min
-run time, global route                                 67 min
+utilization of the channels                            5.3%
+SLVT share of the cells            20.1%               20.8%
+setup WNS, TNS                     45.7 ps, 0 ps       -1.4 ps, -4.0 ps
+register to register WNS           45.7 ps             -1.4 ps
+hold WNS                           17.9 ps             15.5 ps
+global route overflow                                  7,878
+run time, floorplan to placement   4 min               11 min
+run time, global route                                 14.5 min
 =================================  ==================  ==================
 
-The partition's worst path starts at ``scan_en``, which takes the boundary's
-600 ps input delay and then drives 5,326 scan enables through a buffer tree.
-Its worst path between registers has 20 ps to spare. The top's worst path runs
-from the synchronized core reset (``u_pm_ctrl/u_sync_reset``) to the read
-data SRAM's inputs in ``u_axi_rd``, across most of the top region. The top's
-cell utilization and channel figures rest on the partition's abstract, and
-every figure that includes an SRAM rests on the kit's typical-only SRAM
-views, so these are estimates.
+The partition meets timing with 45.7 ps to spare between registers. The top's
+worst paths run from the synchronized core reset (``u_pm_ctrl/u_sync_reset``)
+to the flush counters in ``u_flush``, because that reset reaches registers all
+along the die. Four clock gates in ``u_flush`` were left always enabled by
+synthesis and are bypassed before placement, so those counters are timed.
+The core utilization of the top counts the banks as macros. The top's
+figures rest on the partition's abstract, and every figure that includes an
+SRAM rests on the kit's typical-only SRAM views, so these are estimates.

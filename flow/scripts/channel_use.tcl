@@ -46,13 +46,20 @@ foreach bank [instances_of hzm_bank] {
     }
     set total_tracks [expr {[dict get $capacity M2] + [dict get $capacity M4] + [dict get $capacity M6]}]
     set upper_tracks [expr {[dict get $capacity M4] + [dict get $capacity M6]}]
+    set local {}
+    foreach guide $guides {
+      lassign $guide net layer x0 y0 x1 y1
+      set middle [expr {($y0 + $y1) / 2}]
+      if {$middle >= $low && $middle < $high && $x1 > [$box xMin] && $x0 < [$box xMax]} {
+        lappend local $guide
+      }
+    }
     set busiest {0 0 0 0 0}
     for {set x [expr {[$box xMin] + 2500}]} {$x < [$box xMax]} {incr x 5000} {
       set crossing [dict create M2 {} M4 {} M6 {}]
-      foreach guide $guides {
+      foreach guide $local {
         lassign $guide net layer x0 y0 x1 y1
-        set middle [expr {($y0 + $y1) / 2}]
-        if {$x0 <= $x && $x < $x1 && $middle >= $low && $middle < $high} {
+        if {$x0 <= $x && $x < $x1} {
           dict set crossing $layer $net 1
         }
       }

@@ -41,8 +41,17 @@ set top_west [expr {2 * $bank_width + $gap}]
 set top_east [expr {$top_west + $top_width}]
 set bank_x [list 0 [expr {$bank_width + $gap}] $top_east [expr {$top_east + $bank_width + $gap}]]
 set bank_y [format %.3f $channel]
+# place_macro moves a block onto the routing tracks, which can push the east bank past the die edge by a few nm,
+# so a bank that ends outside is placed again one track further west.
+set die_east [[$block getDieArea] xMax]
 foreach inst $banks x $bank_x orientation {R0 R0 MY MY} {
   place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $bank_y] -orientation $orientation
+  set excess [expr {([[$inst getBBox] xMax] - $die_east) / 1000.0}]
+  if {$excess > 0} {
+    $inst setPlacementStatus NONE
+    place_macro -macro_name [$inst getName] -location [list [snap [expr {$x - $excess - 0.048}] 0.054] $bank_y] \
+      -orientation $orientation
+  }
   $inst setPlacementStatus FIRM
 }
 
