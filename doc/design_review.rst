@@ -75,8 +75,9 @@ Findings on the plan
        against about 370 usable tracks, and nothing can route over a bank.
      - serious
      - Open. Channels of 10 um, a shared group bus, and 64-bit line and fill
-       buses per bank were not enough (see `Channel use`_). The bank pins are
-       being moved to the end of each bank that faces the top region.
+       buses per bank were not enough (see `Channel use`_). Moving the bank
+       pins toward the top region did not lower the overflow. The next
+       step is a smaller top.
      - global route of ``hzm_top`` with its channel track report
    * - R8
      - About 1.2 W/mm\ :sup:`2` of SRAM power over a bank, fed from three
@@ -282,9 +283,11 @@ within about 75 um east and west of the top region. The plan's fallback of
 moving the fill bus to the banks' north edge cannot help, because the north
 channels are as full as the south ones. Two causes add up. The bank pins sat
 in the middle of each bank's edge, and the top holds about 44,500 cells
-instead of 15,000. The fix under trial moves the bank pins to the end of each
-bank that faces the top region. The top's global route and its channel track
-report decide whether that is enough.
+instead of 15,000. In the committed flow the same channels are at 58% to
+68% with 7,878 overflows. Two trials that moved the bank pins toward the top
+region shortened the wire but did not lower the overflow, which stays at the
+corners where the channels meet the top region. The next step is to shrink
+the top and so its region and its wiring.
 
 Cell counts
 -----------
@@ -293,7 +296,7 @@ The first synthesis counted 20,765 cells in the partition at ``MISS_SLOTS`` =
 8, 24,265 at 12 and 28,076 at 16. ``MISS_SLOTS`` was set to 12
 (``runs/bank_sizing.rst``). The top counted 43,858 cells. After the timing
 restructure of the bank pipeline the partition synthesizes to 25,767 cells and
-places at 25,282, and the top synthesizes to 42,566 and places at 44,511
+places at 25,282, and the top synthesizes to 42,566 and places at 44,602
 (``runs/bank_place.rst`` and ``runs/runs.rst``).
 
 The top is about three times the plan's estimate of 15,000 cells. Its

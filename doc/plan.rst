@@ -342,8 +342,8 @@ leave room for the vertical routes that join the north and south channels.
 The outline is set again from the cell area of the first synthesis.
 
 With the synthesized netlists the partition is 171.72 x 60.48 um at 54.1%
-utilization. The top die is 949.86 x 81.00 um, with a top region 246.74 um
-wide at 47.7% (``runs/runs.rst``). The outline is therefore about 11.7:1
+utilization. The top die is 949.86 x 81.00 um, with a top region 246.78 um
+wide at 48.0% (``runs/runs.rst``). The outline is therefore about 11.7:1
 instead of 9:1, because the top holds three times its estimate of cells. The
 Floorplan page gives the placement of every block and pin.
 
@@ -390,10 +390,11 @@ north (59%) and 136 south.
 The first global route of the top failed this budget in every channel next to
 the top region, north as well as south (``runs/top_groute.rst``). Moving the
 fill bus north therefore cannot help. The bank pins sat in the middle of each
-bank's edge, and the top holds about 44,500 cells instead of 15,000. The bank
-pins are being moved to the end of each bank that faces the top region, and
-the next global route of the top decides whether that is enough. The Design
-review page gives the figures under Channel use.
+bank's edge, and the top holds about 44,500 cells instead of 15,000. The
+committed flow reaches 58% to 68% in those channels with 7,878 overflows.
+Moving the bank pins toward the top region did not lower the overflow, so
+the next step is a smaller top. The Design review page gives the figures
+under Channel use.
 
 Supply and bumps
 ~~~~~~~~~~~~~~~~
@@ -606,11 +607,11 @@ floorplan and scan targets.
      - ``runs/runs.rst``
    * - cells in the top
      - about 15,000
-     - 44,511 placed (42,566 synthesized)
+     - 44,602 placed (42,566 synthesized)
      - ``runs/runs.rst``
    * - setup WNS at SS in ``func``, placed, before the clock tree
      - at least 0
-     - +45.7 ps partition, +26.5 ps top
+     - +45.7 ps partition, -1.4 ps top
      - ``runs/runs.rst``
    * - static IR drop, VDD and VDD_HZ
      - 2.0% top, 0.4% partition
@@ -618,7 +619,7 @@ floorplan and scan targets.
      -
    * - south channel track use, all M2, M4 and M6 tracks
      - under 60%
-     - 118% at bank1, 143% at bank2, first global route
+     - 62% at bank1, 68% at bank2
      - ``runs/top_groute.rst``
 
 The accepted rate under the peak workload is about 5% below the derived 3.56 tests

@@ -40,7 +40,17 @@ routing, so there is no DRC count yet.
      - 
      - 3,894
      - ``bank_place.rst``
-   * - first placement
+   * - stand-in SDC
+     - hzm_top
+     - placement
+     - -461.9
+     - -16,788
+     - 13.0
+     - 
+     - 
+     - 7,203
+     - ``top_place.rst``
+   * - project SDC
      - hzm_top
      - placement
      - -14.8
@@ -49,16 +59,6 @@ routing, so there is no DRC count yet.
      - 
      - 
      - 7,172
-     - ``top_place.rst``
-   * - current RTL
-     - hzm_top
-     - placement
-     - +26.5
-     - 0
-     - 16.1
-     - 
-     - 
-     - 7,074
      - ``top_place.rst``
    * - first global route
      - hzm_top
@@ -69,4 +69,24 @@ routing, so there is no DRC count yet.
      - 8,579
      - 
      - 7,172
+     - ``top_groute.rst``
+   * - current RTL and flow
+     - hzm_top
+     - placement
+     - -1.4
+     - -4.0
+     - 15.5
+     - 
+     - 
+     - 7,088
+     - ``top_place.rst``
+   * - current RTL and flow
+     - hzm_top
+     - global route
+     - 
+     - 
+     - 
+     - 7,878
+     - 
+     - 7,088
      - ``top_groute.rst``

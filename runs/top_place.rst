@@ -56,11 +56,25 @@ is the synchronized bank reset fanning out to the fill-register enables::
      - 16.1
      - 44,511
      - 47.7% of 19,853 um2
+   * - always-enabled clock gates bypassed
+     - -1.4
+     - -4.0
+     - 15.5
+     - 44,602
+     - 48.0%
 
-All four are at SS in ``func`` with 5% derates, 30 ps of uncertainty and
-ideal clocks. The die of the last is 949.86 x 81.00 um, about 11.7:1, and
+All five are at SS in ``func`` with 5% derates, 30 ps of uncertainty and
+ideal clocks. The die of the last two is 949.86 x 81.00 um, about 11.7:1, and
 its SLVT share is 20.8%. The die is longer than the plan's 9:1 because the
 top holds about three times its 15,000-cell estimate.
 
-The placement gate found ``u_bank3`` 36 nm past the die's east edge in this
-database, so the macro check fails on it until the floorplan is corrected.
+The last row bypasses four clock gates that synthesis left in ``u_flush``
+with their enable tied high. OpenSTA passes no clock edge through such a
+gate, so the sixteen flops behind them were untimed in the rows above. Now
+timed, the synchronized bank reset's fan-out to the flush counters is the
+worst path at -1.4 ps, within the milestone's 50 ps.
+
+The placement gate found ``u_bank3`` 36 nm past the die's east edge in the
+fourth placement, because ``place_macro`` snaps a block onto the routing
+tracks. The floorplan now places a bank that ends outside the die one track
+further west, and the gate passes on the last placement.
