@@ -256,9 +256,9 @@ run time, global route                                 14.5 min
 =================================  ==================  ==================
 
 The partition meets timing with 45.7 ps to spare between registers. The top's
-worst paths run from the synchronized core reset (``u_pm_ctrl/u_sync_reset``)
-to the flush counters in ``u_flush``, because that reset reaches registers all
-along the die. Four clock gates in ``u_flush`` were left always enabled by
+worst paths run from the synchronized bank reset (``u_pm_ctrl/u_sync_reset``)
+to the flush counters in ``u_flush``, because that reset, through the
+recovery hold, reaches registers all along the die. Four clock gates in ``u_flush`` were left always enabled by
 synthesis and are bypassed before placement, so those counters are timed.
 The core utilization of the top counts the banks as macros. The top's
 figures rest on the partition's abstract, and every figure that includes an

@@ -13,8 +13,11 @@ SS, 0.63 V and 100 C.
 ![Placed top level](runs/hzm_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed on their floorplans. Clock trees, routing, GDS and the sign-off run
-are not done yet. Figures below come from commit FIGURES_COMMIT.
+placed on their floorplans, and the top has been routed globally. Clock
+trees, detailed routing, GDS and the whole sign-off run are not done yet.
+The layout figures below come from the build of commit 2eb0dfa, whose flow
+and RTL are unchanged since, and the bench and mutant figures from the
+sign-off command's runs on the same RTL.
 
 ## Targets
 
@@ -64,9 +67,14 @@ You need the tools of the machine image: OpenROAD, OpenROAD-flow-scripts
 Verilator, rumur (Debian package `rumur`) and the `signoff` command, which is
 the project's sign-off tool. Only its SIGNOFF PASS counts as signed off.
 
+The test command is `bash .ci/run`. It runs the bench and the mutants of
+both levels through `signoff`, the partition flow through placement with its
+gate, the floorplan and scan check, and the early sign-off runs, and ends
+with a line of passed and failed steps.
+
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, mutants, partition flow through placement, floorplan check and early sign-off runs |
+| `bash .ci/run` | the test command, as above (about 11 minutes) |
 | `make place-bank` | synthesizes and places the partition and writes its views |
 | `make place-top` | synthesizes and places the top with the partition's views |
 | `make groute-top` | global route of the top and the channel report |
