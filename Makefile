@@ -208,6 +208,28 @@ $(TOP)/3_place_check.txt: $(TOP)/3_place_check.inputs
 	$(call run_stage,check_place,hzm_top,$(TOP_ENV))
 	@cp $(TOP)/check_place.log $@
 
+# Placed slack in every sign-off mode
+# Each mode is read in a session of its own, since its case analysis differs.
+$(BANK)/3_place_modes.txt: $(BANK)/3_place_check.txt $(FLOW)/scripts/report_modes.tcl $(wildcard $(FLOW)/sdc/hzm_bank_*.sdc)
+	@rm -f $@
+	@for mode in func shift; do \
+	  $(BANK_ENV) MODE_SDC=$(FLOW)/sdc/hzm_bank_$$mode.sdc $(OPENROAD) $(FLOW)/scripts/report_modes.tcl \
+	    > $(BANK)/report_modes_$$mode.log 2>&1 || { tail -20 $(BANK)/report_modes_$$mode.log; exit 1; }; \
+	  grep -E '^hzm_bank_[a-z_]+ setup WNS' $(BANK)/report_modes_$$mode.log | tee -a $@; \
+	done
+
+$(TOP)/3_place_modes.txt: $(TOP)/3_place_check.txt $(FLOW)/scripts/report_modes.tcl $(wildcard $(FLOW)/sdc/hzm_top_*.sdc)
+	@rm -f $@
+	@for mode in func bank_off shift; do \
+	  $(TOP_ENV) MODE_SDC=$(FLOW)/sdc/hzm_top_$$mode.sdc $(OPENROAD) $(FLOW)/scripts/report_modes.tcl \
+	    > $(TOP)/report_modes_$$mode.log 2>&1 || { tail -20 $(TOP)/report_modes_$$mode.log; exit 1; }; \
+	  grep -E '^hzm_top_[a-z_]+ setup WNS' $(TOP)/report_modes_$$mode.log | tee -a $@; \
+	done
+
+.PHONY: modes-bank modes-top
+modes-bank: $(BANK)/3_place_modes.txt
+modes-top: $(TOP)/3_place_modes.txt
+
 # Top global route and channel use
 $(TOP)/4_groute.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/global_route.tcl $(COMMON) FORCE
 	$(call hash_inputs,$(TOP_ENV))

@@ -90,3 +90,38 @@ routing, so there is no DRC count yet.
      - 
      - 7,088
      - ``top_groute.rst``
+
+Placed slack by mode
+--------------------
+
+``make modes-bank modes-top`` reads each placed database once for every
+sign-off mode, with that mode's SDC, at SS with ideal clocks. These are the
+figures for the build of commit 2eb0dfa. Hold at FF was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - ``hzm_bank`` ``func``
+     - +45.7
+     - 0
+     - 17.9
+   * - ``hzm_bank`` ``shift``
+     - +9,055.0
+     - 0
+     - 25.8
+   * - ``hzm_top`` ``func``
+     - -1.4
+     - -4.0
+     - 15.5
+   * - ``hzm_top`` ``bank_off``
+     - -1.4
+     - -4.0
+     - 15.5
+   * - ``hzm_top`` ``shift``
+     - +885.6
+     - 0
+     - 15.5
