@@ -215,7 +215,7 @@ begin
   bankFlushing := false;
 end;
 
--- queue helpers
+-- queue procedures
 function LineBusCount(): 0..LineBusDepth;
 var count: 0..LineBusDepth;
 begin

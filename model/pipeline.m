@@ -215,7 +215,7 @@ begin
   undefine beat.value;
 end;
 
--- queue helpers
+-- queue procedures
 function WaitCount(): 0..WaitDepth;
 var count: 0..WaitDepth;
 begin

@@ -72,7 +72,7 @@ The last row bypasses four clock gates that synthesis left in ``u_flush``
 with their enable tied high. OpenSTA passes no clock edge through such a
 gate, so the sixteen flops behind them were untimed in the rows above. Now
 timed, the synchronized bank reset's fan-out to the flush counters is the
-worst path at -1.4 ps, within the milestone's 50 ps.
+worst path at -1.4 ps, inside the 50 ps allowed at placement.
 
 The placement gate found ``u_bank3`` 36 nm past the die's east edge in the
 fourth placement, because ``place_macro`` snaps a block onto the routing
