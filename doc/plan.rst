@@ -622,8 +622,16 @@ floorplan and scan targets.
      - 62% at bank1, 68% at bank2
      - ``runs/top_groute.rst``
 
-The accepted rate under the peak workload is about 5% below the derived 3.56 tests
-a cycle. The cause of the gap is not yet known, and it stays open. The
+The accepted rate under the peak workload is about 5% below the derived 3.56
+tests a cycle. The derivation counts only the replay bubble of each miss. In
+the bank, a dirty victim's data beat or a fill beat that has waited three
+cycles for its way's port stops the input queue until B4 to B6 drain, and
+every test of the workload updates, so the hit way's ports stay busy for
+runs of seven cycles. Those holds cost the other cycles
+(``runs/workload_rate.rst``). With a limit of eight cycles the rate was
+3.553 in a trial copy. The limit is not changed yet, because the
+specification gives no bound on how long a write-back or fill may wait, so
+the gap stays open. The
 channel figure fails its target, as the channel budget above describes.
 
 References

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run that decided something has a record beside this page. Slack is
+Every run that decided something has a record beside this page: the
+partition's sizing, its placement, the top's placement and global route,
+the mutant check and the peak workload rate. Slack is
 setup at SS in ``func`` with 5% derates and 30 ps of uncertainty; before the
 clock tree the clocks are ideal. Hold is the placement estimate at the same
 corner. Overflow is the global router's total. No run has reached detailed

@@ -50,8 +50,10 @@ These are the open items at this commit, each with its record:
   (`runs/top_place.rst`).
 * The top's placed setup slack is -1.4 ps at SS before the clock tree, on the
   synchronized bank reset's fan-out.
-* The peak workload accepts 3.364 tests per cycle against the derived 3.56,
-  and the gap is not explained yet (`doc/testbench.rst`).
+* The peak workload accepts 3.364 tests per cycle against the derived 3.56.
+  The partition's three-cycle starvation guard for write-back and fill beats
+  costs the difference, and a limit of eight cycles gave 3.553 in a trial
+  copy (`runs/workload_rate.rst`). The limit is not changed yet.
 * No clock tree, routing, GDS, hand-off views or UPF exist yet, so every
   sign-off check that reads a routed database is listed in `signoff/pending`.
   The project's own scan shift simulation, power-sequence simulation and
