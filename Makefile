@@ -22,11 +22,12 @@ RTL_BANK := $(sort $(wildcard rtl/bank/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 
 # Write a stage's input hash only when its content changes
-# A stage then reruns when what it reads changes, never because a file was merely touched.
+# A stage then reruns when what it reads changes, never because a file was merely touched. Each make writes its own
+# temporary file, so two makes that share a stage never compare a half-written hash.
 define hash_inputs
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
 # Run one OpenROAD stage and log its time
@@ -68,6 +69,7 @@ TOP_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_S
   MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
 
 COMMON := $(FLOW)/scripts/common.tcl
+ROUTED := $(COMMON) $(FLOW)/scripts/routed.tcl
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank
 synth-bank: $(BANK)/1_synth.v
@@ -142,13 +144,17 @@ $(BANK)/3_place_check.txt: $(BANK)/3_place_check.inputs
 	@cp $(BANK)/check_place.log $@
 
 # Partition abstract
-# Each corner is written in a session of its own, so a view never carries another corner's latencies.
-$(BANK)/abstract.inputs: $(BANK)/3_place.odb $(FLOW)/scripts/abstract.tcl $(COMMON) $(BANK_SDC) FORCE
-	$(call hash_inputs,$(BANK_ENV))
+# Each corner is written in a session of its own, so a view never carries another corner's latencies. The views
+# come from the routed partition. BANK_ABSTRACT_STAGE=3_place writes them from the placed one instead, which lets
+# CI and an early top run start before the partition is routed.
+BANK_ABSTRACT_STAGE ?= 6_final
+BANK_ABSTRACT_INPUTS := $(BANK)/$(BANK_ABSTRACT_STAGE).odb $(if $(filter 6_final,$(BANK_ABSTRACT_STAGE)),$(BANK)/6_final.spef)
+$(BANK)/abstract.inputs: $(BANK_ABSTRACT_INPUTS) $(FLOW)/scripts/abstract.tcl $(COMMON) $(BANK_SDC) FORCE
+	$(call hash_inputs,$(BANK_ENV) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE))
 $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib &: $(BANK)/abstract.inputs
-	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=SS,_SS)
-	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=TT,_TT)
-	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) LIB_CORNER=FF,_FF)
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) LIB_CORNER=SS,_SS)
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) LIB_CORNER=TT,_TT)
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) LIB_CORNER=FF,_FF)
 
 # Top synthesis
 $(TOP)/1_synth.inputs: $(RTL_PACKAGE) $(RTL_LIB) $(RTL_BANK) $(RTL_TOP) $(FLOW)/hzm_top/config.mk \
@@ -241,6 +247,68 @@ $(TOP)/4_channels.inputs: $(TOP)/4_groute.odb $(FLOW)/scripts/channel_use.tcl $(
 $(TOP)/4_channels.txt: $(TOP)/4_channels.inputs
 	$(call run_stage,channel_use,hzm_top,$(TOP_ENV))
 
+# Clock tree, routing and final views of either level
+# $(1) build folder, $(2) design, $(3) environment, $(4) GDS files of the level's own blocks
+define routed_stages
+$(1)/4_1_clock_tree.inputs: $(1)/3_place.odb $(FLOW)/scripts/clock_tree.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE | $(1)/3_place_check.txt
+	$$(call hash_inputs,$(3))
+$(1)/4_1_clock_tree.odb: $(1)/4_1_clock_tree.inputs
+	$$(call run_stage,clock_tree,$(2),$(3))
+
+$(1)/4_cts.inputs: $(1)/4_1_clock_tree.odb $(FLOW)/scripts/clock_repair.tcl $(ROUTED) FORCE
+	$$(call hash_inputs,$(3))
+$(1)/4_cts.odb: $(1)/4_cts.inputs
+	$$(call run_stage,clock_repair,$(2),$(3))
+
+$(1)/5_1_global_route.inputs: $(1)/4_cts.odb $(FLOW)/scripts/route_global.tcl $(ROUTED) FORCE
+	$$(call hash_inputs,$(3))
+$(1)/5_1_global_route.odb: $(1)/5_1_global_route.inputs
+	$$(call run_stage,route_global,$(2),$(3))
+
+$(1)/5_2_route.inputs: $(1)/5_1_global_route.odb $(FLOW)/scripts/route_detail.tcl $(ROUTED) FORCE
+	$$(call hash_inputs,$(3))
+$(1)/5_2_route.odb: $(1)/5_2_route.inputs
+	$$(call run_stage,route_detail,$(2),$(3))
+
+$(1)/6_final.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
+	$$(call hash_inputs,$(3))
+$(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/6_final.inputs
+	$$(call run_stage,final,$(2),$(3))
+
+$(1)/6_final.gds: $(1)/6_final.def $(FLOW)/scripts/gds.py $(4)
+	$$(call stream_gds,$(1),$(2),$(4))
+endef
+
+hzm_bank_SDC_FILE := $(BANK_SDC)
+hzm_top_SDC_FILE := $(TOP_SDC)
+$(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),))
+$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_ENV),$(BANK)/6_final.gds))
+
+.PHONY: cts-bank route-bank final-bank cts-top route-top final-top
+cts-bank: $(BANK)/4_cts.odb
+route-bank: $(BANK)/5_2_route.odb
+final-bank: $(BANK)/6_final.gds $(BANK)/6_final.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/6_final.gds $(TOP)/6_final.odb
+
+# Stream the layout
+# The layer map and LEF list come from the kit's KLayout technology, written into the build folder so that LEF
+# paths count from the DEF's folder. The kit's memories have no layout.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream_gds
+	@echo "streaming $(2)"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $$(if $(filter hzm_bank,$(2)),$(BANK_LEFS),$(TOP_LEFS))
+	@start=$$$$(date +%s); \
+	LYT=$(1)/klayout.lyt DEF=$(1)/6_final.def GDS=$(1)/6_final.gds DESIGN_NAME=$(2) \
+	  GDS_FILES="$(CELL_GDS) $(3)" EMPTY_ALLOWED='^fake' \
+	  klayout -zz -r $(FLOW)/scripts/gds.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }; \
+	echo "$$$$(date '+%Y-%m-%d %H:%M') $(2) gds: $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/flow_runs.txt
+endef
+
 # Layout pictures
 define layout_image
 	@echo "drawing $(3)"
@@ -255,3 +323,23 @@ model:
 
 bench:
 	signoff run signoff/hzm_top.toml --only lock,design,bench --out build/signoff-bench
+
+# Hand-off views
+# Everything that chip integration receives, collected in one folder from the final databases.
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(BANK)/6_final.gds $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib \
+  $(TOP)/6_final.gds $(TOP)/6_final.odb
+	@mkdir -p $(VIEWS)/hzm_bank $(VIEWS)/hzm_top
+	cp $(BANK)/6_final.gds $(VIEWS)/hzm_bank/hzm_bank.gds
+	cp $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib $(VIEWS)/hzm_bank/
+	cp $(BANK)/6_final.v $(VIEWS)/hzm_bank/hzm_bank.v
+	cp $(BANK)/6_final.spef $(VIEWS)/hzm_bank/hzm_bank.spef
+	cp $(FLOW)/sdc/hzm_bank*.sdc upf/hzm_bank.upf $(VIEWS)/hzm_bank/
+	cp $(TOP)/6_final.gds $(VIEWS)/hzm_top/hzm_top.gds
+	cp $(TOP)/6_final.v $(VIEWS)/hzm_top/hzm_top.v
+	cp $(TOP)/6_final.spef $(VIEWS)/hzm_top/hzm_top.spef
+	cp $(FLOW)/sdc/hzm_top*.sdc upf/hzm_top.upf $(VIEWS)/hzm_top/
+	$(TOP_ENV) VIEWS_DIR=$(VIEWS)/hzm_top $(OPENROAD) $(FLOW)/scripts/write_views.tcl > $(VIEWS)/write_views.log 2>&1 \
+	  || { tail -20 $(VIEWS)/write_views.log; exit 1; }
+	@ls -l $(VIEWS)/hzm_bank $(VIEWS)/hzm_top

@@ -428,11 +428,15 @@ outside on the request and result ports and 0.55 ns on AXI.
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
-Bank inputs arrive 0.6 ns after the clock, and bank outputs are due 0.6 ns
+Bank inputs arrive 0.5 ns after the clock, and bank outputs are due 0.6 ns
 before it. The split gives the top the larger share because the far bank's
 path crosses about 300 um of channel (from the west end of bank0 to the
 channel register in the top region) and, on outputs, a clamp. The clamps are
 placed beside the bank pins and the channel registers in the top region.
+Inputs get 0.1 ns less than outputs because the partition's clock gates are
+clocked about 0.17 ns ahead of its flops, and some gate enables are decoded
+from inputs (``fb_valid``). With 0.6 ns such a path missed setup by 23 ps
+after the clock tree and repair.
 
 .. table:: Bank output to channel register, estimates at SS
 
@@ -446,8 +450,8 @@ placed beside the bank pins and the channel registers in the top region.
    margin in the top's share                                             0.27 ns
    =====================================================  =============  ========
 
-The input direction has the same wire and no clamp, and at least the same
-margin. These budgets are the project's own and are not locked.
+The input direction has the same wire and no clamp, and a margin of about
+0.15 ns in its 0.5 ns. These budgets are the project's own and are not locked.
 
 Performance
 -----------

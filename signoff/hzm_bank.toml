@@ -19,7 +19,7 @@ sdc = ["flow/sdc/hzm_bank_shift.sdc"]
 # Boundary budget, the project's own
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

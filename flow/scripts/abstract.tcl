@@ -1,9 +1,10 @@
 # Partition abstract
 
 source $::env(FLOW_DIR)/scripts/common.tcl
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/$::env(ABSTRACT_STAGE).odb
 read_timing_views
 set_parasitics_model
+set ::clock_tree_built [expr {$::env(ABSTRACT_STAGE) ne "3_place"}]
 
 # Read the constraints without their driving cells
 # write_timing_model would count the clock port's driver into every arc and hide hold at the top.
@@ -17,7 +18,14 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 read_sdc $::env(BUILD_DIR)/abstract.sdc
-estimate_parasitics -placement
+
+# Read the extracted wires of the routed partition
+# A placed partition, used only to start the top early, gets estimated wires instead.
+if {$::clock_tree_built} {
+  read_spef $::env(BUILD_DIR)/$::env(ABSTRACT_STAGE).spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this corner

@@ -95,4 +95,20 @@ place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_t
 dict for {group names} $groups {
   puts "$group pins [llength $names]"
 }
+
+# Keep logic out of the channels
+# Cells that spread from the top region into the channels took the M2 tracks that the bank buses need, and the
+# global route overflowed where the channels meet the region. Soft blockages keep the global placer out of the
+# channels and gaps, while repair can still put repeaters there. The west end stays open for the power-management
+# logic, whose pm_rst_n to pm_off_ack path must stay beside its pins.
+set die_top [expr {[[$block getDieArea] yMax] / 1000.0}]
+set dbu 1000
+set west_open 25.0
+foreach span [list [list $west_open $top_west] [list $top_east [expr {$die_east / 1000.0}]]] {
+  lassign $span west east
+  set blockage [odb::dbBlockage_create $block [expr {round($west * $dbu)}] 0 [expr {round($east * $dbu)}] \
+    [expr {round($die_top * $dbu)}]]
+  $blockage setSoft
+  puts [format "soft blockage from x = %.2f to %.2f um" $west $east]
+}
 save_stage 2_1_floorplan

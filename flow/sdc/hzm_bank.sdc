@@ -37,11 +37,11 @@ set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
 # Boundary budget
-# The far bank's signals cross about 300 um of channel and a clamp in the top, so every bank input arrives 600 ps
-# after the clock and every output is due 600 ps before it.
+# The far bank's signals cross about 300 um of channel in the top, so every bank input arrives 500 ps after the
+# clock. Outputs also pass a clamp and are due 600 ps before it.
 set outside [at_mean_arrival $clock]
 set boundary_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 600 $boundary_inputs
+set_input_delay {*}$outside -max 500 $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

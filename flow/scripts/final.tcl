@@ -1,0 +1,29 @@
+# Fill and final views
+
+source $::env(FLOW_DIR)/scripts/routed.tcl
+load_routed_stage 5_2_route
+
+# Fill the empty sites
+# Decaps go first, so that the gaps left after them take the plain fillers.
+set fill_masters {}
+foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_masters ${pattern}_ASAP7_75t_R
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# Write the database, layout and netlist
+save_stage 6_final
+write_def $::env(BUILD_DIR)/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/6_final.v
+
+# Extract the wires and time both corners on them
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+read_spef $::env(BUILD_DIR)/6_final.spef
+report_corner_slack 6_final
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
