@@ -146,7 +146,7 @@ $(BANK)/3_place_check.txt: $(BANK)/3_place_check.inputs
 # Partition abstract
 # Each corner is written in a session of its own, so a view never carries another corner's latencies. The views
 # come from the routed partition. BANK_ABSTRACT_STAGE=3_place writes them from the placed one instead, which lets
-# CI and an early top run start before the partition is routed.
+# CI and an early top run start before the partition is routed, and 4_cts gives an early top its clock latency.
 BANK_ABSTRACT_STAGE ?= 6_final
 BANK_ABSTRACT_INPUTS := $(BANK)/$(BANK_ABSTRACT_STAGE).odb $(if $(filter 6_final,$(BANK_ABSTRACT_STAGE)),$(BANK)/6_final.spef)
 $(BANK)/abstract.inputs: $(BANK_ABSTRACT_INPUTS) $(FLOW)/scripts/abstract.tcl $(COMMON) $(BANK_SDC) FORCE
@@ -343,3 +343,26 @@ views: $(BANK)/6_final.gds $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/
 	$(TOP_ENV) VIEWS_DIR=$(VIEWS)/hzm_top $(OPENROAD) $(FLOW)/scripts/write_views.tcl > $(VIEWS)/write_views.log 2>&1 \
 	  || { tail -20 $(VIEWS)/write_views.log; exit 1; }
 	@ls -l $(VIEWS)/hzm_bank $(VIEWS)/hzm_top
+
+# Sign-off of every level and the project's own checks
+# Each part runs to its end and the target fails afterwards if any part failed, so one miss hides no other.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff
+signoff: $(BANK)/6_final.gds $(BANK)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.odb views
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	for part in bank top scan reset power flat targets; do \
+	  echo "running $$part"; \
+	  case $$part in \
+	    bank) signoff run signoff/hzm_bank.toml --out $(SIGNOFF_OUT)/hzm_bank -j $(THREADS) ;; \
+	    top) signoff run signoff/hzm_top.toml --out $(SIGNOFF_OUT)/hzm_top -j $(THREADS) ;; \
+	    scan) check/scan_shift.sh ;; \
+	    reset) check/reset_sim.sh ;; \
+	    power) check/power_sim.sh ;; \
+	    flat) check/flat_timing.sh ;; \
+	    targets) check/targets.sh ;; \
+	  esac > $(SIGNOFF_OUT)/$$part.log 2>&1 || failed="$$failed $$part"; \
+	  tail -1 $(SIGNOFF_OUT)/$$part.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@echo "make signoff: every level and check passed"

@@ -67,18 +67,23 @@ Partition memories
 
 The four tag SRAMs (``fakeram_32x46``) line the north side and the four data
 SRAMs (``fakeregfile_128x64``) the south side, both flush with the core edge.
-The ways form two pairs. Each pair is mirrored about a logic column 21.6 um
-wide, the left memory in MY and the right one in R0, so that both memories'
-pin edges (all pins are on M4 at one side edge) face the column. The 424 pins
-of a data pair then take about 40% of the column's M3 and M5 tracks. The column
-of ways 0 and 1 is centered at a quarter of the core width, and that of ways 2
-and 3 at three quarters, with the tag pair above the data pair of the same
-ways. Memories are taken in the order of their instance names, which follows
-the way index.
+Ways 0 and 1 stand at the core's west edge and ways 2 and 3 at its east edge,
+each tag SRAM above the data SRAM of its way, with the pin edges lined up.
+Every memory's pins (all on M4 at one side edge) face the middle of the core:
+the west ways are placed in MY and the east ways in R0. The outer way of each
+end (way 0 and way 3) has a logic column of 16.2 um between its pins and the
+inner way, whose pins face the logic in the middle directly. The 260 pins of
+an outer way take about 40% of the column's M3 and M5 tracks. Memories are
+taken in the order of their instance names, which follows the way index.
 
-Rows are cut 2.16 um beside and 1.08 um above and below every memory. The
-space between a tag pair and the data pair below it (about 12 um) holds the
-lookup and test logic of those ways.
+Two earlier arrangements failed the global route. With each pair of ways
+mirrored about a 21.6 um column at a quarter and three quarters of the
+width, the logic outside the pairs reached the rest only across the
+memories. With the same pairs moved to the core's edges, every net of the
+inner memory still crossed that memory, on M6 or in the 12 um between the
+tag and data SRAMs. The record is in ``runs/bank_route.rst``.
+
+Rows are cut 2.16 um beside and 1.08 um above and below every memory.
 
 Partition pins
 --------------

@@ -354,8 +354,8 @@ lie along the north half, and the AXI units and the two staging SRAMs along
 the south edge with their pin edges facing the logic. Each bank has its
 request, result, reset, clock and scan pins on its north edge and its line
 bus and fill bus on its south edge. Inside a bank the tag SRAMs lie along
-the north side and the data SRAMs along the south side, in mirrored pairs
-whose pin edges face a shared logic column. ``u_bank0`` and ``u_bank1`` are
+the north side and the data SRAMs along the south side, two ways at each
+end, with every pin edge facing the middle of the bank. ``u_bank0`` and ``u_bank1`` are
 placed in R0, ``u_bank2`` and ``u_bank3`` in MY.
 
 Channel budget

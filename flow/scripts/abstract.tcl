@@ -20,8 +20,8 @@ close $constraints
 read_sdc $::env(BUILD_DIR)/abstract.sdc
 
 # Read the extracted wires of the routed partition
-# A placed partition, used only to start the top early, gets estimated wires instead.
-if {$::clock_tree_built} {
+# A partition before routing, used only to start the top early, gets estimated wires instead.
+if {$::env(ABSTRACT_STAGE) eq "6_final"} {
   read_spef $::env(BUILD_DIR)/$::env(ABSTRACT_STAGE).spef
 } else {
   estimate_parasitics -placement

@@ -28,26 +28,43 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place memories
-# Tags line the north side and data memories the south side. Each pair of ways is mirrored about a logic column, so
-# both pin edges face it.
+# Tags line the north side and data memories the south side, two ways at the core's west edge and two at its east
+# edge. Every memory's pins (all on M4 at one side edge) face the middle of the core. The outer way of each end has
+# a logic column between its pins and the inner way, whose pins face the logic in the middle directly.
+# With mirrored pairs, the inner memory's pins faced the column too, and every one of its nets crossed it on M6
+# or between the memories; the first global routes overflowed on M4 beside the inner memories.
 set tags [instances_of fakeram_32x46]
 set lines [instances_of fakeregfile_128x64]
 if {[llength $tags] != 4 || [llength $lines] != 4} {
   error "expected four tag and four line memories, found [llength $tags] and [llength $lines]"
 }
 
-# The column's M3 and M5 tracks take the 424 pins of a data pair at about 40%.
-set column_width 21.6
+# Size the outer ways' column
+# It takes the outer data and tag memories' 260 pins on about 40% of its M3 and M5 tracks.
+set column_width 16.2
+set line_width [expr {[[[lindex $lines 0] getMaster] getWidth] / 1000.0}]
+set tag_width [expr {[[[lindex $tags 0] getMaster] getWidth] / 1000.0}]
 set tag_height [expr {[[[lindex $tags 0] getMaster] getHeight] / 1000.0}]
 set tag_y [snap [expr {$margin + $core_height - $tag_height}] 0.27]
 if {$tag_y + $tag_height > $margin + $core_height} {
   set tag_y [format %.3f [expr {$tag_y - 0.27}]]
 }
 set line_y $margin
-foreach pair {0 1} {
-  set column_x [expr {$margin + $core_width * (1 + 2 * $pair) / 4.0}]
-  place_pair [lrange $tags [expr {2 * $pair}] [expr {2 * $pair + 1}]] $column_x $tag_y $column_width
-  place_pair [lrange $lines [expr {2 * $pair}] [expr {2 * $pair + 1}]] $column_x $line_y $column_width
+set east_edge [expr {$margin + $core_width}]
+set way_x [list $margin [expr {$margin + $line_width + $column_width}] \
+  [expr {$east_edge - 2 * $line_width - $column_width}] [expr {$east_edge - $line_width}]]
+
+# Place each way's data and tag memories
+# A tag memory lines up its pin edge with the data memory below it. Positions are rounded down to the site grid, so
+# the east memories stay inside the core.
+foreach way {0 1 2 3} x $way_x orientation {MY MY R0 R0} {
+  set line [lindex $lines $way]
+  set tag [lindex $tags $way]
+  set x [expr {floor($x / 0.054) * 0.054}]
+  set tag_x [expr {floor(($orientation eq "MY" ? $x + $line_width - $tag_width : $x) / 0.054) * 0.054}]
+  place_macro -macro_name [$line getName] -location [list [format %.3f $x] $line_y] -orientation $orientation
+  place_macro -macro_name [$tag getName] -location [list [format %.3f $tag_x] $tag_y] -orientation $orientation
+  puts "placed way $way at x = [format %.2f $x] in $orientation"
 }
 foreach inst [concat $tags $lines] {
   $inst setPlacementStatus FIRM

@@ -7,7 +7,8 @@ read_repair_views
 # Route on the global route's layers
 # The tech LEF of the kit carries no antenna rules and no diode cell, so there is no antenna repair here.
 set top_layer [expr {$::env(DESIGN_NAME) eq "hzm_bank" ? "M6" : "M7"}]
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_end_iter 64 \
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -droute_end_iter 64 \
   -output_drc $::env(BUILD_DIR)/5_2_route_drc.rpt -output_maze $::env(BUILD_DIR)/5_2_maze.log -verbose 1
 check_antennas -report_file $::env(BUILD_DIR)/5_2_antennas.rpt
 
