@@ -133,6 +133,44 @@ dict for {key iterms} $memory_pins {
     [$feed getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Clock the bank clock enable with the bank clock gates
+# The partitions' clock gates are clocked about 550 ps ahead of the top's flops, because the partitions' own trees
+# follow them. The synchronizer that drives their enables is hung on the net that clocks the nearest gate, so the
+# enable has a whole cycle to cross the die. Its input comes from pm_clk and is not timed.
+if {$::env(DESIGN_NAME) eq "hzm_top"} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match {g_bank*u_port/u_clock_gate/u_icg} [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  set sync_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match u_pm_ctrl/u_sync_clock/* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend sync_flops $inst
+    }
+  }
+  if {[llength $gates] != 4 || [llength $sync_flops] == 0} {
+    error "expected four bank clock gates and the enable synchronizer, found [llength $gates] and [llength $sync_flops]"
+  }
+  lassign [[lindex $sync_flops 0] getLocation] sync_x sync_y
+  set nearest ""
+  set nearest_distance 1e12
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set distance [expr {abs($x - $sync_x) + abs($y - $sync_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $gate
+    }
+  }
+  set gate_clock [[$nearest findITerm CLK] getNet]
+  foreach flop $sync_flops {
+    [$flop findITerm CLK] connect $gate_clock
+    puts "clocked [$flop getName] from [$gate_clock getName], the clock of [$nearest getName]"
+  }
+}
+
 # Legalize the tree's buffers
 global_connect
 set_placement_padding -global -left 1 -right 1
