@@ -81,7 +81,7 @@ abstract-bank: $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_3_scan.odb
 place-top: $(TOP)/3_place_report.txt $(TOP)/3_place_check.txt
-groute-top: $(TOP)/4_channels.txt
+groute-top: $(TOP)/5_1_channels.txt
 
 # Partition synthesis
 $(BANK)/1_synth.inputs: $(RTL_PACKAGE) $(RTL_LIB) $(RTL_BANK) $(FLOW)/hzm_bank/config.mk \
@@ -236,15 +236,10 @@ $(TOP)/3_place_modes.txt: $(TOP)/3_place_check.txt $(FLOW)/scripts/report_modes.
 modes-bank: $(BANK)/3_place_modes.txt
 modes-top: $(TOP)/3_place_modes.txt
 
-# Top global route and channel use
-$(TOP)/4_groute.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/global_route.tcl $(COMMON) FORCE
+# Channel use at the top's global route
+$(TOP)/5_1_channels.inputs: $(TOP)/5_1_global_route.odb $(FLOW)/scripts/channel_use.tcl $(COMMON) FORCE
 	$(call hash_inputs,$(TOP_ENV))
-$(TOP)/4_groute.odb: $(TOP)/4_groute.inputs
-	$(call run_stage,global_route,hzm_top,$(TOP_ENV))
-
-$(TOP)/4_channels.inputs: $(TOP)/4_groute.odb $(FLOW)/scripts/channel_use.tcl $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
-$(TOP)/4_channels.txt: $(TOP)/4_channels.inputs
+$(TOP)/5_1_channels.txt: $(TOP)/5_1_channels.inputs
 	$(call run_stage,channel_use,hzm_top,$(TOP_ENV))
 
 # Clock tree, routing and final views of either level

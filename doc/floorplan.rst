@@ -34,9 +34,22 @@ partition views        ``abstract.tcl``                ``hzm_bank.lef``,
                                                        ``hzm_bank_SS.lib``,
                                                        ``hzm_bank_TT.lib``,
                                                        ``hzm_bank_FF.lib``
-top global route       ``global_route.tcl``            ``4_groute.odb``
-channel use            ``channel_use.tcl``             ``4_channels.txt``
+clock tree             ``clock_tree.tcl``              ``4_1_clock_tree.odb``
+repair after the tree  ``clock_repair.tcl``            ``4_cts.odb``
+global route, repair   ``route_global.tcl``            ``5_1_global_route.odb``
+top channel use        ``channel_use.tcl``             ``5_1_channels.txt``
+detailed route         ``route_detail.tcl``            ``5_2_route.odb``
+fill, netlist, SPEF    ``final.tcl``                   ``6_final.odb``, ``6_final.v``,
+                                                       ``6_final.spef``, ``6_final.def``
+GDS                    ``gds.py``                      ``6_final.gds``
+hand-off views         ``write_views.tcl``             ``build/views/``
 =====================  ==============================  ===============================
+
+The stages after placement are shared by both levels. ``make final-bank``
+and ``make final-top`` run a level to its GDS, ``make views`` collects the
+hand-off views, and ``make signoff`` runs both levels and the project's own
+checks. The partition's views for the top come from its routed database
+unless ``BANK_ABSTRACT_STAGE`` names an earlier stage.
 
 The Makefile keeps a hash of every stage's inputs (scripts, the previous
 database, constraints, views and settings) and reruns a stage only when that
@@ -129,8 +142,17 @@ either side. The gaps between ``u_bank0`` and ``u_bank1`` and between
 routes from the north channel to the south channel. The top region spans the
 full die height between ``u_bank1`` and ``u_bank2``, and its width is the top's
 cell area and memory area over the starting utilization of 50%. All of the
-top's cells are counted in the top region, although the channel registers and
-clamps are placed in the channels.
+top's cells are counted in the top region and placed there.
+
+Soft placement blockages cover the channels and gaps, so the global placer
+keeps the top's logic in the top region, while repair can still put repeaters
+in the channels. In the first runs without them, the logic spread up to
+100 um into the channels next to the top region and took the M2 tracks that
+the bank buses need. The blockages leave the west 25 um of the channels open
+for the power sequencer (``u_pm_seq``), whose ``pm_rst_n`` to ``pm_off_ack``
+and ``pm_pwr_req`` paths must stay beside the west-edge pins. With the
+sequencer in the top region those paths ran 700 um and missed their 400 ps by
+408 ps.
 
 ==========================================  ===================
 Item                                        Value

@@ -63,3 +63,6 @@ reason = "the partition's clock gates take scan_en as their test enable, and tes
 
 [power]
 mode = "func"
+# Power over the window in which the peak run measures its accepted rate, which scales the IR figure
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

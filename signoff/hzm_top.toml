@@ -164,6 +164,9 @@ reason = "the partition ties bits 63:59 of its line bus low, so its timing view 
 # build/hzm_top/bumps.toml. Copy them here again whenever the floorplan moves a bump or a strap.
 [power]
 mode = "func"
+# Power over the window in which the peak run measures its accepted rate, which scales the IR figure
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
   ["M9", 379.000, 7.500], ["M9", 379.000, 11.500], ["M9", 379.000, 15.500], ["M9", 379.000, 19.500], ["M9", 379.000, 23.500], ["M9", 370.600, 7.500], ["M9", 370.600, 11.500], ["M9", 370.600, 15.500], ["M9", 370.600, 19.500], ["M9", 370.600, 23.500],
   ["M9", 429.400, 57.500], ["M9", 429.400, 61.500], ["M9", 429.400, 65.500], ["M9", 429.400, 69.500], ["M9", 429.400, 73.500], ["M9", 421.000, 57.500], ["M9", 421.000, 61.500], ["M9", 421.000, 65.500], ["M9", 421.000, 69.500], ["M9", 421.000, 73.500],

@@ -1,12 +1,12 @@
 # hzm_top channel use
 
 source $::env(FLOW_DIR)/scripts/common.tcl
-read_db $::env(BUILD_DIR)/4_groute.odb
+read_db $::env(BUILD_DIR)/5_1_global_route.odb
 set block [ord::get_db_block]
 
 # Read the route guides
 set guides {}
-set channel [open $::env(BUILD_DIR)/4_groute.guide]
+set channel [open $::env(BUILD_DIR)/5_1_global_route.guide]
 set net ""
 while {[gets $channel line] >= 0} {
   if {[llength $line] == 5} {
@@ -35,7 +35,7 @@ proc tracks_between {layer low high} {
 # Every bank has a channel to its north and south. Each is cut every 5 um along its length, a net counts once on
 # each layer where its guide crosses the cut, and the busiest cut is reported against the channel's horizontal tracks.
 set core [$block getCoreArea]
-set report [open $::env(BUILD_DIR)/4_channels.txt w]
+set report [open $::env(BUILD_DIR)/5_1_channels.txt w]
 puts $report [format "%-28s %6s %6s %6s %6s %8s %8s %8s" channel cut_x M2 M4 M6 tracks use_all use_M4M6]
 foreach bank [instances_of hzm_bank] {
   set box [$bank getBBox]

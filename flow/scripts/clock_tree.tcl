@@ -31,6 +31,21 @@ foreach inst [$block getInsts] {
 }
 puts "detached [llength $memory_clocks] memory clock pins"
 
+# Detach the partitions' clock gates
+# Balanced against the partitions' own insertion delay of about 300 ps, the tree builder delayed every top
+# register by chains of up to 13 buffers, to about 1 ns. The gates are fed from the root once the tree is built.
+set bank_gates {}
+if {$::env(DESIGN_NAME) eq "hzm_top"} {
+  foreach inst [$block getInsts] {
+    if {[string match {g_bank*u_port/u_clock_gate/u_icg} [$inst getName]]} {
+      set clock_pin [$inst findITerm CLK]
+      lappend bank_gates [list $inst [[$clock_pin getNet] getName]]
+      $clock_pin disconnect
+    }
+  }
+  puts "detached [llength $bank_gates] partition clock gates"
+}
+
 # Build the tree
 # The tree is built with the slow corner alone, since its dummy loads are not found with two corners loaded.
 # Clock wires are estimated on M5, where the tree runs. The root and the trunk use LVT buffers, since the flops are
@@ -133,8 +148,150 @@ dict for {key iterms} $memory_pins {
     [$feed getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Feed the partitions' clock gates from the root
+# Each gate gets a BUFx12 after it for the wire to its partition's clock pin, and long clock wires are buffered.
+foreach entry $bank_gates {
+  lassign $entry gate net_name
+  [$gate findITerm CLK] connect [$block findNet $net_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+    clkbuf_bank_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]]
+  set output [odb::dbNet_create $block [$buffer getName]_net]
+  $output setSigType CLOCK
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $output
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "fed [$gate getName] from $net_name"
+}
+if {[llength $bank_gates] > 0} {
+  repair_clock_nets -max_wire_length 60
+}
+
+# Delay the top's own tree to meet the partitions' flops
+# A partition's flops are clocked its insertion delay (the mean of the view's clock tree paths) after its clock
+# pin. Buffers are added ahead of the top's tree, on every root load that is not on a partition's path, until the
+# top's mean flop latency is within one buffer of the partitions' mean flop latency.
+proc flop_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $reference] || [string match DFF* $reference]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc insertion_delay {library_file} {
+  set view [open $library_file]
+  set text [read $view]
+  close $view
+  set delays {}
+  foreach kind {min max} {
+    set start [string first "${kind}_clock_tree_path" $text]
+    if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> delay]} {
+      error "no ${kind}_clock_tree_path in $library_file"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+if {[llength $bank_gates] > 0} {
+  set bank_view [lsearch -inline $::env(MACRO_LIBS) *hzm_bank_SS.lib]
+  set insertion [insertion_delay $bank_view]
+  set bank_pins [get_pins u_bank*/clk]
+
+  # Find the root loads on a partition's path
+  set root_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_clock_mux/u_mux [$inst getName]]} {
+      lappend root_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set bank_loads {}
+  foreach entry $bank_gates {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    while {[lsearch -exact $root_nets $net] < 0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        error "cannot trace the clock of [[lindex $entry 0] getName] to the root"
+      }
+      set load $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    lappend bank_loads [expr {[info exists load] ? $load : [lindex $entry 0]}]
+    unset -nocomplain load
+  }
+
+  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    estimate_parasitics -placement
+    set top_mean [mean_arrival [flop_clock_pins]]
+    set bank_mean [expr {[mean_arrival $bank_pins] + $insertion}]
+    set missing [expr {$bank_mean - $top_mean}]
+    puts [format "top flops %.1f ps, partition flops %.1f ps (insertion %.1f ps), %d buffers added" \
+      $top_mean $bank_mean $insertion $added]
+    set count [expr {int(floor($missing / 25.0))}]
+    if {$count < 1} {
+      break
+    }
+
+    # Put a chain ahead of every root load that is not on a partition's path
+    foreach root $root_nets {
+      set loads {}
+      foreach iterm [$root getITerms] {
+        if {![$iterm isOutputSignal] && [lsearch -exact $bank_loads [$iterm getInst]] < 0} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      lassign [[lindex $loads 0] getAvgXY] found x y
+      set feed $root
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $delay_master clkdelay_[incr added]]
+        set output [odb::dbNet_create $block [$buffer getName]_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set feed $output
+      }
+      foreach iterm $loads {
+        $iterm connect $feed
+      }
+    }
+  }
+}
+
 # Clock the bank clock enable with the bank clock gates
-# The partitions' clock gates are clocked about 550 ps ahead of the top's flops, because the partitions' own trees
+# The partitions' clock gates are clocked from the root, ahead of the top's flops, because the partitions' own trees
 # follow them. The synchronizer that drives their enables is hung on the net that clocks the nearest gate, so the
 # enable has a whole cycle to cross the die. Its input comes from pm_clk and is not timed.
 if {$::env(DESIGN_NAME) eq "hzm_top"} {

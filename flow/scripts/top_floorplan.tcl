@@ -12,7 +12,7 @@ lassign [synthesized_area] cell_area memory_area
 puts [format "top cell area %.1f um2, memory area %.1f um2" $cell_area $memory_area]
 
 # Size the die
-# The height is the partition's with a 10 um channel on either side, in whole rows, and the top region takes the
+# The height is the partition's with a channel of 37 rows (9.99 um) on either side, and the top region takes the
 # top's cells and memories at the starting utilization.
 # One empty row at the north and south die edges keeps the edge rails' vias inside the die.
 set banks [instances_of hzm_bank]
@@ -20,7 +20,7 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / 1000.0}]
 set bank_height [expr {[$bank_master getHeight] / 1000.0}]
 set row 0.27
-set channel [expr {38 * $row}]
+set channel [expr {37 * $row}]
 set die_height [expr {$bank_height + 2 * $channel}]
 set utilization 0.50
 set top_width [expr {($cell_area + $memory_area) / $utilization / $die_height}]

@@ -9,6 +9,86 @@ set block [ord::get_db_block]
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance 25 -halo_width_x 1.08 -halo_width_y 0.54 -row_min_width 5.4
 
+# Place the clamps at the partitions' output pins
+# A clamp must be the first cell that a partition output meets, or an always-on buffer in front of it floats
+# while VDD_HZ is off. Each clamp is fixed in the channel row nearest its pin, and the net between them is kept
+# from repair.
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc row_free {occupied y x0 x1} {
+  if {![dict exists $occupied $y]} {
+    return 1
+  }
+  foreach span [dict get $occupied $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+set rows [dict create]
+foreach row [$block getRows] {
+  dict set rows [[$row getBBox] yMin] $row
+}
+set clamped 0
+foreach bank [instances_of hzm_bank] {
+  set bank_box [$bank getBBox]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $bank} {
+        lappend loads [$other getInst]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] != 1 || ![string match *u_clamp/* [[lindex $loads 0] getName]]} {
+      error "[$bank getName]/[[$iterm getMTerm] getName] does not drive exactly one clamp"
+    }
+    set clamp [lindex $loads 0]
+    set width [[$clamp getMaster] getWidth]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set north [expr {$pin_y > ([$bank_box yMin] + [$bank_box yMax]) / 2}]
+    set x0 [expr {int(round(($pin_x - $width / 2) / 54.0)) * 54}]
+    set placed 0
+    for {set step 0} {$step < 12 && !$placed} {incr step} {
+      set y [expr {$north ? [$bank_box yMax] + $step * 270 : [$bank_box yMin] - ($step + 1) * 270}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach shift {0 -7 7 -14 14} {
+        set x [expr {$x0 + $shift * 54}]
+        if {[row_free $occupied $y $x [expr {$x + $width}]]} {
+          $clamp setOrient [[dict get $rows $y] getOrient]
+          $clamp setLocation $x $y
+          $clamp setPlacementStatus FIRM
+          $clamp setDoNotTouch 1
+          $net setDoNotTouch 1
+          dict lappend occupied $y [list $x [expr {$x + $width}]]
+          set placed 1
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "no free site for [$clamp getName] beside [$bank getName]"
+    }
+    incr clamped
+  }
+}
+puts "placed $clamped clamps beside their partition pins"
+
 # Connect supplies
 # The partitions' own VDD pins join the switched VDD_HZ, every other VDD pin the always-on VDD.
 # The first rule that matches a pin wins, so the partition rule comes first.
