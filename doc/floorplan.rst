@@ -136,7 +136,7 @@ Top outline
 -----------
 
 The banks are read from their abstract. The die height is the bank height with
-a channel of 38 rows (10.26 um, of which one empty row lies at the die edge) on
+a channel of 37 rows (9.99 um, of which one empty row lies at the die edge) on
 either side. The gaps between ``u_bank0`` and ``u_bank1`` and between
 ``u_bank2`` and ``u_bank3`` are 8.1 um. They carry no bus, and leave room for
 routes from the north channel to the south channel. The top region spans the
@@ -154,14 +154,21 @@ and ``pm_pwr_req`` paths must stay beside the west-edge pins. With the
 sequencer in the top region those paths ran 700 um and missed their 400 ps by
 408 ps.
 
+Every bank output meets its clamp first. ``top_pdn.tcl`` fixes each clamp
+(``g_bank[N].u_port/u_clamp/g_bit[M].u_and``) in the channel row nearest its
+partition pin and marks the net between them as not to be touched by
+repair. Without that, repair put always-on buffers between some
+partition outputs and their clamps, whose inputs would float while VDD_HZ is
+off.
+
 ==========================================  ===================
 Item                                        Value
 ==========================================  ===================
 top cells at synthesis                      42,566
 top cell area with scan flops               6,868.7 um2
 staging SRAMs (2 x 1,556.1 um2)             3,112.2 um2
-top region width, area / 0.50 / die height  246.78 um
-die, 4 banks + 2 gaps + top region          949.86 x 81.00 um
+top region width, area / 0.50 / die height  248.40 um
+die, 4 banks + 2 gaps + top region          951.48 x 80.46 um
 ==========================================  ===================
 
 The two staging SRAMs (``fakeram7_64x256``) sit on the south edge of the top

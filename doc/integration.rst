@@ -2,8 +2,9 @@ Integration
 ===========
 
 You place one ``hzm_top`` beside each raster engine, eight in all. The block
-is 949.86 x 81.00 um as last placed (``runs/runs.rst``), with the raster
-engine to the north and an L2 crossbar stop to the south. Request and result pins are mid-north, AXI pins mid-south,
+is 951.48 x 80.46 um as last placed (``runs/runs.rst``), with the raster
+engine to the north and an L2 crossbar stop to the south. Request and result
+pins are mid-north, AXI pins mid-south,
 and the power-management and scan pins on the west edge. Every functional
 port is registered next to its pin. The port list, packet layouts and
 ordering rules are on the Interface page.

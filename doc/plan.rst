@@ -342,8 +342,8 @@ leave room for the vertical routes that join the north and south channels.
 The outline is set again from the cell area of the first synthesis.
 
 With the synthesized netlists the partition is 171.72 x 60.48 um at 54.1%
-utilization. The top die is 949.86 x 81.00 um, with a top region 246.78 um
-wide at 48.0% (``runs/runs.rst``). The outline is therefore about 11.7:1
+utilization. The top die is 951.48 x 80.46 um, with a top region 248.40 um
+wide (``runs/runs.rst``). The outline is therefore about 11.8:1
 instead of 9:1, because the top holds three times its estimate of cells. The
 Floorplan page gives the placement of every block and pin.
 

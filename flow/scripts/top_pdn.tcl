@@ -12,7 +12,7 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
 # Place the clamps at the partitions' output pins
 # A clamp must be the first cell that a partition output meets, or an always-on buffer in front of it floats
 # while VDD_HZ is off. Each clamp is fixed in the channel row nearest its pin, and the net between them is kept
-# from repair.
+# from repair. The clamp itself stays free, so that repair can still buffer clamp_pass, which reaches all 340.
 set occupied [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -73,7 +73,6 @@ foreach bank [instances_of hzm_bank] {
           $clamp setOrient [[dict get $rows $y] getOrient]
           $clamp setLocation $x $y
           $clamp setPlacementStatus FIRM
-          $clamp setDoNotTouch 1
           $net setDoNotTouch 1
           dict lappend occupied $y [list $x [expr {$x + $width}]]
           set placed 1
