@@ -154,13 +154,6 @@ and ``pm_pwr_req`` paths must stay beside the west-edge pins. With the
 sequencer in the top region those paths ran 700 um and missed their 400 ps by
 408 ps.
 
-Every bank output meets its clamp first. ``top_pdn.tcl`` fixes each clamp
-(``g_bank[N].u_port/u_clamp/g_bit[M].u_and``) in the channel row nearest its
-partition pin and marks the net between them as not to be touched by
-repair. Without that, repair put always-on buffers between some
-partition outputs and their clamps, whose inputs would float while VDD_HZ is
-off.
-
 ==========================================  ===================
 Item                                        Value
 ==========================================  ===================
