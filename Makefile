@@ -272,6 +272,9 @@ $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/6_fin
 
 $(1)/6_final.gds: $(1)/6_final.def $(FLOW)/scripts/gds.py $(4)
 	$$(call stream_gds,$(1),$(2),$(4))
+
+$(RUNS)/$(2)_final.png: $(1)/6_final.def $(FLOW)/scripts/layout_image.py
+	$$(call layout_image,$(1)/6_final.def,$(if $(filter hzm_bank,$(2)),$(BANK_LEFS),$(TOP_LEFS)),$$@)
 endef
 
 hzm_bank_SDC_FILE := $(BANK_SDC)
@@ -282,10 +285,10 @@ $(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_ENV),$(BANK)/6_final.gds))
 .PHONY: cts-bank route-bank final-bank cts-top route-top final-top
 cts-bank: $(BANK)/4_cts.odb
 route-bank: $(BANK)/5_2_route.odb
-final-bank: $(BANK)/6_final.gds $(BANK)/6_final.odb
+final-bank: $(BANK)/6_final.gds $(BANK)/6_final.odb $(RUNS)/hzm_bank_final.png
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_2_route.odb
-final-top: $(TOP)/6_final.gds $(TOP)/6_final.odb
+final-top: $(TOP)/6_final.gds $(TOP)/6_final.odb $(RUNS)/hzm_top_final.png
 
 # Stream the layout
 # The layer map and LEF list come from the kit's KLayout technology, written into the build folder so that LEF
@@ -296,12 +299,12 @@ define stream_gds
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(1)/klayout.lyt --reference-dir $(1) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $$(if $(filter hzm_bank,$(2)),$(BANK_LEFS),$(TOP_LEFS))
-	@start=$$$$(date +%s); \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(if $(filter hzm_bank,$(2)),$(BANK_LEFS),$(TOP_LEFS))
+	@start=$$(date +%s); \
 	LYT=$(1)/klayout.lyt DEF=$(1)/6_final.def GDS=$(1)/6_final.gds DESIGN_NAME=$(2) \
 	  GDS_FILES="$(CELL_GDS) $(3)" EMPTY_ALLOWED='^fake' \
 	  klayout -zz -r $(FLOW)/scripts/gds.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }; \
-	echo "$$$$(date '+%Y-%m-%d %H:%M') $(2) gds: $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/flow_runs.txt
+	echo "$$(date '+%Y-%m-%d %H:%M') $(2) gds: $$(( $$(date +%s) - start )) s" >> $(BUILD)/flow_runs.txt
 endef
 
 # Layout pictures

@@ -4,10 +4,13 @@ source $::env(FLOW_DIR)/scripts/routed.tcl
 load_routed_stage 5_2_route
 
 # Fill the empty sites
-# Decaps go first, so that the gaps left after them take the plain fillers.
+# Decaps go first, so that the gaps left after them take the plain fillers. Each threshold flavor has its own
+# implant layer, so a gap beside a cell of that flavor needs a filler of it.
 set fill_masters {}
 foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${pattern}_ASAP7_75t_R
+  foreach flavor {R L SL} {
+    lappend fill_masters ${pattern}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_masters
 global_connect

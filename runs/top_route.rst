@@ -1,0 +1,125 @@
+Top clock tree and routing
+==========================
+
+These runs took ``hzm_top`` from placement through its clock tree, with the
+partition's views written from the partition after its clock tree and
+repair (``BANK_ABSTRACT_STAGE=4_cts``), so that the top could start while the
+partition was still in detailed routing. Those views carry the partition's
+clock latency from placement parasitics, so every top figure here is an
+estimate until the top is rebuilt on the routed partition's views. Figures
+are at SS with 5% derates and 30 ps of setup uncertainty, from the flow's own
+reports.
+
+Placement
+---------
+
+Soft blockages over the channels kept the top's logic in the top region. The
+first placement with them put the power sequencer there too, 350 um from its
+west-edge pins, and the ``pm_rst_n`` to ``pm_off_ack`` bound failed::
+
+  Startpoint: pm_rst_n (input port)
+  Endpoint: pm_off_ack (output port clocked by pm_clk)
+                            -408.0   slack (VIOLATED)
+
+With the west 25 um of the channels left open, the global placer put all 121
+cells of ``u_pm_seq`` between x = 1.9 and 13.1 um, and the path met its
+bound. A fence around the sequencer was tried first and stopped the global
+placer (GPL-0302, no free area in the fence, whose rows are not inside it).
+
+One placement fixed every clamp in the channel row beside its partition
+output pin, so that no always-on buffer could sit between a partition output
+and its clamp. It missed setup by 1,591 ps (TNS -847 ns), because
+``clamp_pass`` then ran from the power controller in the top region out to
+bank3's clamps and the clamped outputs ran back to the bank port registers
+in the same cycle::
+
+     15   13.2   51.7  115.8 1448.8 v g_bank[3].u_port/u_clamp/place9726/Y (BUFx3_ASAP7_75t_L)
+      1   13.1   80.8   85.0 1533.8 v g_bank[3].u_port/u_clamp/g_bit[9].u_and/Y (AND2x2_ASAP7_75t_R)
+                 203.3   66.4 2522.8 v g_bank[3].u_port/line_data[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             -1591.1   slack (VIOLATED)
+
+The clamps are placed freely again. Repair may then buffer a partition output
+in front of its clamp, and such a buffer, on VDD, floats while VDD_HZ is off.
+This stays open. A register stage for ``clamp_pass`` beside each bank, or
+repeaters on VDD_HZ for the bank outputs, would let the clamps stand at the
+pins.
+
+Clock tree
+----------
+
+The tree builder balances the partitions' clock pins against the
+partitions' insertion delay, which their views give as 232 to 322 ps. It did
+so by chains of up to 13 delay buffers ahead of the top's own registers, and
+the top's registers were clocked at about 1 ns::
+
+  77.0  390.6 ^ clone_1_u_clock_mux/u_mux/Y (AO22x1_ASAP7_75t_R)
+  39.5  430.1 ^ delaybuf_210_clk/Y (BUFx12_ASAP7_75t_L)
+  24.0  718.6 ^ delaybuf_222_clk/Y (BUFx12_ASAP7_75t_L)
+
+After that tree, setup was -264.8 ps and hold -513.8 ps at SS (TNS -113 ns
+and -209 ns), and the partitions' clock gates were clocked about 550 ps
+ahead of the top's registers, so their enable from the power controller
+missed by 111 ps after repair.
+
+The clock tree stage now detaches the four partition clock gates before the
+tree is built, feeds them from the root after it with a BUFx12 behind each
+gate, and buffers their long wires. It then adds buffers ahead of the top's
+own tree until the top's mean register latency is within one buffer of the
+partitions' mean register latency (clock pin plus the mean insertion
+delay)::
+
+  top flops 6667.0 ps, partition flops 6843.5 ps (insertion 276.9 ps), 0 buffers added
+  top flops 6971.9 ps, partition flops 6981.7 ps (insertion 276.9 ps), 14 buffers added
+
+(The arrivals include a common offset of the clock's source.) The
+synchronizer that drives the gates' enable is clocked from the nearest
+gate's clock net, so that path has a whole cycle.
+
+Last run
+--------
+
+The last run of this flow (channels of 37 rows, clamps placed freely, the
+partition's post-tree views) reached the tree and the start of repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+   * - placement, ideal clocks
+     - -622.4
+     - -670.0
+     - 13.4
+     - 46,021
+   * - clock tree, SS
+     - -665.1
+     - -908.4
+     - -315.3
+     - 
+   * - clock tree, FF
+     - -278.5
+     - 
+     - -250.3
+     - 
+
+The top region is at 51.7% and the channels at 3.0%, with 20.2% SLVT cells.
+The tree added ten buffers ahead of the top's tree (7,524.9 ps against
+7,537.4 ps, as above). Placement left 160 slew violations. The worst path is
+a bank input driven from 600 um away without a repeater::
+
+     1  108.3  286.6  301.3  571.9 ^ g_bank[3].u_port/_309_/Y (INVx4_ASAP7_75t_R)
+              2555.1  842.1 1414.0 ^ u_bank3/req_min[14] (hzm_bank)
+                             -622.4   slack (VIOLATED)
+
+The driver of ``u_bank3/req_min[14]`` stands at x = 256 um, in the north
+channel of ``u_bank1``, and the driver of ``u_bank0``'s copy at x = 23 um, in
+the open west end of the channels. The bank port logic was spread over the
+west channels (1,522 cells west of the top region against 254 east of it),
+although the soft blockage covers them. The previous placement with the same
+blockages and 38-row channels had -66.4 ps (TNS -9.8 ns), so the cause is not
+settled. Repair after the tree was stopped after a few minutes, to leave the
+cores to the partition's detailed route. The top has no global or detailed
+route in this flow yet.
