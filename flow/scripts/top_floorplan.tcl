@@ -99,13 +99,10 @@ dict for {group names} $groups {
 # Keep logic out of the channels
 # Cells that spread from the top region into the channels took the M2 tracks that the bank buses need, and the
 # global route overflowed where the channels meet the region. Soft blockages keep the global placer out of the
-# channels and gaps, while repair can still put repeaters there. The channels' west end stays open for the power
-# sequencer, because pm_off_ack and pm_pwr_req fall from pm_rst_n through a gate or two and their pins are on the
-# west edge. With the sequencer in the top region, those paths ran 700 um and missed their 400 ps by 408 ps.
+# channels and gaps, while repair can still put repeaters there.
 set die_top [expr {[[$block getDieArea] yMax] / 1000.0}]
 set dbu 1000
-set west_open 25.0
-foreach span [list [list $west_open $top_west] [list $top_east [expr {$die_east / 1000.0}]]] {
+foreach span [list [list 0 $top_west] [list $top_east [expr {$die_east / 1000.0}]]] {
   lassign $span west east
   set blockage [odb::dbBlockage_create $block [expr {round($west * $dbu)}] 0 [expr {round($east * $dbu)}] \
     [expr {round($die_top * $dbu)}]]

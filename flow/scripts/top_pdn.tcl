@@ -9,6 +9,60 @@ set block [ord::get_db_block]
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance 25 -halo_width_x 1.08 -halo_width_y 0.54 -row_min_width 5.4
 
+# Place the power-management output gates beside their pins
+# pm_off_ack and pm_pwr_req fall from pm_rst_n through one gate each, within 400 ps of the pin. With those gates
+# in the top region the paths ran 700 um and missed by 408 ps, and with the channels' west end left open the
+# global placer drew bank port logic there too. Each gate is fixed in a free site of a tapped row near its pin.
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+foreach port {pm_off_ack pm_pwr_req} {
+  set bterm [$block findBTerm $port]
+  set gate ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "no gate drives $port"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  set placed 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    if {$placed || abs($y - $pin_y) > 2000 || [$row_box xMin] > 0 || ![dict exists $occupied $y]} {
+      continue
+    }
+    for {set x 2160} {$x + $width <= [$row_box xMax] && $x < 20000 && !$placed} {incr x 54} {
+      set free 1
+      foreach span [dict get $occupied $y] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        $gate setOrient [$row getOrient]
+        $gate setLocation $x $y
+        $gate setPlacementStatus FIRM
+        dict lappend occupied $y [list $x [expr {$x + $width}]]
+        set placed 1
+        puts "placed [$gate getName] for $port at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+      }
+    }
+  }
+  if {!$placed} {
+    error "no free site beside $port"
+  }
+}
+
 # Connect supplies
 # The partitions' own VDD pins join the switched VDD_HZ, every other VDD pin the always-on VDD.
 # The first rule that matches a pin wins, so the partition rule comes first.
