@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Every finding below was shown with a concrete
 failing case. The fix is in the specification, and the last column names the
-test or run that covers it. One finding (R7) is still open. Runs marked as
-planned do not exist yet.
+test or run that covers it. Two findings (R7 and R8) are still open. Runs
+marked as planned do not exist yet.
 
 Findings on the plan
 --------------------
@@ -62,7 +62,8 @@ Findings on the plan
        an overflow. The peak run prints its accepted rate, and the IR figure
        is scaled by four over that rate on the non-macro power.
      - ``hzm_tb +test=workload`` and ``+test=hit``, sign-off power and IR
-       (planned), IR scaling script (planned)
+       (the partition's run), ``check/targets.sh`` scales its drop (2.47%
+       to 2.56% for the partition)
    * - R6
      - Writing one 64-bit beat into a staging SRAM without a write mask
        overwrites the rest of the line.
@@ -76,17 +77,22 @@ Findings on the plan
      - serious
      - Open. Channels of 10 um, a shared group bus, and 64-bit line and fill
        buses per bank were not enough (see `Channel use`_). Moving the bank
-       pins toward the top region did not lower the overflow. The next
-       step is a smaller top.
+       pins toward the top region did not lower the overflow. Soft blockages
+       now keep the top's logic out of the channels, which it had filled
+       next to the top region. The channels have not been measured again
+       with them, because the top was not routed in that flow yet.
      - global route of ``hzm_top`` with its channel track report
    * - R8
      - About 1.2 W/mm\ :sup:`2` of SRAM power over a bank, fed from three
        bumps at one point each, needs about 2.25% at the top against a share
        of 1.6%.
      - serious
-     - The split is 2.0% top and 0.4% partition, fed at the M9 strap segments
-       under each pad.
-     - sign-off IR of ``hzm_top`` and ``hzm_bank`` (planned)
+     - Open. The split is 2.0% top and 0.4% partition, fed at the M9 strap
+       segments under each pad. The partition's first routed run drops
+       2.47% at its east tag SRAM, whose supply reaches the M7 pins only
+       over 0.12 um M5 straps (``runs/bank_route.rst``).
+     - sign-off IR of ``hzm_bank``: 2.47% against 0.4%, open; of
+       ``hzm_top`` (planned)
    * - R9
      - A 284 um M8 strap feeding 1 to 2 mA of channel logic drops 1.0% to 2.1%
        of VDD on its own.
@@ -110,7 +116,8 @@ Findings on the plan
      - The sequencer resets to its off values. The core answers held tests
        ambiguous, drops their fills and reuses no read ID until it returns.
      - ``hzm_tb +test=resets``, power-sequence simulation on the final
-       netlist with ``pm_rst_n`` in mid-traffic (planned)
+       netlist with ``pm_rst_n`` in mid-traffic (``check/power_sim.sh``, run
+       on the placed netlists, not yet on the final ones)
    * - R12
      - Holding the bank clock gates off in ``bank_off`` leaves the partition
        clock pins unclocked, so the mode's timing checks are not clean.

@@ -148,11 +148,14 @@ Soft placement blockages cover the channels and gaps, so the global placer
 keeps the top's logic in the top region, while repair can still put repeaters
 in the channels. In the first runs without them, the logic spread up to
 100 um into the channels next to the top region and took the M2 tracks that
-the bank buses need. The blockages leave the west 25 um of the channels open
-for the power sequencer (``u_pm_seq``), whose ``pm_rst_n`` to ``pm_off_ack``
-and ``pm_pwr_req`` paths must stay beside the west-edge pins. With the
-sequencer in the top region those paths ran 700 um and missed their 400 ps by
-408 ps.
+the bank buses need.
+
+``pm_off_ack`` and ``pm_pwr_req`` fall from ``pm_rst_n`` through one gate
+each, within 400 ps of their west-edge pins. ``top_pdn.tcl`` fixes those two
+gates in a tapped row of the north channel beside the pins. With the
+sequencer's gates in the top region the paths ran 700 um and missed by
+408 ps. Leaving the west 25 um of the channels open instead let the placer
+draw bank port logic there as well.
 
 ==========================================  ===================
 Item                                        Value

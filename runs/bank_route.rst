@@ -82,3 +82,53 @@ The clock gates of the lookup stage gate as few as four flops
 (``allocated_slot``), so the next step is to leave such small groups
 ungated in synthesis, or to clock those gates later, and to clock the tag
 SRAMs earlier. Neither is done yet.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed router took 2 h 7 min on 8 threads (15.5 CPU hours, 12.9 GB at
+peak) and ended clean. Its violation counts after each pass were 12,263,
+1,809, 1,264, 11, 2, 2 and 0. The first pass's markers were mostly on M2
+(3,561 end-of-line keep-outs, 1,276 shorts), where the global route had
+filled 60% of the tracks, so the next run should keep more of M2 free in
+the global route::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  Short                0   1276     36    299      9    297      7     20     12     69
+  eolKeepOut           0   3561      0    379      0    436      0     66      0     15
+
+With extracted parasitics the flow's own report and the sign-off run agree
+on setup: -34.5 ps at SS on 32 endpoints (TNS -433 ps), up from -102.5 ps at
+the global route. Hold is +1.7 ps at FF. The whole sign-off run
+(``signoff run signoff/hzm_bank.toml``, commit ba4887f's build) passed 24
+checks and failed four, listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - slack
+     - setup -34.5 ps at SS in ``func``, from
+       ``u_miss_tracker/slot_count[19]`` to ``u_test/b4_test[49]``
+     - 0
+   * - electrical
+     - slew 328 ps on 13 pins at FF, 325 ps on 11 at SS
+     - 320 ps
+   * - clocks
+     - clock-pin slew 96 ps at TT on 27 flops
+     - 60 ps
+   * - ir
+     - 2.47% on VDD and 2.35% on VSS at the east tag SRAM, 2.56% at the
+       named workload (``check/targets.sh``)
+     - 0.4%
+
+DRC found no marker outside the 16 rules that stock blocks break too, in the
+36 of 126 windows that the deck drew. LVS, equivalence, the bench and the
+gate-level runs on the final netlist, crossings, routing and the grid pass.
+The partition has 29,534 placed cells (4,433 um2, 59.4% of the core), 18.9%
+of them SLVT, a clock latency of 285 to 341 ps at SS (mean 311.5 ps) with
+55.8 ps of skew, and draws 52.9 mW in the peak run's window, 43.5 mW of it
+in the memories. The scan shift simulation passes its four chains of 1,331
+flops on the final netlist.

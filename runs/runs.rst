@@ -3,11 +3,12 @@ Runs
 
 Every run that decided something has a record beside this page: the
 partition's sizing, its placement, the top's placement and global route,
-the mutant check and the peak workload rate. Slack is
-setup at SS in ``func`` with 5% derates and 30 ps of uncertainty; before the
-clock tree the clocks are ideal. Hold is the placement estimate at the same
-corner. Overflow is the global router's total. No run has reached detailed
-routing, so there is no DRC count yet.
+the mutant check, the peak workload rate, the partition's clock tree and
+routing, and the top's clock tree. Slack is setup at SS in ``func`` with 5%
+derates and 30 ps of uncertainty; before the clock tree the clocks are ideal.
+Hold is at SS unless marked FF. Overflow is the global router's total, and
+DRC the detailed router's count of violations. The top's rows after commit
+2eb0dfa rest on the partition's views from its clock tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,86 @@ routing, so there is no DRC count yet.
      - 
      - 7,088
      - ``top_groute.rst``
+   * - memories facing the middle
+     - hzm_bank
+     - placement
+     - +62.3
+     - 0
+     - 16.9
+     - 
+     - 
+     - 3,900
+     - ``bank_route.rst``
+   * - clock tree and repair
+     - hzm_bank
+     - clock tree
+     - +9.1
+     - 0
+     - 5.9 (FF)
+     - 
+     - 
+     - 
+     - ``bank_route.rst``
+   * - pairs at 1/4 and 3/4
+     - hzm_bank
+     - global route
+     - 
+     - 
+     - 
+     - 5,296 (no repair)
+     - 
+     - 
+     - ``bank_route.rst``
+   * - pairs at the edges
+     - hzm_bank
+     - global route
+     - 
+     - 
+     - 
+     - 5,389 (no repair)
+     - 
+     - 
+     - ``bank_route.rst``
+   * - memories facing the middle
+     - hzm_bank
+     - global route
+     - -102.5
+     - -780
+     - 4.0 (FF)
+     - 0
+     - 
+     - 
+     - ``bank_route.rst``
+   * - memories facing the middle
+     - hzm_bank
+     - detailed route, sign-off
+     - -34.5
+     - -433
+     - 1.7 (FF)
+     - 
+     - 0
+     - 4,433
+     - ``bank_route.rst``
+   * - bank gates fed from the root
+     - hzm_top
+     - placement
+     - -622.4
+     - -669,955
+     - 13.4
+     - 
+     - 
+     - 7,468
+     - ``top_route.rst``
+   * - bank gates fed from the root
+     - hzm_top
+     - clock tree
+     - -665.1
+     - -908,352
+     - -315.3
+     - 
+     - 
+     - 
+     - ``top_route.rst``
 
 Placed slack by mode
 --------------------

@@ -10,54 +10,72 @@ VDD_HZ. The top level (`hzm_top`) with its channels, clamps and two staging
 SRAMs runs on the always-on VDD. The design is built in ASAP7 for 1.0 GHz at
 SS, 0.63 V and 100 C.
 
-![Placed top level](runs/hzm_top_place.png)
+![Routed partition](runs/hzm_bank_final.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their floorplans, and the top has been routed globally. Clock
-trees, detailed routing, GDS and the whole sign-off run are not done yet.
-The layout figures below come from the build of commit 2eb0dfa, whose flow
-and RTL are unchanged since, and the bench and mutant figures from the
-sign-off command's runs on the same RTL.
+**Status: not signed off.** The partition (`hzm_bank`) has been taken through
+its clock tree, routing and GDS, and its whole sign-off run fails four checks
+(setup, slew, clock-pin slew and IR drop). The top (`hzm_top`) has been
+placed and has a clock tree, but is not routed in this flow yet, so it has
+no final netlist, GDS or sign-off run. The partition's figures come from the
+build of commit ba4887f, whose partition flow and RTL are unchanged at this
+commit; the top's from the build of commit 2021d80 (placement) and ec60a8e
+(clock tree), on the partition's views from its clock-tree stage; the bench
+and mutant figures from the sign-off command's runs on the same RTL.
+
+**RTL freeze:** the RTL stands frozen at commit 37b85a2, its last change.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup closed at SS with OCV, every mode | WNS >= 0 | placed, ideal clocks, `func`: partition +45.7 ps, top -1.4 ps; no clock tree or routing yet | `runs/bank_place.rst`, `runs/top_place.rst` |
-| Hold closed at SS and FF | WNS >= 0 | placement estimate at SS: partition 17.9 ps, top 15.5 ps; FF not run | same |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -34.5 ps in `func` (32 endpoints), shift +8.97 ns; top after its clock tree: -665 ps | `runs/bank_route.rst`, `runs/top_route.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: +1.7 ps at FF, +9.8 ps at SS; top after its clock tree: -315 ps at SS | same |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
-| Starting utilization | 53% partition, 50% top region | 54.1% partition, 48.0% top region | `runs/runs.rst` |
-| SLVT share | at most 35% of cells | 20.1% partition, 20.8% top | `runs/runs.rst` |
-| Channel width | at most 10 um | 10 um north and south of every bank | `doc/floorplan.rst` |
-| Channel track use | under about 60% | 58% to 68% next to the top region, 7,878 overflows | `runs/top_groute.rst` |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | not measured | |
+| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.3% top region (`check/targets.sh`) | `runs/bank_route.rst` |
+| SLVT share | at most 35% of cells | 18.9% partition (routed), 20.2% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
+| Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
+| Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow | `runs/top_groute.rst` |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 2.56% at the named workload (2.47% signed off); top not routed | `runs/bank_route.rst` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
 | Peak workload rate | about 3.6 (derived) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
-| Power-sequence simulation on the final netlist | passes | not run (no final netlist) | |
-| Cells | about 24,000 partition, 15,000 top | 25,282 and 44,602 placed | `runs/runs.rst` |
-| Mutants | 85% of 30, 70% of 20 | top 27/30 and 18/20, partition 27/30 and 20/20 | `runs/mutants.rst` |
+| Power-sequence simulation on the final netlist | passes | passes on the placed netlists of both levels (5,831 results); the top has no final netlist | `check/power_sim.sh` |
+| Scan shift through every chain | passes | partition's 4 chains of 1,331 flops on its final netlist; all 28 chains of both levels on the placed netlists | `check/scan_shift.sh` |
+| No control output unknown after reset | passes | both levels pass (`check/reset_sim.sh`) | `check/reset_sim.sh` |
+| Cells | about 24,000 partition, 15,000 top | 29,534 partition (routed, with about 3,960 hold cells), 46,021 top (placed) | `runs/runs.rst` |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 100% in its sign-off run; top 27/30 and 18/20 | `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top passes | `signoff --only coverage` |
 
 ## Open items
 
 These are the open items at this commit, each with its record:
 
-* The channels next to the top region use 58% to 68% of their tracks in
-  global route, against the plan's 60%, and the top still routes globally
-  with 7,878 overflows (`runs/top_groute.rst`, design-review R7).
+* The partition misses setup by 34.5 ps (tag SRAM through the tag compare to
+  a clock gate's enable, and the slot counters), slew by up to 8 ps on 13
+  pins, clock-pin slew (96 ps at TT against 60 ps) and IR drop (2.47%
+  against its 0.4% share, at the east tag SRAM). No ECO has run yet
+  (`runs/bank_route.rst`, `signoff/pending`).
+* The partition's detailed route takes 2 h 7 min on 8 threads, most of it in
+  the first passes on M2.
+* The top is placed and has a clock tree, but its last placement missed
+  setup by 622 ps: the bank port logic spread over the west channels and
+  left bank inputs with 600 um unbuffered wires. The top has no global or
+  detailed route, GDS or sign-off run in this flow (`runs/top_route.rst`).
+* Repair may put an always-on buffer between a partition output and its
+  clamp, which floats while VDD_HZ is off. Fixing the clamps at the pins
+  missed setup by 1.6 ns on `clamp_pass`, so it was undone
+  (`runs/top_route.rst`).
+* The channels next to the top region are not measured again since the top's
+  logic was kept out of them (design-review R7).
 * The top synthesizes to 42,566 cells, about three times the plan's 15,000,
-  so the die is 949.86 x 81.00 um (11.7:1) instead of about 9:1
-  (`runs/top_place.rst`).
-* The top's placed setup slack is -1.4 ps at SS before the clock tree, on the
-  synchronized bank reset's fan-out.
+  so the die is 951.48 x 80.46 um (11.8:1) instead of about 9:1.
 * The peak workload accepts 3.364 tests per cycle against the derived 3.56.
   The partition's three-cycle starvation guard for write-back and fill beats
-  costs the difference, and a limit of eight cycles gave 3.553 in a trial
-  copy (`runs/workload_rate.rst`). The limit is not changed yet.
-* No clock tree, routing, GDS, hand-off views or UPF exist yet, so every
-  sign-off check that reads a routed database is listed in `signoff/pending`.
-  The project's own scan shift simulation, power-sequence simulation and
-  flat timing are not written yet.
+  costs the difference (`runs/workload_rate.rst`).
+* Flat timing, the power-sequence and scan shift simulations of the top and
+  the scaled IR figure of the top wait for the top's final netlist
+  (`signoff/pending`).
 * Two surviving mutants touch the pseudo-LRU order and one the write-back
   starvation guard. The specification fixes neither, so no port-level test
   can catch them (`runs/mutants.rst`).
@@ -69,17 +87,23 @@ You need the tools of the machine image: OpenROAD, OpenROAD-flow-scripts
 Verilator, rumur (Debian package `rumur`) and the `signoff` command, which is
 the project's sign-off tool. Only its SIGNOFF PASS counts as signed off.
 
-The test command is `bash .ci/run`. It runs the bench and the mutants of
-both levels through `signoff`, the partition flow through placement with its
+The test command is `bash .ci/run`. It runs the bench, the mutants and the
+coverage of both levels through `signoff`, the partition flow through placement with its
 gate, the floorplan and scan check, and the early sign-off runs, and ends
 with a line of passed and failed steps.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command, as above (about 11 minutes) |
-| `make place-bank` | synthesizes and places the partition and writes its views |
+| `make place-bank` | synthesizes and places the partition |
+| `make final-bank` | the partition's clock tree, routing, fill, netlist, SPEF and GDS |
+| `make abstract-bank` | the partition's LEF and Liberty for SS, TT and FF, each in a session of its own |
 | `make place-top` | synthesizes and places the top with the partition's views |
-| `make groute-top` | global route of the top and the channel report |
+| `make final-top` | the top's clock tree, routing and GDS |
+| `make groute-top` | the top's channel report at its global route |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, pin order) in `build/views/` |
+| `make signoff` | every level to GDS, `signoff` on each, and the project's own checks |
+| `check/scan_shift.sh`, `check/reset_sim.sh`, `check/power_sim.sh`, `check/flat_timing.sh`, `check/targets.sh` | the project's own checks: scan shift, reset, power sequence, flat timing, and the targets that `signoff` does not measure |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/hzm_top.toml --only lock,design,bench --out build/signoff-bench` | the testbench on the RTL |
 
