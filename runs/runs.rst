@@ -173,6 +173,16 @@ DRC the detailed router's count of violations. The top's rows after commit
      - 
      - 
      - ``top_route.rst``
+   * - routed partition views, gates at the pins
+     - hzm_top
+     - placement
+     - -477.8
+     - -8,498
+     - 12.7
+     - 
+     - 
+     - 7,299
+     - ``top_route.rst``
 
 Placed slack by mode
 --------------------

@@ -75,11 +75,12 @@ delay)::
 synchronizer that drives the gates' enable is clocked from the nearest
 gate's clock net, so that path has a whole cycle.
 
-Last run
---------
+Run with the tree
+-----------------
 
-The last run of this flow (channels of 37 rows, clamps placed freely, the
-partition's post-tree views) reached the tree and the start of repair:
+The run of commit ec60a8e (channels of 37 rows, clamps placed freely, the
+west end of the channels open, the partition's post-tree views) reached the
+tree and the start of repair:
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,29 @@ channel of ``u_bank1``, and the driver of ``u_bank0``'s copy at x = 23 um, in
 the open west end of the channels. The bank port logic was spread over the
 west channels (1,522 cells west of the top region against 254 east of it),
 although the soft blockage covers them. The previous placement with the same
-blockages and 38-row channels had -66.4 ps (TNS -9.8 ns), so the cause is not
-settled. Repair after the tree was stopped after a few minutes, to leave the
-cores to the partition's detailed route. The top has no global or detailed
-route in this flow yet.
+blockages and 38-row channels had -66.4 ps (TNS -9.8 ns). Repair after the
+tree was stopped after a few minutes, to leave the cores to the partition's
+detailed route.
+
+Last placement
+--------------
+
+The last run (commit 2021d80) places the top on the routed partition's views,
+with the channels blocked to their west end and the two power-management
+output gates fixed beside their pins. ``check/targets.sh`` on it::
+
+  PASS  utilization_start        50.3% of the top region (9980.9 of 19850.2 um2) at the floorplan, target 50% within 1 point
+  PASS  channel_width            widest 9.99 um, limit 10.0 um, 0 over
+  PASS  slvt_share               20.6% of 44989 cells (LVT 16227, RVT 19488, SLVT 9274, unknown 0), limit 35%
+  FAIL  upf                      hzm_top.upf: 1 problems: 174 of 340 outputs of PD_BANK reach more than their clamp
+
+Setup is -477.8 ps between registers (TNS -8.5 ns) and -148.8 ps from
+``pm_rst_n`` to its synchronizer in the top region. The worst path is the
+same kind as before: the driver of ``u_bank3/req_max[10]`` stands at
+x = 308 um in the north channel of ``u_bank1``, 564 um from its load, and
+repair left the net without a repeater (97.8 fF of wire, 2,145 ps of slew).
+A separate ``repair_design`` on that database buffered 6 nets and left this
+one as it was. The power-management bound now passes. The bank port logic
+placed in the soft-blocked west channels, and the nets to the east banks
+that repair does not buffer, are the next things to settle. The top has no
+clock tree, global or detailed route, GDS or sign-off run on this placement.
