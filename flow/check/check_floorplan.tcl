@@ -293,8 +293,20 @@ report pin_sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] of $counted ports off their interface's side [lrange $misplaced 0 4]"
 
 # Check macro orientation
-# Memories come in mirrored pairs whose pin edges face a shared logic column. Banks west of the top region are in
-# R0 and those east of it in MY, so each bank's own east end faces the top region.
+# Every memory's pin edge faces the middle of its region: the core of a partition, or the top region of the top,
+# where the two staging memories face the logic column between them. Banks west of the top region are in R0 and
+# those east of it in MY, so each bank's own east end faces the top region.
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set bank_insts [lsearch -all -inline -not -exact [lmap macro $macros {expr {[[$macro getMaster] getName] eq "hzm_bank" ? $macro : ""}}] ""]
+if {[llength $bank_insts] == 4} {
+  set edges {}
+  foreach macro $bank_insts {
+    lappend edges [[$macro getBBox] xMin] [[$macro getBBox] xMax]
+  }
+  set edges [lsort -integer $edges]
+  set middle [expr {([lindex $edges 3] + [lindex $edges 4]) / 2}]
+}
 set wrong {}
 foreach macro $macros {
   set master [$macro getMaster]
@@ -308,23 +320,11 @@ foreach macro $macros {
     }
     continue
   }
-  set partner ""
-  set distance 0
-  foreach other $macros {
-    if {$other eq $macro || [$other getMaster] ne $master || [[$other getBBox] yMin] != [[$macro getBBox] yMin]} {
-      continue
-    }
-    set other_center [expr {([[$other getBBox] xMin] + [[$other getBBox] xMax]) / 2}]
-    if {$partner eq "" || abs($other_center - $center) < $distance} {
-      set partner $other
-      set distance [expr {abs($other_center - $center)}]
-      set facing [expr {$other_center > $center ? "east" : "west"}]
-    }
-  }
+  set facing [expr {$center < $middle ? "east" : "west"}]
   set edge [pin_edge $macro]
   if {$orient ni {R0 MY}} {
     lappend wrong "[$macro getName] $orient"
-  } elseif {$partner eq "" || $edge ne $facing} {
+  } elseif {$edge ne $facing} {
     lappend wrong "[$macro getName] $orient, pins $edge"
   }
 }
@@ -431,13 +431,13 @@ foreach net [$block getNets] {
 report grid_layers [expr {$supply_top == $supply_limit}] \
   "the supply grid reaches M$supply_top, the limit's top supply layer is $top_supply_layer"
 
-if {$design eq "hzm_top"} {
-  set script [read_text $flow_dir/scripts/global_route.tcl]
-  set range none
-  regexp -- {set_routing_layers -signal M[0-9]-(M[0-9])} $script -> range
-  report route_setting [expr {$range ne "none" && [[$tech findLayer $range] getRoutingLevel] <= $signal_limit}] \
-    "global_route.tcl routes signals up to $range, limit $top_layer"
+set script [read_text $flow_dir/scripts/route_global.tcl]
+set range none
+if {[regexp -- {eq "hzm_bank" \? "(M[0-9])" : "(M[0-9])"} $script -> bank_range top_range]} {
+  set range [expr {$design eq "hzm_bank" ? $bank_range : $top_range}]
 }
+report route_setting [expr {$range ne "none" && [[$tech findLayer $range] getRoutingLevel] <= $signal_limit}] \
+  "route_global.tcl routes signals up to $range, limit $top_layer"
 
 puts "floorplan check of $design: $passed passed, $failed failed"
 if {$failed} {
