@@ -225,13 +225,15 @@ VSS        19
 Channel use
 -----------
 
-``global_route.tcl`` routes the placed top on M2 to M7, and
-``channel_use.tcl`` counts, for every bank's north and south channel, the nets
+``channel_use.tcl`` reads the top's global route (``route_global.tcl``, M2
+to M7) and counts, for every bank's north and south channel, the nets
 whose route guides cross a vertical cut through the channel, every 5 um along
 it. The busiest cut of each channel is compared with the
 channel's horizontal tracks on M2, M4 and M6, and with those on M4 and M6
-alone. The limit is 60% of the tracks. Nets of more than 500 pins are not
-routed at this stage, because the clocks have no tree yet.
+alone. The limit is 60% of the tracks. The figures below come from the
+earlier flow, which routed the placed top before its clock tree and left out
+nets of more than 500 pins, and in which the top's logic still spread into
+the channels. The current flow has not routed the top yet.
 
 =============  =========  ======  ======  ======  ============  ================
 Channel        Cut (um)   M2      M4      M6      All tracks    M4 and M6 tracks

@@ -132,3 +132,10 @@ of them SLVT, a clock latency of 285 to 341 ps at SS (mean 311.5 ps) with
 55.8 ps of skew, and draws 52.9 mW in the peak run's window, 43.5 mW of it
 in the memories. The scan shift simulation passes its four chains of 1,331
 flops on the final netlist.
+
+The floorplan check (``flow/check/check_floorplan.tcl``) now requires every
+memory's pin edge to face the middle of its region. It passes all 13 items
+on the routed partition's placement, and a copy of that placement with
+``g_line[1]``'s data SRAM turned to R0 fails it::
+
+  FAIL  macro_orientation: 1 of 8 macros turned away from their logic {g_line\[1\].u_line_ram/u_ram R0, pins west}
