@@ -183,6 +183,26 @@ DRC the detailed router's count of violations. The top's rows after commit
      - 
      - 7,299
      - ``top_route.rst``
+   * - pm gates two sites apart
+     - hzm_top
+     - placement
+     - +26.6
+     - 0
+     - 14.9
+     - 
+     - 
+     - 7,012
+     - ``top_route.rst``
+   * - pm gates two sites apart
+     - hzm_top
+     - clock tree
+     - -52.8
+     - 
+     - -442.8
+     - 
+     - 
+     - 
+     - ``top_route.rst``
 
 Placed slack by mode
 --------------------

@@ -124,10 +124,10 @@ blockages and 38-row channels had -66.4 ps (TNS -9.8 ns). Repair after the
 tree was stopped after a few minutes, to leave the cores to the partition's
 detailed route.
 
-Last placement
---------------
+Placement on the routed partition
+---------------------------------
 
-The last run (commit 2021d80) places the top on the routed partition's views,
+The run of commit 2021d80 places the top on the routed partition's views,
 with the channels blocked to their west end and the two power-management
 output gates fixed beside their pins. ``check/targets.sh`` on it::
 
@@ -144,5 +144,35 @@ repair left the net without a repeater (97.8 fF of wire, 2,145 ps of slew).
 A separate ``repair_design`` on that database buffered 6 nets and left this
 one as it was. The power-management bound now passes. The bank port logic
 placed in the soft-blocked west channels, and the nets to the east banks
-that repair does not buffer, are the next things to settle. The top has no
-clock tree, global or detailed route, GDS or sign-off run on this placement.
+that repair does not buffer, are the next things to settle.
+
+Last run
+--------
+
+In that run the clock tree stage stopped at its legality check, because the
+two fixed power-management gates stood side by side and the later stages
+keep one site of padding on either side of every cell::
+
+  [WARNING DPL-0011] Padding check failed (1).
+   u_pm_seq/_159_
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The gates are now fixed two sites from any other cell. With that one change
+the global placer found a different placement, in which no bank input is
+driven from the far side of the die: setup +26.6 ps between registers,
++190.2 ps from inputs and +58.2 ps to outputs, hold +14.9 ps, all at SS with
+ideal clocks, with 44,110 cells (7,011.7 um2), the top region at 50.8%, the
+channels at 1.1% and 21.0% SLVT cells. The clock tree then balanced the
+means within 5 ps with four buffers::
+
+  top flops 6449.8 ps, partition flops 6551.8 ps (insertion 258.7 ps), 0 buffers added
+  top flops 6618.8 ps, partition flops 6623.7 ps (insertion 258.7 ps), 4 buffers added
+
+Before repair, setup is -52.8 ps and hold -442.8 ps at SS with placement
+parasitics. The hold misses are on partition outputs: ``u_bank1/clk`` is
+clocked at 321.6 ps, so its flops at about 580 ps, while the bank port
+register that takes its line data is clocked at 713.3 ps. The means agree,
+but the top's own registers spread over about 400 ps, so the next step is to
+balance the registers on partition paths locally, not only the means. Repair
+after the tree, global and detailed routing, GDS and the top's sign-off run
+have not run on this placement.

@@ -12,7 +12,9 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
 # Place the power-management output gates beside their pins
 # pm_off_ack and pm_pwr_req fall from pm_rst_n through one gate each, within 400 ps of the pin. With those gates
 # in the top region the paths ran 700 um and missed by 408 ps, and with the channels' west end left open the
-# global placer drew bank port logic there too. Each gate is fixed in a free site of a tapped row near its pin.
+# global placer drew bank port logic there too. Each gate is fixed in a free site of a tapped row near its pin,
+# two sites from any other cell, since the later stages legalize with one site of padding on either side.
+set padding 108
 set occupied [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -44,7 +46,7 @@ foreach port {pm_off_ack pm_pwr_req} {
     for {set x 2160} {$x + $width <= [$row_box xMax] && $x < 20000 && !$placed} {incr x 54} {
       set free 1
       foreach span [dict get $occupied $y] {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        if {$x < [lindex $span 1] + $padding && $x + $width + $padding > [lindex $span 0]} {
           set free 0
         }
       }

@@ -14,15 +14,13 @@ SS, 0.63 V and 100 C.
 
 **Status: not signed off.** The partition (`hzm_bank`) has been taken through
 its clock tree, routing and GDS, and its whole sign-off run fails four checks
-(setup, slew, clock-pin slew and IR drop). The top (`hzm_top`) has been
-placed on the routed partition's views, and an earlier top run reached its
-clock tree, but the top is not routed in this flow yet, so it has no final
-netlist, GDS or sign-off run. The partition's figures come from the build of
-commit ba4887f, whose partition flow and RTL are unchanged at this commit;
-the top's placement from the build of commit 2021d80 and its clock tree from
-that of commit ec60a8e, on the partition's views from its clock-tree stage;
-the bench and mutant figures from the sign-off command's runs on the same
-RTL.
+(setup, slew, clock-pin slew and IR drop). The top (`hzm_top`) is placed on
+the routed partition's views and has its clock tree, but repair after the
+tree, routing, GDS and its sign-off run have not run, so it has no final
+netlist. The partition's figures come from the build of commit ba4887f,
+whose partition flow and RTL are unchanged at this commit; the top's from
+the build of this commit; the bench and mutant figures from the sign-off
+command's runs on the same RTL.
 
 **RTL freeze:** the RTL stands frozen at commit 37b85a2, its last change.
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -31,11 +29,11 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -34.5 ps in `func` (32 endpoints), shift +8.97 ns; top placed: -477.8 ps, after an earlier run's clock tree: -665 ps | `runs/bank_route.rst`, `runs/top_route.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: +1.7 ps at FF, +9.8 ps at SS; top after its clock tree: -315 ps at SS | same |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -34.5 ps in `func` (32 endpoints), shift +8.97 ns; top placed, ideal clocks: +26.6 ps, after its clock tree and before repair: -52.8 ps | `runs/bank_route.rst`, `runs/top_route.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: +1.7 ps at FF, +9.8 ps at SS; top after its clock tree and before repair: -442.8 ps at SS | same |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.3% top region | `check/targets.sh`, `runs/top_route.rst` |
-| SLVT share | at most 35% of cells | 18.9% partition (routed), 20.6% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
+| SLVT share | at most 35% of cells | 18.9% partition (routed), 21.0% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
 | Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow | `runs/top_groute.rst` |
 | Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 2.56% at the named workload (2.47% signed off); top not routed | `runs/bank_route.rst` |
@@ -45,7 +43,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 | Power-sequence simulation on the final netlist | passes | passes on the placed netlists of both levels (5,831 results); the top has no final netlist | `check/power_sim.sh` |
 | Scan shift through every chain | passes | partition's 4 chains of 1,331 flops on its final netlist; all 28 chains of both levels on the placed netlists | `check/scan_shift.sh` |
 | No control output unknown after reset | passes | both levels pass (`check/reset_sim.sh`) | `check/reset_sim.sh` |
-| Cells | about 24,000 partition, 15,000 top | 29,534 partition (routed, with about 3,960 hold cells), 44,989 top (placed) | `runs/runs.rst` |
+| Cells | about 24,000 partition, 15,000 top | 29,534 partition (routed, with about 3,960 hold cells), 44,110 top (placed) | `runs/runs.rst` |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100% in its sign-off run; top 27/30 and 18/20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top passes | `signoff --only coverage` |
 
@@ -60,11 +58,12 @@ These are the open items at this commit, each with its record:
   (`runs/bank_route.rst`, `signoff/pending`).
 * The partition's detailed route takes 2 h 7 min on 8 threads, most of it in
   the first passes on M2.
-* The top's last placement misses setup by 478 ps: bank port logic stands in
-  the soft-blocked west channels, and nets from there to the east banks are
-  left without repeaters (564 um, 2,145 ps of slew). The top has no clock
-  tree on this placement, and no global or detailed route, GDS or sign-off
-  run in this flow (`runs/top_route.rst`).
+* The top is placed (setup +26.6 ps with ideal clocks) and has its clock
+  tree, whose register latencies match the partitions' on average but spread
+  over about 400 ps, so hold misses by 443 ps on partition outputs before
+  repair. Repair after the tree, routing, GDS and the top's sign-off run have
+  not run. The placer's result moved by over 500 ps between runs with small
+  changes to fixed cells (`runs/top_route.rst`).
 * Repair may put an always-on buffer between a partition output and its
   clamp, which floats while VDD_HZ is off. Fixing the clamps at the pins
   missed setup by 1.6 ns on `clamp_pass`, so it was undone
@@ -97,7 +96,7 @@ with a line of passed and failed steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, as above (about 11 minutes) |
+| `bash .ci/run` | the test command, as above (about 14 minutes) |
 | `make place-bank` | synthesizes and places the partition |
 | `make final-bank` | the partition's clock tree, routing, fill, netlist, SPEF and GDS |
 | `make abstract-bank` | the partition's LEF and Liberty for SS, TT and FF, each in a session of its own |
