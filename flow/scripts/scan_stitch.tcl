@@ -148,6 +148,38 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "stitching $flop_count flops into $chain_count chains"
 
+# Set aside the early flops
+# In shift, scan_clk reaches the power-management flops through the pm_clk mux, whose tree is a few buffers deep,
+# and the clock-enable synchronizer hangs on a partition clock gate's clock (clock_tree.tcl): both are clocked
+# hundreds of picoseconds before the registers on the deep core_clk tree. A link from an early flop to a late one
+# misses hold by that much, and one the other way round holds by it, so the early flops close a chain.
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [plain [[$iterm getInst] getName]]
+    }
+  }
+  return ""
+}
+set early {}
+set late {}
+foreach entry $flops {
+  set inst [lindex $entry 2]
+  if {[string match *u_pm_clock_mux/u_mux [clock_driver $inst]] || \
+      [string match u_pm_ctrl/u_sync_clock/* [plain [$inst getName]]]} {
+    lappend early $entry
+  } else {
+    lappend late $entry
+  }
+}
+set flops $late
+set flop_count [llength $flops]
+puts "[llength $early] early flops close a chain"
+
 # Order each chain by location
 # Flops are cut into vertical slices of equal count, and each slice is walked down its west half and up its east half.
 set flops [lsort -integer -index 0 $flops]
@@ -161,6 +193,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set east [lsort -integer -index 1 [lrange $slice $half end]]
   set order [lmap entry [concat $west $east] {lindex $entry 2}]
 
+  # The early flops close the first chain whose slice reaches their mean x, those on a partition clock gate's
+  # clock first
+  if {[llength $early]} {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap entry $early {lindex $entry 0}]] / [llength $early]}]
+    if {$mean_x <= [lindex $slice end 0] || $k == $chain_count - 1} {
+      set gate_clocked {}
+      set pm_clocked {}
+      foreach entry [lsort -integer -index 1 $early] {
+        if {[string match u_pm_ctrl/u_sync_clock/* [plain [[lindex $entry 2] getName]]]} {
+          lappend gate_clocked [lindex $entry 2]
+        } else {
+          lappend pm_clocked [lindex $entry 2]
+        }
+      }
+      set order [concat $order $gate_clocked $pm_clocked]
+      set early {}
+    }
+  }
+
   # End the chain on its last flop that is not a synchronizer first stage
   set end [expr {[llength $order] - 1}]
   set i $end
@@ -172,6 +223,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set order [linsert [lreplace $order $i $i] end $moved]
   }
   lappend chain_orders [list [lindex $chains $k 1] $order]
+}
+
+if {[llength $early]} {
+  error "[llength $early] early flops were left out of every chain"
 }
 
 # Stitch the chains
