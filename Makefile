@@ -250,7 +250,7 @@ $(1)/4_1_clock_tree.inputs: $(1)/3_place.odb $(FLOW)/scripts/clock_tree.tcl $(RO
 $(1)/4_1_clock_tree.odb: $(1)/4_1_clock_tree.inputs
 	$$(call run_stage,clock_tree,$(2),$(3))
 
-$(1)/4_cts.inputs: $(1)/4_1_clock_tree.odb $(FLOW)/scripts/clock_repair.tcl $(ROUTED) FORCE
+$(1)/4_cts.inputs: $(1)/4_1_clock_tree.odb $(FLOW)/scripts/clock_repair.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3))
 $(1)/4_cts.odb: $(1)/4_cts.inputs
 	$$(call run_stage,clock_repair,$(2),$(3))

@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source $::env(FLOW_DIR)/scripts/routed.tcl
+source $::env(FLOW_DIR)/scripts/mend_hold.tcl
 load_routed_stage 4_1_clock_tree
 estimate_parasitics -placement
 report_corner_slack 4_1_clock_tree
@@ -14,7 +15,29 @@ unset_dont_use [get_lib_cells */HB*]
 # The margins cover the drop from placement estimates to extracted wires, and the few picoseconds of hold that a
 # partition loses when it is timed flat inside the top.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20 -verbose
+
+# Cap the top's hold repair
+# On the top, repair went on inserting a buffer every iteration for over half an hour after about 4,000 iterations
+# without lowering the hold TNS, with a few shift-mode paths into synchronizers still 200 ps short.
+set hold_limit {}
+if {$::env(DESIGN_NAME) eq "hzm_top"} {
+  set hold_limit {-max_iterations 4000}
+}
+repair_timing -hold -hold_margin 6 -max_buffer_percent 20 -verbose {*}$hold_limit
+
+# Mend the hold misses that repair left
+mend_hold {estimate_parasitics -placement}
+
+# Take the clock rules off the top's nets
+# The top's global route overflows beside its staging memories, and the router then began a new round of
+# iterations, 40 minutes each, every time it took the wider rule off one more clock net.
+if {$::env(DESIGN_NAME) eq "hzm_top"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
 
 # Legalize the new buffers
 detailed_placement

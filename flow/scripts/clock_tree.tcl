@@ -244,11 +244,16 @@ if {[llength $bank_gates] > 0} {
     unset -nocomplain load
   }
 
+  # Time the trees in the functional mode
+  # The flow's SDC leaves test_mode free, so the select input's data arrival would reach every clock pin through
+  # the clock muxes and hide the clock arrivals.
+  set ::clock_tree_built 1
+  set func_sdc $::env(FLOW_DIR)/sdc/$::env(DESIGN_NAME)_func.sdc
+
   set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set added 0
   for {set round 0} {$round < 3} {incr round} {
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC_FILE)
+    read_sdc $func_sdc
     estimate_parasitics -placement
     set top_mean [mean_arrival [flop_clock_pins]]
     set bank_mean [expr {[mean_arrival $bank_pins] + $insertion}]
@@ -288,6 +293,67 @@ if {[llength $bank_gates] > 0} {
       }
     }
   }
+}
+
+# Delay the pm_clk tree to the core tree's depth
+# In shift, scan_clk reaches both clock muxes at about the same time. The pm_clk tree is only a few buffers deep, so
+# its flops would be clocked about 400 ps ahead of the core registers, and every shift path from them into the core
+# tree would miss hold by that much. A chain of buffers after the pm_clk mux gives its tree the core tree's depth.
+proc tree_depth {roots} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [flop_clock_pins] {
+    set source [tree_source [[sta::sta_to_db_pin $pin] getNet]]
+    if {[lsearch -exact $roots $source] >= 0} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no flop is clocked from [lmap net $roots {$net getName}]"
+  }
+  set root_arrival [get_property [get_pins -of_objects [get_nets [[lindex $roots 0] getName]] \
+    -filter "direction == output"] arrival_max_rise]
+  return [expr {[lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]] - $root_arrival}]
+}
+
+if {[llength $bank_gates] > 0} {
+  set pm_roots {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_pm_clock_mux/u_mux [$inst getName]]} {
+      lappend pm_roots [[$inst findITerm Y] getNet]
+    }
+  }
+  read_sdc $func_sdc
+  estimate_parasitics -placement
+  set core_depth [tree_depth $root_nets]
+  set pm_depth [tree_depth $pm_roots]
+  set count [expr {int(round(($core_depth - $pm_depth) / 25.0))}]
+  puts [format "core tree %.1f ps deep, pm_clk tree %.1f ps, %d buffers added after the pm_clk mux" \
+    $core_depth $pm_depth [expr {max($count, 0)}]]
+  foreach root $pm_roots {
+    set loads [lsearch -all -inline -not -exact [$root getITerms] [net_driver $root]]
+    lassign [[net_driver $root] getAvgXY] found x y
+    set feed $root
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $delay_master clkdelay_[incr added]]
+      set output [odb::dbNet_create $block [$buffer getName]_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set feed $output
+    }
+    foreach iterm $loads {
+      $iterm connect $feed
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "pm_clk tree now %.1f ps deep" [tree_depth $pm_roots]]
+
+  # Return to the flow's SDC
+  unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+  unset -nocomplain ::sdc_mode
 }
 
 # Clock the bank clock enable with the bank clock gates

@@ -148,11 +148,11 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "stitching $flop_count flops into $chain_count chains"
 
-# Set aside the early flops
-# In shift, scan_clk reaches the power-management flops through the pm_clk mux, whose tree is a few buffers deep,
-# and the clock-enable synchronizer hangs on a partition clock gate's clock (clock_tree.tcl): both are clocked
-# hundreds of picoseconds before the registers on the deep core_clk tree. A link from an early flop to a late one
-# misses hold by that much, and one the other way round holds by it, so the early flops close a chain.
+# Set aside the flops off the core tree
+# The clock-enable synchronizer hangs on a partition clock gate's clock (clock_tree.tcl), about 400 ps ahead of the
+# core registers, and the pm_clk tree meets the core tree only on average. A link from an early flop to a late one
+# misses hold by the difference, and one the other way round holds by it, so these flops close a chain, the
+# pm_clk flops first and the synchronizer last.
 proc clock_driver {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -178,7 +178,7 @@ foreach entry $flops {
 }
 set flops $late
 set flop_count [llength $flops]
-puts "[llength $early] early flops close a chain"
+puts "[llength $early] flops off the core tree close a chain"
 
 # Order each chain by location
 # Flops are cut into vertical slices of equal count, and each slice is walked down its west half and up its east half.
@@ -193,8 +193,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set east [lsort -integer -index 1 [lrange $slice $half end]]
   set order [lmap entry [concat $west $east] {lindex $entry 2}]
 
-  # The early flops close the first chain whose slice reaches their mean x, those on a partition clock gate's
-  # clock first
+  # Close the first chain whose slice reaches their mean x
   if {[llength $early]} {
     set mean_x [expr {[tcl::mathop::+ {*}[lmap entry $early {lindex $entry 0}]] / [llength $early]}]
     if {$mean_x <= [lindex $slice end 0] || $k == $chain_count - 1} {
@@ -207,7 +206,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
           lappend pm_clocked [lindex $entry 2]
         }
       }
-      set order [concat $order $gate_clocked $pm_clocked]
+      set order [concat $order $pm_clocked $gate_clocked]
       set early {}
     }
   }
@@ -226,7 +225,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 
 if {[llength $early]} {
-  error "[llength $early] early flops were left out of every chain"
+  error "[llength $early] flops off the core tree were left out of every chain"
 }
 
 # Stitch the chains
