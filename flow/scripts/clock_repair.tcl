@@ -17,13 +17,16 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
 # Cap the top's hold repair
-# On the top, repair went on inserting a buffer every iteration for over half an hour after about 4,000 iterations
-# without lowering the hold TNS, with a few shift-mode paths into synchronizers still 200 ps short.
-set hold_limit {}
-if {$::env(DESIGN_NAME) eq "hzm_top"} {
-  set hold_limit {-max_iterations 4000}
+# On the top, repair went on inserting a buffer every iteration, twice, once it had inserted about 1,700 (4% of the
+# cells), without lowering the hold TNS any further. Its -max_iterations did not end it. The buffer cap does, with
+# an RSZ-0060 error that leaves the buffers in place.
+set buffer_percent [expr {$::env(DESIGN_NAME) eq "hzm_top" ? 4 : 20}]
+if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent $buffer_percent -verbose} message]} {
+  if {![string match *RSZ-0060* $message] && ![string match -nocase "*max buffer count*" $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its buffer cap"
 }
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20 -verbose {*}$hold_limit
 
 # Mend the hold misses that repair left
 mend_hold {estimate_parasitics -placement}
