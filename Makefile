@@ -243,7 +243,8 @@ $(TOP)/5_1_channels.txt: $(TOP)/5_1_channels.inputs
 	$(call run_stage,channel_use,hzm_top,$(TOP_ENV))
 
 # Clock tree, routing and final views of either level
-# $(1) build folder, $(2) design, $(3) environment, $(4) GDS files of the level's own blocks
+# $(1) build folder, $(2) design, $(3) environment, $(4) GDS files of the level's own blocks, $(5) the routed stage
+# that the final views take: the detailed route, or the timing ECO after it
 define routed_stages
 $(1)/4_1_clock_tree.inputs: $(1)/3_place.odb $(FLOW)/scripts/clock_tree.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE | $(1)/3_place_check.txt
 	$$(call hash_inputs,$(3))
@@ -265,10 +266,15 @@ $(1)/5_2_route.inputs: $(1)/5_1_global_route.odb $(FLOW)/scripts/route_detail.tc
 $(1)/5_2_route.odb: $(1)/5_2_route.inputs
 	$$(call run_stage,route_detail,$(2),$(3))
 
-$(1)/6_final.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
+$(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3))
+$(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
+	$$(call run_stage,route_eco,$(2),$(3))
+
+$(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
+	$$(call hash_inputs,$(3) FINAL_SOURCE=$(5))
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/6_final.inputs
-	$$(call run_stage,final,$(2),$(3))
+	$$(call run_stage,final,$(2),$(3) FINAL_SOURCE=$(5))
 
 $(1)/6_final.gds: $(1)/6_final.def $(FLOW)/scripts/gds.py $(4)
 	$$(call stream_gds,$(1),$(2),$(4))
@@ -279,15 +285,16 @@ endef
 
 hzm_bank_SDC_FILE := $(BANK_SDC)
 hzm_top_SDC_FILE := $(TOP_SDC)
-$(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),))
-$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_ENV),$(BANK)/6_final.gds))
+$(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),,5_3_eco))
+$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_ENV),$(BANK)/6_final.gds,5_3_eco))
 
-.PHONY: cts-bank route-bank final-bank cts-top route-top final-top
+.PHONY: cts-bank route-bank final-bank cts-top route-top eco-top final-top
 cts-bank: $(BANK)/4_cts.odb
 route-bank: $(BANK)/5_2_route.odb
 final-bank: $(BANK)/6_final.gds $(BANK)/6_final.odb $(RUNS)/hzm_bank_final.png
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.gds $(TOP)/6_final.odb $(RUNS)/hzm_top_final.png
 
 # Stream the layout

@@ -119,15 +119,22 @@ Partition grid
 Layer         Width      Pitch     Use
 ============  =========  ========  ===========================================
 M1, M2        0.018 um   0.54 um   cell rails
-M5            0.12 um    5.4 um    straps, also joining the memories' M4 rails
+M5            0.12 um    5.4 um    straps
+M5            0.12 um    1.08 um   straps over each memory, one pair across
+                                   its middle, joining its M4 rails
 M6            0.288 um   5.4 um    straps
-M7            0.544 um   10.8 um   straps, which are the partition's VDD and
-                                   VSS pins
+M6            0.288 um   3.24 um   straps over each memory, joined to M7
+M7            0.544 um   2.16 um   straps, which are the partition's VDD and
+                                   VSS pins, the two nets alternating
 ============  =========  ========  ===========================================
 
-The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the
-tool's default places the V6 cuts closer than the deck allows. Signals route
-on M1 to M6. Taps (``TAPCELL_ASAP7_75t_R``) are placed in a checkerboard 25 um
+A memory draws up to 4.8 mA, and the cell grid alone crossed its rails with
+one M5 pair, so the memory grid and the dense M7 pins carry that current
+(``runs/bank_ir.rst``). Each row end beside a memory that has no M5 pair
+within its last 1.2 um gets one, because the cells placed there would
+otherwise draw their current along the M1 and M2 rails. The vias between M6
+and M7 use a cut pitch of 0.34 by 0.08 um, because the tool's default places
+the V6 cuts closer than the deck allows. Signals route on M1 to M6. Taps (``TAPCELL_ASAP7_75t_R``) are placed in a checkerboard 25 um
 apart, and every row piece ends in a tap, so the short rows beside the
 memories are tapped at both ends. Row pieces narrower than 5.4 um are removed,
 because no M5 strap would reach their rails.
@@ -196,7 +203,7 @@ Top grid and bumps
 ------------------
 
 The cell rails and the M5, M6 and M7 straps of the top have the partition's
-sizes and carry VDD and VSS, so the cells in the channels and the top region
+cell-grid sizes, with M7 at a 10.8 um pitch, and carry VDD and VSS, so the cells in the channels and the top region
 are all on VDD. M8 and M9 form a mesh of 1.6 um straps, 8.4 um apart, that
 carries VDD, VSS and VDD_HZ side by side over the whole die. VDD therefore
 runs on M8 over the banks between VDD_HZ and VSS, and reaches the channel

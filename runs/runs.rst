@@ -4,7 +4,8 @@ Runs
 Every run that decided something has a record beside this page: the
 partition's sizing, its placement, the top's placement and global route,
 the mutant check, the peak workload rate, the partition's clock tree and
-routing, and the top's clock tree. Slack is setup at SS in ``func`` with 5%
+routing, its IR drop and clock-pin slew (``bank_ir.rst``, ``bank_clock.rst``),
+and the top's clock tree and global route. Slack is setup at SS in ``func`` with 5%
 derates and 30 ps of uncertainty; before the clock tree the clocks are ideal.
 Hold is at SS unless marked FF. Overflow is the global router's total, and
 DRC the detailed router's count of violations. The top's rows after commit
@@ -200,6 +201,36 @@ DRC the detailed router's count of violations. The top's rows after commit
      - 
      - -442.8
      - 
+     - 
+     - 
+     - ``top_route.rst``
+   * - pm_clk tree balanced, hold cap
+     - hzm_top
+     - clock tree
+     - -52.9
+     - -1,419
+     - -216.3
+     - 
+     - 
+     - 
+     - ``top_route.rst``
+   * - pm_clk tree balanced, hold cap
+     - hzm_top
+     - repair after the tree
+     - -45.8
+     - -143
+     - -2.5 FF
+     - 
+     - 
+     - 
+     - ``top_route.rst``
+   * - pm_clk tree balanced, hold cap
+     - hzm_top
+     - global route, before repair
+     - -424.3
+     - -199,120
+     - -120.5
+     - 1,912
      - 
      - 
      - ``top_route.rst``

@@ -169,10 +169,102 @@ means within 5 ps with four buffers::
   top flops 6618.8 ps, partition flops 6623.7 ps (insertion 258.7 ps), 4 buffers added
 
 Before repair, setup is -52.8 ps and hold -442.8 ps at SS with placement
-parasitics. The hold misses are on partition outputs: ``u_bank1/clk`` is
-clocked at 321.6 ps, so its flops at about 580 ps, while the bank port
-register that takes its line data is clocked at 713.3 ps. The means agree,
-but the top's own registers spread over about 400 ps, so the next step is to
-balance the registers on partition paths locally, not only the means. Repair
-after the tree, global and detailed routing, GDS and the top's sign-off run
-have not run on this placement.
+parasitics.
+
+Clock trees in shift
+--------------------
+
+The balancing figures above were read with the flow's SDC, which leaves
+``test_mode`` free. The select input's data arrival then reaches every clock
+pin through the clock muxes, which is the common offset of about 6 ns. Read
+with the functional mode's case analysis, the top's registers sit between
+582 and 760 ps (median about 670 ps) and the partitions' flops at 634 to
+739 ps, so the means did agree. The large hold misses came from shift
+instead, where ``scan_clk`` reaches the core tree and the pm_clk tree through
+their muxes at about the same time. Below its mux the pm_clk tree was
+80 ps deep and the core tree 509 ps, so every chain link from a pm_clk flop
+into the core tree missed hold::
+
+  462.4 ^ u_pm_seq/reset_request$_SDFFE_PN1P_/CLK (SDFHx1_ASAP7_75t_L)
+  534.6 v u_rob/result[57][0]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+  989.3 ^ u_rob/result[57][0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        -424.2   slack (VIOLATED)
+
+Two changes followed. The pm_clk flops and the clock-enable synchronizer
+(clocked from a partition clock gate's clock, about 400 ps early) now close
+one scan chain, the synchronizer last, so each link between trees runs from
+a later clock to an earlier one. The tree stage measures both trees with the
+functional mode's case analysis and puts 17 buffers after the pm_clk mux,
+which makes that tree 478.6 ps deep. Before repair the worst hold is then
+-216.3 ps (was -442.8 ps), with 2,696 endpoints short in ``func``, almost all
+scan links by less than 50 ps, and 542 in ``shift``.
+
+Repair after the tree
+---------------------
+
+Hold repair at both corners stalled twice. With the early chain order alone
+it stopped gaining at -201.4 ps and a TNS of -1,575.9 ps after about 4,000
+iterations, and with the balanced pm_clk tree at -49.5 ps and -1,236.5 ps
+after 1,723 buffers. Each time it went on inserting a buffer in every
+iteration for over half an hour without any change in TNS, and its
+``-max_iterations`` did not end it. The worst endpoint was a shift-mode
+path into a synchronizer, from ``u_pm_ctrl/u_sync_clock`` (clocked from the
+partition clock gate) to ``u_pm_seq/u_sync_clock/first``. The stage now
+caps the top's hold buffers at 4% of its cells and then mends each endpoint
+still short with delay cells, as many as its setup slack allows
+(``flow/scripts/mend_hold.tcl``). In the run of commit e438520 with the cap
+(the stage's own report, placement parasitics)::
+
+  [INFO RSZ-0032] Inserted 2048 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+  hold repair stopped at its buffer cap
+  mend_hold: 155 delay cells
+  4_cts SS setup WNS -45.8 ps hold WNS 5.9 ps
+  4_cts FF setup WNS 168.6 ps hold WNS -2.5 ps
+  4_cts setup TNS -143.4 ps hold TNS -4.1 ps
+
+The mend left 18 hold misses at FF, none over 2.5 ps, on
+``u_axi_rd/response_data``, whose data inputs come straight from
+``axi_rdata`` and have about 100 ps of setup slack, less than the stage
+allows for a delay cell. The setup miss
+came back when the hold buffers went in, after setup repair had reached
++11.1 ps.
+
+Global route
+------------
+
+A trial global route of the tree's database, with the clock nets' wider
+rule taken off and three congestion iterations, ended with 3,598
+overflows. The horizontal layers were far busier than the vertical ones
+(M2 44.6%, M4 44.5% and M6 40.5% against M3 19.0%, M5 12.6% and M7 2.3%).
+With the wider rule left on, the router began a new round of 30
+iterations, about 40 minutes each, every time it took the rule off one
+more clock net, so the tree stage now takes the rule off the top's clock
+nets.
+
+The flow's global route of commit e438520 (30 iterations) ended with
+1,912 overflows. The congestion report places 1,529 of them in the 20 um
+wide stripe at x = 420 to 440 um, over the full height of the die::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              819182        412821           50.39%             3 /  0 / 195
+  M4              848057        392347           46.26%             5 /  0 / 512
+  M6              564776        183182           32.43%             5 /  0 / 1175
+  Total          4748368       1436932           30.26%            16 /  3 / 1912
+  5_1_routed SS setup WNS -424.3 ps hold WNS -120.5 ps
+
+That stripe lies over the west staging memory (``u_axi_rd``, x = 418.2
+to 451.4 um, y = 0.3 to 47.1 um), where only M6 runs horizontally, and
+above it, where 33 um of rows are left. Of the 2,332 nets that overflow
+there, 601 belong to ``u_axi_rd`` and 555 to ``u_axi_wr``. All 706 AXI
+ports and both memories' pin edges sit in the 48.6 um column between the
+memories, and the placer spread each AXI unit to both sides of the west
+memory (``u_axi_rd``: 5,230 cells west of it and 3,311 east). Every net of
+a unit that crosses the memory's x range must then use M6 over it or the
+band above it. The bank traffic in the channels does not overflow.
+
+The next floorplan must give the AXI units room without crossing a
+memory, for example by moving the memory pair to the ends of the top
+region with their pins facing inward and spreading the AXI ports over
+the middle of the south edge. That costs M6 over the memories for the
+south channels' traffic, which this run cannot measure.

@@ -54,6 +54,45 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Move stray leaf buffers to their registers
+# A branch point on a memory is pushed to the memory's nearest edge, which can be the far side from its registers in
+# the channels between the line memories. Those leaf nets were routed to about 100 um on M2 and M3 and broke the
+# clock slew limit, so a leaf buffer over 10 um from its registers' centre is moved there with its dummy load.
+if {$::env(DESIGN_NAME) eq "hzm_bank"} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set cells [list $inst]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend cells $load
+      } elseif {[regexp {DFF|^SDF} [[$load getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 10000} {
+      foreach cell $cells {
+        $cell setLocation $x $y
+      }
+      incr moved
+    }
+  }
+  puts "moved $moved leaf buffers to the centre of their registers"
+}
+
 # Trace a clock net up through the tree's buffers
 proc tree_source {net} {
   while {1} {
@@ -250,8 +289,26 @@ if {[llength $bank_gates] > 0} {
   set ::clock_tree_built 1
   set func_sdc $::env(FLOW_DIR)/sdc/$::env(DESIGN_NAME)_func.sdc
 
-  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set added 0
+  # Put a chain of buffers between a clock net and some of its loads
+  proc insert_delay_chain {root loads count x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set feed $root
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master clkdelay_[incr ::delay_buffers]]
+      set output [odb::dbNet_create $block [$buffer getName]_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set feed $output
+    }
+    foreach iterm $loads {
+      $iterm connect $feed
+    }
+  }
+  set ::delay_buffers 0
   for {set round 0} {$round < 3} {incr round} {
     read_sdc $func_sdc
     estimate_parasitics -placement
@@ -259,7 +316,7 @@ if {[llength $bank_gates] > 0} {
     set bank_mean [expr {[mean_arrival $bank_pins] + $insertion}]
     set missing [expr {$bank_mean - $top_mean}]
     puts [format "top flops %.1f ps, partition flops %.1f ps (insertion %.1f ps), %d buffers added" \
-      $top_mean $bank_mean $insertion $added]
+      $top_mean $bank_mean $insertion $::delay_buffers]
     set count [expr {int(floor($missing / 25.0))}]
     if {$count < 1} {
       break
@@ -277,20 +334,7 @@ if {[llength $bank_gates] > 0} {
         continue
       }
       lassign [[lindex $loads 0] getAvgXY] found x y
-      set feed $root
-      for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $delay_master clkdelay_[incr added]]
-        set output [odb::dbNet_create $block [$buffer getName]_net]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-        $buffer setPlacementStatus PLACED
-        set feed $output
-      }
-      foreach iterm $loads {
-        $iterm connect $feed
-      }
+      insert_delay_chain $root $loads $count $x $y
     }
   }
 }
@@ -333,20 +377,7 @@ if {[llength $bank_gates] > 0} {
   foreach root $pm_roots {
     set loads [lsearch -all -inline -not -exact [$root getITerms] [net_driver $root]]
     lassign [[net_driver $root] getAvgXY] found x y
-    set feed $root
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [odb::dbInst_create $block $delay_master clkdelay_[incr added]]
-      set output [odb::dbNet_create $block [$buffer getName]_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
-      set feed $output
-    }
-    foreach iterm $loads {
-      $iterm connect $feed
-    }
+    insert_delay_chain $root $loads $count $x $y
   }
   estimate_parasitics -placement
   puts [format "pm_clk tree now %.1f ps deep" [tree_depth $pm_roots]]

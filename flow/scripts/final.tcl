@@ -1,7 +1,7 @@
 # Fill and final views
 
 source $::env(FLOW_DIR)/scripts/routed.tcl
-load_routed_stage 5_2_route
+load_routed_stage $::env(FINAL_SOURCE)
 
 # Fill the empty sites
 # Decaps go first, so that the gaps left after them take the plain fillers. Each threshold flavor has its own

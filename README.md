@@ -14,13 +14,15 @@ SS, 0.63 V and 100 C.
 
 **Status: not signed off.** The partition (`hzm_bank`) has been taken through
 its clock tree, routing and GDS, and its whole sign-off run fails four checks
-(setup, slew, clock-pin slew and IR drop). The top (`hzm_top`) is placed on
-the routed partition's views and has its clock tree, but repair after the
-tree, routing, GDS and its sign-off run have not run, so it has no final
-netlist. The partition's figures come from the build of commit ba4887f,
-whose partition flow and RTL are unchanged at this commit; the top's from
-the build of this commit; the bench and mutant figures from the sign-off
-command's runs on the same RTL.
+(setup, slew, clock-pin slew and IR drop). Its figures come from the build of
+commit ba4887f. This commit changes the partition's power grid and clock tree
+stage to fix the IR drop and the clock-pin slew (`runs/bank_ir.rst`), and
+those changes have not yet been routed and signed off. The top (`hzm_top`) is
+placed on that routed partition's views and has its clock tree and repair
+after the tree (build of commit e438520). Its global route ends with 1,912
+overflows beside the west staging memory, and detailed routing, GDS and its
+sign-off run have not finished, so it has no final netlist. The bench and
+mutant figures come from the sign-off command's runs on the same RTL.
 
 **RTL freeze:** the RTL stands frozen at commit 37b85a2, its last change.
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -29,14 +31,14 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -34.5 ps in `func` (32 endpoints), shift +8.97 ns; top placed, ideal clocks: +26.6 ps, after its clock tree and before repair: -52.8 ps | `runs/bank_route.rst`, `runs/top_route.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: +1.7 ps at FF, +9.8 ps at SS; top after its clock tree and before repair: -442.8 ps at SS | same |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -34.5 ps in `func` (32 endpoints), shift +8.97 ns; top after its clock tree and repair: -45.8 ps, at its global route before repair: -424.3 ps | `runs/bank_route.rst`, `runs/top_route.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: +1.7 ps at FF, +9.8 ps at SS; top after its clock tree and repair: +5.9 ps at SS, -2.5 ps at FF | same |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.3% top region | `check/targets.sh`, `runs/top_route.rst` |
 | SLVT share | at most 35% of cells | 18.9% partition (routed), 21.0% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
-| Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow | `runs/top_groute.rst` |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 2.56% at the named workload (2.47% signed off); top not routed | `runs/bank_route.rst` |
+| Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow; the top's global route overflows beside the west staging memory, not in the channels | `runs/top_groute.rst`, `runs/top_route.rst` |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 2.56% at the named workload (2.47% signed off), 0.31% estimated with the new grid; top not routed | `runs/bank_route.rst`, `runs/bank_ir.rst` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
 | Peak workload rate | about 3.6 (derived) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
@@ -54,15 +56,23 @@ These are the open items at this commit, each with its record:
 * The partition misses setup by 34.5 ps (tag SRAM through the tag compare to
   a clock gate's enable, and the slot counters), slew by up to 8 ps on 13
   pins, clock-pin slew (96 ps at TT against 60 ps) and IR drop (2.47%
-  against its 0.4% share, at the east tag SRAM). No ECO has run yet
-  (`runs/bank_route.rst`, `signoff/pending`).
+  against its 0.4% share, at the east tag SRAM). The new grid (0.31%
+  estimated) and the leaf-buffer placement (29 ps at TT with placement
+  parasitics, `runs/bank_clock.rst`) in this commit address the last two,
+  and a timing ECO stage after detailed routing the first two. None of them
+  has been through a whole sign-off run yet (`runs/bank_route.rst`, `runs/bank_ir.rst`,
+  `signoff/pending`).
 * The partition's detailed route takes 2 h 7 min on 8 threads, most of it in
   the first passes on M2.
-* The top is placed (setup +26.6 ps with ideal clocks) and has its clock
-  tree, whose register latencies match the partitions' on average but spread
-  over about 400 ps, so hold misses by 443 ps on partition outputs before
-  repair. Repair after the tree, routing, GDS and the top's sign-off run have
-  not run. The placer's result moved by over 500 ps between runs with small
+* The top's global route ends with 1,912 overflows in a stripe over the west
+  staging memory, where both AXI units spread to either side of it and only
+  M6 runs horizontally over it. Setup reads -424.3 ps there before repair.
+  The floorplan must give the AXI units room that does not cross a memory
+  (`runs/top_route.rst`). Detailed routing, GDS and the top's sign-off run
+  have not finished.
+* The top's hold repair after the tree stalls, inserting buffers without
+  lowering the TNS, so it is capped at 4% of the cells and delay cells mend
+  the rest. The placer's result moved by over 500 ps between runs with small
   changes to fixed cells (`runs/top_route.rst`).
 * Repair may put an always-on buffer between a partition output and its
   clamp, which floats while VDD_HZ is off. Fixing the clamps at the pins
