@@ -7,9 +7,8 @@ set block [ord::get_db_block]
 # Insert taps
 # Row pieces narrower than the M5 strap pitch are dropped, since no strap would reach their rails.
 # Endcaps are taps too, so a short row beside a memory is tapped at both ends.
-set row_gap 2.16
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -distance 25 -halo_width_x $row_gap -halo_width_y 1.08 -row_min_width 5.4
+  -distance 25 -halo_width_x 2.16 -halo_width_y 1.08 -row_min_width 5.4
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -47,6 +46,9 @@ set core [$block getCoreArea]
 set core_west [expr {[$core xMin] / 1000.0}]
 set core_east [expr {[$core xMax] / 1000.0}]
 set pair_width 0.312
+
+# Rows end at the tap halo beside each memory
+set row_gap 2.16
 
 # List the cell grid's M5 pairs, whose offset of 0.3 um locates the centre of the first strap
 set pairs {}
