@@ -15,9 +15,10 @@ SS, 0.63 V and 100 C.
 **Status: not signed off.** The partition (`hzm_bank`) has been taken through
 its clock tree, routing and GDS, and its whole sign-off run fails four checks
 (setup, slew, clock-pin slew and IR drop). Its figures come from the build of
-commit ba4887f. This commit changes the partition's power grid and clock tree
-stage to fix the IR drop and the clock-pin slew (`runs/bank_ir.rst`), and
-those changes have not yet been routed and signed off. The top (`hzm_top`) is
+commit ba4887f. Commit 58f0bf7 changed the partition's power grid and clock
+tree stage to fix the IR drop and the clock-pin slew (`runs/bank_ir.rst`,
+`runs/bank_clock.rst`) and added a timing ECO stage, and the partition has
+not yet been routed and signed off with them. The top (`hzm_top`) is
 placed on that routed partition's views and has its clock tree and repair
 after the tree (build of commit e438520). Its global route ends with 1,912
 overflows beside the west staging memory, and detailed routing, GDS and its
@@ -58,9 +59,9 @@ These are the open items at this commit, each with its record:
   pins, clock-pin slew (96 ps at TT against 60 ps) and IR drop (2.47%
   against its 0.4% share, at the east tag SRAM). The new grid (0.31%
   estimated) and the leaf-buffer placement (29 ps at TT with placement
-  parasitics, `runs/bank_clock.rst`) in this commit address the last two,
-  and a timing ECO stage after detailed routing the first two. None of them
-  has been through a whole sign-off run yet (`runs/bank_route.rst`, `runs/bank_ir.rst`,
+  parasitics, `runs/bank_clock.rst`) address the last two, and a timing ECO
+  stage after detailed routing the first two. None of them has been through
+  a whole sign-off run yet (`runs/bank_route.rst`, `runs/bank_ir.rst`,
   `signoff/pending`).
 * The partition's detailed route takes 2 h 7 min on 8 threads, most of it in
   the first passes on M2.
