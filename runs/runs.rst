@@ -5,7 +5,8 @@ Every run that decided something has a record beside this page: the
 partition's sizing, its placement, the top's placement and global route,
 the mutant check, the peak workload rate, the partition's clock tree and
 routing, its IR drop and clock-pin slew (``bank_ir.rst``, ``bank_clock.rst``),
-and the top's clock tree and global route. Slack is setup at SS in ``func`` with 5%
+its route with the new grid (``bank_reroute.rst``), and the top's clock tree
+and global route. Slack is setup at SS in ``func`` with 5%
 derates and 30 ps of uncertainty; before the clock tree the clocks are ideal.
 Hold is at SS unless marked FF. Overflow is the global router's total, and
 DRC the detailed router's count of violations. The top's rows after commit
@@ -204,6 +205,16 @@ DRC the detailed router's count of violations. The top's rows after commit
      - 
      - 
      - ``top_route.rst``
+   * - new grid, leaf buffers moved
+     - hzm_bank
+     - detailed route, extracted
+     - +114.2
+     - 0
+     - -27.2
+     - 37
+     - 0
+     - 
+     - ``bank_reroute.rst``
    * - pm_clk tree balanced, hold cap
      - hzm_top
      - clock tree

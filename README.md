@@ -17,8 +17,11 @@ its clock tree, routing and GDS, and its whole sign-off run fails four checks
 (setup, slew, clock-pin slew and IR drop). Its figures come from the build of
 commit ba4887f. Commit 58f0bf7 changed the partition's power grid and clock
 tree stage to fix the IR drop and the clock-pin slew (`runs/bank_ir.rst`,
-`runs/bank_clock.rst`) and added a timing ECO stage, and the partition has
-not yet been routed and signed off with them. The top (`hzm_top`) is
+`runs/bank_clock.rst`). With them the partition routes to 0 violations with
+114 ps of setup margin on extracted wires (`runs/bank_reroute.rst`), but its
+fill, GDS and sign-off run have not finished. A timing ECO stage was added
+and stays out of the flow's chain, because its first detailed route found
+554,016 violations. The top (`hzm_top`) is
 placed on that routed partition's views and has its clock tree and repair
 after the tree (build of commit e438520). Its global route ends with 1,912
 overflows beside the west staging memory, and detailed routing, GDS and its
@@ -59,12 +62,17 @@ These are the open items at this commit, each with its record:
   pins, clock-pin slew (96 ps at TT against 60 ps) and IR drop (2.47%
   against its 0.4% share, at the east tag SRAM). The new grid (0.31%
   estimated) and the leaf-buffer placement (29 ps at TT with placement
-  parasitics, `runs/bank_clock.rst`) address the last two, and a timing ECO
-  stage after detailed routing the first two. None of them has been through
-  a whole sign-off run yet (`runs/bank_route.rst`, `runs/bank_ir.rst`,
+  parasitics, `runs/bank_clock.rst`) address the last two. Routed with them,
+  the partition has +114.2 ps of setup and -27.2 ps of hold on extracted
+  wires, and none of it has been through a whole sign-off run yet
+  (`runs/bank_route.rst`, `runs/bank_ir.rst`, `runs/bank_reroute.rst`,
   `signoff/pending`).
-* The partition's detailed route takes 2 h 7 min on 8 threads, most of it in
-  the first passes on M2.
+* The timing ECO stage after detailed routing (`make eco-bank`,
+  `make eco-top`) breaks the routing: on the partition its detailed route
+  found 554,016 violations a third of the way through its first pass. The
+  final views take the detailed route until that is understood.
+* The partition's detailed route takes 2 h 7 min on 8 threads with the old
+  grid and 2 h 44 min with the new one, most of it in the first passes.
 * The top's global route ends with 1,912 overflows in a stripe over the west
   staging memory, where both AXI units spread to either side of it and only
   M6 runs horizontally over it. Setup reads -424.3 ps there before repair.
