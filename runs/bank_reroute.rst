@@ -1,7 +1,7 @@
 Partition with the new grid
 ===========================
 
-This run takes the partition of commit 58f0bf7 (the grid of
+This run takes the partition of commit 134ec3b (the grid of
 ``runs/bank_ir.rst``, the leaf-buffer move of ``runs/bank_clock.rst``) from
 synthesis through detailed routing, in a build folder of its own, on 8
 threads. The RTL and the rest of the flow are those of the routed partition
@@ -65,9 +65,62 @@ route then reported 554,016 violations at 30% of its first pass, after
 9 minutes, and was stopped. Both levels' final views take the detailed
 route again until the cause is found.
 
-Not run yet
------------
+Sign-off
+--------
 
-Fill, GDS, the views and the whole sign-off run of this partition were
-started after the ECO was stopped and have not finished at this record.
-The hold misses above stay until the ECO works.
+Fill, GDS and the views then came from the detailed route, and the whole
+sign-off run of the partition ended::
+
+  FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row hzm_bank:ir: remove the row
+  OPEN  clocks       8 of 10 items passed
+          fail slew/func/TT: 103.44 ps (at most 60), u_evict/queue[2][7]$_DFFE_PP_/CLK; 22 of 5324 pins over
+  SIGNOFF FAIL hzm_bank (not signed off): 23 passed; failed: ir; open: slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Old grid (commit ba4887f)
+     - New grid (this run)
+   * - IR drop, VDD / VSS
+     - 2.47% / 2.35%
+     - 0.311% / 0.330% (pass)
+   * - IR drop at the named workload (``check/targets.sh``)
+     - 2.56%
+     - 0.341% (pass)
+   * - setup at SS, ``func``
+     - -34.5 ps, 32 endpoints
+     - -69.0 ps, 130 endpoints (TNS -2.79 ns)
+   * - hold at FF
+     - +1.7 ps
+     - -16.0 ps, 31 endpoints
+   * - slew
+     - 328 ps, 13 pins
+     - 434 ps, 56 pins at SS
+   * - clock-pin slew at TT
+     - 96.0 ps, 27 pins
+     - 103.4 ps, 22 pins
+   * - cell area
+     - 4,433 um2
+     - 4,462.3 um2
+   * - power
+     - 52.9 mW
+     - 52.9 mW
+
+The grid met its aim: the only IR failure is the pending row that no longer
+applies, which has been removed. DRC, LVS, routing, equivalence, gate-level
+simulation, crossings and power all pass. The worst setup path runs from
+``u_evict/_6616_`` into the write address of ``g_line[2]``, the worst slew
+and the worst clock pins are all in ``u_evict``, and hold misses sit on the
+tag memories' write data. The flow's own extraction read this database at
++114.2 ps, so the flow and the sign-off disagree by about 180 ps on these
+paths, which must be understood before another repair round. The 27 clock
+pins of the earlier run are cured, and 22 others in ``u_evict``, whose
+cause is not yet known, now exceed the limit.
+
+The build of this run was made in a second checkout and then taken into the
+project's build folder, where ``make`` reran the partition's repair stage
+with this commit's script and found its database unchanged.
+
+.. image:: hzm_bank_reroute.png

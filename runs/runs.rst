@@ -215,6 +215,16 @@ DRC the detailed router's count of violations. The top's rows after commit
      - 0
      - 
      - ``bank_reroute.rst``
+   * - new grid, leaf buffers moved
+     - hzm_bank
+     - sign-off
+     - -69.0
+     - -2,791
+     - -16.0 FF
+     - 
+     - 0
+     - 4,462
+     - ``bank_reroute.rst``
    * - pm_clk tree balanced, hold cap
      - hzm_top
      - clock tree

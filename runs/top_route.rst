@@ -268,3 +268,9 @@ memory, for example by moving the memory pair to the ends of the top
 region with their pins facing inward and spreading the AXI ports over
 the middle of the south edge. That costs M6 over the memories for the
 south channels' traffic, which this run cannot measure.
+
+After the global route, repair of slew and capacitance inserted 370
+buffers, and setup repair began at -257.2 ps with 1,612 endpoints short
+(TNS -91.5 ns). It was stopped after 50 minutes still in its first
+iteration, since the top must be placed again on the new floorplan and the
+new partition's views in any case. Detailed routing did not run.

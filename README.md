@@ -13,20 +13,17 @@ SS, 0.63 V and 100 C.
 ![Routed partition](runs/hzm_bank_final.png)
 
 **Status: not signed off.** The partition (`hzm_bank`) has been taken through
-its clock tree, routing and GDS, and its whole sign-off run fails four checks
-(setup, slew, clock-pin slew and IR drop). Its figures come from the build of
-commit ba4887f. Commit 58f0bf7 changed the partition's power grid and clock
-tree stage to fix the IR drop and the clock-pin slew (`runs/bank_ir.rst`,
-`runs/bank_clock.rst`). With them the partition routes to 0 violations with
-114 ps of setup margin on extracted wires (`runs/bank_reroute.rst`), but its
-fill, GDS and sign-off run have not finished. A timing ECO stage was added
-and stays out of the flow's chain, because its first detailed route found
-554,016 violations. The top (`hzm_top`) is
-placed on that routed partition's views and has its clock tree and repair
-after the tree (build of commit e438520). Its global route ends with 1,912
-overflows beside the west staging memory, and detailed routing, GDS and its
-sign-off run have not finished, so it has no final netlist. The bench and
-mutant figures come from the sign-off command's runs on the same RTL.
+its clock tree, routing, fill and GDS with the flow of commit 134ec3b, which
+added a denser power grid over its memories and moved stray clock leaf
+buffers (`runs/bank_reroute.rst`). Its whole sign-off run now passes the IR
+drop and fails on setup (-69.0 ps), hold (-16.0 ps at FF), slew and
+clock-pin slew. The top (`hzm_top`) was taken through its clock tree, repair
+after the tree and global route on the previous partition's views (build of
+commit e438520). Its global route ends with 1,912 overflows beside the west
+staging memory, and its detailed route, GDS and sign-off run have not run, so
+it has no final netlist. It must be rebuilt on the new partition's views. The
+bench and mutant figures come from the sign-off command's runs on the same
+RTL.
 
 **RTL freeze:** the RTL stands frozen at commit 37b85a2, its last change.
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -35,21 +32,21 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -34.5 ps in `func` (32 endpoints), shift +8.97 ns; top after its clock tree and repair: -45.8 ps, at its global route before repair: -424.3 ps | `runs/bank_route.rst`, `runs/top_route.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: +1.7 ps at FF, +9.8 ps at SS; top after its clock tree and repair: +5.9 ps at SS, -2.5 ps at FF | same |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -69.0 ps in `func` (130 endpoints); top after its clock tree and repair: -45.8 ps, at its global route before repair: -424.3 ps | `runs/bank_reroute.rst`, `runs/top_route.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: -16.0 ps at FF (31 endpoints); top after its clock tree and repair: +5.9 ps at SS, -2.5 ps at FF | same |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.3% top region | `check/targets.sh`, `runs/top_route.rst` |
-| SLVT share | at most 35% of cells | 18.9% partition (routed), 21.0% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
+| SLVT share | at most 35% of cells | 18.0% partition (routed), 21.0% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
 | Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow; the top's global route overflows beside the west staging memory, not in the channels | `runs/top_groute.rst`, `runs/top_route.rst` |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 2.56% at the named workload (2.47% signed off), 0.31% estimated with the new grid; top not routed | `runs/bank_route.rst`, `runs/bank_ir.rst` |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.341% at the named workload (0.311% VDD, 0.330% VSS signed off); top not routed | `runs/bank_reroute.rst`, `runs/bank_ir.rst` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
 | Peak workload rate | about 3.6 (derived) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
 | Power-sequence simulation on the final netlist | passes | passes on the placed netlists of both levels (5,831 results); the top has no final netlist | `check/power_sim.sh` |
 | Scan shift through every chain | passes | partition's 4 chains of 1,331 flops on its final netlist; all 28 chains of both levels on the placed netlists | `check/scan_shift.sh` |
 | No control output unknown after reset | passes | both levels pass (`check/reset_sim.sh`) | `check/reset_sim.sh` |
-| Cells | about 24,000 partition, 15,000 top | 29,534 partition (routed, with about 3,960 hold cells), 44,110 top (placed) | `runs/runs.rst` |
+| Cells | about 24,000 partition, 15,000 top | 29,810 partition (routed, 4,462.3 um2), 44,110 top (placed) | `runs/runs.rst` |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100% in its sign-off run; top 27/30 and 18/20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top passes | `signoff --only coverage` |
 
@@ -57,16 +54,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 These are the open items at this commit, each with its record:
 
-* The partition misses setup by 34.5 ps (tag SRAM through the tag compare to
-  a clock gate's enable, and the slot counters), slew by up to 8 ps on 13
-  pins, clock-pin slew (96 ps at TT against 60 ps) and IR drop (2.47%
-  against its 0.4% share, at the east tag SRAM). The new grid (0.31%
-  estimated) and the leaf-buffer placement (29 ps at TT with placement
-  parasitics, `runs/bank_clock.rst`) address the last two. Routed with them,
-  the partition has +114.2 ps of setup and -27.2 ps of hold on extracted
-  wires, and none of it has been through a whole sign-off run yet
-  (`runs/bank_route.rst`, `runs/bank_ir.rst`, `runs/bank_reroute.rst`,
-  `signoff/pending`).
+* The partition misses setup by 69.0 ps (130 endpoints, worst from
+  `u_evict` into a line memory's write address), hold by 16.0 ps at FF on
+  the tag memories' write data, slew (434 ps against 320 ps on 56 pins) and
+  clock-pin slew (103.4 ps at TT against 60 ps on 22 pins), most of them in
+  `u_evict`. The flow's own extraction reads the same database 180 ps better
+  than the sign-off (`runs/bank_reroute.rst`, `signoff/pending`).
 * The timing ECO stage after detailed routing (`make eco-bank`,
   `make eco-top`) breaks the routing: on the partition its detailed route
   found 554,016 violations a third of the way through its first pass. The
@@ -77,8 +70,9 @@ These are the open items at this commit, each with its record:
   staging memory, where both AXI units spread to either side of it and only
   M6 runs horizontally over it. Setup reads -424.3 ps there before repair.
   The floorplan must give the AXI units room that does not cross a memory
-  (`runs/top_route.rst`). Detailed routing, GDS and the top's sign-off run
-  have not finished.
+  (`runs/top_route.rst`). Repair at the global route was stopped after
+  50 minutes in its first setup iteration, and detailed routing, GDS and the
+  top's sign-off run have not run.
 * The top's hold repair after the tree stalls, inserting buffers without
   lowering the TNS, so it is capped at 4% of the cells and delay cells mend
   the rest. The placer's result moved by over 500 ps between runs with small
