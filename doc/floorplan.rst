@@ -195,12 +195,16 @@ Pins                                 Place                                      
                                      request pins
 ``axi_ar*``, ``axi_r*``              south edge, west half of the SRAM column   M3, M5
 ``axi_aw*``, ``axi_w*``, ``axi_b*``  south edge, east half of the SRAM column   M3, M5
-``scan_*``, ``test_mode``            west edge, in the south channel            M4
-``pm_*``                             west edge, in the north channel            M4
+``scan_*``, ``test_mode``, ``pm_*``  west edge, in the north channel            M4
 ===================================  =========================================  ==========
 
 The west edge is taken by ``u_bank0`` between the channels, so the
-power-management and test pins use the channels' ends.
+power-management and test pins use the north channel's end, where the
+partitions' test pins and the power sequencer are. With the test pins in the
+south channel, the scan enable and a scan input were routed straight across
+``u_bank0`` and the global route overflowed 212 times there. Pins stand at
+least 0.144 um apart, so that the AXI pins fill about 52 um of the column's
+south edge rather than 19 um, where their wires overflowed the edge rows.
 
 Top grid and bumps
 ------------------

@@ -85,7 +85,9 @@ foreach bterm [$block getBTerms] {
 # Place ports
 # Request and result ports sit over the top region with the clock and reset beside them. The AXI read ports sit
 # below the west half of the memory column and the write ports below its east half, each by its unit's memory.
-# Power management and test ports use the west edge where it meets the north and south channels.
+# Power management and test ports share the west edge of the north channel, where the partitions' test pins and the
+# power sequencer are. Bank0 fills the west edge between the channels, so a test port in the south channel had its
+# net routed across the partition, and the global route overflowed 212 times there.
 set north_span "[format %.2f [expr {$top_west + 4}]]-[format %.2f [expr {$top_east - 4}]]"
 set clock_span "[format %.2f [expr {$top_west - 4}]]-[format %.2f $top_west]"
 set_io_pin_constraint -pin_names [dict get $groups north] -region top:$north_span
@@ -96,11 +98,14 @@ set_io_pin_constraint -pin_names [dict get $groups south_read] \
   -region bottom:[format %.2f $column_west]-[format %.2f [expr {$column_x - 0.5}]]
 set_io_pin_constraint -pin_names [dict get $groups south_write] \
   -region bottom:[format %.2f [expr {$column_x + 0.5}]]-[format %.2f $column_east]
-set_io_pin_constraint -pin_names [dict get $groups west_test] \
-  -region left:0.5-[format %.2f [expr {$channel - 0.5}]]
-set_io_pin_constraint -pin_names [dict get $groups west_power] \
+set_io_pin_constraint -pin_names [concat [dict get $groups west_test] [dict get $groups west_power]] \
   -region left:[format %.2f [expr {$die_height - $channel + 0.5}]]-[format %.2f [expr {$die_height - 0.5}]]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+
+# Spread the ports over their spans
+# At one track apart the placer drew all 706 AXI ports into 19 um at the middle of the column, and the global route
+# overflowed where their wires leave the edge. At 0.144 um (three M4 tracks) they take about 52 um, and the 57 west
+# ports still fit the north channel on M4.
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.144
 
 dict for {group names} $groups {
   puts "$group pins [llength $names]"
