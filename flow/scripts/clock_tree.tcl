@@ -46,6 +46,44 @@ if {$::env(DESIGN_NAME) eq "hzm_top"} {
   puts "detached [llength $bank_gates] partition clock gates"
 }
 
+# Move the top's clock gates to their registers
+# The placer leaves a gate by its enable logic. One read unit gate stood 53 um from its registers on the far side of
+# the staging memory, and its output wire went 156 um round the memory on the global route, with 385 ps of
+# transition at the gate. A gate over 20 um from its registers' centre is moved there before the tree is built.
+if {$::env(DESIGN_NAME) eq "hzm_top"} {
+  set moved_gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set drives_block 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set drives_block 1
+      } elseif {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0 || $drives_block} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 20000} {
+      $inst setLocation $centre_x $centre_y
+      incr moved_gates
+    }
+  }
+  puts "moved $moved_gates clock gates to their registers"
+}
+
 # Build the tree
 # The tree is built with the slow corner alone, since its dummy loads are not found with two corners loaded.
 # Clock wires are estimated on M5, where the tree runs. The root and the trunk use LVT buffers, since the flops are

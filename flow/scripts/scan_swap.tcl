@@ -28,6 +28,13 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+
+  # Keep a flop that an earlier stage fixed in place
+  if {[$inst isPlaced]} {
+    $scan_flop setOrient [$inst getOrient]
+    $scan_flop setLocation {*}[$inst getLocation]
+    $scan_flop setPlacementStatus [$inst getPlacementStatus]
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $inst_name
   incr swapped
