@@ -120,6 +120,14 @@ if {$shifting} {
     set_input_delay {*}$outside -min 0 -add_delay $test_inputs
     set_output_delay {*}$outside -max 4000 -add_delay $test_outputs
     set_output_delay {*}$outside -min 0 -add_delay $test_outputs
+
+    # Leave test_mode untimed in place and route
+    # test_mode is set before a test starts and held through it, and every sign-off mode holds it constant by case
+    # analysis, so no path starts from it at speed. Timed from the west edge through a far bank's clamp gate and its
+    # scan output clamp and back to scan_out, it asked repair for 7 ns inside 2 ns.
+    if {$functional} {
+        set_false_path -from [get_ports test_mode]
+    }
 }
 
 # Bound the asynchronous inputs
