@@ -121,12 +121,12 @@ if {$shifting} {
     set_output_delay {*}$outside -max 4000 -add_delay $test_outputs
     set_output_delay {*}$outside -min 0 -add_delay $test_outputs
 
-    # Leave test_mode untimed in place and route
+    # Leave test_mode to scan_out untimed in place and route
     # test_mode is set before a test starts and held through it, and every sign-off mode holds it constant by case
     # analysis, so no path starts from it at speed. Timed from the west edge through a far bank's clamp gate and its
     # scan output clamp and back to scan_out, it asked repair for 7 ns inside 2 ns.
     if {$functional} {
-        set_false_path -from [get_ports test_mode]
+        set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
     }
 }
 
