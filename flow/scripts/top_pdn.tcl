@@ -117,8 +117,9 @@ foreach row [$block getRows] {
     lappend channel_rows $row
   }
 }
-# Each clamp gets the room of the kit's largest AND2, since repair upsizes the clamps that drive a long wire, and a
-# fixed cell cannot move aside.
+# Each clamp gets the room of the kit's largest AND2, should a later change upsize it, since a fixed cell cannot
+# move aside. The clamps themselves are kept from repair: its pin swap on a clamp reconnected the kept input wire
+# and stopped repair after the tree (ODB-0373).
 set clamp_width [[[ord::get_db] findMaster AND2x6_ASAP7_75t_R] getWidth]
 set clamps 0
 foreach inst [$block getInsts] {
@@ -162,6 +163,7 @@ foreach inst [$block getInsts] {
     error "no free site beside [[$pin getMTerm] getName] for [$inst getName]"
   }
   $input setDoNotTouch 1
+  $inst setDoNotTouch 1
   incr clamps
 }
 puts "fixed $clamps clamps beside their partition pins"
