@@ -57,6 +57,26 @@ proc fix_cell {inst row x {width ""}} {
   occupy $y $x [expr {$x + $width}]
 }
 
+# Fix a cell in the free site nearest a point, searching the nearest rows first
+proc fix_near {inst rows x y width row_count steps} {
+  set order [lsort -integer -index 0 [lmap row $rows {
+    list [expr {abs([[$row getBBox] yMin] + 135 - $y)}] $row
+  }]]
+  set start [expr {(($x - $width / 2) / 54) * 54}]
+  foreach entry [lrange $order 0 [expr {$row_count - 1}]] {
+    set row [lindex $entry 1]
+    set row_y [[$row getBBox] yMin]
+    for {set step 0} {$step < $steps} {incr step} {
+      set site_x [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 54}]
+      if {[site_is_free $row_y $site_x $width]} {
+        fix_cell $inst $row $site_x $width
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -139,27 +159,7 @@ foreach inst [$block getInsts] {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set width $clamp_width
-  set rows [lsort -integer -index 0 [lmap row $channel_rows {
-    list [expr {abs([[$row getBBox] yMin] + 135 - $pin_y)}] $row
-  }]]
-  set placed 0
-  foreach entry [lrange $rows 0 11] {
-    set row [lindex $entry 1]
-    set y [[$row getBBox] yMin]
-    set start [expr {(($pin_x - $width / 2) / 54) * 54}]
-    for {set step 0} {$step < 60 && !$placed} {incr step} {
-      set x [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 54}]
-      if {[site_is_free $y $x $width]} {
-        fix_cell $inst $row $x $width
-        set placed 1
-      }
-    }
-    if {$placed} {
-      break
-    }
-  }
-  if {!$placed} {
+  if {![fix_near $inst $channel_rows $pin_x $pin_y $clamp_width 12 60]} {
     error "no free site beside [[$pin getMTerm] getName] for [$inst getName]"
   }
   $input setDoNotTouch 1
@@ -168,12 +168,36 @@ foreach inst [$block getInsts] {
 }
 puts "fixed $clamps clamps beside their partition pins"
 
+# Place the registers behind the clamps beside them
+# A clamp's output went to its bank port register in the top region, up to 400 um away, so the clamp control
+# register, its enable tree across both channels and that wire did not fit in one cycle (-988.5 ps after the tree).
+# Each register that a clamp drives is fixed in the channel beside its clamp, with room for its scan twin, and its
+# output wire to the top region has a whole cycle.
+set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set registers 0
+foreach inst [$block getInsts] {
+  if {![string match {g_bank*u_port/u_clamp/g_bit*u_and} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] clamp_x clamp_y
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set register [$iterm getInst]
+    if {[$iterm getMTerm] ne [[$register getMaster] findMTerm D] || [$register isFixed]} {
+      continue
+    }
+    if {![fix_near $register $channel_rows $clamp_x [expr {$clamp_y + 135}] $flop_width 12 200]} {
+      error "no free site beside [$inst getName] for [$register getName]"
+    }
+    incr registers
+  }
+}
+puts "fixed $registers registers beside their clamps"
+
 # Place each clamp control register and its gate beside its clamps
 # Left to the placer, the register stood by the bank port's channel registers, and its output ran 1.1 ns out to the
 # clamps and back within one cycle. Left alone, the gate that opens the clamps for test went toward test_mode's
 # port, 660 ps away. Both are fixed in the channel nearest their clamps' middle, the register with room for its
 # scan twin and the gate with room to be upsized.
-set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
 set control_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^g_bank\\?\[(\d)\\?\]\.u_port/clamp_control} [$inst getName] -> bank]} {
@@ -203,29 +227,11 @@ foreach cell $control_cells {
   }
   set target_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
   set target_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  set rows [lsort -integer -index 0 [lmap row $channel_rows {
-    list [expr {abs([[$row getBBox] yMin] - $target_y)}] $row
-  }]]
-  set placed 0
-  foreach entry [lrange $rows 0 11] {
-    set row [lindex $entry 1]
-    set y [[$row getBBox] yMin]
-    set start [expr {($target_x / 54) * 54}]
-    for {set step 0} {$step < 400 && !$placed} {incr step} {
-      set x [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 54}]
-      if {[site_is_free $y $x $width]} {
-        fix_cell $inst $row $x $width
-        set placed 1
-        puts "placed [$inst getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
-      }
-    }
-    if {$placed} {
-      break
-    }
-  }
-  if {!$placed} {
+  if {![fix_near $inst $channel_rows $target_x [expr {$target_y + 135}] $width 12 400]} {
     error "no free site beside the clamps of bank $bank"
   }
+  lassign [$inst getLocation] x y
+  puts "placed [$inst getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
 }
 
 # Connect supplies
