@@ -120,8 +120,9 @@ foreach port {pm_off_ack pm_pwr_req} {
 
 # Place the clamps beside the partitions' output pins
 # A repeater between a partition output and its clamp would be on VDD with its input floating while VDD_HZ is off.
-# Each clamp is fixed in the channel rows next to its pin, nearest row first, and its input wire is kept from
-# repair.
+# Each clamp is fixed in the channel rows next to its pin, nearest row first. Its input wire is then a few microns
+# long and needs no repeater. Marked dont_touch, the wire stopped repair after the tree when it swapped a clamp's
+# inputs (ODB-0373), and the marked clamp stopped it when it buffered the enable (ODB-0370).
 set bank_master [[lindex [instances_of hzm_bank] 0] getMaster]
 set channel_rows {}
 foreach row [$block getRows] {
@@ -137,9 +138,8 @@ foreach row [$block getRows] {
     lappend channel_rows $row
   }
 }
-# Each clamp gets the room of the kit's largest AND2, should a later change upsize it, since a fixed cell cannot
-# move aside. The clamps themselves are kept from repair: its pin swap on a clamp reconnected the kept input wire
-# and stopped repair after the tree (ODB-0373).
+# Each clamp gets the room of the kit's largest AND2, since repair upsizes the clamps that drive a long wire, and a
+# fixed cell cannot move aside.
 set clamp_width [[[ord::get_db] findMaster AND2x6_ASAP7_75t_R] getWidth]
 set clamps 0
 foreach inst [$block getInsts] {
@@ -162,8 +162,6 @@ foreach inst [$block getInsts] {
   if {![fix_near $inst $channel_rows $pin_x $pin_y $clamp_width 12 60]} {
     error "no free site beside [[$pin getMTerm] getName] for [$inst getName]"
   }
-  $input setDoNotTouch 1
-  $inst setDoNotTouch 1
   incr clamps
 }
 puts "fixed $clamps clamps beside their partition pins"
