@@ -286,6 +286,36 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 
      - ``top_first_pass.rst``
+   * - clamp flow, trial outside make
+     - hzm_top
+     - global route, before repair
+     - -376.8
+     - -17,320
+     - -203.8
+     - 345
+     - 
+     - 
+     - ``top_first_pass.rst``
+   * - registers beside the clamps (9b5340f)
+     - hzm_top
+     - clock tree, before repair
+     - -157.1
+     - 
+     - -445.4
+     - 
+     - 
+     - 
+     - ``top_first_pass.rst``
+   * - registers beside the clamps (9b5340f)
+     - hzm_top
+     - repair after the tree
+     - -59.6
+     - -1,747
+     - -69.8 FF
+     - 
+     - 
+     - 
+     - ``top_first_pass.rst``
 
 Placed slack by mode
 --------------------

@@ -149,3 +149,86 @@ the flow. Under the transition limit, repair upsized 174 fixed clamps into
 their neighbours (DPL-0033), so each clamp now has the room of an AND2x6.
 The placer also put each clamp control gate near ``test_mode``'s port,
 660 ps from its clamps, so the gate is now fixed beside its register.
+
+Build of the clamp flow
+-----------------------
+
+The flow of commits eabec7c to 7bafee1 was first built outside make, stage
+by stage, and its global route showed five faults, each fixed before the
+build that make then ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found on the trial's global route
+     - Cause
+     - Fix
+   * - 212 overflows on ``scan_en`` and ``scan_in[10]``
+     - the test ports sat in the south channel at the west edge, their loads in
+       the north channel, and ``u_bank0`` fills the west edge between them
+     - test and power-management ports share the north channel's west end
+       (commit b24fb4e)
+   * - about 55 overflows at the south edge, x = 477 to 484 um
+     - the pin placer drew all 706 AXI ports into 19 um of the column
+     - ports stand at least 0.144 um apart and fill about 59 um (b24fb4e)
+   * - setup -376.8 ps from ``g_bank[0].u_port/clamp_control``
+     - the scan swap rebuilt every flop as a new instance and dropped the
+       fixed place of the clamp control registers, which the placer then put
+       up to 400 um from their clamps
+     - the swap keeps a fixed flop's place (commit 736c86f)
+   * - hold -203.8 ps into ``u_axi_rd/fill_line``
+     - its clock gate stood 53 um from its registers on the far side of the
+       read staging memory, and the gate's output wire went 156 um round the
+       memory, with 385 ps of transition
+     - a top clock gate over 20 um from its registers' centre is moved there
+       before the tree (736c86f, 112 gates)
+
+Two more faults appeared in the first make build of those fixes, at its
+clock tree, and stopped it there. With the test ports in the north-west
+corner, timing-driven placement buffered the scan enable into a chain of 935
+buffers, 117 deep, which took 7.3 ns from the port (setup -3,508.8 ps in the
+flow's own shift timing). The resize stage now removes that tree and puts
+one buffer at the centre of each 40 um square of its 11,260 loads, and
+repair builds from there: 161 buffers, 18 deep, about 1 ns. The flow's SDC
+also timed ``test_mode`` through a far bank's clamp gate and its scan output
+clamp back to ``scan_out``, a 7 ns round trip inside 2 ns. ``test_mode`` is
+held through a test and set by case analysis in every sign-off mode, so
+place and route now leaves it untimed (commit ab978ac).
+
+The same build's tree then showed the clamp paths themselves: with the clamp
+control registers fixed at their clamps, the path from a far bank's clamp
+control through its enable tree, which spans both channels of the bank, a
+clamp and 300 um on to the bank port register in the top region, missed by
+988.5 ps before repair, and repair after the tree swapped a clamp's inputs
+and stopped on its kept input wire (ODB-0373). The 304 registers that the
+clamps drive now stand in the channel beside their clamps, so that each of
+their outputs has a whole cycle to reach the top region, and the clamps
+lose the dont_touch marks that had kept them and their input wires from
+repair, since a wire a few microns long needs no repeater (commits 2c3dc78
+and 9b5340f). Marking the clamps themselves stopped repair in the same way when it
+buffered the clamp enable (ODB-0370).
+
+Build of commit 9b5340f
+-----------------------
+
+``make groute-top`` on 8 threads rebuilt the top from its grid stage with
+these fixes. The scan enable's 11,260 loads fell into 31 squares, 80 clock
+gates were moved to their registers, and 304 registers stand beside their
+clamps. The tree and its repair gave::
+
+  4_1_clock_tree SS setup WNS -157.1 ps hold WNS -445.4 ps
+  4_1_clock_tree FF setup WNS 176.5 ps hold WNS -286.3 ps
+  4_cts SS setup WNS -59.6 ps hold WNS -48.5 ps
+  4_cts FF setup WNS 176.5 ps hold WNS -69.8 ps
+  4_cts setup TNS -1746.6 ps hold TNS -2053.4 ps
+
+Setup repair reached +10.1 ps with its 10 ps margin on the placement
+estimate (207 cells resized, 20 buffers). Hold repair worked through 5,768
+endpoints, mostly by resizing, and stopped short of its margin (RSZ-0064).
+The delay cells then mended one endpoint and left 472, each with too little
+setup slack for another cell. Most of these are scan links into the
+registers now beside the clamps and the write data of the write unit's
+staging memory. The registers beside the clamps are clocked late, about
+893 ps against 379 ps at the partition's clock pin, since their leaves hang
+on long wires from the top region, so the short path from a partition
+output through its clamp misses hold there.

@@ -17,16 +17,15 @@ its clock tree, routing, fill and GDS with the flow of commit 134ec3b, which
 added a denser power grid over its memories and moved stray clock leaf
 buffers (`runs/bank_reroute.rst`). Its whole sign-off run passes the IR drop
 and fails on setup (-69.0 ps), hold (-16.0 ps at FF), slew and clock-pin
-slew. The top (`hzm_top`) was rebuilt on that partition's views with a
-wider staging-memory column and a clock tree that delays the top's clock
-gates with its registers (build of commit ca907d0,
-`runs/top_first_pass.rst`). Its global route ends with 194 overflows, down
-from 1,912. The repair on the global route's wires was stopped, and the
-detailed route took the global route's guides without it. That detailed
-route fell to 2,955 violations in seven passes and was stopped, so the top
-still has no final netlist, GDS or sign-off run. The flow has since changed
-for the clamps (see the open items), and the top is being rebuilt with it. The bench and mutant figures come from
-the sign-off command's runs on the same RTL.
+slew. The top (`hzm_top`) has not yet reached a detailed route, GDS or
+sign-off run. Its build of commit 9b5340f, with the clamp flow and the fixes
+that a trial build's global route called for (test ports in the north
+channel, spread AXI ports, the scan swap keeping fixed flops, clock gates
+moved to their registers, a scan enable rebuilt by region and the registers
+behind the clamps fixed beside them), gives setup -59.6 ps and hold -48.5 ps
+(-69.8 ps at FF) after its tree and repair, on placement estimates
+(`runs/top_first_pass.rst`). The bench and mutant figures come from the
+sign-off command's runs on the same RTL.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. Its reason is the power-intent check on the
@@ -40,13 +39,13 @@ review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -69.0 ps in `func` (130 endpoints); top after its clock tree and repair: -167.8 ps, on its global route's wires before repair: -781.4 ps | `runs/bank_reroute.rst`, `runs/top_first_pass.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: -16.0 ps at FF (31 endpoints); top after its clock tree and repair: +1.6 ps at SS, -0.0 ps at FF, on its global route's wires: -179.6 ps | same |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -69.0 ps in `func` (130 endpoints); top after its clock tree and repair (build of 9b5340f): -59.6 ps, TNS -1.75 ns | `runs/bank_reroute.rst`, `runs/top_first_pass.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: -16.0 ps at FF (31 endpoints); top after its clock tree and repair (build of 9b5340f): -48.5 ps at SS, -69.8 ps at FF, 472 endpoints left by the delay cells | same |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.3% top region | `check/targets.sh`, `runs/top_route.rst` |
 | SLVT share | at most 35% of cells | 18.0% partition (routed), 21.0% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
-| Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow; the top's global route now overflows 194 times, in the middle of the top region, not in the channels | `runs/top_groute.rst`, `runs/top_first_pass.rst` |
+| Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow; the top's global route of commit ca907d0 overflowed 194 times, in the middle of the top region, not in the channels | `runs/top_groute.rst`, `runs/top_first_pass.rst` |
 | Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.341% at the named workload (0.311% VDD, 0.330% VSS signed off); top not routed | `runs/bank_reroute.rst`, `runs/bank_ir.rst` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
@@ -78,35 +77,35 @@ These are the open items at this commit, each with its record:
   The final views take the detailed route.
 * The partition's detailed route takes 2 h 7 min on 8 threads with the old
   grid and 2 h 44 min with the new one, most of it in the first passes.
-* The top's repair on its global route's wires does not end in the time of
-  a run: it started from -781.4 ps of setup and -179.6 ps of hold and was
-  stopped (`runs/top_first_pass.rst`). The tree's own figures were -167.8 ps
-  and +1.6 ps, so the routed wires of long nets and of the clock tree read
-  far worse than their estimates.
-* Repair left a 300 um net into a partition input without a repeater
-  (1.9 ns of transition at the pin), because the partition's timing view
-  gives its pins no transition limit. The SDC now sets the cells' limit on
-  the whole design, which no routed build has used yet.
-* The hold mending counted 40 ps of delay per delay cell at SS where the
-  cell takes 110 to 116 ps, so it broke setup on the path it mended. It now
-  counts 75 ps of hold and 115 ps of setup, which no routed build has used
-  yet.
+* The top's repair on its global route's wires did not end in the time of
+  a run in the build of commit ca907d0, which started it from -781.4 ps of
+  setup and -179.6 ps of hold. A trial build of the clamp flow read
+  -376.8 ps and -203.8 ps there and showed the causes now fixed in commits
+  b24fb4e to 9b5340f (`runs/top_first_pass.rst`). No make build has yet
+  ended that stage with them.
+* In the build of commit 9b5340f, 472 hold misses after the tree have too
+  little setup slack for a delay cell. Most are scan links into the
+  registers beside the clamps, whose clock leaves hang on long wires from
+  the top region and run about 500 ps late, and the write data of the write
+  unit's staging memory.
+* Repair after placement cloned the top's scan clock mux, so part of the
+  core tree hangs on a copy of it (`clone_1_u_clock_mux`), with its own
+  balancing chain.
+* The transition limit on the whole design and the hold mending's real delay
+  per cell have not yet been through a routed build.
 * The top's hold repair after the tree stalls, inserting buffers without
   lowering the TNS, so it is capped at 4% of the cells and delay cells mend
   the rest. The placer's result moved by over 500 ps between runs with small
   changes to fixed cells (`runs/top_route.rst`).
 * Repair may put an always-on buffer between a partition output and its
-  clamp, which floats while VDD_HZ is off. Fixing the clamps at the pins
-  missed setup by 1.6 ns on `clamp_pass`, so it was undone
-  (`runs/top_route.rst`). Since commit eabec7c the RTL registers the clamp
-  control beside each bank, and the flow fixes the clamps, their registers
-  and gates at the pins, sets the cells' transition limit on the whole
-  design and counts the delay cell's real delay. This passes the bench, the
-  mutant bars, coverage, the reset and power simulations on the RTL and the
-  early sign-off. It has been placed in trial builds (setup -35.4 ps with
-  ideal clocks, and no output reaching more than its clamp) but not routed,
-  and the top's figures above come from the build of commit ca907d0, before
-  it.
+  clamp, which floats while VDD_HZ is off. Since commit eabec7c the RTL
+  registers the clamp control beside each bank, and the flow fixes each
+  clamp a few microns from its pin, and the clamp control, its gate and the
+  registers behind the clamps beside them. The clamps and their input wires
+  carry no dont_touch mark, since repair stopped on the marks (ODB-0373,
+  ODB-0370), so only the power-intent check of `check/targets.sh` on the
+  routed top can show that no repeater came between. No routed top has been
+  checked yet.
 * The channels next to the top region are not measured again since the top's
   logic was kept out of them (design-review R7).
 * The top synthesizes to 42,566 cells, about three times the plan's 15,000,
