@@ -232,3 +232,37 @@ staging memory. The registers beside the clamps are clocked late, about
 893 ps against 379 ps at the partition's clock pin, since their leaves hang
 on long wires from the top region, so the short path from a partition
 output through its clamp misses hold there.
+
+The global route of this build ended without overflow (30 iterations,
+11 min), against 345 in the trial::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              819017        415712           50.76%             0 /  0 /  0
+  M3             1095173        220523           20.14%             0 /  0 /  0
+  M4              847720        379504           44.77%             0 /  0 /  0
+  M5              841038         62277            7.40%             0 /  0 /  0
+  M6              564140        211008           37.40%             0 /  0 /  0
+  M7              573552          3587            0.63%             0 /  0 /  0
+
+Timing on its wires fell far below the tree's figures::
+
+  5_1_routed SS setup WNS -344.2 ps hold WNS -115.9 ps
+  5_1_routed FF setup WNS 82.3 ps hold WNS -156.9 ps
+  5_1_routed setup TNS -133332.0 ps hold TNS -34239.6 ps
+
+Of the 375 endpoints below -100 ps, 320 are paths from the bank port
+registers, now beside the clamps, to the reorder buffer in the top region's
+north half. From ``u_bank0`` and ``u_bank3`` these run up to 600 um, mostly
+on M2 and M4, within one cycle. The worst hold paths run from a partition
+output through its clamp into the register beside it, which is clocked at
+1,082 ps by a leaf on a long wire, 270 ps after the partition's own flops
+launch. Repair at the global route had not ended its first ten setup
+iterations after 5 minutes, from 2,448 endpoints at -195.5 ps after its
+slew repair, and was stopped. As in the earlier pass, the detailed route
+takes the guides that the global route wrote before repair (``make
+guides-top``). One of the hold repair's delay cells after the tree stands
+between a partition output and its clamp (``g_bank[2].u_port/u_clamp/
+hold16744`` on ``lb_data[34]``), which the dont_touch marks had kept out,
+so the power intent is broken in this build.
+The check above found 267 of the 340 clamps fed through such a cell in the
+tree stage's database.

@@ -102,10 +102,18 @@ These are the open items at this commit, each with its record:
   registers the clamp control beside each bank, and the flow fixes each
   clamp a few microns from its pin, and the clamp control, its gate and the
   registers behind the clamps beside them. The clamps and their input wires
-  carry no dont_touch mark, since repair stopped on the marks (ODB-0373,
-  ODB-0370), so only the power-intent check of `check/targets.sh` on the
-  routed top can show that no repeater came between. No routed top has been
-  checked yet.
+  carried no dont_touch mark in the build of commit 9b5340f, since repair
+  stopped on the marks (ODB-0373, ODB-0370), and its hold repair after the
+  tree then put a delay cell between the pin and the clamp on 267 of the
+  340 outputs, so that build breaks the power intent
+  (`runs/top_first_pass.rst`).
+* In that build's global route (no overflow), setup reads -344.2 ps and hold
+  -115.9 ps (-156.9 ps at FF). Most setup misses run from the bank port
+  registers beside the far banks' clamps to the reorder buffer, up to
+  600 um within one cycle, and the worst hold misses into those registers,
+  whose clock leaves run about 270 ps after the partitions' flops. The
+  repair at the global route was stopped again, and the detailed route
+  takes the global route's guides.
 * The channels next to the top region are not measured again since the top's
   logic was kept out of them (design-review R7).
 * The top synthesizes to 42,566 cells, about three times the plan's 15,000,
