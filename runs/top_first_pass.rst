@@ -266,3 +266,15 @@ hold16744`` on ``lb_data[34]``), which the dont_touch marks had kept out,
 so the power intent is broken in this build.
 The check above found 267 of the 340 clamps fed through such a cell in the
 tree stage's database.
+
+Its detailed route (``make route-top`` on 8 threads, from the guides)
+ended its first pass after 35 min 18 s with 23,754 violations, against
+38,980 in the build of commit ca907d0, and 749,649 um of wire against
+927,828 um. Most lie on M2::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  EOL                  0   1458      0    219      0    139      0     10      0      3      0      0
+  Metal Spacing       13    543      0   1149      0    259      0     19      0      9      0      2
+  Recheck             27   3645      0   2593      0    874      0    166      0     46      0      3
+  Short                0   2416     99    522     14    415     19     65     14    155      2      0
+  eolKeepOut           0   6918      0    757      0    721      0     39      0      9      0      0
