@@ -278,3 +278,6 @@ ended its first pass after 35 min 18 s with 23,754 violations, against
   Recheck             27   3645      0   2593      0    874      0    166      0     46      0      3
   Short                0   2416     99    522     14    415     19     65     14    155      2      0
   eolKeepOut           0   6918      0    757      0    721      0     39      0      9      0      0
+
+The second pass took 37 min 8 s and left 4,188 violations, against 9,383
+in the earlier pass, at a peak of 27.2 GB.

@@ -24,8 +24,10 @@ channel, spread AXI ports, the scan swap keeping fixed flops, clock gates
 moved to their registers, a scan enable rebuilt by region and the registers
 behind the clamps fixed beside them), gives setup -59.6 ps and hold -48.5 ps
 (-69.8 ps at FF) after its tree and repair, on placement estimates
-(`runs/top_first_pass.rst`). The bench and mutant figures come from the
-sign-off command's runs on the same RTL.
+(`runs/top_first_pass.rst`). Its global route ends without overflow; its
+detailed route, from the global route's guides, fell to 4,188 violations
+in two passes. The bench and mutant figures come from the sign-off
+command's runs on the same RTL.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. Its reason is the power-intent check on the
