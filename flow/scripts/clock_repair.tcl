@@ -14,7 +14,9 @@ unset_dont_use [get_lib_cells */HB*]
 # Repair setup, then hold at both corners
 # The margins cover the drop from placement estimates to extracted wires, and the few picoseconds of hold that a
 # partition loses when it is timed flat inside the top.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# A pin swap on a clamp would move its kept input wire, which stops repair (ODB-0373), so the top skips pin swaps.
+set pin_swap [expr {$::env(DESIGN_NAME) eq "hzm_top" ? "-skip_pin_swap" : ""}]
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$pin_swap -verbose
 
 # Cap the top's hold repair
 # On the top, repair went on inserting a buffer every iteration, twice, once it had inserted about 1,700 (4% of the

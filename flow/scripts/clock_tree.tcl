@@ -46,6 +46,24 @@ if {$::env(DESIGN_NAME) eq "hzm_top"} {
   puts "detached [llength $bank_gates] partition clock gates"
 }
 
+# Detach the registers beside the clamps
+# Hung on the tree, their leaves ran on long wires from the top region and clocked them 270 ps after the
+# partitions' flops, so the short paths in from the clamps missed hold and the long paths out to the reorder
+# buffer missed setup. They are clocked from the root with the partitions' clock gates once the tree is built.
+set channel_registers {}
+if {$::env(DESIGN_NAME) eq "hzm_top"} {
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![$inst isFixed] || ![string match {g_bank*u_port/*} [$inst getName]] ||
+        [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend channel_registers $inst
+    $clock_pin disconnect
+  }
+  puts "detached [llength $channel_registers] registers beside the clamps"
+}
+
 # Move the top's clock gates to their registers
 # The placer leaves a gate by its enable logic. One read unit gate stood 53 um from its registers on the far side of
 # the staging memory, and its output wire went 156 um round the memory on the global route, with 385 ps of
@@ -251,6 +269,57 @@ if {[llength $bank_gates] > 0} {
   repair_clock_nets -max_wire_length 60
 }
 
+# Clock the registers beside the clamps from the root
+# Each bank's registers get a trunk buffer beside the bank's clock gate, fed from the gate's own clock, and a leaf
+# buffer for each channel and 40 um of its length.
+proc clock_buffer {name master source x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set leaves [dict create]
+foreach inst $channel_registers {
+  regexp {^g_bank\\?\[(\d)\\?\]} [$inst getName] -> bank
+  lassign [$inst getLocation] x y
+  dict lappend leaves $bank,[expr {$y > 40000}],[expr {$x / 40000}] $inst
+}
+set trunks [dict create]
+set trunk_cells {}
+foreach entry $bank_gates {
+  set gate [lindex $entry 0]
+  regexp {^g_bank\\?\[(\d)\\?\]} [$gate getName] -> bank
+  lassign [$gate getLocation] x y
+  dict set trunks $bank [clock_buffer clkbuf_channel_$bank BUFx12_ASAP7_75t_L [[$gate findITerm CLK] getNet] $x $y]
+  lappend trunk_cells [$block findInst clkbuf_channel_$bank]
+}
+dict for {key registers} $leaves {
+  lassign [split $key ,] bank north column
+  set sum_x 0
+  set sum_y 0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $registers]
+  set leaf [clock_buffer clkbuf_channel_${bank}_${north}_$column BUFx8_ASAP7_75t_L [dict get $trunks $bank] \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach inst $registers {
+    [$inst findITerm CLK] connect $leaf
+  }
+}
+if {[llength $channel_registers] > 0} {
+  puts "clocked [llength $channel_registers] registers beside the clamps through [dict size $leaves] leaves"
+  repair_clock_nets -max_wire_length 60
+}
+
 # Delay the top's own tree to meet the partitions' flops
 # A partition's flops are clocked its insertion delay (the mean of the view's clock tree paths) after its clock
 # pin. Buffers are added ahead of the top's tree, on every root load that is not on a partition's path, until the
@@ -324,6 +393,9 @@ if {[llength $bank_gates] > 0} {
     }
   }
   set bank_nets [lsort -unique $bank_nets]
+
+  # Keep the registers beside the clamps ahead of the chains, with the partitions' clock gates
+  set bank_cells [concat $bank_cells $trunk_cells]
 
   # Time the trees in the functional mode
   # The flow's SDC leaves test_mode free, so the select input's data arrival would reach every clock pin through

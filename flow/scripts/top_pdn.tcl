@@ -120,9 +120,9 @@ foreach port {pm_off_ack pm_pwr_req} {
 
 # Place the clamps beside the partitions' output pins
 # A repeater between a partition output and its clamp would be on VDD with its input floating while VDD_HZ is off.
-# Each clamp is fixed in the channel rows next to its pin, nearest row first. Its input wire is then a few microns
-# long and needs no repeater. Marked dont_touch, the wire stopped repair after the tree when it swapped a clamp's
-# inputs (ODB-0373), and the marked clamp stopped it when it buffered the enable (ODB-0370).
+# Each clamp is fixed in the channel rows next to its pin, nearest row first, and its input wire is kept from
+# repair. Without the mark, hold repair put a delay cell on 267 of those wires. The clamp itself is left free,
+# since repair stopped when it buffered the enable of a marked clamp (ODB-0370).
 set bank_master [[lindex [instances_of hzm_bank] 0] getMaster]
 set channel_rows {}
 foreach row [$block getRows] {
@@ -162,6 +162,7 @@ foreach inst [$block getInsts] {
   if {![fix_near $inst $channel_rows $pin_x $pin_y $clamp_width 12 60]} {
     error "no free site beside [[$pin getMTerm] getName] for [$inst getName]"
   }
+  $input setDoNotTouch 1
   incr clamps
 }
 puts "fixed $clamps clamps beside their partition pins"
