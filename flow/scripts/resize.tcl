@@ -56,7 +56,7 @@ if {$::env(DESIGN_NAME) eq "hzm_top"} {
     }
     set name scan_enable_[string map {, _} $region]
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set region_net [odb::dbNet_create $block $name]
+    set region_net [odb::dbNet_create $block ${name}_net]
     foreach iterm $iterms {
       $iterm connect $region_net
     }
