@@ -281,3 +281,42 @@ ended its first pass after 35 min 18 s with 23,754 violations, against
 
 The second pass took 37 min 8 s and left 4,188 violations, against 9,383
 in the earlier pass, at a peak of 27.2 GB.
+
+The detailed route then fell to 192, 16, 2 and 2 violations and ended clean
+in its seventh pass, after 1 h 46 min in all (cpu 12 h 55 min, peak
+27.2 GB), with no antenna violation. The final stage's own extraction reads::
+
+  6_final SS setup WNS -304.0 ps hold WNS -126.1 ps
+  6_final FF setup WNS 109.8 ps hold WNS -132.5 ps
+  6_final setup TNS -115712.9 ps hold TNS -22252.0 ps
+
+This build carries no repair on its routed wires. Reading its own SPEF, the
+final stage lost 1,001 nodes of the scan enable's region nets, which share
+their names with their buffers (STA-1652), and the nodes of the clock muxes'
+copies, whose flat names hold a slash (STA-1648, STA-1650).
+
+Trial of the next flow
+----------------------
+
+Commit ecfe992 keeps the clamp input wires from repair again, has the top's
+setup repair skip pin swaps, and clocks the 308 registers beside the clamps
+through their own trunk from the partition clock gates' clock, with one
+leaf for each channel and 40 um (12 leaves), outside the delay chains.
+Commit e569908 names the scan enable's region nets apart from their
+buffers. A trial of that flow from the grid stage, outside make on 6
+threads with the same partition views, gave::
+
+  4_1_clock_tree             worst slack max -130.1 ps, min -341.3 ps
+  4_cts SS setup WNS 3.4 ps hold WNS 4.1 ps
+  4_cts FF setup WNS 203.1 ps hold WNS -21.1 ps
+  4_cts setup TNS 0.0 ps hold TNS -788.8 ps
+  global route, no repair    SS setup -119.7 ps, hold -19.3 ps; FF hold -47.7 ps
+                             setup TNS -3.43 ns, hold TNS -3.73 ns
+
+Hold repair stopped at its buffer cap and 153 delay cells mended the rest.
+Only 4 endpoints stay below -100 ps on the global route's wires, all from
+the bank ports into ``u_flush``, against 375 in the build of commit 9b5340f,
+and every clamp takes its partition output straight from the pin. The
+registers beside the clamps now launch early, so the short paths from them
+to registers nearby in the channels carry most of the remaining hold
+misses.
