@@ -316,6 +316,46 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 
      - ``top_first_pass.rst``
+   * - registers beside the clamps (9b5340f)
+     - hzm_top
+     - global route, before repair
+     - -344.2
+     - -133,332
+     - -156.9 FF
+     - 0
+     - 
+     - 
+     - ``top_first_pass.rst``
+   * - registers beside the clamps (9b5340f)
+     - hzm_top
+     - detailed route from the guides, sign-off
+     - -315.3
+     - 
+     - -135.1 FF
+     - 
+     - 0
+     - 
+     - ``top_first_pass.rst``
+   * - clamp registers on their own trunk, trial outside make
+     - hzm_top
+     - repair after the tree
+     - +3.4
+     - 0
+     - -21.1 FF
+     - 
+     - 
+     - 
+     - ``top_first_pass.rst``
+   * - clamp registers on their own trunk, trial outside make
+     - hzm_top
+     - global route, before repair
+     - -119.7
+     - -3,427
+     - -47.7 FF
+     - 
+     - 
+     - 
+     - ``top_first_pass.rst``
 
 Placed slack by mode
 --------------------

@@ -320,3 +320,87 @@ and every clamp takes its partition output straight from the pin. The
 registers beside the clamps now launch early, so the short paths from them
 to registers nearby in the channels carry most of the remaining hold
 misses.
+
+Sign-off of the build of commit 9b5340f
+---------------------------------------
+
+.. image:: hzm_top_final.png
+
+
+``signoff run signoff/hzm_top.toml`` ran whole on 8 threads on this build's
+layout, whose faults above were known before it started. Its lines, drc
+aside::
+
+  PASS  lock, size, design, bench (17 of 17), coverage (3 of 3)
+  FAIL  antenna, placement, grid, macros, corners, lvs   each passes; its pending row is stale
+  OPEN  rtl, structure, crossings, equiv, power, ir      the final netlist does not read (below)
+  OPEN  gatesim      12 of 13 items passed
+  OPEN  parasitics   31 of 54,534 loaded nets have no or partial parasitics (the scan enable's region nets)
+  OPEN  electrical   slew over 320 ps on 881 pins at SS, worst clone_1_u_pm_clock_mux/u_mux/A2 1.373 ns
+  OPEN  slack        37 of 54 items passed
+
+Every check that reads the final netlist stopped on the scan enable's region
+buffers, which share their names with their nets (Yosys: cannot add cell
+``scan_enable_0_0`` because a signal with the same name was already
+created). Commit e569908 renames the nets. The timing items that fail are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Worst path
+   * - ``func`` SS
+     - -0.315 (2,091 endpoints)
+     - -0.098 (122)
+     - clamp control to ``channel_valid``; ``u_bank2/lb_data[34]`` to ``line_data[34]``
+   * - ``func`` TT
+     - -0.032 (3)
+     - -0.120 (258)
+     -
+   * - ``func`` FF
+     - met
+     - -0.135 (527)
+     - ``u_bank2/lb_data[23]`` to ``line_data[23]``
+   * - ``bank_off`` SS
+     - -0.254 (2,083)
+     - -0.074 (11)
+     - ``u_axi_rd/response_id[1]`` to ``fill_line[1][140]``
+   * - ``bank_off`` FF
+     - met
+     - -0.127 (300)
+     - ``u_line_in`` to a ``line_data`` scan input
+   * - ``shift`` SS
+     - met
+     - output hold -0.120 at ``pm_off_ack``
+     -
+
+Output setup misses by 24.4 ps at ``axi_wdata[172]`` in ``func`` and
+``bank_off``.
+
+The project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check/flat_timing.sh``
+     - FAIL in all six runs. ``func`` SS setup -315.3 ps (TNS -135.8 ns),
+       hold -112.0 ps; ``func`` FF hold -141.4 ps; ``bank_off`` SS setup
+       -253.7 ps, hold -74.4 ps; ``bank_off`` FF hold -127.0 ps; ``shift``
+       SS hold -137.0 ps, FF -141.4 ps; setup in ``shift`` is met. The
+       worst hold paths run from ``u_bank2/u_evict`` to the bank port
+       registers beside the clamps (1,259 s)
+   * - ``check/targets.sh``
+     - FAIL on ``upf`` (76 and 75 of 85 outputs of two partitions reach
+       more than their clamp), ``clock_alignment`` (``u_bank0`` +144.2 ps
+       and ``u_bank3`` +124.8 ps against 50 ps) and ``ir_scaled``, which
+       needs the sign-off run's IR figure. Passed: utilization 50.3%,
+       channel width 9.99 um, SLVT 18.3% of 54,090 cells, clock tree built
+       (697.3 ps between the earliest and latest of 11,062 registers)
+   * - ``check/scan_shift.sh``
+     - FAIL: the partition's four chains pass, and the top's netlist does
+       not compile in Icarus for the same name clash, so its 24 chains are
+       counted as faults

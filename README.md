@@ -17,17 +17,17 @@ its clock tree, routing, fill and GDS with the flow of commit 134ec3b, which
 added a denser power grid over its memories and moved stray clock leaf
 buffers (`runs/bank_reroute.rst`). Its whole sign-off run passes the IR drop
 and fails on setup (-69.0 ps), hold (-16.0 ps at FF), slew and clock-pin
-slew. The top (`hzm_top`) has not yet reached a detailed route, GDS or
-sign-off run. Its build of commit 9b5340f, with the clamp flow and the fixes
-that a trial build's global route called for (test ports in the north
-channel, spread AXI ports, the scan swap keeping fixed flops, clock gates
-moved to their registers, a scan enable rebuilt by region and the registers
-behind the clamps fixed beside them), gives setup -59.6 ps and hold -48.5 ps
-(-69.8 ps at FF) after its tree and repair, on placement estimates
-(`runs/top_first_pass.rst`). Its global route ends without overflow; its
-detailed route, from the global route's guides, fell to 4,188 violations
-in two passes. The bench and mutant figures come from the sign-off
-command's runs on the same RTL.
+slew. The top (`hzm_top`) has had its first layout and sign-off run, from
+the build of commit 9b5340f (`runs/top_first_pass.rst`). Its global route
+ends without overflow and its detailed route ends clean, but the repair on
+the global route's wires does not end in a run, so that layout carries none,
+and it misses setup by 315 ps and hold by 135 ps at sign-off. That build
+also puts a hold delay cell between 267 partition outputs and their clamps,
+and its netlist does not read in the checks that need it, because the scan
+enable's region buffers share their names with their nets. The flow on this
+commit fixes those three faults; a trial of it reads setup +3.4 ps and hold
++4.1 ps after the tree, and -119.7 ps on the global route's wires. The bench
+and mutant figures come from the sign-off command's runs on the same RTL.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. Its reason is the power-intent check on the
@@ -41,21 +41,22 @@ review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -69.0 ps in `func` (130 endpoints); top after its clock tree and repair (build of 9b5340f): -59.6 ps, TNS -1.75 ns | `runs/bank_reroute.rst`, `runs/top_first_pass.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: -16.0 ps at FF (31 endpoints); top after its clock tree and repair (build of 9b5340f): -48.5 ps at SS, -69.8 ps at FF, 472 endpoints left by the delay cells | same |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -69.0 ps in `func` (130 endpoints); top, routed without repair, sign-off: -315.3 ps in `func` (2,091 endpoints), -253.7 ps in `bank_off`, met in `shift` (build of 9b5340f) | `runs/bank_reroute.rst`, `runs/top_first_pass.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: -16.0 ps at FF (31 endpoints); top, sign-off: -98.4 ps at SS and -135.1 ps at FF in `func` (build of 9b5340f) | same |
+| Flat timing across the hierarchy | passes | FAIL in all six runs of the build of 9b5340f: `func` SS setup -315.3 ps, hold -112.0 ps; FF hold -141.4 ps | `check/flat_timing.sh`, `runs/top_first_pass.rst` |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.3% top region | `check/targets.sh`, `runs/top_route.rst` |
-| SLVT share | at most 35% of cells | 18.0% partition (routed), 21.0% top (placed) | `check/targets.sh`, `runs/top_route.rst` |
+| SLVT share | at most 35% of cells | 18.0% partition (routed), 18.3% top (routed, 9b5340f) | `check/targets.sh` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
 | Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow; the top's global route of commit ca907d0 overflowed 194 times, in the middle of the top region, not in the channels | `runs/top_groute.rst`, `runs/top_first_pass.rst` |
 | Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.341% at the named workload (0.311% VDD, 0.330% VSS signed off); top not routed | `runs/bank_reroute.rst`, `runs/bank_ir.rst` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
 | Peak workload rate | about 3.6 (derived) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
-| Power-sequence simulation on the final netlist | passes | passes on the placed netlists of both levels (5,831 results); the top has no final netlist | `check/power_sim.sh` |
-| Scan shift through every chain | passes | partition's 4 chains of 1,331 flops on its final netlist; all 28 chains of both levels on the placed netlists | `check/scan_shift.sh` |
+| Power-sequence simulation on the final netlist | passes | passes on the placed netlists of both levels (5,831 results); not yet on the top's final netlist | `check/power_sim.sh` |
+| Scan shift through every chain | passes | partition's 4 chains of 1,331 flops on its final netlist; the top's final netlist of 9b5340f does not compile (name clash) | `check/scan_shift.sh` |
 | No control output unknown after reset | passes | both levels pass (`check/reset_sim.sh`) | `check/reset_sim.sh` |
-| Cells | about 24,000 partition, 15,000 top | 29,810 partition (routed, 4,462.3 um2), 44,110 top (placed) | `runs/runs.rst` |
+| Cells | about 24,000 partition, 15,000 top | 29,810 partition (routed, 4,462.3 um2), 54,090 top (routed, 9b5340f) | `runs/runs.rst`, `check/targets.sh` |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100% in its sign-off run; top 27/30 and 18/20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top passes | `signoff --only coverage` |
 
@@ -79,43 +80,36 @@ These are the open items at this commit, each with its record:
   The final views take the detailed route.
 * The partition's detailed route takes 2 h 7 min on 8 threads with the old
   grid and 2 h 44 min with the new one, most of it in the first passes.
-* The top's repair on its global route's wires did not end in the time of
-  a run in the build of commit ca907d0, which started it from -781.4 ps of
-  setup and -179.6 ps of hold. A trial build of the clamp flow read
-  -376.8 ps and -203.8 ps there and showed the causes now fixed in commits
-  b24fb4e to 9b5340f (`runs/top_first_pass.rst`). No make build has yet
-  ended that stage with them.
-* In the build of commit 9b5340f, 472 hold misses after the tree have too
-  little setup slack for a delay cell. Most are scan links into the
-  registers beside the clamps, whose clock leaves hang on long wires from
-  the top region and run about 500 ps late, and the write data of the write
-  unit's staging memory.
-* Repair after placement cloned the top's scan clock mux, so part of the
-  core tree hangs on a copy of it (`clone_1_u_clock_mux`), with its own
-  balancing chain.
-* The transition limit on the whole design and the hold mending's real delay
-  per cell have not yet been through a routed build.
+* The top's repair on the global route's wires does not end in a run: in
+  the build of commit 9b5340f it had not finished ten setup iterations in
+  5 minutes from 2,448 endpoints, and was stopped, so the detailed route
+  takes the global route's guides (`make guides-top`, out of the chain) and
+  the layout carries no repair after the tree. The stage is shared with the
+  partition, whose global route does not repeat exactly, so a change to it
+  also means rebuilding the partition (`runs/top_first_pass.rst`).
+* The build of commit 9b5340f, which has the top's first layout and sign-off
+  run, has three faults that the flow on this commit fixes, and it has not
+  been rebuilt since:
+  hold repair put a delay cell between 267 of the 340 partition outputs and
+  their clamps once the dont_touch marks were gone (the marks are back, and
+  the top's setup repair skips the pin swaps that stopped on them); the
+  registers beside the clamps hung on tree leaves 270 ps late (they now
+  have their own trunk from the partition gates' clock); and the scan
+  enable's region buffers share their names with their nets, so the final
+  netlist reads in no check and 31 nets lose their parasitics (renamed).
+  A trial of the new flow reads setup +3.4 ps and hold +4.1 ps (-21.1 ps at
+  FF) after the tree and -119.7 ps on the global route's wires.
+* The tree stage copies the top's scan clock muxes before the tree is
+  built (`clone_1_u_clock_mux/u_mux`, `clone_1_u_pm_clock_mux/u_mux`), and
+  the copies' flat names hold a slash, so the final SPEF loses their nodes
+  and their inputs read 1.37 ns of transition at sign-off.
+* The partitions' clock pins of `u_bank0` and `u_bank3` run 144.2 ps and
+  124.8 ps behind the top's mean (limit 50 ps), in the build of commit
+  9b5340f (`check/targets.sh`).
 * The top's hold repair after the tree stalls, inserting buffers without
   lowering the TNS, so it is capped at 4% of the cells and delay cells mend
   the rest. The placer's result moved by over 500 ps between runs with small
   changes to fixed cells (`runs/top_route.rst`).
-* Repair may put an always-on buffer between a partition output and its
-  clamp, which floats while VDD_HZ is off. Since commit eabec7c the RTL
-  registers the clamp control beside each bank, and the flow fixes each
-  clamp a few microns from its pin, and the clamp control, its gate and the
-  registers behind the clamps beside them. The clamps and their input wires
-  carried no dont_touch mark in the build of commit 9b5340f, since repair
-  stopped on the marks (ODB-0373, ODB-0370), and its hold repair after the
-  tree then put a delay cell between the pin and the clamp on 267 of the
-  340 outputs, so that build breaks the power intent
-  (`runs/top_first_pass.rst`).
-* In that build's global route (no overflow), setup reads -344.2 ps and hold
-  -115.9 ps (-156.9 ps at FF). Most setup misses run from the bank port
-  registers beside the far banks' clamps to the reorder buffer, up to
-  600 um within one cycle, and the worst hold misses into those registers,
-  whose clock leaves run about 270 ps after the partitions' flops. The
-  repair at the global route was stopped again, and the detailed route
-  takes the global route's guides.
 * The channels next to the top region are not measured again since the top's
   logic was kept out of them (design-review R7).
 * The top synthesizes to 42,566 cells, about three times the plan's 15,000,
@@ -123,9 +117,9 @@ These are the open items at this commit, each with its record:
 * The peak workload accepts 3.364 tests per cycle against the derived 3.56.
   The partition's three-cycle starvation guard for write-back and fill beats
   costs the difference (`runs/workload_rate.rst`).
-* Flat timing, the power-sequence and scan shift simulations of the top and
-  the scaled IR figure of the top wait for the top's final netlist
-  (`signoff/pending`).
+* Flat timing fails in all six runs on the build of commit 9b5340f. The
+  scan shift and power-sequence simulations and the scaled IR figure of the
+  top wait for a final netlist that reads (`signoff/pending`).
 * Two surviving mutants touch the pseudo-LRU order and one the write-back
   starvation guard. The specification fixes neither, so no port-level test
   can catch them. A clamp control register stuck at 1 also survives the
