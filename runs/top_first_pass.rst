@@ -377,7 +377,12 @@ created). Commit e569908 renames the nets. The timing items that fail are:
      -
 
 Output setup misses by 24.4 ps at ``axi_wdata[172]`` in ``func`` and
-``bank_off``.
+``bank_off``. The clocks check fails on port skew (103.1 ps at SS against
+50 ps on 427 of 1,561 port registers, worst ``u_req_in/skid_data[154]``,
+and 504.4 ps against 500 ps in ``shift`` at ``u_pm_seq/off_ack``) and on
+clock-pin slew (99.7 ps at TT against 60 ps on 7 of 11,093 pins, worst
+``g_bank[1].u_port/bank_lb_credit``). The sdc, constrained and exceptions
+checks pass.
 
 The project's own checks on the same build:
 
@@ -404,3 +409,6 @@ The project's own checks on the same build:
      - FAIL: the partition's four chains pass, and the top's netlist does
        not compile in Icarus for the same name clash, so its 24 chains are
        counted as faults
+   * - ``check/power_sim.sh``
+     - FAIL: could not run, since Icarus could not compile the top's
+       netlist for the same name clash
