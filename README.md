@@ -103,9 +103,11 @@ These are the open items at this commit, each with its record:
   built (`clone_1_u_clock_mux/u_mux`, `clone_1_u_pm_clock_mux/u_mux`), and
   the copies' flat names hold a slash, so the final SPEF loses their nodes
   and their inputs read 1.37 ns of transition at sign-off.
-* The partitions' clock pins of `u_bank0` and `u_bank3` run 144.2 ps and
-  124.8 ps behind the top's mean (limit 50 ps), in the build of commit
-  9b5340f (`check/targets.sh`).
+* In the build of commit 9b5340f, the partitions' clock pins of `u_bank0`
+  and `u_bank3` run 144.2 ps and 124.8 ps behind the top's mean (limit
+  50 ps, `check/targets.sh`), the port registers' skew reaches 103.1 ps
+  against 50 ps on 427 of 1,561 of them, and clock-pin slew reaches 99.7 ps
+  at TT against 60 ps on 7 pins (sign-off's clocks check).
 * The top's hold repair after the tree stalls, inserting buffers without
   lowering the TNS, so it is capped at 4% of the cells and delay cells mend
   the rest. The placer's result moved by over 500 ps between runs with small
