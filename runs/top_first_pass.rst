@@ -328,18 +328,24 @@ Sign-off of the build of commit 9b5340f
 
 
 ``signoff run signoff/hzm_top.toml`` ran whole on 8 threads on this build's
-layout, whose faults above were known before it started. Its lines, drc
-aside::
+layout (55 min), whose faults above were known before it started. Its
+lines::
 
-  PASS  lock, size, design, bench (17 of 17), coverage (3 of 3)
-  FAIL  antenna, placement, grid, macros, corners, lvs   each passes; its pending row is stale
+  PASS  lock, size, design, bench (17 of 17), coverage (3 of 3), mutants (2 of 2), goals
+  FAIL  antenna, placement, grid, macros, corners, lvs, routing, drc, sdc, constrained, exceptions
+        each passes, and fails only on its stale pending row, since removed
+  OPEN  levels       the partition's sign-off report predates the top's RTL changes
   OPEN  rtl, structure, crossings, equiv, power, ir      the final netlist does not read (below)
   OPEN  gatesim      12 of 13 items passed
   OPEN  parasitics   31 of 54,534 loaded nets have no or partial parasitics (the scan enable's region nets)
   OPEN  electrical   slew over 320 ps on 881 pins at SS, worst clone_1_u_pm_clock_mux/u_mux/A2 1.373 ns
   OPEN  slack        37 of 54 items passed
 
-Every check that reads the final netlist stopped on the scan enable's region
+The verdict is SIGNOFF FAIL. The drc check ran the deck on 173 of the die's
+864 windows and passed; 149,051 markers lie in 16 rules that stock blocks
+break too and are not judged. Antenna found no violation, and LVS traced
+the metal and vias to the cells' pins (the kit has no LVS deck). Every
+check that reads the final netlist stopped on the scan enable's region
 buffers, which share their names with their nets (Yosys: cannot add cell
 ``scan_enable_0_0`` because a signal with the same name was already
 created). Commit e569908 renames the nets. The timing items that fail are:

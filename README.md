@@ -21,7 +21,8 @@ slew. The top (`hzm_top`) has had its first layout and sign-off run, from
 the build of commit 9b5340f (`runs/top_first_pass.rst`). Its global route
 ends without overflow and its detailed route ends clean, but the repair on
 the global route's wires does not end in a run, so that layout carries none,
-and it misses setup by 315 ps and hold by 135 ps at sign-off. That build
+and it misses setup by 315 ps and hold by 135 ps at sign-off. Its DRC,
+antenna, LVS, grid, placement and routing checks pass. That build
 also puts a hold delay cell between 267 partition outputs and their clamps,
 and its netlist does not read in the checks that need it, because the scan
 enable's region buffers share their names with their nets. The flow on this
