@@ -245,7 +245,8 @@ $(TOP)/5_1_channels.txt: $(TOP)/5_1_channels.inputs
 # Clock tree, routing and final views of either level
 # $(1) build folder, $(2) design, $(3) environment, $(4) GDS files of the level's own blocks, $(5) the routed stage
 # that the final views take: the detailed route, or the timing ECO after it. The ECO stage stays out of the chain
-# until one of its routes has ended clean: its first sweep of the partition still takes about an hour.
+# until one of its routes has ended clean: its first sweep of the partition still takes about an hour. $(6) is the
+# global route's script: the top repairs fewer endpoints there than the partition (top_route_global.tcl).
 define routed_stages
 $(1)/4_1_clock_tree.inputs: $(1)/3_place.odb $(FLOW)/scripts/clock_tree.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE | $(1)/3_place_check.txt
 	$$(call hash_inputs,$(3))
@@ -257,10 +258,10 @@ $(1)/4_cts.inputs: $(1)/4_1_clock_tree.odb $(FLOW)/scripts/clock_repair.tcl $(FL
 $(1)/4_cts.odb: $(1)/4_cts.inputs
 	$$(call run_stage,clock_repair,$(2),$(3))
 
-$(1)/5_1_global_route.inputs: $(1)/4_cts.odb $(FLOW)/scripts/route_global.tcl $(ROUTED) FORCE
+$(1)/5_1_global_route.inputs: $(1)/4_cts.odb $(FLOW)/scripts/$(6).tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3))
 $(1)/5_1_global_route.odb: $(1)/5_1_global_route.inputs
-	$$(call run_stage,route_global,$(2),$(3))
+	$$(call run_stage,$(6),$(2),$(3))
 
 $(1)/5_2_route.inputs: $(1)/5_1_global_route.odb $(FLOW)/scripts/route_detail.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3))
@@ -292,8 +293,8 @@ guides-top:
 
 hzm_bank_SDC_FILE := $(BANK_SDC)
 hzm_top_SDC_FILE := $(TOP_SDC)
-$(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),,5_2_route))
-$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_ENV),$(BANK)/6_final.gds,5_2_route))
+$(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),,5_2_route,route_global))
+$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_ENV),$(BANK)/6_final.gds,5_2_route,top_route_global))
 
 .PHONY: cts-bank route-bank eco-bank final-bank cts-top route-top eco-top final-top
 cts-bank: $(BANK)/4_cts.odb

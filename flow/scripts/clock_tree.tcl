@@ -106,9 +106,33 @@ if {$::env(DESIGN_NAME) eq "hzm_top"} {
 # The tree is built with the slow corner alone, since its dummy loads are not found with two corners loaded.
 # Clock wires are estimated on M5, where the tree runs. The root and the trunk use LVT buffers, since the flops are
 # LVT first.
+#
+# The tree builder copies a cell on the clock path whose loads lie in groups far apart. It copied both clock muxes and
+# named each copy with a slash, as if in a module that does not exist, so that the extracted parasitics lost their
+# nets and the sign-off run read 1.373 ns of transition at one copy. It copies no fixed cell, so the muxes are fixed
+# while the tree is built.
+set clock_muxes {}
+if {$::env(DESIGN_NAME) eq "hzm_top"} {
+  foreach name {u_clock_mux/u_mux u_pm_clock_mux/u_mux} {
+    set mux [$block findInst $name]
+    if {$mux eq "NULL" || [$mux isFixed]} {
+      error "clock mux $name not found, or already fixed"
+    }
+    $mux setPlacementStatus FIRM
+    lappend clock_muxes $mux
+  }
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+foreach mux $clock_muxes {
+  $mux setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    error "the tree builder copied [$inst getName]"
+  }
+}
 
 # Move stray leaf buffers to their registers
 # A branch point on a memory is pushed to the memory's nearest edge, which can be the far side from its registers in
