@@ -2,9 +2,9 @@
 
 # The partition's stage repairs every setup miss on the global route's wires. At the top each of its moves reroutes
 # channel wires of up to 600 um, and its first pass over 2,448 endpoints had not ended after half an hour. The top
-# repairs the worst fifth of its violating endpoints, in at most 20 passes, and then hold under a buffer cap, and
-# delay cells mend the rest, as after the tree. The stage is the partition's until the repair; it becomes one script
-# again when the partition is next rebuilt, since any change to the partition's script reruns the partition's routes.
+# repairs the worst fifth of its violating endpoints, in at most 20 passes, and delay cells mend hold. The stage is
+# the partition's until the repair. It becomes one script again when the partition is next rebuilt, since any change
+# to the partition's script reruns the partition's routes.
 source $::env(FLOW_DIR)/scripts/routed.tcl
 source $::env(FLOW_DIR)/scripts/mend_hold.tcl
 load_routed_stage 4_cts
@@ -24,25 +24,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
 
-# Repair the worst setup misses, then hold, on the routed wires
+# Repair the worst setup misses on the routed wires, and mend hold with delay cells
 # A pin swap on a clamp would move its kept input wire (ODB-0373), so setup repair skips pin swaps. Hold repair on
-# the build of commit 6739d76 took the hold TNS from -5.39 ns to -73.4 ps in about 550 iterations and then inserted
-# buffers for another 500 iterations without lowering it. The cap of 1% of the cells (about 550 buffers) ends it
-# with an RSZ-0060 error that leaves the buffers in place.
+# the build of commit 6739d76 took the hold TNS from -5.39 ns to -73.4 ps in about 550 iterations and then went on
+# for 500 more without lowering it or reaching its buffer cap, since it took each new buffer out again. Its end
+# can't be bounded, so the top's hold misses on the routed wires go to the delay cells alone. They go in once the
+# incremental route is open, so that it routes their new nets. Their wires are short, and are not re-estimated
+# between rounds.
 estimate_parasitics -global_routing
 report_corner_slack 5_1_design
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 20 -skip_pin_swap -verbose
 report_corner_slack 5_1_setup
-if {[catch {repair_timing -hold -hold_margin 4 -max_buffer_percent 1 -verbose} message]} {
-  if {![string match *RSZ-0060* $message] && ![string match -nocase "*max buffer count*" $message]} {
-    error $message
-  }
-  puts "hold repair stopped at its buffer cap"
-}
-report_corner_slack 5_1_hold
-# The delay cells go in once the incremental route is open, so that it routes their new nets. Their wires are
-# short, and are not re-estimated between rounds.
 global_route -start_incremental
 mend_hold {}
 detailed_placement
