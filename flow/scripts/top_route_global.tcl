@@ -36,6 +36,14 @@ report_corner_slack 5_1_design
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 20 -skip_pin_swap -verbose
 report_corner_slack 5_1_setup
+
+# Rename the tree stage's delay cells
+# mend_hold numbers its cells and their nets from 1 in each stage, so the second stage's names would clash.
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[string match mend_hold_* [$object getName]]} {
+    $object rename [regsub {^mend_hold_} [$object getName] mend_tree_]
+  }
+}
 global_route -start_incremental
 mend_hold {}
 detailed_placement
