@@ -6,9 +6,10 @@ partition's sizing, its placement, the top's placement and global route, the
 mutant check, the peak workload rate, the partition's clock tree and
 routing, its IR drop and clock-pin slew (``bank_ir.rst``,
 ``bank_clock.rst``), its route with the new grid (``bank_reroute.rst``), the
-top's clock tree and global route, and the top's first full pass
-(``top_first_pass.rst``). Slack is setup at SS in ``func`` with 5% derates
-and 30 ps of uncertainty; before the clock tree the clocks are ideal. Hold
+top's clock tree and global route, and the top's first and second full
+passes (``top_first_pass.rst``, ``top_second_pass.rst``). Slack is setup at
+SS in ``func`` with 5% derates and 30 ps of uncertainty; before the clock
+tree the clocks are ideal. Hold
 is at SS unless marked FF. Overflow is the global router's total, and DRC
 the detailed router's count of violations. The top's rows after commit
 2eb0dfa rest on the partition's views from its clock tree stage.
@@ -356,6 +357,46 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 
      - ``top_first_pass.rst``
+   * - second pass (e036e4d)
+     - hzm_top
+     - clock tree, before repair
+     - -94.5
+     - -3,210
+     - -348.3
+     - 
+     - 
+     - 
+     - ``top_second_pass.rst``
+   * - second pass (e036e4d)
+     - hzm_top
+     - repair after the tree
+     - -2.3
+     - -5
+     - -8.5 FF
+     - 
+     - 
+     - 
+     - ``top_second_pass.rst``
+   * - second pass (e036e4d)
+     - hzm_top
+     - global route, before repair
+     - -99.8
+     - -2,013
+     - -45.6
+     - 0
+     - 
+     - 
+     - ``top_second_pass.rst``
+   * - second pass (e036e4d)
+     - hzm_top
+     - global route, setup repair of 32 endpoints
+     - +5.4
+     - 0
+     - -45.6
+     - 
+     - 
+     - 
+     - ``top_second_pass.rst``
 
 Placed slack by mode
 --------------------

@@ -1,0 +1,88 @@
+Top second full pass
+====================
+
+This pass rebuilds ``hzm_top`` from its grid stage with the flow of commit
+ddc7548, on the same views of the routed partition as the first pass
+(build of commit 134ec3b, ``bank_reroute.rst``). Against the build of commit
+9b5340f (``top_first_pass.rst``) it keeps the clamp input wires from repair,
+clocks the 308 registers beside the clamps through their own trunk, names
+the scan enable's region nets apart from their buffers, keeps the clock
+muxes whole in the tree stage and gives the top's global route a repair of
+its own. Figures are at SS with 5% derates and 30 ps of setup uncertainty,
+from the flow's own reports, unless a line says otherwise. The stages up to
+the tree's repair ran on 8 threads (``make groute-top``), and the global and
+detailed routes on 12.
+
+Clock muxes
+-----------
+
+In the first pass the tree builder copied both scan clock muxes
+(``clone_1_u_clock_mux/u_mux``) and gave each copy a flat name with a slash,
+as if inside a module that does not exist. The final SPEF then lost their
+nodes, and sign-off read 1.373 ns of transition at one copy. The builder
+copies a cell on the clock path whose loads lie in groups far apart, but
+never a fixed one, so the tree stage now fixes the two muxes while the tree
+is built and stops if any cell is copied. The tree of this pass has no
+copy, and the mux output ``core_clk`` carries the macro tree (163 sinks)
+and the register tree (2,254 sinks after the clock gates)::
+
+  top flops 582.2 ps, partition flops 604.7 ps (insertion 280.1 ps), 0 buffers added
+  core tree 488.9 ps deep, pm_clk tree 293.3 ps, 8 buffers added after the pm_clk mux
+  4_1_clock_tree  worst slack max -94.5 ps, min -348.3 ps
+
+Repair after the tree
+---------------------
+
+Setup repair met its 10 ps margin from 363 endpoints. Hold repair inserted
+2,081 buffers, stopped at its cap (RSZ-0060), and 1,997 delay cells mended
+the rest, against 153 in the trial of the same flow before the muxes were
+fixed::
+
+  4_cts SS setup WNS -2.3 ps hold WNS 0.6 ps
+  4_cts FF setup WNS 213.3 ps hold WNS -8.5 ps
+  4_cts setup TNS -4.9 ps hold TNS -118.3 ps
+
+Global route
+------------
+
+The repair on the global route's wires had not ended in the first pass: its
+first pass over 2,448 setup endpoints ran over half an hour. The top now
+has a global route script of its own (``flow/scripts/top_route_global.tcl``)
+that repairs the worst fifth of the violating endpoints in at most 20
+passes. The global route itself is unchanged and ended without overflow::
+
+  5_1_routed SS setup WNS -99.8 ps hold WNS -45.6 ps
+  5_1_routed FF setup WNS 182.9 ps hold WNS -44.7 ps
+  5_1_routed setup TNS -2012.8 ps hold TNS -5421.7 ps
+
+Slew repair inserted 122 buffers in 83 nets (85 slew violations). Setup
+repair then worked on 32 of 164 violating endpoints and met setup on all of
+them in about 8 minutes::
+
+  5_1_setup SS setup WNS 5.4 ps hold WNS -45.6 ps
+  5_1_setup setup TNS 0.0 ps hold TNS -5394.1 ps
+
+Hold repair, as in the partition's stage, did not end. It took the hold TNS
+to -73.4 ps in about 550 iterations and then ran 500 more without gain,
+taking each new buffer out again, so that neither its buffer cap nor the
+run's time bounded it. That run and a second one with a 1% buffer cap
+were stopped there. The third run left hold to the delay cells alone, which
+mended 553 endpoints and left the rest for want of setup slack (mostly
+``u_axi_rd/response_data`` and ``u_rob/skipped``). Its mending first stopped
+on the names of the tree stage's 1,997 delay cells, which the stage's own
+cells repeated (commit e036e4d renames the older ones), and then the
+incremental route that follows the mending stopped in the router's pin
+access::
+
+  mend_hold: 553 delay cells
+  [ERROR DRT-9419] Inst u_axi_wr/_08229_ not found in insts_set_
+
+The cell it names is an original one that the legalizer moved to make room
+for the delay cells. Setup repair had swapped the threshold flavor of 46
+cells, and the router's pin-access tables, built before repair, may not
+follow such a cell, but this was not confirmed. With the time of the run
+spent, the detailed route again takes the guides that this global route
+wrote before its repair (``make guides-top``), so that this layout carries
+the repair after the tree but none on the routed wires, and its timing
+starts from the ``5_1_routed`` figures above. The global route's repair
+for the top stays open until a run ends it.

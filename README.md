@@ -25,10 +25,13 @@ and it misses setup by 315 ps and hold by 135 ps at sign-off. Its DRC,
 antenna, LVS, grid, placement and routing checks pass. That build
 also puts a hold delay cell between 267 partition outputs and their clamps,
 and its netlist does not read in the checks that need it, because the scan
-enable's region buffers share their names with their nets. The flow on this
-commit fixes those three faults; a trial of it reads setup +3.4 ps and hold
-+4.1 ps after the tree, and -119.7 ps on the global route's wires. The bench
-and mutant figures come from the sign-off command's runs on the same RTL.
+enable's region buffers share their names with their nets. The flow of
+commit e036e4d fixes those three faults and keeps the scan clock muxes
+whole in the tree stage. Its build reads setup -2.3 ps and hold -8.5 ps at
+FF after the tree, and on the global route's wires, with no overflow,
+-99.8 ps and -45.6 ps before repair and +5.4 ps after the top's bounded
+setup repair (`runs/top_second_pass.rst`). The bench and mutant figures
+come from the sign-off command's runs on the same RTL.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. Its reason is the power-intent check on the
@@ -81,13 +84,14 @@ These are the open items at this commit, each with its record:
   The final views take the detailed route.
 * The partition's detailed route takes 2 h 7 min on 8 threads with the old
   grid and 2 h 44 min with the new one, most of it in the first passes.
-* The top's repair on the global route's wires does not end in a run: in
-  the build of commit 9b5340f it had not finished ten setup iterations in
-  5 minutes from 2,448 endpoints, and was stopped, so the detailed route
-  takes the global route's guides (`make guides-top`, out of the chain) and
-  the layout carries no repair after the tree. The stage is shared with the
-  partition, whose global route does not repeat exactly, so a change to it
-  also means rebuilding the partition (`runs/top_first_pass.rst`).
+* The top's repair on the global route's wires does not yet end in a run.
+  The top now has its own global route script, whose setup repair of the
+  worst fifth of the endpoints ends (+5.4 ps at SS), but hold repair there
+  runs on without gain and its buffer cap never ends it, and the
+  incremental route after the delay cells stopped in the router's pin
+  access (DRT-9419). The detailed route therefore takes the guides written
+  before repair (`make guides-top`, out of the chain), and the layout
+  carries no repair on the routed wires (`runs/top_second_pass.rst`).
 * The build of commit 9b5340f, which has the top's first layout and sign-off
   run, has three faults that the flow on this commit fixes, and it has not
   been rebuilt since:
@@ -100,10 +104,6 @@ These are the open items at this commit, each with its record:
   netlist reads in no check and 31 nets lose their parasitics (renamed).
   A trial of the new flow reads setup +3.4 ps and hold +4.1 ps (-21.1 ps at
   FF) after the tree and -119.7 ps on the global route's wires.
-* The tree stage copies the top's scan clock muxes before the tree is
-  built (`clone_1_u_clock_mux/u_mux`, `clone_1_u_pm_clock_mux/u_mux`), and
-  the copies' flat names hold a slash, so the final SPEF loses their nodes
-  and their inputs read 1.37 ns of transition at sign-off.
 * In the build of commit 9b5340f, the partitions' clock pins of `u_bank0`
   and `u_bank3` run 144.2 ps and 124.8 ps behind the top's mean (limit
   50 ps, `check/targets.sh`), the port registers' skew reaches 103.1 ps
