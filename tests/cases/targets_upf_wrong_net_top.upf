@@ -40,8 +40,11 @@ add_pst_state bank_off -pst hzm_modes -state {ON OFF GND}
 add_pst_state shift -pst hzm_modes -state {ON ON GND}
 
 # Clamp every partition output
-# The clamps already stand in the RTL, one AND2x2_ASAP7_75t_R per output bit in each bank port
+# The clamps already stand in the RTL, one AND2 per output bit in each bank port
 # (g_bank[0..3].u_port/u_clamp/g_bit[0..84].u_and), so these strategies describe them and no tool may insert others.
+# They are AND2x2_ASAP7_75t_R in the netlist. Slew repair on the placed top drives some long channel wires from
+# AND2x4 and AND2x6 (22 of 340 in the build of commit e75697a), and the flow may change a clamp's threshold
+# flavor, so every size and flavor that it can pick is named.
 # Each bank port drives its clamps from a register of its own beside them, so each partition instance has its own
 # strategy and pass net, which is low while that bank is not on. The net is named as the flat database spells it,
 # with the generate block's brackets escaped.
@@ -53,7 +56,9 @@ foreach bank {0 1 2 3} {
         -location parent
 }
 use_interface_cell clamp_and -strategy {iso_bank0_outputs iso_bank1_outputs iso_bank2_outputs iso_bank3_outputs} \
-    -domain PD_BANK -lib_cells {AND2x2_ASAP7_75t_R}
+    -domain PD_BANK -lib_cells {AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R
+        AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L
+        AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 
 # Leave partition inputs unclamped
 # An unpowered input draws no current, and the top holds every valid into a bank at 0 while the bank is not on.
