@@ -397,6 +397,16 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 
      - ``top_second_pass.rst``
+   * - second pass (e036e4d)
+     - hzm_top
+     - detailed route from the guides, final extraction
+     - -116.0
+     - -2,561
+     - -66.7
+     - 
+     - 0
+     - 52,809
+     - ``top_second_pass.rst``
 
 Placed slack by mode
 --------------------

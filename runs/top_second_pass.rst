@@ -86,3 +86,52 @@ wrote before its repair (``make guides-top``), so that this layout carries
 the repair after the tree but none on the routed wires, and its timing
 starts from the ``5_1_routed`` figures above. The global route's repair
 for the top stays open until a run ends it.
+
+Detailed route
+--------------
+
+The detailed route (``make final-top`` on 12 threads, from the guides)
+ended clean in its twelfth pass, after 1 h 24 min (cpu 13 h 58 min, peak
+28.2 GB), with no antenna violation::
+
+  pass     0      1      2     3    4    5    6    7   8   9  10  11
+  DRC  24,465  4,278  3,566  281   57   38   19   11   5   5   5   0
+
+The first build took 1 h 46 min on 8 threads for the same schedule. The
+final stage's own extraction, read with each corner's own SPEF, gives::
+
+  6_final SS setup WNS -116.0 ps hold WNS -66.7 ps
+  6_final FF setup WNS 163.5 ps hold WNS -51.8 ps
+  6_final setup TNS -2560.5 ps hold TNS -3143.5 ps
+
+against -304.0 ps and -132.5 ps at FF in the build of commit 9b5340f. The
+flow's report gives a design area of 52,809 um2 at 69% of the top region.
+The netlist has no copied clock mux, and the final stage read its SPEF
+without a lost node.
+
+.. image:: hzm_top_final.png
+
+Hold repair in the global route stage
+-------------------------------------
+
+The pin-access stop was reproduced outside the flow on the tree stage's
+database of this build, each case from its own global route on 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change inside the incremental route
+     - Result
+   * - flavor swap and a 54-site move of ``u_axi_wr/_08229_``
+     - routed
+   * - one cell renamed and moved
+     - routed
+   * - 1,997 cells and their nets renamed first, then the delay cells
+     - DRT-9419 on ``u_axi_wr/_08229_``
+   * - 1,000 new delay cells with new names, no rename
+     - routed
+
+The rename of the tree stage's cells, not the new cells, breaks the
+router's tables. The mending at the global route therefore needs names of
+its own rather than renamed older cells, which changes the shared mending
+script and so waits for the partition's next rebuild.
