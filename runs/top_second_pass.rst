@@ -97,8 +97,8 @@ ended clean in its twelfth pass, after 1 h 24 min (cpu 13 h 58 min, peak
   pass     0      1      2     3    4    5    6    7   8   9  10  11
   DRC  24,465  4,278  3,566  281   57   38   19   11   5   5   5   0
 
-The first build took 1 h 46 min on 8 threads for the same schedule. The
-final stage's own extraction, read with each corner's own SPEF, gives::
+The first build ended clean in its seventh pass after 1 h 46 min on 8 threads. The
+final stage's own extraction gives::
 
   6_final SS setup WNS -116.0 ps hold WNS -66.7 ps
   6_final FF setup WNS 163.5 ps hold WNS -51.8 ps

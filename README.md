@@ -15,23 +15,21 @@ SS, 0.63 V and 100 C.
 **Status: not signed off.** The partition (`hzm_bank`) has been taken through
 its clock tree, routing, fill and GDS with the flow of commit 134ec3b, which
 added a denser power grid over its memories and moved stray clock leaf
-buffers (`runs/bank_reroute.rst`). Its whole sign-off run passes the IR drop
-and fails on setup (-69.0 ps), hold (-16.0 ps at FF), slew and clock-pin
-slew. The top (`hzm_top`) has had its first layout and sign-off run, from
-the build of commit 9b5340f (`runs/top_first_pass.rst`). Its global route
-ends without overflow and its detailed route ends clean, but the repair on
-the global route's wires does not end in a run, so that layout carries none,
-and it misses setup by 315 ps and hold by 135 ps at sign-off. Its DRC,
-antenna, LVS, grid, placement and routing checks pass. That build
-also puts a hold delay cell between 267 partition outputs and their clamps,
-and its netlist does not read in the checks that need it, because the scan
-enable's region buffers share their names with their nets. The flow of
-commit e036e4d fixes those three faults and keeps the scan clock muxes
-whole in the tree stage. Its build reads setup -2.3 ps and hold -8.5 ps at
-FF after the tree, and on the global route's wires, with no overflow,
--99.8 ps and -45.6 ps before repair and +5.4 ps after the top's bounded
-setup repair (`runs/top_second_pass.rst`). The bench and mutant figures
-come from the sign-off command's runs on the same RTL.
+buffers (`runs/bank_reroute.rst`). Its whole sign-off run gives SIGNOFF OPEN:
+every check passes but setup (-69.0 ps), hold (-16.0 ps at FF), slew and
+clock-pin slew, which stand on the pending list. The top (`hzm_top`) has had
+two full passes. The second, the build of commit e036e4d
+(`runs/top_second_pass.rst`), keeps every partition output straight into its
+clamp, clocks the registers beside the clamps from their own trunk, keeps
+the scan clock muxes whole and names the scan enable's region nets apart
+from their buffers, so its netlist reads. Its global route ends without
+overflow and its detailed route ends clean with no antenna violation. The
+repair on the global route's wires does not yet end in a run, so the
+detailed route takes the guides written before it, and the final extraction
+misses setup by 116.0 ps at SS and hold by 66.7 ps at SS and 51.8 ps at FF.
+The first pass (build of commit 9b5340f, `runs/top_first_pass.rst`) missed
+them by 304.0 ps and 132.5 ps. The bench and mutant figures come from the
+sign-off command's runs on the same RTL.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. Its reason is the power-intent check on the
@@ -92,18 +90,11 @@ These are the open items at this commit, each with its record:
   access (DRT-9419). The detailed route therefore takes the guides written
   before repair (`make guides-top`, out of the chain), and the layout
   carries no repair on the routed wires (`runs/top_second_pass.rst`).
-* The build of commit 9b5340f, which has the top's first layout and sign-off
-  run, has three faults that the flow on this commit fixes, and it has not
-  been rebuilt since:
-  hold repair put a delay cell between 267 of the 340 partition outputs and
-  their clamps once the dont_touch marks were gone (the marks are back, and
-  the top's setup repair skips the pin swaps that stopped on them); the
-  registers beside the clamps hung on tree leaves 270 ps late (they now
-  have their own trunk from the partition gates' clock); and the scan
-  enable's region buffers share their names with their nets, so the final
-  netlist reads in no check and 31 nets lose their parasitics (renamed).
-  A trial of the new flow reads setup +3.4 ps and hold +4.1 ps (-21.1 ps at
-  FF) after the tree and -119.7 ps on the global route's wires.
+* The second pass's layout (build of commit e036e4d) carries the repair
+  after the tree but none on the routed wires. Its final extraction reads
+  setup -116.0 ps at SS and hold -66.7 ps at SS and -51.8 ps at FF
+  (`runs/top_second_pass.rst`); its sign-off run and the project's checks
+  on its final netlists are recorded there.
 * In the build of commit 9b5340f, the partitions' clock pins of `u_bank0`
   and `u_bank3` run 144.2 ps and 124.8 ps behind the top's mean (limit
   50 ps, `check/targets.sh`), the port registers' skew reaches 103.1 ps
