@@ -135,3 +135,35 @@ The rename of the tree stage's cells, not the new cells, breaks the
 router's tables. The mending at the global route therefore needs names of
 its own rather than renamed older cells, which changes the shared mending
 script and so waits for the partition's next rebuild.
+
+The project's checks on the final netlists
+------------------------------------------
+
+Each ran on the final netlists and SPEF of this build and of the routed
+partition, beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check/scan_shift.sh``
+     - PASS: 28 chains (24 through the top, 4 in the partition), 32,389 scan
+       flops on the top's chains and none on no chain, lengths 1,331 to
+       1,415 (spread 5.9%)
+   * - ``check/power_sim.sh``
+     - PASS: two four-state runs on the gates, 5,864 results checked, no
+       unknown crossing a clamp, 982 write-backs ahead of the supply
+       requests, and a ``pm_rst_n`` alone in mid-traffic (412 s)
+   * - ``check/reset_sim.sh``
+     - PASS at both levels: no control output unknown after reset
+   * - ``check/flat_timing.sh``
+     - FAIL in all six runs. ``func`` SS setup -116.0 ps (TNS -13.3 ns),
+       hold -66.7 ps; ``func`` FF hold -52.4 ps; ``bank_off`` SS setup
+       -84.1 ps; ``shift`` hold -66.7 ps at SS and -52.4 ps at FF. Every
+       worst path across a partition boundary has positive slack (the
+       least, 6.7 ps of hold at FF into ``g_bank[1].u_port/line_data[52]``),
+       so the misses lie in the top's own paths (1,245 s)
+   * - channel track use (``make groute-top``)
+     - 20.0% to 52.5% of the channels' M2, M4 and M6 tracks at the global
+       route that the detailed route followed, no congestion marker
