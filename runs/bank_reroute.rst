@@ -139,3 +139,24 @@ project's build folder, where ``make`` reran the partition's repair stage
 with this commit's script and found its database unchanged.
 
 .. image:: hzm_bank_reroute.png
+
+Timing ECO trial
+----------------
+
+The ECO stage (``flow/scripts/route_eco.tcl``) ran outside make on a copy
+of this build's routed database, on 6 threads. Threshold-flavor swaps on
+the setup paths, 348 cells, took setup from -69.0 to -4.0 ps at SS with no
+new wire. The delay-cell mending then left every hold miss, since each
+tag-memory input had under 165 ps of setup slack, the allowance of one
+HB4xp67 at SS::
+
+  5_3_swapped SS setup WNS -4.0 ps hold WNS 6.3 ps
+  5_3_swapped FF setup WNS 242.6 ps hold WNS -19.0 ps
+  eco: 348 flavor swaps, 6 cells added, 10 nets to reroute
+
+Its route of those 10 nets ended its first pass after 55 min with 754
+violations, 687 of them Metal Spacing on M1 and M2, and kept 688 after two
+more passes, so the run was stopped. Where those violations lie was not
+found. A smaller delay cell for the hold misses of under 25 ps at FF would
+fit: HB2xp67_R gives about 22 ps at FF for 46 ps at SS on a small load,
+against 38 and 78 ps for HB4xp67_R (the kit's Liberty tables).

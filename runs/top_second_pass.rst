@@ -136,6 +136,81 @@ router's tables. The mending at the global route therefore needs names of
 its own rather than renamed older cells, which changes the shared mending
 script and so waits for the partition's next rebuild.
 
+Sign-off of the build of commit e036e4d
+---------------------------------------
+
+``signoff run signoff/hzm_top.toml`` ran whole on 8 threads on this build's
+layout (66 min), beside the project's checks below. Its lines::
+
+  PASS  lock, size, design, placement, grid, bench (17 of 17), corners, coverage, macros,
+        routing, lvs, exceptions, constrained, sdc, mutants (2 of 2), drc (173 windows)
+  FAIL  structure, equiv, crossings, parasitics, power, gatesim
+        each passes, and fails only on its pending row from the first pass, since removed
+  OPEN  rtl          3 of 6 items passed
+  OPEN  ir           1 of 3 items passed: VDD 3.265%, VSS 2.936% (at most 2%)
+  OPEN  slack        43 of 54 items passed
+  OPEN  clocks       18 of 21 items passed: clock-pin slew 114.4 ps at TT on 37 pins (at most 60)
+  OPEN  electrical   10 of 19 items passed: slew over 320 ps on 699 pins at SS
+  OPEN  levels, record    the partition has no passing whole run
+  figures: power_mw=248.7 setup_slack_ns=-0.11598 hold_slack_ns=-0.066693 synth_cells=42574
+
+The verdict is SIGNOFF FAIL, on the six stale pending rows alone. The
+netlist now reads in every check that needs it. Port skew, which failed in
+the first pass by 103.1 ps, passes in every mode and corner, and so do the
+parasitics (no lost net), power (248.7 mW with the four partitions at
+52.93 mW each), gate-level simulation of the bench on the final netlist,
+the crossings and the structure. The timing items that fail are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Worst path
+   * - ``func`` SS
+     - -0.116 (212 endpoints)
+     - -0.067 (16)
+     - ``g_bank[3].u_port/clamp_control`` to ``channel_valid``;
+       ``u_axi_wr/staged_bank[9][0]`` to an ``assembly`` scan input
+   * - ``func`` TT
+     - met
+     - -0.056 (64)
+     - as at SS
+   * - ``func`` FF
+     - met
+     - -0.052 (434)
+     - as at SS
+   * - ``bank_off`` SS
+     - -0.084 (209)
+     - -0.067 (16)
+     - ``g_bank[3].u_port/line_kind[1]`` to ``u_flush/remaining[3][3]``
+   * - ``bank_off`` TT, FF
+     - met
+     - -0.056, -0.052
+     - as in ``func``
+   * - ``shift`` SS, TT, FF
+     - met
+     - -0.067, -0.056, -0.052
+     - as in ``func``
+
+The worst slew, 812 ps at SS, is on the clamp enables of ``g_bank[3]``,
+which a BUFx2 from placement drives across the channel; the slew repair on
+the routed wires that would buffer them is in the global route stage whose
+repair did not end. The IR drop peaks at a clock leaf beside the west
+staging memory (x = 410 um). The rtl check finds the final netlist unequal
+to the RTL on 381 of 448 outputs and 4,160 of 11,006 registers' next
+states, with 2,961 registers unmatched, most of them in the AXI units
+around the staging memories (``u_axi_wr.assembly``, ``pending_line``,
+``u_axi_rd.fill_line``), while equiv proves the final netlist equal to the
+synthesized one and the bench passes on the final netlist. Its cause was
+not found in this pass.
+
+The partition's whole sign-off run was repeated on its unchanged build
+(``signoff run signoff/hzm_bank.toml``, 6 threads, 17 min) and gives
+SIGNOFF OPEN: 24 checks pass, and slack (setup -69.0 ps, hold -16.0 ps at
+FF), clocks, electrical and record stand on the pending list.
+
 The project's checks on the final netlists
 ------------------------------------------
 
@@ -167,3 +242,22 @@ partition, beside the sign-off run:
    * - channel track use (``make groute-top``)
      - 20.0% to 52.5% of the channels' M2, M4 and M6 tracks at the global
        route that the detailed route followed, no congestion marker
+   * - ``check/targets.sh``
+     - FAIL on ``clock_alignment`` (``u_bank0`` +48.1 ps, ``u_bank1``
+       -73.6 ps, ``u_bank2`` +102.5 ps, ``u_bank3`` +228.3 ps against
+       50 ps) and ``ir_scaled`` (3.705% at the named workload against 2.0%).
+       Passed: utilization 50.3%, channel width 9.99 um, SLVT 18.9% of
+       51,791 cells, upf (0 problems, every partition output straight into
+       its clamp) and clock tree
+
+What is still open
+------------------
+
+* The repair on the global route's wires, so that the routed layout gets
+  its slew, setup and hold repair (the delay cells need names of their own).
+* The clock alignment of the four partition clock pins, which spread over
+  302 ps, and the clock-pin slew.
+* The top's IR drop beside the west staging memory.
+* The rtl check's mismatch in the AXI units.
+* The partition's own setup, hold and slew misses.
+

@@ -43,22 +43,22 @@ review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -69.0 ps in `func` (130 endpoints); top, routed without repair, sign-off: -315.3 ps in `func` (2,091 endpoints), -253.7 ps in `bank_off`, met in `shift` (build of 9b5340f) | `runs/bank_reroute.rst`, `runs/top_first_pass.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: -16.0 ps at FF (31 endpoints); top, sign-off: -98.4 ps at SS and -135.1 ps at FF in `func` (build of 9b5340f) | same |
-| Flat timing across the hierarchy | passes | FAIL in all six runs of the build of 9b5340f: `func` SS setup -315.3 ps, hold -112.0 ps; FF hold -141.4 ps | `check/flat_timing.sh`, `runs/top_first_pass.rst` |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition, routed, sign-off: -69.0 ps in `func` (130 endpoints); top, routed without repair on the routed wires, sign-off: -116.0 ps in `func` (212 endpoints), -84.1 ps in `bank_off`, met in `shift` (build of e036e4d) | `runs/bank_reroute.rst`, `runs/top_second_pass.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition, sign-off: -16.0 ps at FF (31 endpoints); top, sign-off: -66.7 ps at SS and -52.4 ps at FF in every mode (build of e036e4d) | same |
+| Flat timing across the hierarchy | passes | FAIL in all six runs of the build of e036e4d: `func` SS setup -116.0 ps, hold -66.7 ps; FF hold -52.4 ps; every path across a partition boundary has positive slack | `check/flat_timing.sh`, `runs/top_second_pass.rst` |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.3% top region | `check/targets.sh`, `runs/top_route.rst` |
-| SLVT share | at most 35% of cells | 18.0% partition (routed), 18.3% top (routed, 9b5340f) | `check/targets.sh` |
+| SLVT share | at most 35% of cells | 18.0% partition (routed), 18.9% top (routed, e036e4d) | `check/targets.sh` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
-| Channel track use | under about 60% | not measured in this flow; 58% to 68% in the earlier flow; the top's global route of commit ca907d0 overflowed 194 times, in the middle of the top region, not in the channels | `runs/top_groute.rst`, `runs/top_first_pass.rst` |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.341% at the named workload (0.311% VDD, 0.330% VSS signed off); top not routed | `runs/bank_reroute.rst`, `runs/bank_ir.rst` |
+| Channel track use | under about 60% | 20.0% to 52.5% of M2, M4 and M6 at the top's global route (build of e036e4d), no congestion marker | `make groute-top`, `runs/top_second_pass.rst` |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.341% at the named workload (0.311% VDD, 0.330% VSS signed off); top 3.705% at the named workload (3.265% VDD, 2.936% VSS signed off, build of e036e4d) | `runs/bank_reroute.rst`, `runs/top_second_pass.rst` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
 | Peak workload rate | about 3.6 (derived) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
-| Power-sequence simulation on the final netlist | passes | passes on the placed netlists of both levels (5,831 results); not yet on the top's final netlist | `check/power_sim.sh` |
-| Scan shift through every chain | passes | partition's 4 chains of 1,331 flops on its final netlist; the top's final netlist of 9b5340f does not compile (name clash) | `check/scan_shift.sh` |
+| Power-sequence simulation on the final netlist | passes | passes on the final netlists of both levels (5,864 results, build of e036e4d) | `check/power_sim.sh` |
+| Scan shift through every chain | passes | 28 chains (24 through the top, 4 in the partition) on the final netlists (build of e036e4d) | `check/scan_shift.sh` |
 | No control output unknown after reset | passes | both levels pass (`check/reset_sim.sh`) | `check/reset_sim.sh` |
-| Cells | about 24,000 partition, 15,000 top | 29,810 partition (routed, 4,462.3 um2), 54,090 top (routed, 9b5340f) | `runs/runs.rst`, `check/targets.sh` |
+| Cells | about 24,000 partition, 15,000 top | 29,810 partition (routed, 4,462.3 um2), 51,791 top (routed, e036e4d) | `runs/runs.rst`, `check/targets.sh` |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100% in its sign-off run; top 27/30 and 18/20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top passes | `signoff --only coverage` |
 
@@ -75,45 +75,52 @@ These are the open items at this commit, each with its record:
   extraction and the sign-off agree on these figures (`runs/bank_reroute.rst`,
   `signoff/pending`).
 * The timing ECO stage after detailed routing (`make eco-bank`,
-  `make eco-top`) has not yet ended clean. Its first version broke the
-  routing, because `extract_parasitics` rewrites every routed wire in the
-  open database. It now extracts in a second session, but its first routing
-  pass on the partition still takes about an hour (`runs/bank_reroute.rst`).
-  The final views take the detailed route.
+  `make eco-top`) has not yet ended clean. It extracts in a second
+  session, since `extract_parasitics` rewrites every routed wire in the open
+  database. On the partition its flavor swaps alone took setup from -69.0 to
+  -4.0 ps, but its route ended its first pass after 55 min with 754
+  violations (Metal Spacing on M1 and M2) and kept 688 two passes later, so
+  it was stopped (`runs/bank_reroute.rst`). The final views take the
+  detailed route.
 * The partition's detailed route takes 2 h 7 min on 8 threads with the old
   grid and 2 h 44 min with the new one, most of it in the first passes.
 * The top's repair on the global route's wires does not yet end in a run.
-  The top now has its own global route script, whose setup repair of the
-  worst fifth of the endpoints ends (+5.4 ps at SS), but hold repair there
-  runs on without gain and its buffer cap never ends it, and the
-  incremental route after the delay cells stopped in the router's pin
-  access (DRT-9419). The detailed route therefore takes the guides written
-  before repair (`make guides-top`, out of the chain), and the layout
-  carries no repair on the routed wires (`runs/top_second_pass.rst`).
-* The second pass's layout (build of commit e036e4d) carries the repair
-  after the tree but none on the routed wires. Its final extraction reads
-  setup -116.0 ps at SS and hold -66.7 ps at SS and -51.8 ps at FF
-  (`runs/top_second_pass.rst`); its sign-off run and the project's checks
-  on its final netlists are recorded there.
-* In the build of commit 9b5340f, the partitions' clock pins of `u_bank0`
-  and `u_bank3` run 144.2 ps and 124.8 ps behind the top's mean (limit
-  50 ps, `check/targets.sh`), the port registers' skew reaches 103.1 ps
-  against 50 ps on 427 of 1,561 of them, and clock-pin slew reaches 99.7 ps
-  at TT against 60 ps on 7 pins (sign-off's clocks check).
+  The top has its own global route script, whose setup repair of the
+  worst fifth of the endpoints ends (+5.4 ps at SS). Hold repair there
+  runs on without gain and no buffer cap ends it, and the delay cells that
+  replace it stopped the incremental route in pin access (DRT-9419), since
+  the tree stage's cells had been renamed to free their names. The
+  detailed route therefore takes the guides written before repair
+  (`make guides-top`, out of the chain), and the layout of the build of
+  commit e036e4d carries no repair on the routed wires. Its sign-off run
+  misses setup by 116.0 ps at SS, hold by 66.7 ps at SS and 52.4 ps at FF,
+  and slew (812 ps on the clamp enables of `g_bank[3]`, 699 pins over
+  320 ps) (`runs/top_second_pass.rst`).
+* In that build the partitions' clock pins spread over 302 ps, from
+  `u_bank1` at -73.6 ps to `u_bank3` at +228.3 ps against the top's mean
+  (limit 50 ps, `check/targets.sh`), and clock-pin slew reaches 114.4 ps at
+  TT against 60 ps on 37 pins. Port skew passes.
+* The top's static IR drop at sign-off is 3.265% on VDD and 2.936% on VSS
+  against 2%, 3.705% at the named workload, worst beside the west staging
+  memory.
+* The sign-off rtl check finds the top's final netlist unequal to the RTL
+  (381 of 448 outputs, 4,160 of 11,006 registers), with 2,961 registers
+  unmatched, most of them in the AXI units around the staging memories.
+  equiv proves the final netlist equal to the synthesized one, and the
+  bench and the power-sequence simulation pass on the final netlist. The
+  cause is not yet found.
 * The top's hold repair after the tree stalls, inserting buffers without
   lowering the TNS, so it is capped at 4% of the cells and delay cells mend
   the rest. The placer's result moved by over 500 ps between runs with small
   changes to fixed cells (`runs/top_route.rst`).
-* The channels next to the top region are not measured again since the top's
-  logic was kept out of them (design-review R7).
 * The top synthesizes to 42,566 cells, about three times the plan's 15,000,
   so the die is 951.48 x 80.46 um (11.8:1) instead of about 9:1.
 * The peak workload accepts 3.364 tests per cycle against the derived 3.56.
   The partition's three-cycle starvation guard for write-back and fill beats
   costs the difference (`runs/workload_rate.rst`).
-* Flat timing fails in all six runs on the build of commit 9b5340f. The
-  scan shift and power-sequence simulations and the scaled IR figure of the
-  top wait for a final netlist that reads (`signoff/pending`).
+* Flat timing fails in all six runs on the build of commit e036e4d, on the
+  top's own paths; every path across a partition boundary has positive
+  slack (`runs/top_second_pass.rst`).
 * Two surviving mutants touch the pseudo-LRU order and one the write-back
   starvation guard. The specification fixes neither, so no port-level test
   can catch them. A clamp control register stuck at 1 also survives the
