@@ -261,3 +261,19 @@ What is still open
 * The rtl check's mismatch in the AXI units.
 * The partition's own setup, hold and slew misses.
 
+
+The global route stage after this build
+---------------------------------------
+
+After this build the top's global route stage was changed to repair setup
+and leave hold, without the delay cells and the rename. Run on this build's
+tree-stage database outside make (8 threads, 29 min), it ended and wrote its
+database::
+
+  5_1_global_route SS setup WNS 5.4 ps hold WNS -45.6 ps
+  5_1_global_route FF setup WNS 182.9 ps hold WNS -44.7 ps
+  5_1_global_route setup TNS 0.0 ps hold TNS -5394.1 ps
+
+``make final-top`` on this commit therefore routes from that stage, with
+the setup repair on the routed wires and the hold misses left for the ECO
+stage. It has not yet been taken through the detailed route.

@@ -2,11 +2,10 @@
 
 # The partition's stage repairs every setup miss on the global route's wires. At the top each of its moves reroutes
 # channel wires of up to 600 um, and its first pass over 2,448 endpoints had not ended after half an hour. The top
-# repairs the worst fifth of its violating endpoints, in at most 20 passes, and delay cells mend hold. The stage is
-# the partition's until the repair. It becomes one script again when the partition is next rebuilt, since any change
+# repairs the worst fifth of its violating endpoints, in at most 20 passes, and leaves hold. The stage is the
+# partition's until the repair. It becomes one script again when the partition is next rebuilt, since any change
 # to the partition's script reruns the partition's routes.
 source $::env(FLOW_DIR)/scripts/routed.tcl
-source $::env(FLOW_DIR)/scripts/mend_hold.tcl
 load_routed_stage 4_cts
 
 # Route signals on M2 up to M7, and keep M8 and M9 for power
@@ -24,28 +23,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_design.rpt
 
-# Repair the worst setup misses on the routed wires, and mend hold with delay cells
-# A pin swap on a clamp would move its kept input wire (ODB-0373), so setup repair skips pin swaps. Hold repair on
-# the build of commit 6739d76 took the hold TNS from -5.39 ns to -73.4 ps in about 550 iterations and then went on
-# for 500 more without lowering it or reaching its buffer cap, since it took each new buffer out again. Its end
-# can't be bounded, so the top's hold misses on the routed wires go to the delay cells alone. They go in once the
-# incremental route is open, so that it routes their new nets. Their wires are short, and are not re-estimated
-# between rounds.
+# Repair the worst setup misses on the routed wires
+# A pin swap on a clamp would move its kept input wire (ODB-0373), so setup repair skips pin swaps. Hold is not
+# repaired here. Hold repair took the hold TNS from -5.39 ns to -73.4 ps in about 550 iterations and then went on
+# for 500 more without lowering it or reaching its buffer cap, since it took each new buffer out again. The delay
+# cells that replaced it could not take their own names while the tree stage's cells held them, and renaming those
+# stopped the incremental route in pin access (DRT-9419), so the misses wait for the ECO stage.
 estimate_parasitics -global_routing
 report_corner_slack 5_1_design
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 20 -skip_pin_swap -verbose
-report_corner_slack 5_1_setup
-
-# Rename the tree stage's delay cells
-# mend_hold numbers its cells and their nets from 1 in each stage, so the second stage's names would clash.
-foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-  if {[string match mend_hold_* [$object getName]]} {
-    $object rename [regsub {^mend_hold_} [$object getName] mend_tree_]
-  }
-}
 global_route -start_incremental
-mend_hold {}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
 

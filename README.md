@@ -92,7 +92,10 @@ These are the open items at this commit, each with its record:
   the tree stage's cells had been renamed to free their names. The
   detailed route therefore takes the guides written before repair
   (`make guides-top`, out of the chain), and the layout of the build of
-  commit e036e4d carries no repair on the routed wires. Its sign-off run
+  commit e036e4d carries no repair on the routed wires. The stage on this
+  commit repairs setup (+5.4 ps at SS) and leaves hold (-44.7 ps at FF on
+  the global route's wires) for the ECO stage; it ends, but has not yet
+  been taken through the detailed route. Its sign-off run
   misses setup by 116.0 ps at SS, hold by 66.7 ps at SS and 52.4 ps at FF,
   and slew (812 ps on the clamp enables of `g_bank[3]`, 699 pins over
   320 ps) (`runs/top_second_pass.rst`).
