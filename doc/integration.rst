@@ -1,171 +1,471 @@
 Integration
 ===========
 
-You place one ``hzm_top`` beside each raster engine, eight in all. The block
-is 815.94 x 91.26 um as last placed (``runs/closure_first_pass.rst``), with the raster
-engine to the north and an L2 crossbar stop to the south. Request and result
-pins are mid-north on either side of the clock, AXI pins mid-south,
-and the power-management and scan pins on the west edge. Every functional
-port is registered next to its pin. The port list, packet layouts and
-ordering rules are on the Interface page.
+``hzm_top`` is one hardened block, placed beside each raster engine, eight
+times on the chip. It holds four copies of the partition ``hzm_bank`` on the
+switched supply VDD_HZ, and the top region, the channels and the clamps on the
+always-on VDD. The raster engine lies to the north and an L2 crossbar stop to
+the south. Every functional port is registered next to its pin. The port list,
+packet layouts and ordering rules are on the Interface page. This page gives
+what you need to place, power, clock, time and test the block.
 
-Supplies
---------
+The block is not signed off yet. Figures of the top on this page come from
+the global route stage of the build of commit 37164ee, whose outline, pins and
+bumps were fixed at its floorplan. Its timing figures rest on the abstract of
+the partition and on the typical-only SRAM views of the kit, so they are
+estimates. Figures of the partition come from its sign-off run on the build of
+commit 00767f4 with the timing ECO of commit c040bec.
 
-======  ==========================================  =======================
+Outline
+-------
+
+The die is 815.94 x 91.26 um (74,463 um\ :sup:`2`, 8.94:1). The partitions and
+the top region stand in one row, with a channel of 9.99 um (37 rows) along the
+north and the south of every partition. The gaps between ``u_bank0`` and
+``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are 8.10 um and 7.96 um
+wide. ``u_bank2`` and ``u_bank3`` are mirrored, so the end of every
+partition that holds most of its pins faces the top region. The clock pin of
+each partition stands at the middle of its north edge in either orientation.
+
+.. table:: Placement in the floorplan stage of the build of commit 37164ee
+
+   ==========================  ===========  ================  ===============
+   Block                       Orientation  x (um)            y (um)
+   ==========================  ===========  ================  ===============
+   ``u_bank0``                 R0           0.00 to 145.26    9.99 to 81.27
+   ``u_bank1``                 R0           153.36 to 298.62  9.99 to 81.27
+   top region                               298.62 to 517.36  0.00 to 91.26
+   ``u_bank2``                 MY           517.36 to 662.62  9.99 to 81.27
+   ``u_bank3``                 MY           670.57 to 815.83  9.99 to 81.27
+   fill staging SRAM           MY           324.70 to 357.95  0.29 to 47.09
+   write-back staging SRAM     R0           457.97 to 491.22  0.29 to 47.09
+   ==========================  ===========  ================  ===============
+
+Signals route on M1 to M7 in the top and on M1 to M6 in the partitions. M8
+and M9 carry only the supply grid. The LEF covers M1 to M9 as an obstruction
+over the whole die, so the chip routes nothing across the block.
+
+Pins
+----
+
+Every signal pin is fixed by the floorplan. The request and result pins sit
+mid-north on either side of the clock, the AXI pins mid-south, and the
+power-management and test pins on the west edge at the end of the north
+channel. The east edge has no pins.
+
+.. table:: Pin sides in the global route stage of the build of commit 37164ee
+
+   =====  ==========================================  ====  ====================  ======
+   Edge   Ports                                       Pins  Span (um)             Layer
+   =====  ==========================================  ====  ====================  ======
+   north  ``req_*``, ``res_*``, ``clk``, ``rst_n``    278   x = 398.13 to 426.79  M3, M5
+   south  ``axi_ar*``, ``axi_r*``                     336   x = 359.11 to 407.39  M3, M5
+   south  ``axi_aw*``, ``axi_w*``, ``axi_b*``         370   x = 408.50 to 437.16  M3, M5
+   west   ``pm_*``, ``scan_*``, ``test_mode``         57    y = 81.80 to 90.44    M4
+   =====  ==========================================  ====  ====================  ======
+
+``clk`` stands at x = 407.92 um and ``rst_n`` at x = 408.97 um. The tables
+under `Pin order`_ list every pin with its layer, position and width, and the
+pin-order files of the hand-off views hold the same data.
+
+Supplies and bumps
+------------------
+
+======  ==========================================  ================================
 Supply  Feeds                                       Bumps
-======  ==========================================  =======================
-VDD     top logic, channels, clamps, staging SRAMs  over the top region
-VDD_HZ  the four bank partitions, switched by the   over the banks
-        board regulator
-VSS     all logic and SRAMs                         throughout, alternating
-                                                    with the supplies
-======  ==========================================  =======================
+======  ==========================================  ================================
+VDD     top logic, channels, clamps, staging SRAMs  7, over the top region
+VDD_HZ  the four partitions, switched by the board  10, two or three over each
+        regulator                                   partition
+VSS     all logic and SRAMs                         13, between the supply bumps
+======  ==========================================  ================================
 
-Bumps are on a 50 um pitch, and the Floorplan page gives their positions and
-counts. M8 and M9 carry only the block's supply grid, and VDD reaches the
-channel logic over M8 straps that cross the banks.
+Bumps are on a 50 um grid of 15 columns and two rows, with 16 um pads. The
+layout of the block holds no bump or pad shapes. Each bump lands on the M9
+straps of its net, and the sign-off IR analysis feeds each of those straps
+at up to five points under the pad. In the LEF each supply pin is the ends of
+its straps at the die's west and east edges, on M1, M2, M6 and M8 for VDD and
+VSS and on M8 alone for VDD_HZ.
 
-The regulator of VDD_HZ follows ``pm_pwr_req`` with ``pm_pwr_ack``. It must
-raise ``pm_pwr_ack`` only once VDD_HZ is within its operating range, and
-lower it only once VDD_HZ is switched off. The unit waits for each edge as
-long as it takes and never counts cycles, so any regulator delay is
-acceptable, and soft start is left to the regulator. ``pm_pwr_ack`` is
-synchronized inside the block and can change at any time.
+.. table:: Bump map of the top's grid stage in the build of commit 37164ee
 
-After ``pm_pwr_req`` falls, VDD_HZ must stay within its operating range for at
-least 10 ns. A power-management reset drops ``pm_pwr_req`` at once, while the
-clamps close at an edge of ``clk`` up to five cycles after ``pm_rst_n``
-falls.
+   ========  ============  ======================  ======================
+   x (um)    Over          North row, y = 70.63    South row, y = 20.63
+   ========  ============  ======================  ======================
+   57.99     ``u_bank0``   VDD_HZ                  VSS
+   107.99    ``u_bank0``   VSS                     VDD_HZ
+   157.99    ``u_bank1``   VDD_HZ                  VSS
+   207.99    ``u_bank1``   VSS                     VDD_HZ
+   257.99    ``u_bank1``   VDD_HZ                  VSS
+   307.99    top region    VDD                     VDD
+   357.99    top region    VDD                     VSS
+   407.99    top region    VSS                     VDD
+   457.99    top region    VDD                     VSS
+   507.99    top region    VDD                     VDD
+   557.99    ``u_bank2``   VDD_HZ                  VSS
+   607.99    ``u_bank2``   VSS                     VDD_HZ
+   657.99    ``u_bank2``   VDD_HZ                  VSS
+   707.99    ``u_bank3``   VSS                     VDD_HZ
+   757.99    ``u_bank3``   VDD_HZ                  VSS
+   ========  ============  ======================  ======================
+
+Each partition draws 52.1 mW from VDD_HZ at TT under the peak workload, as its
+sign-off run measured. Of that, 43.4 mW is the SRAM power that
+the specification fixes for the IR analysis, so the figure is an estimate. The
+static drop limit of 3% at 1.25 times the peak workload's power is shared as
+2.0% for the top and 0.4% inside a partition. The sign-off run of the
+partition drops 0.308% on its VDD pin, which is VDD_HZ in the block. The drop
+of the top on this outline has not been signed off yet.
 
 Clocks
 ------
 
-============  ===============================  ================================
-Clock         Frequency                        Source
-============  ===============================  ================================
-``clk``       1.0 GHz                          core clock shared with the
-                                               raster engine and the L2 stop
-``pm_clk``    50 MHz, asynchronous to ``clk``  chip power controller
-``scan_clk``  100 MHz                          test controller, used only while
-                                               ``test_mode`` is 1
-============  ===============================  ================================
+============  ======================  ======================================
+Clock         Frequency               Source
+============  ======================  ======================================
+``clk``       1.0 GHz                 core clock shared with the raster
+                                      engine and the L2 stop
+``pm_clk``    50 MHz, asynchronous    chip power controller
+              to ``clk``
+``scan_clk``  100 MHz                 test controller, selected for every
+                                      register while ``test_mode`` is 1
+============  ======================  ======================================
 
-The request, result and AXI ports are synchronous to ``clk``. The neighbours
-must drive and capture them on the same clock, with 0.4 ns outside the block
-on the request and result ports and 0.55 ns on AXI.
+The constraints give every clock 30 ps of setup and 8 ps of hold uncertainty,
+and derate cells and wires by 5% early and late (10% on the SRAMs). ``clk``
+enters beside the core clock mux. A trunk of buffers along the north channel
+feeds a clock gate over the clock pin of each partition. The top region's tree
+starts behind a chain of buffers that brings its registers to the partitions'
+flops.
+
+.. table:: Clock arrival after the pin, estimates from the global route stage
+   of the build of commit 37164ee
+
+   ================================================  ===================  ===================
+   Figure                                            SS (ps)              FF (ps)
+   ================================================  ===================  ===================
+   ``clk``, mean over the top's 11,036 registers     633.3                368.2
+   ``clk``, registers at the request and result      605.3 to 661.6       349.9 to 385.7
+   ports
+   ``clk``, registers at the AXI ports               633.8 to 683.9       370.5 to 399.5
+   ``clk`` at the four partition clock pins          402.3 to 421.6       231.5 to 240.8
+   ``pm_clk``, the sequencer's 23 registers          612.3 to 730.8,      362.8 to 438.3,
+                                                     mean 625.3           mean 372.4
+   ``scan_clk`` in shift, every register             648.8 to 1,091.4     not run
+   ================================================  ===================  ===================
+
+A partition clocks its flops 286.6 ps after its clock pin at SS on average
+(205.7 ps at TT and 160.3 ps at FF), and its port registers lie within
+33.6 ps of that mean, by its sign-off run. Its Liberty views carry the spread
+as clock tree paths of 199.9 to 288.2 ps at SS.
+
+The port budgets count from the mean arrival of the clock at the registers,
+not from the ``clk`` pin. The SDC takes the register nearest that mean as the
+reference of every port delay. At SS that register is clocked about 633 ps
+after the pin, and the port registers lie between 28 ps before and 51 ps after
+it. Your clock tree must therefore bring ``clk`` to the pin of the block about
+633 ps at SS (368 ps at FF) ahead of the neighbours' port registers, or the
+difference comes out of the budget outside.
+
+Port budgets
+------------
+
+The budgets below are the outside share of each path, as
+``flow/sdc/hzm_top.sdc`` and its mode files set them and
+``signoff/hzm_top.toml`` and ``signoff/hzm_top.limits.toml`` hold them. They
+assume a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output, and
+no transition in the block may exceed 320 ps. If the wire from a pin to your
+register is longer than that load allows, place a buffer of your own beside
+the pin.
+
+.. table:: Top ports in ``func`` and ``bank_off``
+
+   =======================================  ==========  ==================  ==============
+   Ports                                    Clock       Input (ps)          Output (ps)
+   =======================================  ==========  ==================  ==============
+   ``req_*``, ``res_*``                     ``clk``     400 max, 0 min      400 max, 0 min
+   ``axi_*``                                ``clk``     550 max, 0 min      550 max, 0 min
+   ``pm_off_req``                           ``pm_clk``  10,000 max, 0 min
+   ``pm_off_ack``, ``pm_pwr_req``           ``pm_clk``                      600 max, 0 min
+   ``scan_out``                             ``clk``                         0, hold only
+   ``rst_n``, ``pm_rst_n``, ``pm_pwr_ack``  none        1,000 inside the
+                                                        block, no hold
+   =======================================  ==========  ==================  ==============
+
+``pm_off_req`` has half the ``pm_clk`` period outside, because the chip's power
+controller may sit far off on its own branch of ``pm_clk``. ``pm_off_ack`` and
+``pm_pwr_req`` also fall straight from ``pm_rst_n`` through one gate each
+beside their pins, and that path's bound of 1 ns includes their 600 ps
+outside. The resets and ``pm_pwr_ack`` have no clock, and each is held to 1 ns
+from its pin to its synchronizer and to the port gates that it clears.
+
+In ``shift`` every data port is timed to ``scan_clk`` with 4,000 ps outside
+on each side (0 min), which leaves the chip's test access logic 4 ns of the
+10 ns shift period on either side.
+
+.. table:: Partition ports, ``func`` on ``clk`` and ``shift`` on ``scan_clk``
+
+   =======  ==============  =====================
+   Ports    Outside (ps)    Assumed at the port
+   =======  ==============  =====================
+   inputs   500 max, 0 min  BUFx2_ASAP7_75t_R
+   outputs  600 max, 0 min  5 fF
+   =======  ==============  =====================
+
+The budgets of the partition are the project's own and count from its mean
+register arrival. The top meets them inside the block, so you need them
+only to time the partition on its own.
+
+The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off tool, whose
+``at_mean_arrival`` finds the reference register after the clock tree is
+built. Your timing run needs that file, or the reference register named in
+place of it, with ``-reference_pin``.
+
+The AXI master issues only single 32-byte beats (``axi_arlen`` and
+``axi_awlen`` 0, size 5, INCR) with ``axi_wstrb`` all ones. It has no cache,
+protection, QoS, region, lock or user signals, and the interconnect supplies
+their values. A read has ID {bank, miss slot}, up to 12 are outstanding per
+bank (48 in all), and a write has ID {bank, 4'b0000}.
+
+Power states
+------------
+
+.. table:: Power states of ``upf/hzm_top.upf``
+
+   ============  ======  =======  ===================================================
+   State         VDD     VDD_HZ   Controls
+   ============  ======  =======  ===================================================
+   ``func``      ON      ON       ``test_mode`` 0, clamps open
+   ``bank_off``  ON      OFF      ``test_mode`` 0, clamps closed, bank clocks stopped
+   ``shift``     ON      ON       ``test_mode`` 1, clamps transparent,
+                                  ``pm_pwr_req`` forced to 1
+   ============  ======  =======  ===================================================
+
+ON is 0.63, 0.70 and 0.77 V at SS, TT and FF. The chip power controller asks
+for the partitions to be off by raising ``pm_off_req`` and for them to be on
+by lowering it, and you must hold ``pm_off_req`` until ``pm_off_ack`` has
+followed it. ``pm_off_req`` is registered at its pin on ``pm_clk``. Each later
+step is a request with an acknowledge that crosses a two-flop synchronizer, so
+a step takes three ``pm_clk`` edges and no step counts a delay.
+
+The table gives the port levels at each step and the time from the previous
+step, in rising edges of ``pm_clk``, as the testbench's ``+test=power`` run on
+the RTL of commit 37164ee shows them.
+
+.. table:: Power sequence at the ports
+
+   ====  =======  =======  =======  =======  ==========================================  ===============================
+   Step  off_req  pwr_req  pwr_ack  off_ack  Event                                       pm_clk edges
+   ====  =======  =======  =======  =======  ==========================================  ===============================
+   0     0        1        1        0        partitions on
+   1     1        1        1        0        drain, in which no new test goes to the     the drain starts at the second
+                                             banks and every dirty line is written back  edge that sees ``pm_off_req``
+                                             and its B response received                 high
+   2     1        0        1        0        bank clocks stopped, clamps closed, bank    9 after the sequencer sees the
+                                             reset asserted, ``pm_pwr_req`` falls        drain done
+   3     1        0        0        0        the regulator switches VDD_HZ off and       the regulator's own time
+                                             lowers ``pm_pwr_ack``
+   4     1        0        0        1        partitions off                              3 after ``pm_pwr_ack`` falls
+   5     0        1        0        1        ``pm_pwr_req`` rises                        2 after ``pm_off_req`` falls
+   6     0        1        1        1        the regulator reports VDD_HZ in range       the regulator's own time
+   7     0        1        1        0        bank clocks started under reset, reset      12 after ``pm_pwr_ack`` rises,
+                                             released, clamps opened, partitions on      3 for each of these four
+   ====  =======  =======  =======  =======  ==========================================  ===============================
+
+Step 1 lasts as long as the write-backs and their B responses take, so its
+length depends on the L2. In the testbench run the drain took 21 to 37
+``pm_clk`` edges from its start to the edge at which the sequencer saw it
+done, in one case with the B responses held back on purpose. While the
+partitions are not on, every test is answered ambiguous and a flush at once.
+Nothing is retained, so the partitions come back empty.
+
+The regulator of VDD_HZ has these obligations:
+
+* It raises ``pm_pwr_ack`` only once VDD_HZ is within its operating range, and
+  lowers it only once VDD_HZ is off. Any switching time is acceptable, and
+  soft start is left to the regulator.
+* It drives ``pm_pwr_ack`` as a clean level. The block synchronizes it on
+  ``pm_clk``, so it may change at any time, but a pulse that the synchronizer
+  catches counts as an edge.
+* It keeps VDD_HZ within range for at least 10 ns after ``pm_pwr_req`` falls.
+  A power-management reset drops ``pm_pwr_req`` at once, and the clamps close
+  at an edge of ``clk`` up to five cycles later.
+* It keeps VDD_HZ on while ``test_mode`` is 1, since ``pm_pwr_req`` is then
+  forced to 1.
+
+The sequencer raises ``pm_pwr_req`` only after it has seen ``pm_pwr_ack`` low,
+so the regulator never sees a new request while it still reports the supply
+up.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released
-synchronously inside the block. ``rst_n`` is also the reset of the AXI
-interface, so you must reset the L2 stop's AXI slave port with it. At power-on
-you hold both resets low with the clocks running, release ``rst_n``, and then
-release ``pm_rst_n`` with ``pm_off_req`` at the level you want. Each reset can
-also be asserted alone at any time. A core reset loses the packets not yet
-answered and disables the descriptors. A power-management reset powers the
-banks down without a write-back and marks every surface stale if the banks
-held any line.
+``rst_n`` resets the core and ``pm_rst_n`` the power sequencer. Both are
+active low. Each is asserted at once at its domain's ports and released
+synchronously two edges of its clock after it rises. ``rst_n`` is also the
+reset of the AXI interface, so you must reset the L2 stop's AXI slave port
+with it.
 
-Power-down and power-up
------------------------
+.. table:: Reset effects at the ports (the Interface page gives the rest)
 
-The chip power controller asks for the banks to be off by raising
-``pm_off_req`` and for them to be on by lowering it. You must hold
-``pm_off_req`` until ``pm_off_ack`` has followed it. The table gives the
-levels of ``pm_off_req``, ``pm_pwr_req``, ``pm_pwr_ack`` and ``pm_off_ack``
-at each step.
+   ==============  ============================================  ==========================================
+   Reset           At once                                       Then
+   ==============  ============================================  ==========================================
+   ``rst_n``       ``req_ready``, ``res_valid`` and every AXI    the top and the partitions are emptied and
+                   valid and ready fall                          unanswered packets are lost, while the
+                                                                 sequencer goes on
+   ``pm_rst_n``    ``pm_pwr_req`` and ``pm_off_ack`` fall, and   the sequencer returns to its off values
+                   the clamps close within five ``clk`` cycles   without a write-back and powers the
+                                                                 partitions up again if ``pm_off_req`` is 0
+   ==============  ============================================  ==========================================
 
-====  =======  =======  =======  =======  ===================================
-Step  off_req  pwr_req  pwr_ack  off_ack  Event
-====  =======  =======  =======  =======  ===================================
-0     0        1        1        0        banks on
-1     1        1        1        0        request off, drain and write-back
-                                          of dirty lines
-2     1        0        1        0        clocks stopped, clamps closed, bank
-                                          reset, supply request dropped
-3     1        0        0        0        regulator switches VDD_HZ off
-4     1        0        0        1        banks off
-5     0        1        0        1        request on, supply request raised
-6     0        1        1        1        regulator reports VDD_HZ up
-7     0        1        1        0        clocks started under reset, reset
-                                          released, clamps opened
-====  =======  =======  =======  =======  ===================================
-
-Step 1 lasts until every dirty line has been written and its B response
-received, so its length depends on the L2. While the banks are not on, tests
-are answered ambiguous and flushes at once. In ``test_mode``, ``pm_pwr_req``
-is forced to 1, and the regulator must then keep VDD_HZ on.
+The testbench starts the block with both resets low and every clock running.
+It holds ``pm_rst_n`` low for four ``pm_clk`` cycles, releases it, and
+releases ``rst_n`` about four ``clk`` cycles later. ``req_ready`` stays low
+for the two release edges of ``rst_n``, and the first packet is taken at the
+fourth edge. After ``pm_rst_n`` rises, ``pm_off_ack`` rises at the third
+``pm_clk`` edge, and with ``pm_off_req`` low ``pm_pwr_req`` rises at the
+fourth, after which the partitions come up as in steps 6 and 7. Either reset
+can also be asserted alone at any time.
 
 Scan
 ----
 
-The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``,
-each at most about 1,500 flops long, shifted by ``scan_clk``. ``test_mode``
-is static and selects ``scan_clk`` for every register, makes the clamps
-transparent and forces the supply request on. ``scan_en`` selects shift.
-Both must be 0 in functional operation. Hold ``scan_in`` at 0 outside shift,
-because the ``func`` and ``bank_off`` timing modes assume it.
+The block has full scan with 24 chains between ``scan_in[23:0]`` and
+``scan_out[23:0]``, shifted by ``scan_clk``. ``test_mode`` is static during a
+test. It selects ``scan_clk`` for every register, makes the clamps
+transparent and forces ``pm_pwr_req`` to 1. ``scan_en`` selects shift. Both
+must be 0 in functional operation, and ``scan_in`` must be held at 0 outside
+shift, because the ``func`` and ``bank_off`` timing modes assume it.
 
-AXI
----
+.. table:: Chains of the top's global route stage in the build of commit
+   37164ee, with the routed partition
 
-Every transaction is a single 32-byte beat (``axi_arlen`` and ``axi_awlen``
-0, size 5, INCR), aligned to 32 bytes, with ``axi_wstrb`` all ones. The block
-has no cache, protection, QoS, region, lock or user signals, and the
-interconnect supplies their values.
+   ==========================  ================================  ==============
+   ``scan_in``, ``scan_out``   Flops                             Length (flops)
+   ==========================  ================================  ==============
+   [3:0]                       chains 0 to 3 of ``u_bank0``      1,331 each
+   [7:4]                       chains 0 to 3 of ``u_bank1``      1,331 each
+   [11:8]                      chains 0 to 3 of ``u_bank2``      1,331 each
+   [15:12]                     chains 0 to 3 of ``u_bank3``      1,331 each
+   [23:16]                     the top's own flops               1,379 to 1,405
+   ==========================  ================================  ==============
 
-============================  =================  ==============================
-Transfer                      ID                 Outstanding
-============================  =================  ==============================
-read of one line for a miss   {bank, miss slot}  up to 12 per bank, 48 in
-                                                 all, each ID once
-write-back of one dirty line  {bank, 4'b0000}    B responses of a bank return
-                                                 in order
-============================  =================  ==============================
+The longest chain is 1,405 flops (chain 19), so a full load takes 1,405 shift
+cycles, and the 32,355 scan flops are all on a chain. Each chain links its
+flops through their inverting outputs, so a chain with an odd number of flops
+inverts its data. Chain 23 (1,380 flops) passes data through unchanged and
+every other chain inverts it. The scan shift simulation
+(``check/scan_shift.sh``) shifted every chain without a mismatch, on the final
+netlist of the partition and on the netlist of the top's global route stage in
+the build of commit 37164ee.
 
-Responses of SLVERR or DECERR are errors. A read error makes the line answer
-ambiguous, and a write error makes the surface stale. Both set the sticky
-error flag.
+The ``shift`` mode (``flow/sdc/hzm_top_shift.sdc``) sets ``test_mode`` and
+``scan_en`` to 1 and holds ``rst_n`` and ``pm_rst_n`` at 1, because the
+tester keeps both resets inactive while shifting. It defines ``scan_clk``
+alone, at 10 ns. The ``shift`` mode of the partition sets ``scan_en`` to 1 with
+``scan_clk`` on its clock pin. Capture (``test_mode`` 1, ``scan_en`` 0) has no
+mode of its own. Its paths are the functional ones, which ``func`` times at
+1 ns.
 
-Which line of a full set a miss evicts is not part of the interface. Do not
-rely on the replacement order, or on the write-backs and reads that it
-causes.
+Power intent
+------------
 
-Software rules
---------------
+``upf/hzm_top.upf`` describes two domains, and ``upf/hzm_bank.upf`` the
+partition as one domain on its own ``VDD`` and ``VSS``, which the top joins
+to VDD_HZ and VSS.
 
-* Load a surface's descriptor before you send tests of it. Tests of a surface
-  that is not enabled are answered ambiguous. The base must be aligned to 128
-  bytes.
-* Flush a surface, and wait for the flush result, before you rewrite its
-  metadata in memory. The flush writes back dirty lines and invalidates every
-  line of the surface.
-* From the first test of a surface until a flush of it has completed, the
-  unit owns the surface's metadata lines, and no other agent may write them.
-  A write-back stores the whole line as the unit read it, so a plane mode or
-  stencil summary written in that time is lost.
-* A surface becomes stale when an update may have been lost, for example when
-  tests with updates arrive while the banks are off or after a
-  power-management reset. Every test of a stale surface is answered
-  ambiguous. To clear the bit, flush the surface, reinitialize its metadata
-  (usually at the next depth clear), and load its descriptor again.
-* Bit 0 of a flush result is the sticky error flag, which the flush then
-  clears. If it is 1, an AXI error occurred since the last flush result.
+===========  ========================================  ==========  ==============
+Domain       Elements                                  Supply      States
+===========  ========================================  ==========  ==============
+``PD_TOP``   the top region, channels, clamps and      VDD, VSS    ON
+             staging SRAMs
+``PD_BANK``  ``u_bank0`` to ``u_bank3``                VDD_HZ,     ON, OFF
+                                                       VSS
+===========  ========================================  ==========  ==============
+
+Every partition output is clamped to 0 in the parent by an AND2 that the RTL
+already holds (``g_bank[N].u_port/u_clamp``, 85 per partition). The UPF
+describes them with one isolation strategy per partition instance. Its
+isolation signal is that partition's ``g_bank[N].u_port/clamp_pass``, active
+low, its clamps are on VDD and VSS, and no tool may insert others. Partition
+inputs are not clamped, because an unpowered input draws no current and the
+top holds every valid into a partition at 0 while it is not on. Both domains
+run at the same voltage, so there are no level shifters. Nothing is retained,
+and the block holds no power switch, since the board regulator switches
+VDD_HZ.
 
 Hand-off views
 --------------
 
-============================================================  ===============
-View                                                          Status
-============================================================  ===============
-GDS and LEF of ``hzm_top`` and ``hzm_bank``                   to be delivered
-Liberty timing views                                          to be delivered
-netlist with its UPF                                          to be delivered
-SPEF                                                          to be delivered
-SDC for ``func``, ``bank_off`` and ``shift``                  to be delivered
-pin order for the raster engine and for the L2 crossbar stop  to be delivered
-IR drop maps of VDD and VDD_HZ                                to be delivered
-============================================================  ===============
+``make views`` collects the views in ``build/views/`` from the final
+databases, and first rebuilds whatever they depend on. None of them is
+committed.
 
+.. table:: Hand-off views in ``build/views/``
+
+   =================================  ==========================================  =============================
+   View                               Files                                       Written by
+   =================================  ==========================================  =============================
+   GDS                                ``hzm_top/hzm_top.gds``,                    ``make final-top``,
+                                      ``hzm_bank/hzm_bank.gds``                   ``make final-bank``
+   LEF                                ``hzm_top/hzm_top.lef``,                    ``make views``,
+                                      ``hzm_bank/hzm_bank.lef``                   ``make abstract-bank``
+   Liberty of the partition           ``hzm_bank/hzm_bank_SS.lib``, ``_TT.lib``,  ``make abstract-bank``
+                                      ``_FF.lib``
+   Verilog netlist                    ``hzm_top/hzm_top.v``,                      ``make final-top``,
+                                      ``hzm_bank/hzm_bank.v``                     ``make final-bank``
+   SPEF                               ``hzm_top/hzm_top.spef``,                   ``make final-top``,
+                                      ``hzm_bank/hzm_bank.spef``                  ``make final-bank``
+   SDC of the top by mode             ``hzm_top/hzm_top_func.sdc``,               copied from ``flow/sdc/``
+                                      ``_bank_off.sdc`` and ``_shift.sdc``, with
+                                      ``hzm_top.sdc``, which they source
+   SDC of the partition by mode       ``hzm_bank/hzm_bank_func.sdc`` and          copied from ``flow/sdc/``
+                                      ``_shift.sdc``, with ``hzm_bank.sdc``
+   UPF                                ``hzm_top/hzm_top.upf``,                    copied from ``upf/``
+                                      ``hzm_bank/hzm_bank.upf``
+   pin order                          ``hzm_top/hzm_top_pins_EDGE.csv``,          ``make views``
+                                      ``hzm_bank/hzm_bank_pins_EDGE.csv``         (``pin_order.tcl``)
+   IR drop maps of every supply       ``ir/``                                     ``make ir-maps``, from the
+                                                                                  last sign-off runs
+   =================================  ==========================================  =============================
+
+The GDS holds the SRAMs as empty cells, because the kit's memories have no
+layout. ``make views`` writes the top's LEF with
+``flow/scripts/write_views.tcl`` and the pin-order files with
+``flow/scripts/pin_order.tcl``, each from its level's final database. Each
+partition Liberty view is written in a session of its own corner, without the
+clock port's driving cell. The kit has one extraction rule set, so one SPEF
+per level serves SS, TT and FF. The netlists leave out taps, fillers and
+decaps and have no supply ports, so you take the supply connections from the
+UPF. ``make views`` writes no Liberty view of ``hzm_top``. You time the block
+from its netlist and SPEF with the Liberty views of the partition and the
+libraries of the kit, one corner in each session.
+
+Pin order
+---------
+
+The tables are generated from the pin-order files by ``doc/pin_tables.py``,
+whose ``--run`` names the build that placed the pins. After ``make views`` you
+write them again with:
+
+::
+
+   run="the final database of the build of commit $(git rev-parse --short HEAD)"
+   python3 doc/pin_tables.py build/views/hzm_top hzm_top doc/pins_hzm_top.inc --run "$run"
+   python3 doc/pin_tables.py build/views/hzm_bank hzm_bank doc/pins_hzm_bank.inc --run "$run"
+
+Top
+~~~
+
+.. include:: pins_hzm_top.inc
+
+Partition
+~~~~~~~~~
+
+The top connects every partition pin, so you need this table only for the
+views of the partition. Offsets are in the frame of the partition. In
+``u_bank2`` and ``u_bank3``, which are mirrored (MY), a pin at x stands at
+145.26 - x from the west edge of the instance.
+
+.. include:: pins_hzm_bank.inc
