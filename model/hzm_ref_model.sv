@@ -88,6 +88,26 @@ package hzm_ref_model_pkg;
     bit uncertain [longint unsigned];
     bit unchecked [longint unsigned];
 
+    // follow the ways and pseudo-LRU trees of every bank and set
+    longint unsigned way_line [128][4];
+    bit way_used [128][4];
+    bit place_exact [128];
+    logic [2:0] tree [128];
+    logic [2:0] tree_known [128];
+
+    // A way may be held while the line in it has a test whose result is still owed.
+    int unsigned last_test [longint unsigned];
+    int unsigned slot_test [longint unsigned];
+    int unsigned write_back_test [longint unsigned];
+    int unsigned number;
+    int unsigned answered_below;
+    bit lookup_uncertain;
+
+    // report the last eviction
+    int evictions;
+    int uncertain_victims;
+    int last_victim_way;
+
     string fault;
     string reason;
 
@@ -103,6 +123,13 @@ package hzm_ref_model_pkg;
       shadow_exact = 1;
       counts_exact = 1;
       fault = "";
+      number = 0;
+      answered_below = 0;
+      lookup_uncertain = 0;
+      evictions = 0;
+      uncertain_victims = 0;
+      last_victim_way = -1;
+      reset_trees();
     endfunction
 
     // map tiles to lines
@@ -143,6 +170,185 @@ package hzm_ref_model_pkg;
         return '0;
       line = truth[key];
       return line[64 * entry_of(group_x, group_y) +: 64];
+    endfunction
+
+    // follow the replacement order
+
+    static function int place_of(logic [47:0] address);
+      return int'(address[6:5]) * 32 + int'(set_of(address));
+    endfunction
+
+    static function int preferred_way(logic [2:0] bits);
+      return bits[0] ? 2 + int'(bits[2]) : int'(bits[1]);
+    endfunction
+
+    static function logic [2:0] turned(logic [2:0] bits, int way);
+      logic [1:0] w;
+      w = way[1:0];
+      turned = bits;
+      turned[0] = !w[1];
+      if (w[1])
+        turned[2] = !w[0];
+      else
+        turned[1] = !w[0];
+    endfunction
+
+    // Start set s with s mod 8 in its tree, so that neighbouring sets fill different ways first.
+    function void reset_trees();
+      for (int place = 0; place < 128; place++) begin
+        tree[place] = 3'(place % 32);
+        tree_known[place] = 3'b111;
+        place_exact[place] = 1;
+        for (int way = 0; way < 4; way++) begin
+          way_used[place][way] = 0;
+          way_line[place][way] = 0;
+        end
+      end
+      last_test.delete();
+      slot_test.delete();
+      write_back_test.delete();
+    endfunction
+
+    function void touch(int place, int way);
+      tree[place] = turned(tree[place], way);
+      tree_known[place][0] = 1;
+      if (way >= 2)
+        tree_known[place][2] = 1;
+      else
+        tree_known[place][1] = 1;
+    endfunction
+
+    // A bit stays known only if the touch, made or not, leaves it as it is.
+    function void touch_maybe(int place, int way);
+      logic [2:0] after;
+      after = turned(tree[place], way);
+      for (int b = 0; b < 3; b++)
+        if (after[b] != tree[place][b])
+          tree_known[place][b] = 0;
+    endfunction
+
+    function int way_of(longint unsigned key);
+      int place;
+      place = place_of(address_of(key));
+      if (!place_exact[place])
+        return -1;
+      for (int way = 0; way < 4; way++)
+        if (way_used[place][way] && way_line[place][way] == key)
+          return way;
+      return -1;
+    endfunction
+
+    function bit owed(longint unsigned key);
+      return last_test.exists(key) && last_test[key] >= answered_below;
+    endfunction
+
+    // Choose the victim for every tree that the known bits allow and every held state of the ways with owed
+    // tests. The victim is certain only if all choices agree.
+    function int choose_victim(int place);
+      int outcome;
+      bit held_maybe [4];
+      outcome = -2;
+      for (int way = 0; way < 4; way++)
+        held_maybe[way] = way_used[place][way] && owed(way_line[place][way]);
+      for (int bits = 0; bits < 8; bits++) begin
+        logic [2:0] candidate_tree;
+        candidate_tree = 3'(bits);
+        if ((candidate_tree & tree_known[place]) != (tree[place] & tree_known[place]))
+          continue;
+        for (int pattern = 0; pattern < 16; pattern++) begin
+          bit held [4];
+          bit skip;
+          int preferred;
+          int victim;
+          int empty;
+          int free;
+          skip = 0;
+          for (int way = 0; way < 4; way++) begin
+            held[way] = pattern[way];
+            if (held[way] && !held_maybe[way])
+              skip = 1;
+          end
+          if (skip)
+            continue;
+          preferred = preferred_way(candidate_tree);
+          empty = -1;
+          free = -1;
+          for (int way = 3; way >= 0; way--) begin
+            if (!held[way] && !way_used[place][way])
+              empty = way;
+            if (!held[way])
+              free = way;
+          end
+          if (!held[preferred] && (!way_used[place][preferred] || empty < 0))
+            victim = preferred;
+          else if (empty >= 0)
+            victim = empty;
+          else
+            victim = free;
+          if (victim < 0)
+            return -1;
+          if (outcome == -2)
+            outcome = victim;
+          else if (outcome != victim)
+            return -1;
+        end
+      end
+      return outcome;
+    endfunction
+
+    // Look one line up in its bank as B3 would.
+    local function void look_up(longint unsigned key, int surface);
+      int place;
+      int way;
+      place = place_of(address_of(key));
+      way = way_of(key);
+
+      // hit, or a test that may wait on the line's miss
+      if (cached.exists(key)) begin
+        if (!place_exact[place] || way < 0) begin
+          place_exact[place] = 0;
+          tree_known[place] = '0;
+        end else if (lookup_uncertain || (slot_test.exists(key) && slot_test[key] >= answered_below)) begin
+          touch_maybe(place, way);
+          slot_test[key] = number;
+        end else begin
+          touch(place, way);
+          slot_test.delete(key);
+        end
+        last_test[key] = number;
+        return;
+      end
+
+      // miss
+      last_test[key] = number;
+      slot_test[key] = number;
+      if (lookup_uncertain || !place_exact[place]) begin
+        place_exact[place] = 0;
+        tree_known[place] = '0;
+        fetch(key, surface);
+        return;
+      end
+      way = choose_victim(place);
+      if (way < 0) begin
+        place_exact[place] = 0;
+        tree_known[place] = '0;
+        uncertain_victims++;
+        fetch(key, surface);
+        return;
+      end
+      if (way_used[place][way]) begin
+        longint unsigned victim;
+        victim = way_line[place][way];
+        last_victim_way = way;
+        evictions++;
+        if (dirty.exists(victim))
+          write_back(victim);
+        invalidate(victim);
+      end
+      way_line[place][way] = key;
+      way_used[place][way] = 1;
+      touch(place, way);
+      fetch(key, surface);
     endfunction
 
     // test one tile
@@ -249,7 +455,7 @@ package hzm_ref_model_pkg;
       logic [47:0] address;
       int place;
       address = address_of(key);
-      place = int'(address[6:5]) * 32 + int'(set_of(address));
+      place = place_of(address);
       cached[key] = surface;
       expected_reads[key] = reads_of(key) + 1;
       if (set_fill.exists(place))
@@ -257,7 +463,7 @@ package hzm_ref_model_pkg;
       else
         set_fill[place] = 1;
 
-      // Five lines in one set mean that some line was evicted, and which one is not specified.
+      // Five lines in a set whose ways are not followed mean that some line was evicted, and the model cannot tell which.
       if (set_fill[place] > 4) begin
         shadow_exact = 0;
         counts_exact = 0;
@@ -273,16 +479,29 @@ package hzm_ref_model_pkg;
       logic [47:0] address;
       int place;
       address = address_of(key);
-      place = int'(address[6:5]) * 32 + int'(set_of(address));
+      place = place_of(address);
       cached.delete(key);
       error_line.delete(key);
       uncertain.delete(key);
+      last_test.delete(key);
+      slot_test.delete(key);
       if (set_fill.exists(place) && set_fill[place] > 0)
         set_fill[place] = set_fill[place] - 1;
+      for (int way = 0; way < 4; way++)
+        if (way_used[place][way] && way_line[place][way] == key)
+          way_used[place][way] = 0;
+
+      // An emptied set is followed again, with whatever tree bits are still known.
+      if (!place_exact[place] && (!set_fill.exists(place) || set_fill[place] == 0)) begin
+        place_exact[place] = 1;
+        for (int way = 0; way < 4; way++)
+          way_used[place][way] = 0;
+      end
     endfunction
 
     local function void write_back(longint unsigned key);
       expected_writes[key] = writes_of(key) + 1;
+      write_back_test[key] = number;
       dirty.delete(key);
       if (write_error.exists(key)) begin
         sticky_error = 1;
@@ -360,8 +579,7 @@ package hzm_ref_model_pkg;
                             surface, group_x, group_y, tile, address_of(key));
           return '0;
         end
-        if (!cached.exists(key))
-          fetch(key, surface);
+        look_up(key, surface);
         line = truth[key];
         stored = line[64 * index +: 64];
         entries[tile] = stored;
@@ -450,6 +668,7 @@ package hzm_ref_model_pkg;
       error_line.delete();
       uncertain.delete();
       set_fill.delete();
+      reset_trees();
       shadow_exact = 1;
       banks_on = 0;
     endfunction
@@ -461,11 +680,18 @@ package hzm_ref_model_pkg;
           stale[s] = 1;
       foreach (dirty[key])
         unknown[key] = 1;
+
+      // An eviction's write-back is assembled before its miss request leaves, so only the write-backs of tests
+      // still owed may be lost.
+      foreach (write_back_test[key])
+        if (write_back_test[key] >= answered_below)
+          unknown[key] = 1;
       dirty.delete();
       cached.delete();
       error_line.delete();
       uncertain.delete();
       set_fill.delete();
+      reset_trees();
       shadow_exact = 1;
       counts_exact = 0;
       banks_on = 0;
@@ -482,6 +708,7 @@ package hzm_ref_model_pkg;
       error_line.delete();
       uncertain.delete();
       set_fill.delete();
+      reset_trees();
       shadow_exact = 1;
       counts_exact = 0;
     endfunction

@@ -30,6 +30,9 @@ module hzm_tb;
     tolerance_t tolerance;
     bit measure_latency;
     bit uncertain;
+    bit probe;
+    int range_min;
+    int range_max;
   } step_t;
 
   // describe a rectangle of regions in memory
@@ -215,6 +218,7 @@ module hzm_tb;
   hzm_random random = new(64'd1);
   longint unsigned cycle = 0;
   int unsigned accepted = 0;
+  longint unsigned accept_cycles [int unsigned];
   step_t steps [$];
   step_t offered;
   bit abandon_offer = 0;
@@ -231,6 +235,10 @@ module hzm_tb;
 
   // enable the power-management checks
   bit pm_checks = 0;
+
+  // bound the waits of write-back and fill beats refused their port
+  localparam int WRITE_BACK_WAIT = 6;
+  localparam int FILL_WAIT = 8;
 
   bit failed = 0;
 
@@ -337,7 +345,10 @@ module hzm_tb;
         packet[HDR_GROUP_X +: GROUP_BITS] = step.group_x[GROUP_BITS-1:0];
         packet[HDR_GROUP_Y +: GROUP_BITS] = step.group_y[GROUP_BITS-1:0];
         for (int tile = 0; tile < 4; tile++)
-          packet[TILE_BASE + TILE_BITS * tile +: TILE_BITS] = make_tile(model.entry(step.surface, step.group_x, step.group_y, tile));
+          if (step.range_min >= 0)
+            packet[TILE_BASE + TILE_BITS * tile +: TILE_BITS] = {8'h00, step.range_max[23:0], step.range_min[23:0]};
+          else
+            packet[TILE_BASE + TILE_BITS * tile +: TILE_BITS] = make_tile(model.entry(step.surface, step.group_x, step.group_y, tile));
       end
       STEP_DESCRIPTOR: begin
         packet[1:0] = PKT_DESC;
@@ -359,14 +370,26 @@ module hzm_tb;
 
   // drive the request port
 
+  function automatic int unsigned answered_below();
+    return u_checker.expected.size() > 0 ? u_checker.expected[0].number : accepted;
+  endfunction
+
   task automatic accept_packet();
     hzm_expected_t item;
+
+    // tell the model which results are still owed
+    // A probe repeated until the banks answer leaves the state of one lookup, so only other uncertain tests
+    // leave the model unsure of the ways.
+    model.number = accepted;
+    model.answered_below = answered_below();
+    model.lookup_uncertain = offered.uncertain && !offered.probe;
     item.value = model.predict(req_data, item.entries);
     if (model.fault != "")
       fail(model.fault);
     item.tolerance = offered.tolerance;
     item.number = accepted;
     item.accept_cycle = cycle;
+    accept_cycles[accepted] = cycle;
     item.packet = req_data;
     item.measure_latency = offered.measure_latency;
     item.reason = model.reason;
@@ -385,8 +408,16 @@ module hzm_tb;
     end
   endtask
 
+  // note when each line was last read and written on AXI
+  longint unsigned read_cycle [longint unsigned];
+  longint unsigned write_cycle [longint unsigned];
+
   always @(posedge clk) begin
     cycle++;
+    if (axi_arvalid && axi_arready)
+      read_cycle[hzm_ref_model::key_of(axi_araddr)] = cycle;
+    if (axi_awvalid && axi_awready)
+      write_cycle[hzm_ref_model::key_of(axi_awaddr)] = cycle;
     if (req_valid && req_ready)
       accept_packet();
     if (!req_valid || req_ready || abandon_offer) begin
@@ -427,6 +458,9 @@ module hzm_tb;
     step.tolerance = TOL_EXACT;
     step.measure_latency = 0;
     step.uncertain = 0;
+    step.probe = 0;
+    step.range_min = -1;
+    step.range_max = -1;
     return step;
   endfunction
 
@@ -687,6 +721,7 @@ module hzm_tb;
     step.full = 0;
     step.tolerance = TOL_ONCOMING;
     step.uncertain = 1;
+    step.probe = 1;
     for (int attempt = 0; attempt < 500; attempt++) begin
       steps.push_back(step);
       drain();
@@ -819,6 +854,7 @@ module hzm_tb;
       note($sformatf("%0d results were lost to rst_n", u_checker.lost));
     note($sformatf("%0d packets, %0d results, %0d AXI reads, %0d AXI writes, %0d read errors, %0d write errors",
                    accepted, u_checker.received, u_l2.reads_total, u_l2.writes_total, u_l2.read_errors, u_l2.write_errors));
+    note($sformatf("%0d evictions predicted, %0d victims left open by timing", model.evictions, model.uncertain_victims));
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -1147,6 +1183,261 @@ module hzm_tb;
       drain();
     end
     check_traffic();
+  endtask
+
+  // test the replacement order
+
+  // Line j of a set is region (j, j ^ set), so that a surface with a pitch of 32 regions puts it in that set.
+  function automatic step_t line_step(int surface, int set, int line, int entry, int update);
+    return test_step(surface, 2 * line + (entry & 1), 2 * (line ^ set) + (entry >> 1), update);
+  endfunction
+
+  task automatic send_line(int surface, int set, int line, int update = 1);
+    steps.push_back(line_step(surface, set, line, int'(random.below(4)), update));
+  endtask
+
+  // Make every entry of the line dirty with a range that no stored entry holds.
+  task automatic dirty_line(int surface, int set, int line);
+    for (int entry = 0; entry < 4; entry++) begin
+      step_t step;
+      step = line_step(surface, set, line, entry, 1);
+      step.depth_func = FUNC_ALWAYS;
+      step.stencil_func = FUNC_ALWAYS;
+      step.full = 1;
+      step.range_min = 24'h010000 + 16 * line + entry;
+      step.range_max = 24'h0F0000 + 16 * line + entry;
+      steps.push_back(step);
+    end
+  endtask
+
+  function automatic longint unsigned line_key(area_t area, int set, int line, int bank);
+    return area_key(area, line, line ^ set, bank);
+  endfunction
+
+  // Return the way of a line, which is the same in every bank because all four see the same tests.
+  function automatic int line_way(area_t area, int set, int line);
+    int way;
+    way = model.way_of(line_key(area, set, line, 0));
+    for (int bank = 1; bank < 4; bank++)
+      if (model.way_of(line_key(area, set, line, bank)) != way)
+        return -1;
+    return way;
+  endfunction
+
+  task automatic expect_exact(string when);
+    if (!model.counts_exact || !model.shadow_exact)
+      fail($sformatf("the model lost the replacement order %s", when));
+    check_traffic();
+  endtask
+
+  task automatic fill_set(int surface, area_t area, int set, int lines);
+    for (int line = 0; line < lines; line++)
+      dirty_line(surface, set, line);
+    drain();
+    note($sformatf("set %0d filled, lines 0 to %0d in ways %0d %0d %0d %0d", set, lines - 1, line_way(area, set, 0),
+                   line_way(area, set, 1), line_way(area, set, 2), line_way(area, set, 3)));
+  endtask
+
+  // Miss once more and report which line the model evicts.
+  task automatic miss_and_report(int surface, area_t area, int set, int line, int gap_before);
+    int evictions;
+    evictions = model.evictions;
+    send_idle(gap_before);
+    send_line(surface, set, line, 1);
+    drain();
+    if (model.evictions != evictions + 4)
+      fail($sformatf("the model could not tell the victim of line %0d in set %0d", line, set));
+    note($sformatf("line %0d of set %0d evicts the line in way %0d", line, set, model.last_victim_way));
+  endtask
+
+  // Touch the ways in these orders. Half of them end on way 2 or 3, after which the root bit points at ways 0 and 1.
+  localparam int TOUCH_ORDERS [8][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{2, 0, 3, 1},
+                                         '{1, 2, -1, -1}, '{3, 0, -1, -1}, '{2, -1, -1, -1}, '{0, 3, 3, 0}};
+
+  task automatic run_replacement();
+    area_t area;
+    area = make_area(48'h0000_5800_0000, 32, 0, 8, 0, 32);
+    fill_area(area);
+    send_descriptor(1, area.base, 32);
+    probe_until_on(1, 14, 62);
+
+    // touch a full set in a known order of ways, then miss
+    note("full sets touched in eight orders of ways, then a miss after the unit has gone quiet");
+    for (int set = 0; set < 8; set++) begin
+      string touched;
+      fill_set(1, area, set, 4);
+      touched = "";
+      foreach (TOUCH_ORDERS[set][k])
+        if (TOUCH_ORDERS[set][k] >= 0)
+          for (int line = 0; line < 4; line++)
+            if (line_way(area, set, line) == TOUCH_ORDERS[set][k]) begin
+              send_line(1, set, line, 0);
+              touched = {touched, $sformatf(" %0d", TOUCH_ORDERS[set][k])};
+            end
+      drain();
+      note($sformatf("set %0d touched in ways%s", set, touched));
+      miss_and_report(1, area, set, 4, 0);
+
+      // retest the lines that stay, then the evicted one
+      for (int line = 0; line < 5; line++)
+        if (model.cached.exists(line_key(area, set, line, 0)))
+          send_line(1, set, line, 0);
+      drain();
+      for (int line = 0; line < 5; line++)
+        if (!model.cached.exists(line_key(area, set, line, 0)))
+          miss_and_report(1, area, set, line, 0);
+      expect_exact($sformatf("in set %0d", set));
+    end
+
+    // miss right after a hit of the same set
+    note("a miss one and two cycles after a hit of its own set");
+    for (int variant = 0; variant < 8; variant++) begin
+      int set;
+      int hit_line;
+      set = 8 + variant;
+      fill_set(1, area, set, 4);
+      // hit a way of ways 0 and 1 in six variants, of ways 2 and 3 in two
+      hit_line = -1;
+      for (int line = 0; line < 4; line++)
+        if (hit_line < 0 && (line_way(area, set, line) < 2) == (variant < 6))
+          hit_line = line;
+      send_line(1, set, hit_line, 0);
+      miss_and_report(1, area, set, 4, variant % 2);
+      for (int line = 0; line < 5; line++)
+        if (model.cached.exists(line_key(area, set, line, 0)))
+          send_line(1, set, line, 0);
+      drain();
+      expect_exact($sformatf("in set %0d", set));
+    end
+  endtask
+
+  // bound the wait of write-back and fill beats
+
+  // Offer a miss and then a run of tests of one line. Return the cycles from the miss to the last AXI read of its line
+  // and write of its victim over the four banks, and to its result.
+  task automatic miss_under_run(int surface, area_t area, int set, int line, int victim_line, int run_set, int run_line,
+                                int run_length, bit run_updates, output int read_wait, output int write_wait,
+                                output int result_wait);
+    int unsigned miss_number;
+    int unsigned received;
+    longint unsigned result_cycle;
+    drain();
+    miss_number = accepted;
+    received = u_checker.received;
+    send_line(surface, set, line, 1);
+    for (int k = 0; k < run_length; k++) begin
+      step_t step;
+      step = line_step(surface, run_set, run_line, k % 4, run_updates);
+      if (run_updates) begin
+        step.depth_func = FUNC_ALWAYS;
+        step.stencil_func = FUNC_ALWAYS;
+        step.full = 1;
+        step.range_min = 24'h200000 + k;
+        step.range_max = 24'h300000 + k;
+      end
+      steps.push_back(step);
+    end
+    while (u_checker.received == received)
+      tick();
+    result_cycle = cycle;
+    drain();
+    read_wait = 0;
+    write_wait = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      longint unsigned key;
+      key = line_key(area, set, line, bank);
+      if (!read_cycle.exists(key) || read_cycle[key] < accept_cycles[miss_number])
+        fail($sformatf("line %0d of set %0d was not read in bank %0d", line, set, bank));
+      if (int'(read_cycle[key] - accept_cycles[miss_number]) > read_wait)
+        read_wait = int'(read_cycle[key] - accept_cycles[miss_number]);
+      if (victim_line >= 0) begin
+        key = line_key(area, set, victim_line, bank);
+        if (!write_cycle.exists(key) || write_cycle[key] < accept_cycles[miss_number])
+          fail($sformatf("line %0d of set %0d was not written back in bank %0d", victim_line, set, bank));
+        if (int'(write_cycle[key] - accept_cycles[miss_number]) > write_wait)
+          write_wait = int'(write_cycle[key] - accept_cycles[miss_number]);
+      end
+    end
+    result_wait = int'(result_cycle - accept_cycles[miss_number]);
+  endtask
+
+  // Return the line that the next miss of a set evicts and its way.
+  task automatic next_victim(area_t area, int set, output int way, output int line);
+    model.answered_below = answered_below();
+    way = model.choose_victim(model.place_of(hzm_ref_model::address_of(line_key(area, set, 0, 0))));
+    line = -1;
+    for (int candidate = 0; candidate < 8; candidate++)
+      if (way >= 0 && line_way(area, set, candidate) == way)
+        line = candidate;
+  endtask
+
+  // Return a line of the run set that is in the given way, or in another one.
+  function automatic int run_line_of(area_t area, int run_set, int way, bit same);
+    for (int line = 0; line < 4; line++)
+      if (way >= 0 && line_way(area, run_set, line) >= 0 && (line_way(area, run_set, line) == way) == same)
+        return line;
+    return -1;
+  endfunction
+
+  task automatic run_write_back_wait();
+    area_t area;
+    int way;
+    int victim_line;
+    int run_line;
+    int other_read;
+    int other_write;
+    int other_result;
+    int read_wait;
+    int write_wait;
+    int result_wait;
+    area = make_area(48'h0000_5800_0000, 32, 0, 8, 0, 32);
+    fill_set(1, area, 16, 4);
+    fill_set(1, area, 17, 4);
+    fill_set(1, area, 18, 4);
+
+    // miss ahead of tests on another way
+    note("a miss with a dirty victim ahead of 40 tests that read another way, then the victim's way");
+    next_victim(area, 16, way, victim_line);
+    run_line = run_line_of(area, 17, way, 0);
+    if (victim_line < 0 || run_line < 0)
+      fail("the next victim of set 16 is not known");
+    miss_under_run(1, area, 16, 4, victim_line, 17, run_line, 40, 0, other_read, other_write, other_result);
+    note($sformatf("run on way %0d: AR %0d and AW %0d cycles after the miss was accepted",
+                   line_way(area, 17, run_line), other_read, other_write));
+
+    // miss ahead of tests on the victim's way
+    next_victim(area, 18, way, victim_line);
+    run_line = run_line_of(area, 17, way, 1);
+    if (victim_line < 0 || run_line < 0)
+      fail("no line of set 17 shares the way of the next victim of set 18");
+    miss_under_run(1, area, 18, 4, victim_line, 17, run_line, 40, 0, read_wait, write_wait, result_wait);
+    note($sformatf("run on the victim's way %0d: AR %0d and AW %0d cycles after the miss", way, read_wait, write_wait));
+    if (read_wait > other_read + WRITE_BACK_WAIT || write_wait > other_write + WRITE_BACK_WAIT)
+      fail($sformatf("a write-back waited %0d cycles for its way, more than the %0d allowed",
+                     (read_wait - other_read > write_wait - other_write ? read_wait - other_read : write_wait - other_write),
+                     WRITE_BACK_WAIT));
+    expect_exact("after the write-back runs");
+
+    // fill ahead of updates on another way, then on its own
+    note("a miss into an empty way ahead of 60 tests that update another way, then the filled way");
+    fill_set(1, area, 19, 3);
+    fill_set(1, area, 20, 3);
+    next_victim(area, 19, way, victim_line);
+    run_line = run_line_of(area, 17, way, 0);
+    if (way < 0 || run_line < 0)
+      fail("the empty way of set 19 is not known");
+    miss_under_run(1, area, 19, 3, -1, 17, run_line, 60, 1, other_read, other_write, other_result);
+    note($sformatf("updates on way %0d: result %0d cycles after the miss was accepted", line_way(area, 17, run_line),
+                   other_result));
+    next_victim(area, 20, way, victim_line);
+    run_line = run_line_of(area, 17, way, 1);
+    if (way < 0 || run_line < 0)
+      fail("no line of set 17 shares the empty way of set 20");
+    miss_under_run(1, area, 20, 3, -1, 17, run_line, 60, 1, read_wait, write_wait, result_wait);
+    note($sformatf("updates on the filled way %0d: result %0d cycles after the miss", way, result_wait));
+    if (result_wait > other_result + FILL_WAIT)
+      fail($sformatf("a fill waited %0d cycles for its way, more than the %0d allowed", result_wait - other_result, FILL_WAIT));
+    expect_exact("after the fill runs");
   endtask
 
   // test flushes and descriptor loads
@@ -1589,6 +1880,7 @@ module hzm_tb;
     #0.5;
     if (pm_pwr_req || pm_off_ack)
       fail($sformatf("pm_pwr_req %0d and pm_off_ack %0d did not fall at once with pm_rst_n", pm_pwr_req, pm_off_ack));
+    model.answered_below = answered_below();
     model.power_reset();
     #60.0;
     @(negedge pm_clk);
@@ -1857,7 +2149,11 @@ module hzm_tb;
       "latency": run_latency();
       "update": run_update();
       "miss": run_miss();
-      "victim": run_victim();
+      "victim": begin
+        run_replacement();
+        run_write_back_wait();
+        run_victim();
+      end
       "flush": run_flush();
       "backpressure": run_backpressure();
       "power": run_power();
