@@ -378,6 +378,191 @@ Each bank caches 128 lines, 32 sets of four ways. Lines are filled by an AXI
 read of the whole line and written back whole when they are dirty and are
 evicted or flushed. A write-back always carries bits [63:59] as zero.
 
+Replacement
+-----------
+
+Each set of each bank has a three-bit pseudo-LRU tree that names the way to
+replace next, the preferred way. Bit 0 picks a half of the set, and bit 1 or
+bit 2 then picks a way within that half.
+
+.. list-table:: Preferred way
+   :header-rows: 1
+
+   * - Bit 0
+     - Bit 1
+     - Bit 2
+     - Preferred way
+   * - 0
+     - 0
+     - any
+     - 0
+   * - 0
+     - 1
+     - any
+     - 1
+   * - 1
+     - any
+     - 0
+     - 2
+   * - 1
+     - any
+     - 1
+     - 3
+
+A test that hits touches its way, and a miss touches the way it takes as its
+victim. A touch turns the tree away from that way and keeps the bit of the
+other half.
+
+.. list-table:: Tree after a touch
+   :header-rows: 1
+
+   * - Way touched
+     - Bit 0
+     - Bit 1
+     - Bit 2
+   * - 0
+     - 1
+     - 1
+     - kept
+   * - 1
+     - 1
+     - 0
+     - kept
+   * - 2
+     - 0
+     - kept
+     - 1
+   * - 3
+     - 0
+     - kept
+     - 0
+
+A bank touches in the order in which it looks its tests up, which is request
+order. A test that waits behind a miss in flight touches nothing, and
+neither do replays, flushes and tests answered without a lookup. After
+``rst_n`` and after every power-up, bits [2:0] of the tree of set *s* hold
+*s* mod 8, so neighbouring sets start at different ways. A flush leaves the
+trees as they are.
+
+A miss takes as its victim:
+
+1. the preferred way, if it is not held and either it is invalid or no way
+   of the set is both invalid and not held;
+2. otherwise the lowest-numbered way that is invalid and not held;
+3. otherwise the lowest-numbered way that is not held.
+
+When every way of the set is held, the miss waits and chooses again in the
+next cycle. A way is held from the miss that fills it until the cycle after
+its last waiting test has replayed, and while a test of the same set is in
+B4 to B6. The victim's line is written back if it is dirty, and a later test
+of it misses and reads it again.
+
+The table follows set 0 of a fresh bank through lines A to E of that set,
+with each row sent after the results of the row before. The victim run of
+the testbench checks this sequence.
+
+.. list-table:: Example, set 0 of a fresh bank
+   :header-rows: 1
+
+   * - Tests
+     - Ways
+     - Tree after (bits 0, 1, 2)
+     - Victim
+   * - A, B, C, D miss
+     - 0, 2, 1, 3
+     - 0, 0, 0
+     - none, the set was empty
+   * - A, C, B, D hit
+     - 0, 1, 2, 3
+     - 0, 0, 0
+     -
+   * - E misses
+     - 0
+     - 1, 1, 0
+     - A
+   * - B, C, D, E hit
+     - 2, 1, 3, 0
+     - 1, 1, 0
+     -
+   * - A misses
+     - 2
+     - 0, 1, 1
+     - B
+
+Whether a way is held, and whether some tests touch, depends on timing
+inside the bank, but you can bound both from the ports. A way can be held
+only while its line has a test whose result has not yet been returned. A
+test of a line whose miss may still be in flight touches only if it hits.
+That miss may be in flight while the test that missed, or a test of the line
+sent while that miss was open, has not been answered. The victim is fixed
+whenever every case that this leaves open gives the same way, and it is
+always fixed when every test of the set is sent after the results of the
+earlier tests of the set. Otherwise the victim is free among the ways that
+the rules allow.
+
+Write-back and fill waits
+-------------------------
+
+A victim's four data beats are read through the read port of its way's line
+SRAM, which B4 also uses, and a fill's four beats are written through the
+write port that B6 uses. The test in B4 or B6 has the port first. So that a
+run of tests on one way cannot hold a write-back or a fill off, each bank
+counts the cycles in which a waiting beat is refused its port. After three
+refusals in a row, the bank stops taking tests from its input queue and
+stops replays until the beat has gone. The tests already in B2 to B6 finish,
+which bounds the wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Port
+     - Refused for at most
+   * - write-back data
+     - read port of the victim's way
+     - 6 cycles
+   * - fill
+     - write port of the filled way
+     - 8 cycles
+
+The bank takes tests again only after the beat has gone, so the line's
+other three beats leave before any new test reaches B4. The fill goes into
+the victim's way. With no other miss of that bank in flight, tests that
+follow a miss in request order therefore delay the miss's AR and its
+victim's AW by at most 6 cycles, and its result by at most 6 + 8 = 14
+cycles, against the same tests on another way. When the miss takes an empty
+way, nothing is written back and the result is delayed by at most 8 cycles.
+The victim run measures these figures with all four banks missing together
+and AXI ready on every channel.
+
+.. list-table:: Cycles from the miss accepted, victim run
+   :header-rows: 1
+
+   * - Case
+     - AR
+     - AW
+     - Result
+   * - dirty victim, then 40 tests of another way
+     - 25
+     - 24
+     -
+   * - dirty victim, then 40 tests of the victim's way
+     - 31
+     - 30
+     -
+   * - empty way, then 60 updating tests of another way
+     -
+     -
+     - 38
+   * - empty way, then 60 updating tests of the filled way
+     -
+     -
+     - 46
+
+While a bank holds, its request credits stop coming back, so the request
+port can refuse packets for a few cycles. The specification derives what
+this costs at the peak workload (see Performance).
+
 Flush
 -----
 
@@ -541,6 +726,12 @@ Requests that meet
      - the order on AXI is free
    * - Fill beats of different misses
      - the order is free; the four beats of one fill are in entry order
+   * - A write-back or a fill and tests on the same way
+     - the tests take the port first, and the beat waits at most as given
+       under "Write-back and fill waits"
+   * - A miss one or two cycles after a hit of the same set
+     - the victim follows the tree as the hit left it, and the hit's way is
+       held
    * - A flush and tests before it
      - the tests complete first and their updates are written back
    * - A flush and tests after it
@@ -690,5 +881,9 @@ Performance
      - 4 (one group a cycle), at least 3.99 over a long run
    * - hit latency, request accepted to result valid, no contention
      - at most 16 cycles
+   * - tile tests accepted per cycle, peak workload (every test updating,
+       one line in eight missing, AXI without wait states)
+     - at least 3.34, because of the replay of each miss and the holds under
+       "Write-back and fill waits" (derived in the specification)
    * - in-flight misses per bank (MISS_SLOTS)
      - 12

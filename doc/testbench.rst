@@ -44,9 +44,19 @@ hold, with the surface that fetched each and whether it is dirty. From it the
 model predicts how often each line is read and written on AXI between two
 checkpoints, which lines a flush writes back, which lines carry the error bit
 after a read error, and whether a power-management reset makes the surfaces
-stale. The shadow is exact while no set has been asked to hold more than four
-lines. Once one has, the eviction order is not specified, so the traffic
-counts are not compared until every line has been invalidated again.
+stale.
+
+The model also follows the ways and the pseudo-LRU tree of every set of
+every bank, by the rules under Replacement on the Interface page. A way
+counts as possibly held while its line has a test whose result is still
+owed, and a tree bit becomes unknown when a test may or may not have touched.
+When every case left open gives the same victim, the model writes that
+victim back if it is dirty and expects its next test to read it again. When a
+victim is left open, or a test may or may not have been looked up (a test
+offered while the banks power up), the model stops following that set. Its
+traffic counts are then compared only while the set has been asked to hold
+at most four lines, and otherwise not until every line has been invalidated
+again. The workload run, for example, predicts all 1,496 of its evictions.
 
 Checks
 ------
@@ -72,7 +82,13 @@ entry of every tile, and the outcome and update flag that were expected.
      - while the cache shadow is exact, each line is read and written exactly
        as often as the model predicts (one read for two tests of a cold line,
        one write-back for two updated entries of one line, no write-back of a
-       clean or error line)
+       clean or error line, a write-back of a dirty victim and a new read at
+       its next test)
+   * - write-back and fill waits
+     - in the victim run, 40 tests of a dirty victim's way delay the miss's
+       AR and AW by at most 6 cycles, and 60 updates of the filled way delay
+       the miss's result by at most 8 cycles, against the same tests on
+       another way
    * - AXI fields
      - one aligned 32-byte INCR beat, ``wstrb`` all ones, ``wlast`` 1, read ID
        {bank, slot}, write ID {bank, 4'b0000}, valid and payload held until
@@ -169,7 +185,12 @@ Runs
        slots with read data out of order
      - R1, R2
    * - ``+test=victim``
-     - a miss followed at once by tests of each line of its set, with clean
+     - full sets touched in eight orders of ways, then a miss once the unit
+       is quiet, the lines that stay and the evicted one tested again. A
+       miss one and two cycles after a hit of its set. A dirty miss ahead of
+       40 tests of another way and of the victim's way, and a miss into an
+       empty way ahead of 60 updates of another way and of that way. Then a
+       miss followed at once by tests of each line of its set, with clean
        and with dirty victims. Evicted dirty lines missed again while their
        write-backs wait on a slow or stopped W channel. Eight cold lines of
        one set back to back
@@ -265,8 +286,9 @@ bench keeps its checks exact around these moments as follows.
 * Results owed at ``rst_n`` are dropped, and the memory then becomes the
   true metadata.
 
-The traffic counts and the pitch run assume that a line is evicted only when
-its set has no invalid way.
+The traffic counts and the pitch run follow the victim rules of the
+Interface page, so a line is evicted only when its set has no invalid way
+that is free.
 
 What is not checked
 -------------------
@@ -278,8 +300,8 @@ What is not checked
 * Scan, ``test_mode`` and the clamp transparency in test.
 * Which tests a core reset loses, and the exact cycle at which a power
   request takes effect.
-* Which way a miss evicts from a full set, because the Interface page names
-  pseudo-LRU without giving its order, and how long a dirty victim's data
-  beats may wait for the way's read port, for which no bound is given.
+* Victims that timing leaves open (see Replacement on the Interface page),
+  and how long a beat waits when a miss of the same bank is still in flight
+  or AXI is not ready.
 * Results of tile records with minimum above maximum, which are not
   specified.

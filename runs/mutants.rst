@@ -43,6 +43,14 @@ compare (commit 37b85a2). The function is the same.
      - both
      - 27 of 30
      - 20 of 20
+   * - ``hzm_top``
+     - with the replacement and wait checks below
+     - 28 of 30
+     - 18 of 20
+   * - ``hzm_bank``
+     - with the replacement and wait checks below
+     - 28 of 30
+     - 20 of 20
 
 Two survivors were answered with checks inside existing runs. After every
 ``rst_n`` release the L2 model offers an error B response while
@@ -50,14 +58,61 @@ Two survivors were answered with checks inside existing runs. After every
 the power run a flush waits on held B responses while ``pm_off_req`` rises,
 and every dirty line must be in the L2 when ``pm_pwr_req`` falls.
 
-Remaining survivors:
+Replacement order and write-back wait
+-------------------------------------
 
-* The pseudo-LRU root bit at the top and a pseudo-LRU turn bit in the
-  partition. The specification does not fix the replacement order, so no
-  port-level check can tell these mutants apart. The order must be stated
-  before a test can be written.
-* The write-back starvation guard. The specification gives no bound on how
-  long a dirty victim may wait for its way's read port.
+Two more survivors sat in the pseudo-LRU tree, and a third was listed for
+the write-back starvation guard, while the specification fixed neither the
+replacement order nor a bound on how long a write-back may wait. The
+Interface page now states both under Replacement and under Write-back and
+fill waits. The reference model follows the ways and the tree of every set
+and predicts which line each miss writes back and which line is read again.
+The victim run first touches full sets in eight orders of ways and misses
+once the unit is quiet, then misses one and two cycles after a hit of the
+same set, and then times a dirty miss and a fill ahead of runs of tests on
+their own way against runs on another way. The RTL is unchanged.
+
+Both levels were run with ``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants,coverage -j 4``, before and after the new checks,
+and every other mutant kept its verdict. Bench and coverage passed on both
+levels.
+
+.. list-table:: Former survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - ``hzm_top`` 7, ``rtl/bank/hzm_bank_lookup.sv:297``: ``'!way[1]'``
+       stuck at 0 in ``u_bank0.u_lookup.live_lru``, the root bit that B3
+       sees for one or two cycles after a touch
+     - survived
+     - caught by ``test=victim``. A miss one cycle after a hit of way 0 in
+       set 8 evicts way 1 instead of way 2, and the retest reads that line
+       again (line 0x00005800a100 read twice, expected once)
+   * - ``hzm_bank`` 9, ``rtl/bank/hzm_bank_evict.sv:132``:
+       ``u_evict.turned_bits[0]`` stuck at 1, the stored root bit
+     - survived
+     - caught by ``test=victim``. In set 0, a miss after touches that end on
+       way 3 evicts way 2 instead of way 0, and a line that the model
+       expects to be read again is not (line 0x000058003180 read once,
+       expected twice)
+
+No mutant of the starvation guard survives in either draw. The one drawn
+there, ``'fill_count != '0'`` stuck at 1 in ``u_evict.blocked`` (``hzm_top``
+99), stops every bank and was caught by ``test=latency`` before and after.
+The guard was therefore checked on copies of the RTL instead. With the hold
+tied to 0, or with the write-back term of ``blocked`` removed, the victim run
+fails with ``a write-back waited 39 cycles for its way, more than the 6
+allowed``. With the fill term removed it fails with ``a fill waited 45 cycles
+for its way, more than the 8 allowed``. Each copy passes the other eleven
+runs, as did a copy without the hold in ``runs/workload_rate.rst`` before
+these checks existed. Copies with the two tree mutants above fail the victim
+run alone, as the mutant runs found.
+
+Remaining survivors
+-------------------
+
 * The partition's output registers leaving reset one cycle early. The top
   holds every bank input at 0 in that cycle, so no port shows it.
 * The tag SRAM enable while idle, the clock gate's test enable and one step

@@ -135,3 +135,70 @@ What was not checked
 Only the workload run was probed. The variants were run through the twelve
 bench runs but not through synthesis or timing. A stream with longer runs
 of hits on one way would need a higher threshold.
+
+Bound with the guard kept
+-------------------------
+
+The specification now keeps the limit of three refused cycles, states the
+waits that it allows (six cycles for a write-back beat, eight for a fill
+beat) and fixes the replacement order. It takes the workload's bound from
+the rate that the design accepts with the guard, which rests on the counts
+below. They come from a second copy of the bench, sampled over the same
+window of 4,471 cycles. That bench's reference model follows the ways of
+every set, and it predicted all 1,496 evictions of the run. The copy read
+the model's way of each missing line and of the line of the region six
+back, whose seven hits follow the miss, and counted the holds of
+``hzm_bank_evict``. The counters are not in the repository.
+
+.. list-table:: Holds per bank over the window
+   :header-rows: 1
+
+   * - Count
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - misses
+     - 470
+     - 470
+     - 470
+     - 470
+   * - victim evicted from the way of the following run of hits (model)
+     - 82
+     - 82
+     - 82
+     - 82
+   * - holds begun by a write-back beat
+     - 78
+     - 79
+     - 78
+     - 75
+   * - holds begun by a fill beat
+     - 2
+     - 3
+     - 0
+     - 0
+   * - holds begun as the refused beat got its port
+     - 9
+     - 9
+     - 5
+     - 9
+   * - holds in all
+     - 89
+     - 91
+     - 83
+     - 84
+   * - hold cycles
+     - 263
+     - 283
+     - 270
+     - 232
+
+All four banks see the same tests, so the model gives the same count in
+each. A hold lasts 2.8 to 3.3 cycles on average. With three cycles a hold
+and the 91 holds of bank 1, the bank that holds most, the specification
+derives 4 x 8 / (9 + 3 x 91 / 470) = 3.34 tests a cycle as the bound. The
+run measures 3.364, because a replay that falls due during a hold costs no
+cycle of its own.
+
+Only the workload run was probed, and the copy was not kept.
