@@ -1,5 +1,38 @@
 # Bump feed points of hzm_top, written by flow/scripts/top_pdn.tcl
 [power]
-sources.VDD = [["M9", 337.000, 62.630], ["M9", 337.000, 66.630], ["M9", 337.000, 70.630], ["M9", 337.000, 74.630], ["M9", 337.000, 78.630], ["M9", 328.600, 62.630], ["M9", 328.600, 66.630], ["M9", 328.600, 70.630], ["M9", 328.600, 74.630], ["M9", 328.600, 78.630], ["M9", 387.400, 12.630], ["M9", 387.400, 16.630], ["M9", 387.400, 20.630], ["M9", 387.400, 24.630], ["M9", 387.400, 28.630], ["M9", 379.000, 12.630], ["M9", 379.000, 16.630], ["M9", 379.000, 20.630], ["M9", 379.000, 24.630], ["M9", 379.000, 28.630], ["M9", 437.800, 62.630], ["M9", 437.800, 66.630], ["M9", 437.800, 70.630], ["M9", 437.800, 74.630], ["M9", 437.800, 78.630], ["M9", 429.400, 62.630], ["M9", 429.400, 66.630], ["M9", 429.400, 70.630], ["M9", 429.400, 74.630], ["M9", 429.400, 78.630], ["M9", 488.200, 12.630], ["M9", 488.200, 16.630], ["M9", 488.200, 20.630], ["M9", 488.200, 24.630], ["M9", 488.200, 28.630], ["M9", 479.800, 12.630], ["M9", 479.800, 16.630], ["M9", 479.800, 20.630], ["M9", 479.800, 24.630], ["M9", 479.800, 28.630]]
-sources.VDD_HZ = [["M9", 40.200, 62.630], ["M9", 40.200, 66.630], ["M9", 40.200, 70.630], ["M9", 40.200, 74.630], ["M9", 40.200, 78.630], ["M9", 31.800, 62.630], ["M9", 31.800, 66.630], ["M9", 31.800, 70.630], ["M9", 31.800, 74.630], ["M9", 31.800, 78.630], ["M9", 90.600, 12.630], ["M9", 90.600, 16.630], ["M9", 90.600, 20.630], ["M9", 90.600, 24.630], ["M9", 90.600, 28.630], ["M9", 82.200, 12.630], ["M9", 82.200, 16.630], ["M9", 82.200, 20.630], ["M9", 82.200, 24.630], ["M9", 82.200, 28.630], ["M9", 132.600, 62.630], ["M9", 132.600, 66.630], ["M9", 132.600, 70.630], ["M9", 132.600, 74.630], ["M9", 132.600, 78.630], ["M9", 183.000, 12.630], ["M9", 183.000, 16.630], ["M9", 183.000, 20.630], ["M9", 183.000, 24.630], ["M9", 183.000, 28.630], ["M9", 233.400, 62.630], ["M9", 233.400, 66.630], ["M9", 233.400, 70.630], ["M9", 233.400, 74.630], ["M9", 233.400, 78.630], ["M9", 225.000, 62.630], ["M9", 225.000, 66.630], ["M9", 225.000, 70.630], ["M9", 225.000, 74.630], ["M9", 225.000, 78.630], ["M9", 283.800, 12.630], ["M9", 283.800, 16.630], ["M9", 283.800, 20.630], ["M9", 283.800, 24.630], ["M9", 283.800, 28.630], ["M9", 275.400, 12.630], ["M9", 275.400, 16.630], ["M9", 275.400, 20.630], ["M9", 275.400, 24.630], ["M9", 275.400, 28.630], ["M9", 535.800, 62.630], ["M9", 535.800, 66.630], ["M9", 535.800, 70.630], ["M9", 535.800, 74.630], ["M9", 535.800, 78.630], ["M9", 527.400, 62.630], ["M9", 527.400, 66.630], ["M9", 527.400, 70.630], ["M9", 527.400, 74.630], ["M9", 527.400, 78.630], ["M9", 586.200, 12.630], ["M9", 586.200, 16.630], ["M9", 586.200, 20.630], ["M9", 586.200, 24.630], ["M9", 586.200, 28.630], ["M9", 577.800, 12.630], ["M9", 577.800, 16.630], ["M9", 577.800, 20.630], ["M9", 577.800, 24.630], ["M9", 577.800, 28.630], ["M9", 636.600, 62.630], ["M9", 636.600, 66.630], ["M9", 636.600, 70.630], ["M9", 636.600, 74.630], ["M9", 636.600, 78.630], ["M9", 628.200, 62.630], ["M9", 628.200, 66.630], ["M9", 628.200, 70.630], ["M9", 628.200, 74.630], ["M9", 628.200, 78.630], ["M9", 687.000, 12.630], ["M9", 687.000, 16.630], ["M9", 687.000, 20.630], ["M9", 687.000, 24.630], ["M9", 687.000, 28.630], ["M9", 678.600, 12.630], ["M9", 678.600, 16.630], ["M9", 678.600, 20.630], ["M9", 678.600, 24.630], ["M9", 678.600, 28.630], ["M9", 737.400, 62.630], ["M9", 737.400, 66.630], ["M9", 737.400, 70.630], ["M9", 737.400, 74.630], ["M9", 737.400, 78.630], ["M9", 729.000, 62.630], ["M9", 729.000, 66.630], ["M9", 729.000, 70.630], ["M9", 729.000, 74.630], ["M9", 729.000, 78.630], ["M9", 787.800, 12.630], ["M9", 787.800, 16.630], ["M9", 787.800, 20.630], ["M9", 787.800, 24.630], ["M9", 787.800, 28.630], ["M9", 779.400, 12.630], ["M9", 779.400, 16.630], ["M9", 779.400, 20.630], ["M9", 779.400, 24.630], ["M9", 779.400, 28.630]]
-sources.VSS = [["M9", 37.400, 12.630], ["M9", 37.400, 16.630], ["M9", 37.400, 20.630], ["M9", 37.400, 24.630], ["M9", 37.400, 28.630], ["M9", 29.000, 12.630], ["M9", 29.000, 16.630], ["M9", 29.000, 20.630], ["M9", 29.000, 24.630], ["M9", 29.000, 28.630], ["M9", 87.800, 62.630], ["M9", 87.800, 66.630], ["M9", 87.800, 70.630], ["M9", 87.800, 74.630], ["M9", 87.800, 78.630], ["M9", 79.400, 62.630], ["M9", 79.400, 66.630], ["M9", 79.400, 70.630], ["M9", 79.400, 74.630], ["M9", 79.400, 78.630], ["M9", 138.200, 12.630], ["M9", 138.200, 16.630], ["M9", 138.200, 20.630], ["M9", 138.200, 24.630], ["M9", 138.200, 28.630], ["M9", 129.800, 12.630], ["M9", 129.800, 16.630], ["M9", 129.800, 20.630], ["M9", 129.800, 24.630], ["M9", 129.800, 28.630], ["M9", 188.600, 62.630], ["M9", 188.600, 66.630], ["M9", 188.600, 70.630], ["M9", 188.600, 74.630], ["M9", 188.600, 78.630], ["M9", 180.200, 62.630], ["M9", 180.200, 66.630], ["M9", 180.200, 70.630], ["M9", 180.200, 74.630], ["M9", 180.200, 78.630], ["M9", 239.000, 12.630], ["M9", 239.000, 16.630], ["M9", 239.000, 20.630], ["M9", 239.000, 24.630], ["M9", 239.000, 28.630], ["M9", 230.600, 12.630], ["M9", 230.600, 16.630], ["M9", 230.600, 20.630], ["M9", 230.600, 24.630], ["M9", 230.600, 28.630], ["M9", 289.400, 62.630], ["M9", 289.400, 66.630], ["M9", 289.400, 70.630], ["M9", 289.400, 74.630], ["M9", 289.400, 78.630], ["M9", 281.000, 62.630], ["M9", 281.000, 66.630], ["M9", 281.000, 70.630], ["M9", 281.000, 74.630], ["M9", 281.000, 78.630], ["M9", 339.800, 12.630], ["M9", 339.800, 16.630], ["M9", 339.800, 20.630], ["M9", 339.800, 24.630], ["M9", 339.800, 28.630], ["M9", 331.400, 12.630], ["M9", 331.400, 16.630], ["M9", 331.400, 20.630], ["M9", 331.400, 24.630], ["M9", 331.400, 28.630], ["M9", 390.200, 62.630], ["M9", 390.200, 66.630], ["M9", 390.200, 70.630], ["M9", 390.200, 74.630], ["M9", 390.200, 78.630], ["M9", 381.800, 62.630], ["M9", 381.800, 66.630], ["M9", 381.800, 70.630], ["M9", 381.800, 74.630], ["M9", 381.800, 78.630], ["M9", 440.600, 12.630], ["M9", 440.600, 16.630], ["M9", 440.600, 20.630], ["M9", 440.600, 24.630], ["M9", 440.600, 28.630], ["M9", 432.200, 12.630], ["M9", 432.200, 16.630], ["M9", 432.200, 20.630], ["M9", 432.200, 24.630], ["M9", 432.200, 28.630], ["M9", 482.600, 62.630], ["M9", 482.600, 66.630], ["M9", 482.600, 70.630], ["M9", 482.600, 74.630], ["M9", 482.600, 78.630], ["M9", 533.000, 12.630], ["M9", 533.000, 16.630], ["M9", 533.000, 20.630], ["M9", 533.000, 24.630], ["M9", 533.000, 28.630], ["M9", 583.400, 62.630], ["M9", 583.400, 66.630], ["M9", 583.400, 70.630], ["M9", 583.400, 74.630], ["M9", 583.400, 78.630], ["M9", 575.000, 62.630], ["M9", 575.000, 66.630], ["M9", 575.000, 70.630], ["M9", 575.000, 74.630], ["M9", 575.000, 78.630], ["M9", 633.800, 12.630], ["M9", 633.800, 16.630], ["M9", 633.800, 20.630], ["M9", 633.800, 24.630], ["M9", 633.800, 28.630], ["M9", 625.400, 12.630], ["M9", 625.400, 16.630], ["M9", 625.400, 20.630], ["M9", 625.400, 24.630], ["M9", 625.400, 28.630], ["M9", 684.200, 62.630], ["M9", 684.200, 66.630], ["M9", 684.200, 70.630], ["M9", 684.200, 74.630], ["M9", 684.200, 78.630], ["M9", 675.800, 62.630], ["M9", 675.800, 66.630], ["M9", 675.800, 70.630], ["M9", 675.800, 74.630], ["M9", 675.800, 78.630], ["M9", 734.600, 12.630], ["M9", 734.600, 16.630], ["M9", 734.600, 20.630], ["M9", 734.600, 24.630], ["M9", 734.600, 28.630], ["M9", 726.200, 12.630], ["M9", 726.200, 16.630], ["M9", 726.200, 20.630], ["M9", 726.200, 24.630], ["M9", 726.200, 28.630], ["M9", 785.000, 62.630], ["M9", 785.000, 66.630], ["M9", 785.000, 70.630], ["M9", 785.000, 74.630], ["M9", 785.000, 78.630], ["M9", 776.600, 62.630], ["M9", 776.600, 66.630], ["M9", 776.600, 70.630], ["M9", 776.600, 74.630], ["M9", 776.600, 78.630]]
+sources.VDD = [
+  ["M9", 314.188, 12.630], ["M9", 314.188, 16.630], ["M9", 314.188, 20.630], ["M9", 314.188, 24.630], ["M9", 314.188, 28.630], ["M9", 308.588, 12.630], ["M9", 308.588, 16.630], ["M9", 308.588, 20.630], ["M9", 308.588, 24.630], ["M9", 308.588, 28.630], ["M9", 302.988, 12.630], ["M9", 302.988, 16.630], ["M9", 302.988, 20.630], ["M9", 302.988, 24.630], ["M9", 302.988, 28.630],
+  ["M9", 314.188, 62.630], ["M9", 314.188, 66.630], ["M9", 314.188, 70.630], ["M9", 314.188, 74.630], ["M9", 314.188, 78.630], ["M9", 308.588, 62.630], ["M9", 308.588, 66.630], ["M9", 308.588, 70.630], ["M9", 308.588, 74.630], ["M9", 308.588, 78.630], ["M9", 302.988, 62.630], ["M9", 302.988, 66.630], ["M9", 302.988, 70.630], ["M9", 302.988, 74.630], ["M9", 302.988, 78.630],
+  ["M9", 364.588, 62.630], ["M9", 364.588, 66.630], ["M9", 364.588, 70.630], ["M9", 364.588, 74.630], ["M9", 364.588, 78.630], ["M9", 358.988, 62.630], ["M9", 358.988, 66.630], ["M9", 358.988, 70.630], ["M9", 358.988, 74.630], ["M9", 358.988, 78.630], ["M9", 353.388, 62.630], ["M9", 353.388, 66.630], ["M9", 353.388, 70.630], ["M9", 353.388, 74.630], ["M9", 353.388, 78.630],
+  ["M9", 414.988, 12.630], ["M9", 414.988, 16.630], ["M9", 414.988, 20.630], ["M9", 414.988, 24.630], ["M9", 414.988, 28.630], ["M9", 409.388, 12.630], ["M9", 409.388, 16.630], ["M9", 409.388, 20.630], ["M9", 409.388, 24.630], ["M9", 409.388, 28.630], ["M9", 403.788, 12.630], ["M9", 403.788, 16.630], ["M9", 403.788, 20.630], ["M9", 403.788, 24.630], ["M9", 403.788, 28.630],
+  ["M9", 465.388, 62.630], ["M9", 465.388, 66.630], ["M9", 465.388, 70.630], ["M9", 465.388, 74.630], ["M9", 465.388, 78.630], ["M9", 459.788, 62.630], ["M9", 459.788, 66.630], ["M9", 459.788, 70.630], ["M9", 459.788, 74.630], ["M9", 459.788, 78.630], ["M9", 454.188, 62.630], ["M9", 454.188, 66.630], ["M9", 454.188, 70.630], ["M9", 454.188, 74.630], ["M9", 454.188, 78.630],
+  ["M9", 510.188, 12.630], ["M9", 510.188, 16.630], ["M9", 510.188, 20.630], ["M9", 510.188, 24.630], ["M9", 510.188, 28.630], ["M9", 504.588, 12.630], ["M9", 504.588, 16.630], ["M9", 504.588, 20.630], ["M9", 504.588, 24.630], ["M9", 504.588, 28.630],
+  ["M9", 510.188, 62.630], ["M9", 510.188, 66.630], ["M9", 510.188, 70.630], ["M9", 510.188, 74.630], ["M9", 510.188, 78.630], ["M9", 504.588, 62.630], ["M9", 504.588, 66.630], ["M9", 504.588, 70.630], ["M9", 504.588, 74.630], ["M9", 504.588, 78.630],
+]
+sources.VDD_HZ = [
+  ["M9", 63.588, 62.630], ["M9", 63.588, 66.630], ["M9", 63.588, 70.630], ["M9", 63.588, 74.630], ["M9", 63.588, 78.630], ["M9", 55.188, 62.630], ["M9", 55.188, 66.630], ["M9", 55.188, 70.630], ["M9", 55.188, 74.630], ["M9", 55.188, 78.630],
+  ["M9", 113.988, 12.630], ["M9", 113.988, 16.630], ["M9", 113.988, 20.630], ["M9", 113.988, 24.630], ["M9", 113.988, 28.630], ["M9", 105.588, 12.630], ["M9", 105.588, 16.630], ["M9", 105.588, 20.630], ["M9", 105.588, 24.630], ["M9", 105.588, 28.630],
+  ["M9", 164.388, 62.630], ["M9", 164.388, 66.630], ["M9", 164.388, 70.630], ["M9", 164.388, 74.630], ["M9", 164.388, 78.630], ["M9", 155.988, 62.630], ["M9", 155.988, 66.630], ["M9", 155.988, 70.630], ["M9", 155.988, 74.630], ["M9", 155.988, 78.630],
+  ["M9", 214.788, 12.630], ["M9", 214.788, 16.630], ["M9", 214.788, 20.630], ["M9", 214.788, 24.630], ["M9", 214.788, 28.630], ["M9", 206.388, 12.630], ["M9", 206.388, 16.630], ["M9", 206.388, 20.630], ["M9", 206.388, 24.630], ["M9", 206.388, 28.630],
+  ["M9", 265.188, 62.630], ["M9", 265.188, 66.630], ["M9", 265.188, 70.630], ["M9", 265.188, 74.630], ["M9", 265.188, 78.630], ["M9", 256.788, 62.630], ["M9", 256.788, 66.630], ["M9", 256.788, 70.630], ["M9", 256.788, 74.630], ["M9", 256.788, 78.630],
+  ["M9", 559.188, 62.630], ["M9", 559.188, 66.630], ["M9", 559.188, 70.630], ["M9", 559.188, 74.630], ["M9", 559.188, 78.630], ["M9", 550.788, 62.630], ["M9", 550.788, 66.630], ["M9", 550.788, 70.630], ["M9", 550.788, 74.630], ["M9", 550.788, 78.630],
+  ["M9", 609.588, 12.630], ["M9", 609.588, 16.630], ["M9", 609.588, 20.630], ["M9", 609.588, 24.630], ["M9", 609.588, 28.630], ["M9", 601.188, 12.630], ["M9", 601.188, 16.630], ["M9", 601.188, 20.630], ["M9", 601.188, 24.630], ["M9", 601.188, 28.630],
+  ["M9", 659.988, 62.630], ["M9", 659.988, 66.630], ["M9", 659.988, 70.630], ["M9", 659.988, 74.630], ["M9", 659.988, 78.630], ["M9", 651.588, 62.630], ["M9", 651.588, 66.630], ["M9", 651.588, 70.630], ["M9", 651.588, 74.630], ["M9", 651.588, 78.630],
+  ["M9", 710.388, 12.630], ["M9", 710.388, 16.630], ["M9", 710.388, 20.630], ["M9", 710.388, 24.630], ["M9", 710.388, 28.630], ["M9", 701.988, 12.630], ["M9", 701.988, 16.630], ["M9", 701.988, 20.630], ["M9", 701.988, 24.630], ["M9", 701.988, 28.630],
+  ["M9", 760.788, 62.630], ["M9", 760.788, 66.630], ["M9", 760.788, 70.630], ["M9", 760.788, 74.630], ["M9", 760.788, 78.630], ["M9", 752.388, 62.630], ["M9", 752.388, 66.630], ["M9", 752.388, 70.630], ["M9", 752.388, 74.630], ["M9", 752.388, 78.630],
+]
+sources.VSS = [
+  ["M9", 60.788, 12.630], ["M9", 60.788, 16.630], ["M9", 60.788, 20.630], ["M9", 60.788, 24.630], ["M9", 60.788, 28.630], ["M9", 52.388, 12.630], ["M9", 52.388, 16.630], ["M9", 52.388, 20.630], ["M9", 52.388, 24.630], ["M9", 52.388, 28.630],
+  ["M9", 111.188, 62.630], ["M9", 111.188, 66.630], ["M9", 111.188, 70.630], ["M9", 111.188, 74.630], ["M9", 111.188, 78.630], ["M9", 102.788, 62.630], ["M9", 102.788, 66.630], ["M9", 102.788, 70.630], ["M9", 102.788, 74.630], ["M9", 102.788, 78.630],
+  ["M9", 161.588, 12.630], ["M9", 161.588, 16.630], ["M9", 161.588, 20.630], ["M9", 161.588, 24.630], ["M9", 161.588, 28.630], ["M9", 153.188, 12.630], ["M9", 153.188, 16.630], ["M9", 153.188, 20.630], ["M9", 153.188, 24.630], ["M9", 153.188, 28.630],
+  ["M9", 211.988, 62.630], ["M9", 211.988, 66.630], ["M9", 211.988, 70.630], ["M9", 211.988, 74.630], ["M9", 211.988, 78.630], ["M9", 203.588, 62.630], ["M9", 203.588, 66.630], ["M9", 203.588, 70.630], ["M9", 203.588, 74.630], ["M9", 203.588, 78.630],
+  ["M9", 262.388, 12.630], ["M9", 262.388, 16.630], ["M9", 262.388, 20.630], ["M9", 262.388, 24.630], ["M9", 262.388, 28.630], ["M9", 253.988, 12.630], ["M9", 253.988, 16.630], ["M9", 253.988, 20.630], ["M9", 253.988, 24.630], ["M9", 253.988, 28.630],
+  ["M9", 361.788, 12.630], ["M9", 361.788, 16.630], ["M9", 361.788, 20.630], ["M9", 361.788, 24.630], ["M9", 361.788, 28.630], ["M9", 356.188, 12.630], ["M9", 356.188, 16.630], ["M9", 356.188, 20.630], ["M9", 356.188, 24.630], ["M9", 356.188, 28.630], ["M9", 350.588, 12.630], ["M9", 350.588, 16.630], ["M9", 350.588, 20.630], ["M9", 350.588, 24.630], ["M9", 350.588, 28.630],
+  ["M9", 412.188, 62.630], ["M9", 412.188, 66.630], ["M9", 412.188, 70.630], ["M9", 412.188, 74.630], ["M9", 412.188, 78.630], ["M9", 406.588, 62.630], ["M9", 406.588, 66.630], ["M9", 406.588, 70.630], ["M9", 406.588, 74.630], ["M9", 406.588, 78.630], ["M9", 400.988, 62.630], ["M9", 400.988, 66.630], ["M9", 400.988, 70.630], ["M9", 400.988, 74.630], ["M9", 400.988, 78.630],
+  ["M9", 462.588, 12.630], ["M9", 462.588, 16.630], ["M9", 462.588, 20.630], ["M9", 462.588, 24.630], ["M9", 462.588, 28.630], ["M9", 456.988, 12.630], ["M9", 456.988, 16.630], ["M9", 456.988, 20.630], ["M9", 456.988, 24.630], ["M9", 456.988, 28.630], ["M9", 451.388, 12.630], ["M9", 451.388, 16.630], ["M9", 451.388, 20.630], ["M9", 451.388, 24.630], ["M9", 451.388, 28.630],
+  ["M9", 561.988, 12.630], ["M9", 561.988, 16.630], ["M9", 561.988, 20.630], ["M9", 561.988, 24.630], ["M9", 561.988, 28.630], ["M9", 553.588, 12.630], ["M9", 553.588, 16.630], ["M9", 553.588, 20.630], ["M9", 553.588, 24.630], ["M9", 553.588, 28.630],
+  ["M9", 612.388, 62.630], ["M9", 612.388, 66.630], ["M9", 612.388, 70.630], ["M9", 612.388, 74.630], ["M9", 612.388, 78.630], ["M9", 603.988, 62.630], ["M9", 603.988, 66.630], ["M9", 603.988, 70.630], ["M9", 603.988, 74.630], ["M9", 603.988, 78.630],
+  ["M9", 662.788, 12.630], ["M9", 662.788, 16.630], ["M9", 662.788, 20.630], ["M9", 662.788, 24.630], ["M9", 662.788, 28.630], ["M9", 654.388, 12.630], ["M9", 654.388, 16.630], ["M9", 654.388, 20.630], ["M9", 654.388, 24.630], ["M9", 654.388, 28.630],
+  ["M9", 713.188, 62.630], ["M9", 713.188, 66.630], ["M9", 713.188, 70.630], ["M9", 713.188, 74.630], ["M9", 713.188, 78.630], ["M9", 704.788, 62.630], ["M9", 704.788, 66.630], ["M9", 704.788, 70.630], ["M9", 704.788, 74.630], ["M9", 704.788, 78.630],
+  ["M9", 763.588, 12.630], ["M9", 763.588, 16.630], ["M9", 763.588, 20.630], ["M9", 763.588, 24.630], ["M9", 763.588, 28.630], ["M9", 755.188, 12.630], ["M9", 755.188, 16.630], ["M9", 755.188, 20.630], ["M9", 755.188, 24.630], ["M9", 755.188, 28.630],
+]
