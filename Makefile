@@ -274,12 +274,13 @@ $(1)/5_2_route.inputs: $(1)/5_1_global_route.odb $(FLOW)/scripts/route_detail.tc
 $(1)/5_2_route.odb: $(1)/5_2_route.inputs
 	$$(call run_stage,route_detail,$(2),$(3),,$(ROUTE_THREADS))
 
-$(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) FORCE
+$(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl \
+  $(FLOW)/scripts/via_resistance.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3))
 $(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
 	$$(call run_stage,route_eco,$(2),$(3))
 
-$(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
+$(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(FLOW)/scripts/via_resistance.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3) FINAL_SOURCE=$(5))
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/6_final.inputs
 	$$(call run_stage,final,$(2),$(3) FINAL_SOURCE=$(5))
@@ -345,7 +346,9 @@ bench:
 	signoff run signoff/hzm_top.toml --only lock,design,bench --out build/signoff-bench
 
 # Hand-off views
-# Everything that chip integration receives, collected in one folder from the final databases.
+# Everything that chip integration receives, collected in one folder from the final databases. The kit has one set
+# of extraction rules, so the SPEF of every corner is the same extraction. The top's timing views are written one
+# corner a session, as the partition's are.
 VIEWS := $(BUILD)/views
 .PHONY: views
 views: $(BANK)/6_final.gds $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib \
@@ -354,14 +357,21 @@ views: $(BANK)/6_final.gds $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/
 	cp $(BANK)/6_final.gds $(VIEWS)/hzm_bank/hzm_bank.gds
 	cp $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib $(VIEWS)/hzm_bank/
 	cp $(BANK)/6_final.v $(VIEWS)/hzm_bank/hzm_bank.v
-	cp $(BANK)/6_final.spef $(VIEWS)/hzm_bank/hzm_bank.spef
+	for corner in SS TT FF; do cp $(BANK)/6_final.spef $(VIEWS)/hzm_bank/hzm_bank_$$corner.spef; done
 	cp $(FLOW)/sdc/hzm_bank*.sdc upf/hzm_bank.upf $(VIEWS)/hzm_bank/
 	cp $(TOP)/6_final.gds $(VIEWS)/hzm_top/hzm_top.gds
 	cp $(TOP)/6_final.v $(VIEWS)/hzm_top/hzm_top.v
-	cp $(TOP)/6_final.spef $(VIEWS)/hzm_top/hzm_top.spef
+	for corner in SS TT FF; do cp $(TOP)/6_final.spef $(VIEWS)/hzm_top/hzm_top_$$corner.spef; done
 	cp $(FLOW)/sdc/hzm_top*.sdc upf/hzm_top.upf $(VIEWS)/hzm_top/
-	$(TOP_ENV) VIEWS_DIR=$(VIEWS)/hzm_top $(OPENROAD) $(FLOW)/scripts/write_views.tcl > $(VIEWS)/write_views.log 2>&1 \
-	  || { tail -20 $(VIEWS)/write_views.log; exit 1; }
+	for corner in SS TT FF; do \
+	  $(TOP_ENV) ABSTRACT_STAGE=6_final LIB_CORNER=$$corner VIEW_DIR=$(VIEWS)/hzm_top \
+	    $(OPENROAD) $(FLOW)/scripts/abstract.tcl > $(VIEWS)/abstract_top_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/abstract_top_$$corner.log; exit 1; }; \
+	done
+	$(BANK_ENV) VIEWS_DIR=$(VIEWS)/hzm_bank openroad -threads 2 -no_splash -exit $(FLOW)/scripts/write_views.tcl \
+	  > $(VIEWS)/write_views_bank.log 2>&1 || { tail -20 $(VIEWS)/write_views_bank.log; exit 1; }
+	$(TOP_ENV) VIEWS_DIR=$(VIEWS)/hzm_top openroad -threads 2 -no_splash -exit $(FLOW)/scripts/write_views.tcl \
+	  > $(VIEWS)/write_views_top.log 2>&1 || { tail -20 $(VIEWS)/write_views_top.log; exit 1; }
 	$(BANK_ENV) PIN_ORDER_DIR=$(VIEWS)/hzm_bank openroad -threads 2 -no_splash -exit $(FLOW)/scripts/pin_order.tcl \
 	  > $(VIEWS)/pin_order_bank.log 2>&1 || { tail -20 $(VIEWS)/pin_order_bank.log; exit 1; }
 	$(TOP_ENV) PIN_ORDER_DIR=$(VIEWS)/hzm_top openroad -threads 2 -no_splash -exit $(FLOW)/scripts/pin_order.tcl \

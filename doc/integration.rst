@@ -411,12 +411,17 @@ committed.
                                       ``hzm_bank/hzm_bank.gds``                   ``make final-bank``
    LEF                                ``hzm_top/hzm_top.lef``,                    ``make views``,
                                       ``hzm_bank/hzm_bank.lef``                   ``make abstract-bank``
+   Liberty of the top                 ``hzm_top/hzm_top_SS.lib``, ``_TT.lib``,    ``make views``
+                                      ``_FF.lib``
    Liberty of the partition           ``hzm_bank/hzm_bank_SS.lib``, ``_TT.lib``,  ``make abstract-bank``
                                       ``_FF.lib``
    Verilog netlist                    ``hzm_top/hzm_top.v``,                      ``make final-top``,
                                       ``hzm_bank/hzm_bank.v``                     ``make final-bank``
-   SPEF                               ``hzm_top/hzm_top.spef``,                   ``make final-top``,
-                                      ``hzm_bank/hzm_bank.spef``                  ``make final-bank``
+   Verilog netlist with supply ports  ``hzm_top/hzm_top_pg.v``,                   ``make views``
+                                      ``hzm_bank/hzm_bank_pg.v``
+   SPEF by corner                     ``hzm_top/hzm_top_SS.spef``, ``_TT.spef``,  ``make final-top``,
+                                      ``_FF.spef``, and the same for              ``make final-bank``
+                                      ``hzm_bank``
    SDC of the top by mode             ``hzm_top/hzm_top_func.sdc``,               copied from ``flow/sdc/``
                                       ``_bank_off.sdc`` and ``_shift.sdc``, with
                                       ``hzm_top.sdc``, which they source
@@ -431,16 +436,17 @@ committed.
    =================================  ==========================================  =============================
 
 The GDS holds the SRAMs as empty cells, because the kit's memories have no
-layout. ``make views`` writes the top's LEF with
+layout. ``make views`` writes the top's LEF and its Liberty views with
+``flow/scripts/abstract.tcl``, the netlists with supply ports with
 ``flow/scripts/write_views.tcl`` and the pin-order files with
-``flow/scripts/pin_order.tcl``, each from its level's final database. Each
-partition Liberty view is written in a session of its own corner, without the
-clock port's driving cell. The kit has one extraction rule set, so one SPEF
-per level serves SS, TT and FF. The netlists leave out taps, fillers and
-decaps and have no supply ports, so you take the supply connections from the
-UPF. ``make views`` writes no Liberty view of ``hzm_top``. You time the block
-from its netlist and SPEF with the Liberty views of the partition and the
-libraries of the kit, one corner in each session.
+``flow/scripts/pin_order.tcl``, each from its level's final database. Every
+Liberty view, of either level, is written in a session of its own corner,
+from the extracted wires and without the clock port's driving cell. The top's
+views rest on the partition's views and on the typical-only SRAM views, so
+their arcs are estimates. The kit has one extraction rule set, so the SPEF
+files of the three corners hold the same extraction. The plain netlists leave
+out taps, fillers and decaps, and so do the netlists with supply ports, which
+connect every other cell to the supplies that the UPF names.
 
 Pin order
 ---------

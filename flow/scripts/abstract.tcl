@@ -1,6 +1,18 @@
-# Partition abstract
+# Block abstract
 
 source $::env(FLOW_DIR)/scripts/common.tcl
+set design $::env(DESIGN_NAME)
+set corner $::env(LIB_CORNER)
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(BUILD_DIR)}]
+
+# Read the partition views of this corner
+# The top's stages read the partition's slow view alone; its own views take the partition's view of their corner.
+set macro_libs {}
+foreach lib $::env(MACRO_LIBS) {
+  set corner_lib [regsub {_SS\.lib$} $lib _${corner}.lib]
+  lappend macro_libs [expr {[file exists $corner_lib] ? $corner_lib : $lib}]
+}
+set ::env(MACRO_LIBS) $macro_libs
 read_db $::env(BUILD_DIR)/$::env(ABSTRACT_STAGE).odb
 read_timing_views
 set_parasitics_model
@@ -9,7 +21,7 @@ set ::clock_tree_built [expr {$::env(ABSTRACT_STAGE) ne "3_place"}]
 # Read the constraints without their driving cells
 # write_timing_model would count the clock port's driver into every arc and hide hold at the top.
 set source [open $::env(SDC_FILE)]
-set constraints [open $::env(BUILD_DIR)/abstract.sdc w]
+set constraints [open $view_dir/abstract_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $constraints $line
@@ -17,9 +29,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-read_sdc $::env(BUILD_DIR)/abstract.sdc
+read_sdc $view_dir/abstract_$corner.sdc
 
-# Read the extracted wires of the routed partition
+# Read the extracted wires of the routed block
 # A partition before routing, used only to start the top early, gets estimated wires instead.
 if {$::env(ABSTRACT_STAGE) eq "6_final"} {
   read_spef $::env(BUILD_DIR)/$::env(ABSTRACT_STAGE).spef
@@ -29,12 +41,11 @@ if {$::env(ABSTRACT_STAGE) eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this corner
-set corner $::env(LIB_CORNER)
-write_timing_model -library_name hzm_bank_$corner -cell_name hzm_bank $::env(BUILD_DIR)/hzm_bank_$corner.lib
-puts "wrote $::env(BUILD_DIR)/hzm_bank_$corner.lib"
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+puts "wrote $view_dir/${design}_$corner.lib"
 
 # Write the layout view once
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/hzm_bank.lef
-  puts "wrote $::env(BUILD_DIR)/hzm_bank.lef"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  puts "wrote $view_dir/$design.lef"
 }

@@ -6,9 +6,11 @@
 # many as its setup slack allows. The refresh script updates the parasitics between rounds, and the caller
 # legalizes the cells. Each stage names its cells with its own prefix: a later stage that renamed an earlier one's
 # cells to free their names stopped the incremental route in pin access (DRT-9419).
-proc mend_hold {refresh prefix} {
+# An endpoint with little setup slack takes a smaller cell: the caller names it with its early delay at SS and FF
+# and its late delay at SS.
+proc mend_hold {refresh prefix {cell HB4xp67_ASAP7_75t_R} {early_ss 75.0} {early_ff 35.0} {late_ss 115.0}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster $cell]
   set added 0
   if {[$block findInst ${prefix}_1] ne "NULL"} {
     error "mend_hold: cells named ${prefix}_* already exist"
@@ -18,7 +20,7 @@ proc mend_hold {refresh prefix} {
     # An HB4xp67_R cell adds about 75 ps of early delay at SS and 35 ps at FF, and up to 115 ps of late delay at
     # SS, on the loads it sees here.
     foreach corner {SS FF} {
-      set step [expr {$corner eq "SS" ? 75.0 : 35.0}]
+      set step [expr {$corner eq "SS" ? $early_ss : $early_ff}]
       foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 \
                       -endpoint_path_count 1 -slack_max 0] {
         set pin [get_property $path endpoint]
@@ -37,7 +39,7 @@ proc mend_hold {refresh prefix} {
       lassign $entry pin need
       set iterm [sta::sta_to_db_pin $pin]
       set setup [get_property $pin slack_max]
-      set count [expr {min(int(ceil($need)), int(floor(($setup - 50.0) / 115.0)))}]
+      set count [expr {min(int(ceil($need)), int(floor(($setup - 50.0) / $late_ss)))}]
       if {$iterm eq "" || $iterm eq "NULL" || $count < 1} {
         puts [format "mend_hold: %s left, setup slack %.1f ps" $name $setup]
         continue

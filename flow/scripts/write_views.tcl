@@ -1,11 +1,9 @@
-# Top views for integration
+# Netlist with supply ports
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 read_db $::env(BUILD_DIR)/6_final.odb
-set block [ord::get_db_block]
-set views $::env(VIEWS_DIR)
 
-# Write the layout view
-write_abstract_lef -bloat_occupied_layers $views/hzm_top.lef
-puts "wrote $views/hzm_top.lef"
-
+# Write the netlist with its supply connections
+# The power intent needs the supply pins of every cell. Fillers, taps and decaps stay out, as in the plain netlist.
+write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_pg.v
+puts "wrote $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_pg.v"
