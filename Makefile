@@ -274,13 +274,12 @@ $(1)/5_2_route.inputs: $(1)/5_1_global_route.odb $(FLOW)/scripts/route_detail.tc
 $(1)/5_2_route.odb: $(1)/5_2_route.inputs
 	$$(call run_stage,route_detail,$(2),$(3),,$(ROUTE_THREADS))
 
-$(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl \
-  $(FLOW)/scripts/via_resistance.tcl $(ROUTED) FORCE
+$(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3))
 $(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
 	$$(call run_stage,route_eco,$(2),$(3))
 
-$(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(FLOW)/scripts/via_resistance.tcl $(ROUTED) FORCE
+$(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3) FINAL_SOURCE=$(5))
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/6_final.inputs
 	$$(call run_stage,final,$(2),$(3) FINAL_SOURCE=$(5))
@@ -372,11 +371,24 @@ views: $(BANK)/6_final.gds $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/
 	  > $(VIEWS)/write_views_bank.log 2>&1 || { tail -20 $(VIEWS)/write_views_bank.log; exit 1; }
 	$(TOP_ENV) VIEWS_DIR=$(VIEWS)/hzm_top openroad -threads 2 -no_splash -exit $(FLOW)/scripts/write_views.tcl \
 	  > $(VIEWS)/write_views_top.log 2>&1 || { tail -20 $(VIEWS)/write_views_top.log; exit 1; }
-	$(BANK_ENV) PIN_ORDER_DIR=$(VIEWS)/hzm_bank openroad -threads 2 -no_splash -exit $(FLOW)/scripts/pin_order.tcl \
-	  > $(VIEWS)/pin_order_bank.log 2>&1 || { tail -20 $(VIEWS)/pin_order_bank.log; exit 1; }
-	$(TOP_ENV) PIN_ORDER_DIR=$(VIEWS)/hzm_top openroad -threads 2 -no_splash -exit $(FLOW)/scripts/pin_order.tcl \
-	  > $(VIEWS)/pin_order_top.log 2>&1 || { tail -20 $(VIEWS)/pin_order_top.log; exit 1; }
+	$(BANK_ENV) PIN_ORDER_DIR=$(VIEWS)/hzm_bank PIN_ORDER_RUN="$(PIN_ORDER_RUN)" openroad -threads 2 -no_splash -exit \
+	  $(FLOW)/pin_order/pin_order.tcl > $(VIEWS)/pin_order_bank.log 2>&1 || { tail -20 $(VIEWS)/pin_order_bank.log; exit 1; }
+	$(TOP_ENV) PIN_ORDER_DIR=$(VIEWS)/hzm_top PIN_ORDER_RUN="$(PIN_ORDER_RUN)" openroad -threads 2 -no_splash -exit \
+	  $(FLOW)/pin_order/pin_order.tcl > $(VIEWS)/pin_order_top.log 2>&1 || { tail -20 $(VIEWS)/pin_order_top.log; exit 1; }
 	@ls -l $(VIEWS)/hzm_bank $(VIEWS)/hzm_top
+
+# Committed pin orders
+# The pin-order files of both levels and the integration page's tables are generated files, written from the
+# final databases into the repository. PIN_ORDER_RUN names the build in them.
+PIN_ORDER_RUN ?= the final database of the build of commit $(shell git rev-parse --short HEAD)
+.PHONY: pin-orders
+pin-orders: $(BANK)/6_final.odb $(TOP)/6_final.odb
+	$(BANK_ENV) PIN_ORDER_DIR=$(FLOW)/pin_order PIN_ORDER_RUN="$(PIN_ORDER_RUN)" openroad -threads 2 -no_splash -exit \
+	  $(FLOW)/pin_order/pin_order.tcl
+	$(TOP_ENV) PIN_ORDER_DIR=$(FLOW)/pin_order PIN_ORDER_RUN="$(PIN_ORDER_RUN)" openroad -threads 2 -no_splash -exit \
+	  $(FLOW)/pin_order/pin_order.tcl
+	python3 doc/pin_tables.py $(FLOW)/pin_order hzm_top doc/pins_hzm_top.inc --run "$(PIN_ORDER_RUN)"
+	python3 doc/pin_tables.py $(FLOW)/pin_order hzm_bank doc/pins_hzm_bank.inc --run "$(PIN_ORDER_RUN)"
 
 # Sign-off of every level and the project's own checks
 # The partition's sign-off needs only its own views, so under make -j2 it runs beside the top's clock tree and

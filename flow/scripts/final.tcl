@@ -22,7 +22,6 @@ write_def $::env(BUILD_DIR)/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/6_final.v
 
 # Extract the wires and time both corners on them
-source $::env(FLOW_DIR)/scripts/via_resistance.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_final.spef
 read_spef $::env(BUILD_DIR)/6_final.spef

@@ -13,7 +13,6 @@ set start [clock seconds]
 set commands [list \
   "source $::env(FLOW_DIR)/scripts/common.tcl" \
   "read_db $::env(BUILD_DIR)/5_2_route.odb" \
-  "source $::env(FLOW_DIR)/scripts/via_resistance.tcl" \
   "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
   "write_spef $::env(BUILD_DIR)/5_2_route.spef"]
 exec openroad -threads [ord::thread_count] -no_splash -exit << [join $commands \n] >@ stdout 2>@ stderr
@@ -282,18 +281,11 @@ if {[dict size $changed] == 0} {
     }
     return $boxes
   }
-  set margin [expr {6 * [$block getDbUnitsPerMicron]}]
-  set regions {}
-  dict for {name net} $changed {
-    foreach box [net_boxes $net] {
-      lassign $box x1 y1 x2 y2
-      lappend regions [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-    }
-  }
-  # A kept net whose guides cross a new cell keeps its guides too, so that the router can move it off the
-  # cell's pins: on the partition, a kept wire of test_write_data[52] over a new buffer's pin stayed shorted to
-  # it through 20 passes.
-  set cell_margin [expr {[$block getDbUnitsPerMicron]}]
+  # Let the router move the kept nets over new cells
+  # A kept net whose guides cross a new or moved cell keeps its guides, so that the router can move it off the
+  # cell's pins: on the partition, a kept wire of test_write_data[52] over a new buffer's pin stayed shorted to it
+  # through 20 passes. Such a net counts as changed from here on, so that the nets around it stay in view.
+  set cell_margin [$block getDbUnitsPerMicron]
   set cell_boxes {}
   foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]] ||
@@ -303,149 +295,144 @@ if {[dict size $changed] == 0} {
         [expr {[$rect xMax] + $cell_margin}] [expr {[$rect yMax] + $cell_margin}]]
     }
   }
-  proc boxes_meet {boxes regions} {
+  # Mark the 2 um bins that a list of boxes covers
+  # Nets are tested against these bins rather than against every box, so the test stays linear in the layout.
+  set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+  proc bin_map {boxes bin} {
+    set bins [dict create]
     foreach box $boxes {
       lassign $box x1 y1 x2 y2
-      foreach region $regions {
-        lassign $region u1 v1 u2 v2
-        if {$x1 <= $u2 && $x2 >= $u1 && $y1 <= $v2 && $y2 >= $v1} {
-          return 1
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+          dict set bins $i,$j 1
+        }
+      }
+    }
+    return $bins
+  }
+  proc boxes_meet {boxes bins bin} {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+          if {[dict exists $bins $i,$j]} {
+            return 1
+          }
         }
       }
     }
     return 0
   }
-  set held [dict create]
+  set cell_bins [bin_map $cell_boxes $bin]
+  set rewired $changed
+  set movable 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $changed [$net getName]] ||
+        [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    if {[boxes_meet [net_boxes $net] $cell_bins $bin]} {
+      dict set changed [$net getName] $net
+      incr movable
+    }
+  }
+
+  # Hold or detach the rest
+  set margin [expr {6 * [$block getDbUnitsPerMicron]}]
+  set regions {}
+  dict for {name net} $changed {
+    foreach box [net_boxes $net] {
+      lassign $box x1 y1 x2 y2
+      lappend regions [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+  }
+  set region_bins [bin_map $regions $bin]
+  set held {}
   set ruled {}
   set detached 0
-  set movable 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
       continue
     }
-    set boxes [net_boxes $net]
-    set near [boxes_meet $boxes $regions]
     set guides {}
     foreach guide [$net getGuides] {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
         [$guide isJumper] [$guide isConnectedToTerm]]
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && $near} {
+    if {$wire ne "NULL" && [boxes_meet [net_boxes $net] $region_bins $bin]} {
       if {[$net getNonDefaultRule] ne "NULL"} {
         lappend ruled $net [$net getNonDefaultRule]
         $net setNonDefaultRule NULL
       }
       set wire NULL
-      if {[boxes_meet $boxes $cell_boxes]} {
-        incr movable
-        continue
-      }
     } elseif {$wire ne "NULL"} {
       $wire detach
       incr detached
     }
     $net clearGuides
-    dict set held [$net getName] [list $net $wire $guides]
+    lappend held [list $net $wire $guides]
   }
-  puts "eco: $detached nets detached, [expr {[dict size $held] - $detached}] held in place, $movable free to move,\
-    [expr {[llength $ruled] / 2}] rules lifted"
+  puts "eco: $movable kept nets free to move, $detached nets detached,\
+    [expr {[llength $held] - $detached}] held in place, [expr {[llength $ruled] / 2}] rules lifted"
 
   # Route in steps
   # One sweep routes the new nets around the kept wires, and the later passes work only around the violations
   # left. step_dr takes the worker size in GCells, its offset, the maze iterations, the DRC, marker and fixed-shape
   # costs, the marker decay, the rip-up mode (3 routes only the nets without wires, 0 rips up around violations)
-  # and whether guides bind. A marker that a held net shares gives that net its guides back for another round,
-  # since the router moves only nets with guides.
-  proc marker_nets {report} {
-    set channel [open $report]
-    set markers {}
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        set nets {}
-        foreach source [split [string trim $sources]] {
-          if {[string match net:* $source]} {
-            set name [string range $source 4 end]
-            lappend nets $name [string map {\\ {}} $name]
-          }
-        }
-        lappend markers $nets
+  # and whether guides bind.
+  detailed_route -single_step_dr -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  puts "eco: first pass [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
+  set last -1
+  set still 0
+  for {set step 1} {$step <= 20 && [drt::detailed_route_num_drvs] > 0 && $still < 6} {incr step} {
+    drt::step_dr 7 [expr {-($step % 7)}] 8 [expr {8 * (1 + $step / 4)}] 32 [expr {16 * (1 + $step / 4)}] 0.95 0 0
+    set count [drt::detailed_route_num_drvs]
+    set still [expr {$count == $last ? $still + 1 : 0}]
+    set last $count
+    puts "eco: pass $step $count violations, [expr {[clock seconds] - $start}] s"
+  }
+  drt::step_end
+
+  # Fail on markers of rewired nets
+  # A marker that touches no net whose pins changed stays: on the partition, two end-of-line keep-outs between
+  # unchanged wires at a line SRAM's pins were marked in every ECO session, and giving those nets their guides back
+  # left them open. The route before the ECO passed there, and sign-off's DRC reads the layout itself.
+  set report [open $::env(BUILD_DIR)/5_3_eco_drc.rpt]
+  set on_changed 0
+  set left 0
+  foreach line [split [read $report] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set nets {}
+    foreach source [split [string trim $sources]] {
+      if {[string match net:* $source]} {
+        lappend nets [string map {\\ {}} [string range $source 4 end]]
       }
     }
-    close $channel
-    return $markers
-  }
-  for {set round 1} {1} {incr round} {
-    detailed_route -single_step_dr -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1
-    if {$round == 1} {
-      drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set touched 0
+    foreach name $nets {
+      if {[dict exists $rewired $name]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      incr on_changed
     } else {
-      drt::step_dr 7 0 8 8 32 16 0.95 0 0
-    }
-    puts "eco: round $round first pass [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
-    set last -1
-    set still 0
-    for {set step 1} {$step <= 20 && [drt::detailed_route_num_drvs] > 0 && $still < 6} {incr step} {
-      drt::step_dr 7 [expr {-($step % 7)}] 8 [expr {8 * (1 + $step / 4)}] 32 [expr {16 * (1 + $step / 4)}] 0.95 0 0
-      set count [drt::detailed_route_num_drvs]
-      set still [expr {$count == $last ? $still + 1 : 0}]
-      set last $count
-      puts "eco: round $round pass $step $count violations, [expr {[clock seconds] - $start}] s"
-    }
-    set violations [drt::detailed_route_num_drvs]
-    drt::step_end
-    if {$violations == 0} {
-      break
-    }
-    set freed 0
-    set on_changed 0
-    set others {}
-    foreach nets [marker_nets $::env(BUILD_DIR)/5_3_eco_drc.rpt] {
-      set touched 0
-      foreach name $nets {
-        if {[dict exists $changed $name]} {
-          set touched 1
-        }
-        if {[dict exists $held $name]} {
-          lassign [dict get $held $name] net wire guides
-          if {$wire ne "NULL"} {
-            continue
-          }
-          foreach guide $guides {
-            lassign $guide layer via_layer box congested jumper connected
-            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $restored setIsJumper $jumper
-            $restored setIsConnectedToTerm $connected
-          }
-          dict unset held $name
-          incr freed
-        }
-      }
-      if {$touched} {
-        incr on_changed
-      } else {
-        lappend others [lsort -unique $nets]
-      }
-    }
-    puts "eco: round $round ended with $violations violations, $on_changed on changed nets,\
-      $freed held nets given their guides back"
-    if {$on_changed == 0 && ($freed == 0 || $round == 3)} {
-      # Leave markers between unchanged nets to sign-off
-      # On the partition, two end-of-line keep-outs between wires of unchanged nets at a line SRAM's pins stayed
-      # through every pass with the nets free to move. The route before the ECO passed there, and sign-off's DRC
-      # reads the layout itself.
-      foreach nets $others {
-        puts "eco: marker between unchanged nets left to sign-off: [join $nets { }]"
-      }
-      break
-    }
-    if {$freed == 0 || $round == 3} {
-      error "eco: the route ended with $on_changed violations on changed nets"
+      incr left
+      puts "eco: marker between unchanged nets left to sign-off: [join $nets { }]"
     }
   }
+  close $report
+  if {$on_changed > 0} {
+    error "eco: the route ended with $on_changed violations on rewired nets"
+  }
+  puts "eco: no violation on rewired nets, $left between unchanged nets"
 
   # Give the held nets back their wires, guides and rules
-  dict for {name entry} $held {
+  foreach entry $held {
     lassign $entry net wire guides
     if {$wire ne "NULL"} {
       $wire attach $net
@@ -466,7 +453,8 @@ if {[dict size $changed] == 0} {
 
   # Check the changed nets against every wire
   # The router never saw the detached wires, so a second session checks the saved layout around the changed nets.
-  # Its checker also marks pairs of unchanged wires that the router passed, so only markers on a changed net count.
+  # Its checker also marks pairs of unchanged wires that the router passed, so only markers on a net whose pins
+  # changed count.
   set x1 [lindex $regions 0 0]
   set y1 [lindex $regions 0 1]
   set x2 [lindex $regions 0 2]
@@ -492,24 +480,21 @@ if {[dict size $changed] == 0} {
     }
     incr markers
     foreach source [split [string trim $sources]] {
-      set name [string range $source 4 end]
-      if {[string match net:* $source] &&
-          ([dict exists $changed $name] || [dict exists $changed [string map {\\ {}} $name]])} {
+      if {[string match net:* $source] && [dict exists $rewired [string map {\\ {}} [string range $source 4 end]]]} {
         incr on_changed
         break
       }
     }
   }
   close $report
-  puts "eco: $markers markers around the changed nets, $on_changed of them on a changed net"
+  puts "eco: $markers markers around the changed nets, $on_changed of them on a rewired net"
   if {$on_changed > 0} {
-    error "eco: $on_changed markers on changed nets in 5_3_eco_check.rpt"
+    error "eco: $on_changed markers on rewired nets in 5_3_eco_check.rpt"
   }
 }
 
 # Time the new wires
 # The database is written first, since extraction rewrites its wires.
-source $::env(FLOW_DIR)/scripts/via_resistance.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/5_3_eco.spef
 read_spef $::env(BUILD_DIR)/5_3_eco.spef
