@@ -12,17 +12,17 @@ SS, 0.63 V and 100 C.
 
 ![Routed partition](runs/hzm_bank_final.png)
 
-**Status: not signed off.** Both levels now sit on the outline of about 9:1
+**Status: not signed off.** Both levels sit on the outline of about 9:1
 that the floorplan page derives: a partition of 145.26 x 71.28 um and a top
-die of 815.94 x 91.26 um (8.94:1). The partition (`hzm_bank`) is the build of
-its flow at commit 00767f4 with the timing ECO of commit c040bec. Its whole
-sign-off run gives SIGNOFF OPEN, with 27 checks passed. Only slew is open: 27
-loads of one net in `u_miss_tracker` see 330.4 ps at FF against 320 ps. The
-record row follows from that (`runs/closure_first_pass.rst`). The top
-(`hzm_top`) has been run on the new outline only as a trial up to its global
-route, with the partition's views from its clock tree stage and the grid from
-before the staging memories' vias were restored. Its last whole sign-off run is
-still the build of commit e036e4d on the old outline of 951.48 x 80.46 um
+die of 815.94 x 91.26 um (8.94:1). The partition (`hzm_bank`) was rebuilt
+from RTL with the flow of commit 0148306 and the ECO change of the commit
+that lands `runs/closure_second_pass.rst`. Its sign-off run on the build
+before that ECO change gave SIGNOFF FAIL with 27 checks passed: slack alone
+failed, at -34.0 ps on one endpoint, and record stayed open. With the ECO
+change the flow's final report reads -2.5 ps at SS on that endpoint, still
+open. The top (`hzm_top`) was taken to its clock tree on these partition
+views and not routed; its last whole sign-off run is still the build of
+commit e036e4d on the old outline of 951.48 x 80.46 um
 (`runs/top_second_pass.rst`), and its figures below are marked so.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
@@ -36,7 +36,7 @@ small register arrays and state registers (commit 73c932e).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2 (sign-off run); top 815.94 x 91.26 um, 74,463 um2, 8.94:1 (trial placement) | `runs/closure_first_pass.rst` |
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition +8.3 ps in `func`, met in `shift` (sign-off); top -116.0 ps in `func`, -84.1 ps in `bank_off` (sign-off, old outline, e036e4d) | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition -2.5 ps in `func` (final report of the rebuild, `runs/closure_second_pass.rst`; its sign-off run before the last ECO change: -34.0 ps); top -116.0 ps in `func`, -84.1 ps in `bank_off` (sign-off, old outline, e036e4d) | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
 | Hold closed at SS and FF | WNS >= 0 | partition +16.2 ps at SS and +0.6 ps at FF (sign-off); top -66.7 ps at SS and -52.4 ps at FF (sign-off, old outline, e036e4d) | same |
 | Flat timing across the hierarchy | passes | FAIL in all six runs of the build of e036e4d (old outline); not run on the new outline | `check/flat_timing.sh`, `runs/top_second_pass.rst` |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
@@ -60,10 +60,9 @@ small register arrays and state registers (commit 73c932e).
 
 These are the open items at this commit, each with its record:
 
-* The partition's slew: one BUFx10 drives 98 loads in `u_miss_tracker`
-  (net `net1816`), and 27 of them see up to 330.4 ps at FF against 320 ps.
-  SS and TT pass, and the flow's repairs looked at SS alone. The next
-  rebuild of the partition limits that fanout.
+* The partition's setup at SS: -2.5 ps on one endpoint, a tag memory's
+  write data behind a hold delay cell (`runs/closure_second_pass.rst`). Its
+  slew now passes in sign-off after the ECO's net splitting.
 * The top has not yet been taken through routing and sign-off on the new
   outline. Its trial reached the global route, and its next run takes the
   partition's routed views and the new grid.
@@ -86,10 +85,9 @@ These are the open items at this commit, each with its record:
   grid and bump plan. Neither has been signed off on a final netlist yet.
 * The hold mending cell (HB4xp67) adds up to 115 ps at SS, so endpoints
   with less than 165 ps of setup slack are left to the ECO stage.
-* The partition's detailed route takes 2 h 52 min on 8 threads. Reserving
-  M2 for pin access cut its violations after the first pass from 13,385 to
-  9,120 and its wire from 266 to 217 mm, but not the processor time of the
-  first two passes. It now runs with 14 threads.
+* The partition's detailed route took 46 min on 14 threads in the rebuild
+  of `runs/closure_second_pass.rst`, and the partition about 75 min from
+  synthesis to its timing views.
 * `make -j2 signoff` has not yet been run from a clean checkout on this
   flow, so its wall time is not known.
 
