@@ -67,7 +67,10 @@ Every delay chain that ends on a memory pin now starts from that pin's
 place, and the placer takes it to the nearest free site. The same endpoint's
 path then read -2.5 ps at SS in the flow's final report (hold +11.2 ps at SS
 and +1.6 ps at FF), one endpoint. The router again ended with no violation.
-The partition's slack stays open in ``signoff/pending`` with that figure.
+Its sign-off run (6 threads) gave SIGNOFF FAIL with 27 checks passed: slack
+failed at -0.0025 ns on that endpoint, record stayed open, and electrical,
+routing, lvs, drc and the rest passed; hold +2.8 ps, wire 206,690 um, power
+52.0 mW. The partition's slack stays open in ``signoff/pending`` with that figure.
 The cell area in the run table's row is the first run's sign-off figure.
 
 Picture: ``runs/hzm_bank_final.png`` (this build after the second ECO).

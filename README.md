@@ -19,8 +19,8 @@ from RTL with the flow of commit 0148306 and the ECO change of the commit
 that lands `runs/closure_second_pass.rst`. Its sign-off run on the build
 before that ECO change gave SIGNOFF FAIL with 27 checks passed: slack alone
 failed, at -34.0 ps on one endpoint, and record stayed open. With the ECO
-change the flow's final report reads -2.5 ps at SS on that endpoint, still
-open. The top (`hzm_top`) was taken to its clock tree on these partition
+change its sign-off run reads -2.5 ps at SS on that endpoint, again with 27
+checks passed, so slack and record stay open. The top (`hzm_top`) was taken to its clock tree on these partition
 views and not routed; its last whole sign-off run is still the build of
 commit e036e4d on the old outline of 951.48 x 80.46 um
 (`runs/top_second_pass.rst`), and its figures below are marked so.
@@ -36,7 +36,7 @@ small register arrays and state registers (commit 73c932e).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2 (sign-off run); top 815.94 x 91.26 um, 74,463 um2, 8.94:1 (trial placement) | `runs/closure_first_pass.rst` |
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition -2.5 ps in `func` (final report of the rebuild, `runs/closure_second_pass.rst`; its sign-off run before the last ECO change: -34.0 ps); top -116.0 ps in `func`, -84.1 ps in `bank_off` (sign-off, old outline, e036e4d) | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition -2.5 ps in `func` (sign-off run of the rebuild, `runs/closure_second_pass.rst`); top -116.0 ps in `func`, -84.1 ps in `bank_off` (sign-off, old outline, e036e4d) | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
 | Hold closed at SS and FF | WNS >= 0 | partition +16.2 ps at SS and +0.6 ps at FF (sign-off); top -66.7 ps at SS and -52.4 ps at FF (sign-off, old outline, e036e4d) | same |
 | Flat timing across the hierarchy | passes | FAIL in all six runs of the build of e036e4d (old outline); not run on the new outline | `check/flat_timing.sh`, `runs/top_second_pass.rst` |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
