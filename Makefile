@@ -8,11 +8,15 @@ BUILD := $(CURDIR)/build
 RUNS := $(CURDIR)/runs
 FLOW := $(CURDIR)/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+# Threads of each level's stages
+# Under make -j2 the partition's stages run beside the top's placement and clock tree, so the two levels share the
+# 15 cores as 7 and 8. The top's detailed route waits for the partition's views and then has the machine alone.
+# Each stage's result repeats only at the same thread count, so the counts are fixed here.
 THREADS := 8
-OPENROAD := openroad -threads $(THREADS) -no_splash -exit
-
-# The detailed route is most of a level's run, and nothing else of the flow runs beside it.
+BANK_THREADS := 7
 ROUTE_THREADS := 14
+BANK_ROUTE_THREADS := 7
+OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 
 BANK := $(BUILD)/hzm_bank
 TOP := $(BUILD)/hzm_top
@@ -34,11 +38,11 @@ define hash_inputs
 endef
 
 # Run one OpenROAD stage and log its time
-# $(5) sets the stage's thread count, if it differs from THREADS.
+# $(5) sets the stage's thread count, if it differs from the level's.
 define run_stage
 	@echo "running $(1)$(4) for $(2)"
 	@start=$$(date +%s); \
-	$(3) openroad -threads $(if $(5),$(5),$(THREADS)) -no_splash -exit $(FLOW)/scripts/$(1).tcl > $(dir $@)$(1)$(4).log 2>&1 \
+	$(3) openroad -threads $(if $(5),$(5),$(if $(filter hzm_bank,$(2)),$(BANK_THREADS),$(THREADS))) -no_splash -exit $(FLOW)/scripts/$(1).tcl > $(dir $@)$(1)$(4).log 2>&1 \
 	  || { tail -20 $(dir $@)$(1)$(4).log; exit 1; }; \
 	echo "$$(date '+%Y-%m-%d %H:%M') $(2) $(1)$(4): $$(( $$(date +%s) - start )) s" >> $(BUILD)/flow_runs.txt
 endef
@@ -67,19 +71,31 @@ BANK_ENV = DESIGN_NAME=hzm_bank BUILD_DIR=$(BANK) FLOW_DIR=$(FLOW) SDC_FILE=$(BA
   MACRO_LEFS="$(BANK_LEFS)" MACRO_LIBS="$(BANK_LIBS)"
 
 # Top views
+# The top's stages up to its detailed route read the partition's early views, written from the partition's clock
+# tree stage, so the top starts while the partition routes. Its ECO and final stages read the routed partition's
+# views, and check/same_views.sh first holds the two layout views equal.
+BANK_EARLY := $(BANK)/early
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK)/hzm_bank.lef
 TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK)/hzm_bank_SS.lib
 TOP_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
   MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
+TOP_EARLY_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_EARLY)/hzm_bank.lef
+TOP_EARLY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_EARLY)/hzm_bank_SS.lib
+TOP_EARLY_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
+  MACRO_LEFS="$(TOP_EARLY_LEFS)" MACRO_LIBS="$(TOP_EARLY_LIBS)"
+BANK_EARLY_VIEWS := $(BANK_EARLY)/hzm_bank.lef $(BANK_EARLY)/hzm_bank_SS.lib $(BANK_EARLY)/hzm_bank_TT.lib \
+  $(BANK_EARLY)/hzm_bank_FF.lib
+BANK_VIEWS := $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib
 
 COMMON := $(FLOW)/scripts/common.tcl
 ROUTED := $(COMMON) $(FLOW)/scripts/routed.tcl
 
-.PHONY: synth-bank floorplan-bank place-bank abstract-bank
+.PHONY: synth-bank floorplan-bank place-bank abstract-bank early-bank
 synth-bank: $(BANK)/1_synth.v
 floorplan-bank: $(BANK)/2_3_scan.odb
 place-bank: $(BANK)/3_place_report.txt $(BANK)/3_place_check.txt
-abstract-bank: $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib
+abstract-bank: $(BANK_VIEWS)
+early-bank: $(BANK_EARLY_VIEWS)
 
 .PHONY: synth-top floorplan-top place-top groute-top
 synth-top: $(TOP)/1_synth.v
@@ -160,6 +176,20 @@ $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm
 	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) LIB_CORNER=TT,_TT)
 	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) LIB_CORNER=FF,_FF)
 
+# Early partition views
+# Written from the partition's clock tree stage, so that they carry its clock latency, one corner a session.
+$(BANK_EARLY)/abstract.inputs: $(BANK)/4_cts.odb $(FLOW)/scripts/abstract.tcl $(COMMON) $(BANK_SDC) FORCE
+	$(call hash_inputs,$(BANK_ENV) ABSTRACT_STAGE=4_cts VIEW_DIR=$(BANK_EARLY))
+$(BANK_EARLY_VIEWS) &: $(BANK_EARLY)/abstract.inputs
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=4_cts VIEW_DIR=$(BANK_EARLY) LIB_CORNER=SS,_SS)
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=4_cts VIEW_DIR=$(BANK_EARLY) LIB_CORNER=TT,_TT)
+	$(call run_stage,abstract,hzm_bank,$(BANK_ENV) ABSTRACT_STAGE=4_cts VIEW_DIR=$(BANK_EARLY) LIB_CORNER=FF,_FF)
+
+# The routed partition's layout view must equal the early one that the top was placed and routed against
+$(TOP)/same_views.txt: $(BANK_EARLY)/hzm_bank.lef $(BANK)/hzm_bank.lef check/same_views.sh
+	@mkdir -p $(dir $@)
+	bash check/same_views.sh $(BANK_EARLY)/hzm_bank.lef $(BANK)/hzm_bank.lef > $@.new && mv $@.new $@
+
 # Top synthesis
 $(TOP)/1_synth.inputs: $(RTL_PACKAGE) $(RTL_LIB) $(RTL_BANK) $(RTL_TOP) $(FLOW)/hzm_top/config.mk \
   $(FLOW)/synth/hzm_synth.tcl $(TOP_SDC) FORCE
@@ -170,55 +200,56 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 # Top floorplan, grid and scan flops
 # The grid stage writes the bumps' feed points, and signoff/hzm_top.bumps.toml is its committed copy, which the
 # sign-off run compares with the built one.
-$(TOP)/2_1_floorplan.inputs: $(TOP)/1_synth.v $(FLOW)/scripts/top_floorplan.tcl $(COMMON) $(TOP_LEFS) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/2_1_floorplan.inputs: $(TOP)/1_synth.v $(FLOW)/scripts/top_floorplan.tcl $(COMMON) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_EARLY_VIEWS) FORCE
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.inputs
-	$(call run_stage,top_floorplan,hzm_top,$(TOP_ENV))
+	$(call run_stage,top_floorplan,hzm_top,$(TOP_EARLY_ENV))
 
-$(TOP)/2_2_pdn.inputs: $(TOP)/2_1_floorplan.odb $(FLOW)/scripts/top_pdn.tcl $(COMMON) $(TOP_SDC) $(TOP_LIBS) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/2_2_pdn.inputs: $(TOP)/2_1_floorplan.odb $(FLOW)/scripts/top_pdn.tcl $(COMMON) $(TOP_SDC) $(TOP_EARLY_LIBS) FORCE
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.inputs
-	$(call run_stage,top_pdn,hzm_top,$(TOP_ENV))
+	$(call run_stage,top_pdn,hzm_top,$(TOP_EARLY_ENV))
 	@cp $(TOP)/bumps.toml signoff/hzm_top.bumps.toml
 
 $(TOP)/2_3_scan.inputs: $(TOP)/2_2_pdn.odb $(FLOW)/scripts/scan_swap.tcl $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/2_3_scan.odb: $(TOP)/2_3_scan.inputs
-	$(call run_stage,scan_swap,hzm_top,$(TOP_ENV))
+	$(call run_stage,scan_swap,hzm_top,$(TOP_EARLY_ENV))
 
 # Top placement
 $(TOP)/3_1_global_place.inputs: $(TOP)/2_3_scan.odb $(FLOW)/scripts/global_place.tcl $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.inputs
-	$(call run_stage,global_place,hzm_top,$(TOP_ENV))
+	$(call run_stage,global_place,hzm_top,$(TOP_EARLY_ENV))
 
 $(TOP)/3_2_scan_chain.inputs: $(TOP)/3_1_global_place.odb $(FLOW)/scripts/scan_stitch.tcl $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_2_scan_chain.odb: $(TOP)/3_2_scan_chain.inputs
-	$(call run_stage,scan_stitch,hzm_top,$(TOP_ENV))
+	$(call run_stage,scan_stitch,hzm_top,$(TOP_EARLY_ENV))
 
 $(TOP)/3_3_resize.inputs: $(TOP)/3_2_scan_chain.odb $(FLOW)/scripts/resize.tcl $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_3_resize.odb: $(TOP)/3_3_resize.inputs
-	$(call run_stage,resize,hzm_top,$(TOP_ENV))
+	$(call run_stage,resize,hzm_top,$(TOP_EARLY_ENV))
 
 $(TOP)/3_place.inputs: $(TOP)/3_3_resize.odb $(FLOW)/scripts/detail_place.tcl $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_place.odb: $(TOP)/3_place.inputs
-	$(call run_stage,detail_place,hzm_top,$(TOP_ENV))
+	$(call run_stage,detail_place,hzm_top,$(TOP_EARLY_ENV))
 
 $(TOP)/3_place_report.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/report_place.tcl \
   $(FLOW)/scripts/layout_image.py $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_place_report.txt: $(TOP)/3_place_report.inputs
-	$(call run_stage,report_place,hzm_top,$(TOP_ENV))
-	$(call layout_image,$(TOP)/3_place.def,$(TOP_LEFS),$(RUNS)/hzm_top_place.png)
+	$(call run_stage,report_place,hzm_top,$(TOP_EARLY_ENV))
+	$(call layout_image,$(TOP)/3_place.def,$(TOP_EARLY_LEFS),$(RUNS)/hzm_top_place.png)
 
 # Top placement gate
 $(TOP)/3_place_check.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/check_place.tcl $(COMMON) $(TOP_SDC) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_place_check.txt: $(TOP)/3_place_check.inputs
-	$(call run_stage,check_place,hzm_top,$(TOP_ENV))
+	$(call run_stage,check_place,hzm_top,$(TOP_EARLY_ENV))
 	@cp $(TOP)/check_place.log $@
 
 # Placed slack in every sign-off mode
@@ -234,7 +265,7 @@ $(BANK)/3_place_modes.txt: $(BANK)/3_place_check.txt $(FLOW)/scripts/report_mode
 $(TOP)/3_place_modes.txt: $(TOP)/3_place_check.txt $(FLOW)/scripts/report_modes.tcl $(wildcard $(FLOW)/sdc/hzm_top_*.sdc)
 	@rm -f $@
 	@for mode in func bank_off shift; do \
-	  $(TOP_ENV) MODE_SDC=$(FLOW)/sdc/hzm_top_$$mode.sdc $(OPENROAD) $(FLOW)/scripts/report_modes.tcl \
+	  $(TOP_EARLY_ENV) MODE_SDC=$(FLOW)/sdc/hzm_top_$$mode.sdc $(OPENROAD) $(FLOW)/scripts/report_modes.tcl \
 	    > $(TOP)/report_modes_$$mode.log 2>&1 || { tail -20 $(TOP)/report_modes_$$mode.log; exit 1; }; \
 	  grep -E '^hzm_top_[a-z_]+ setup WNS' $(TOP)/report_modes_$$mode.log | tee -a $@; \
 	done
@@ -245,13 +276,14 @@ modes-top: $(TOP)/3_place_modes.txt
 
 # Channel use at the top's global route
 $(TOP)/5_1_channels.inputs: $(TOP)/5_1_global_route.odb $(FLOW)/scripts/channel_use.tcl $(COMMON) FORCE
-	$(call hash_inputs,$(TOP_ENV))
+	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/5_1_channels.txt: $(TOP)/5_1_channels.inputs
-	$(call run_stage,channel_use,hzm_top,$(TOP_ENV))
+	$(call run_stage,channel_use,hzm_top,$(TOP_EARLY_ENV))
 
 # Clock tree, routing and final views of either level
-# $(1) build folder, $(2) design, $(3) environment, $(4) GDS files of the level's own blocks, $(5) the routed stage
-# that the final views take: the detailed route, or the timing ECO after it.
+# $(1) build folder, $(2) design, $(3) environment up to the detailed route, $(4) GDS files of the level's own
+# blocks, $(5) the routed stage that the final views take: the detailed route, or the timing ECO after it, $(6) the
+# environment of the ECO and final stages.
 define routed_stages
 $(1)/4_1_clock_tree.inputs: $(1)/3_place.odb $(FLOW)/scripts/clock_tree.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE | $(1)/3_place_check.txt
 	$$(call hash_inputs,$(3))
@@ -272,17 +304,17 @@ $(1)/5_1_global_route.odb: $(1)/5_1_global_route.inputs
 $(1)/5_2_route.inputs: $(1)/5_1_global_route.odb $(FLOW)/scripts/route_detail.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(3))
 $(1)/5_2_route.odb: $(1)/5_2_route.inputs
-	$$(call run_stage,route_detail,$(2),$(3),,$(ROUTE_THREADS))
+	$$(call run_stage,route_detail,$(2),$(3),,$(if $(filter hzm_bank,$(2)),$(BANK_ROUTE_THREADS),$(ROUTE_THREADS)))
 
 $(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) FORCE
-	$$(call hash_inputs,$(3))
+	$$(call hash_inputs,$(6))
 $(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
-	$$(call run_stage,route_eco,$(2),$(3))
+	$$(call run_stage,route_eco,$(2),$(6))
 
 $(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
-	$$(call hash_inputs,$(3) FINAL_SOURCE=$(5))
+	$$(call hash_inputs,$(6) FINAL_SOURCE=$(5))
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/6_final.inputs
-	$$(call run_stage,final,$(2),$(3) FINAL_SOURCE=$(5))
+	$$(call run_stage,final,$(2),$(6) FINAL_SOURCE=$(5))
 
 $(1)/6_final.gds: $(1)/6_final.def $(FLOW)/scripts/gds.py $(4)
 	$$(call stream_gds,$(1),$(2),$(4))
@@ -294,13 +326,18 @@ endef
 # Detailed route input from the guides of a stopped global route, out of the chain
 .PHONY: guides-top
 guides-top:
-	$(TOP_ENV) $(OPENROAD) $(FLOW)/scripts/route_guides.tcl > $(TOP)/route_guides.log 2>&1 \
+	$(TOP_EARLY_ENV) $(OPENROAD) $(FLOW)/scripts/route_guides.tcl > $(TOP)/route_guides.log 2>&1 \
 	  || { tail -20 $(TOP)/route_guides.log; exit 1; }
 
 hzm_bank_SDC_FILE := $(BANK_SDC)
 hzm_top_SDC_FILE := $(TOP_SDC)
-$(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),,5_3_eco))
-$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_ENV),$(BANK)/6_final.gds,5_3_eco))
+$(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),,5_3_eco,$(BANK_ENV)))
+$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_EARLY_ENV),$(BANK)/6_final.gds,5_3_eco,$(TOP_ENV)))
+
+# The top's ECO times the routed top against the routed partition's views, once their layout view is shown equal to
+# the early one. Its detailed route starts only once those views exist, so that it has the machine to itself.
+$(TOP)/5_3_eco.inputs: $(BANK_VIEWS) $(TOP)/same_views.txt
+$(TOP)/5_2_route.inputs: | $(BANK_VIEWS)
 
 .PHONY: cts-bank route-bank eco-bank final-bank cts-top route-top eco-top final-top
 cts-bank: $(BANK)/4_cts.odb

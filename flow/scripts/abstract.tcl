@@ -45,7 +45,39 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/
 puts "wrote $view_dir/${design}_$corner.lib"
 
 # Write the layout view once
+# write_abstract_lef bloats every occupied layer to one box around the block's shapes, which the routed block's
+# filler and wires widen: the early view's box ended at x = 144.456 um and the routed one's at 144.467 um. The top is
+# placed and routed against the early view, so each obstruction is widened here to the die, which no later stage of
+# the block can change. Its pins stay reachable as before, where the box already covered the north and south pins.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  puts "wrote $view_dir/$design.lef"
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set unit [$block getDbUnitsPerMicron]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $unit}] [expr {double([$die yMin]) / $unit}] \
+                  [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
+  set file [open $view_dir/$design.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set obs 0
+  set widened 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obs 1
+    } elseif {$obs && [regexp {^\s*END\s*$} $line]} {
+      set obs 0
+    } elseif {$obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line $indent$die_rect
+      incr widened
+    }
+    lappend out $line
+  }
+  if {$widened == 0} {
+    error "abstract: no obstruction found in $view_dir/$design.lef"
+  }
+  set file [open $view_dir/$design.lef w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "wrote $view_dir/$design.lef, $widened obstructions widened to the die"
 }

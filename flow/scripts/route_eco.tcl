@@ -19,6 +19,15 @@ exec openroad -threads [ord::thread_count] -no_splash -exit << [join $commands \
 read_spef $::env(BUILD_DIR)/5_2_route.spef
 report_corner_slack 5_2_route
 
+# Restore the extracted wires after the netlist changes
+# Swapping a cell's master drops the parasitics of every net on its pins, and so does moving a pin to a new net:
+# on the partition's tree stage a delay cell swapped to another flavor and back read 17.9 ps of hold at FF where it
+# had read 20.9 ps, with no wire left on its input net. Each change below is therefore timed after the extracted
+# wires are read again. A net that the ECO created has no extracted wire and is timed on its pins alone.
+proc refresh_routed_parasitics {} {
+  read_spef $::env(BUILD_DIR)/5_2_route.spef
+}
+
 # Record every cell's master and place, and every net's pins
 proc net_pins {net} {
   set pins {}
@@ -127,6 +136,7 @@ foreach net [$block getNets] {
 }
 if {$split_buffers > 0} {
   global_connect
+  refresh_routed_parasitics
 }
 puts "eco: $split nets split with $split_buffers buffers"
 report_corner_slack 5_3_split
@@ -171,6 +181,9 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts "eco: flavor round $round swapped $count cells"
   incr swapped $count
+  if {$count > 0} {
+    refresh_routed_parasitics
+  }
   if {$count == 0} {
     break
   }
@@ -178,38 +191,93 @@ for {set round 0} {$round < 4} {incr round} {
 report_corner_slack 5_3_swapped
 
 # Mend the hold misses with delay cells
-mend_hold {} mend_eco
+mend_hold refresh_routed_parasitics mend_eco
 report_corner_slack 5_3_mended
 
-# Trade each delay cell's flavor between hold and setup
-# mend_hold counts 40 ps a cell at SS, but HB4xp67_R takes up to 190 ps there on a slow slope. A delay cell on a
-# setup miss gets the next faster flavor, as long as its hold slack stays positive.
-set tuned 0
-foreach inst [$block getInsts] {
-  if {![string match mend_eco_* [$inst getName]]} {
-    continue
+# Trade each delay cell's speed between hold and setup
+# mend_hold counts 40 ps a cell at SS, but HB4xp67_R takes up to 190 ps there on a slow slope. The estimate here
+# gives the new nets no wire: on the partition it read 12.8 ps of setup slack for an HB4xp67_R that mended 1.6 ps of
+# hold at FF on a tag memory's write data, where sign-off read -34.0 ps, and -2.5 ps once the cell stood at the
+# memory's pin. Each new delay cell whose setup slack lies under the margin steps down its ladder of faster flavors
+# and smaller cells, keeping each step that gains setup slack and holds every hold slack positive.
+# The pin's slack_min property reads one corner only: a trial that trusted it left -26.2 ps of hold at FF. Each
+# step is therefore timed through the pin at SS for setup and at both corners for hold.
+proc pin_slack {pin delay scene} {
+  set worst 1e9
+  foreach path [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
-  set pin [get_pins [$inst getName]/Y]
-  foreach flavor {L SL} {
-    if {[get_property $pin slack_max] >= 0} {
-      break
-    }
-    set master [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_$flavor]
-    if {[get_property $pin slack_min] < 0} {
-      $inst swapMaster $master
-      break
-    }
-    incr tuned
-  }
+  return $worst
 }
-puts "eco: $tuned delay cells tuned"
+
+proc pin_hold_slack {pin} {
+  return [expr {min([pin_slack $pin min SS], [pin_slack $pin min FF])}]
+}
+
+# A step also changes the load on the cell's input net, which can speed up a sibling path: on the partition's tree
+# stage, steps that each held their own paths' hold left -17.3 ps at FF on a neighbour's. The steps are therefore
+# undone, last first, while either corner's worst hold slack lies below zero and below its value before tuning.
+proc tune_delay_cells {prefix ladder margin} {
+  set db [ord::get_db]
+  set tuned 0
+  set steps {}
+  set hold_before [expr {min(0.0, [corner_slack SS min], [corner_slack FF min])}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${prefix}_* [$inst getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    set best [$inst getMaster]
+    set best_slack [pin_slack $pin max SS]
+    set first $best
+    set rung [lsearch -exact $ladder [string map {_ASAP7_75t_ _} [$best getName]]]
+    foreach step [lrange $ladder [expr {$rung + 1}] end] {
+      if {$best_slack >= $margin} {
+        break
+      }
+      lassign [split $step _] cell flavor
+      $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_$flavor]
+      refresh_routed_parasitics
+      if {[pin_hold_slack $pin] < 0} {
+        $inst swapMaster $best
+        refresh_routed_parasitics
+        break
+      }
+      set slack [pin_slack $pin max SS]
+      if {$slack > $best_slack} {
+        set best [$inst getMaster]
+        set best_slack $slack
+        incr tuned
+      } else {
+        $inst swapMaster $best
+        refresh_routed_parasitics
+      }
+    }
+    if {$best ne $first} {
+      lappend steps [list $inst $first]
+    }
+  }
+  set undone 0
+  foreach step [lreverse $steps] {
+    if {min([corner_slack SS min], [corner_slack FF min]) >= $hold_before} {
+      break
+    }
+    lassign $step inst first
+    $inst swapMaster $first
+    refresh_routed_parasitics
+    incr undone
+  }
+  puts "eco: $tuned delay cell steps taken on ${prefix}_*, [llength $steps] cells changed, $undone undone for hold"
+}
+set tune_margin 25.0
+tune_delay_cells mend_eco {HB4xp67_R HB4xp67_L HB4xp67_SL HB1xp67_R HB1xp67_L HB1xp67_SL} $tune_margin
 report_corner_slack 5_3_tuned
 
 # Mend the rest with small delay cells
 # An endpoint with under 165 ps of setup slack has no room for an HB4xp67_R, which mend_hold then leaves. An
 # HB1xp67_R adds about 35 ps of early delay at SS and 18 ps at FF for 50 ps of late delay at SS.
-mend_hold {} mend_fine HB1xp67_ASAP7_75t_R 35.0 18.0 50.0
+mend_hold refresh_routed_parasitics mend_fine HB1xp67_ASAP7_75t_R 35.0 18.0 50.0
+tune_delay_cells mend_fine {HB1xp67_R HB1xp67_L HB1xp67_SL} $tune_margin
 report_corner_slack 5_3_fine
 
 # Put each delay chain that drives a memory beside the memory's pin
