@@ -1,0 +1,143 @@
+Closure, third pass: partition signed off, top started on early views
+=====================================================================
+
+Both levels were built from an empty build folder with the flow of commit
+e0363ad, the partition through ``make -j2 final-bank abstract-bank
+final-top`` on 7 threads a stage (its detailed route too), beside the top's
+stages on 8.
+
+Partition
+---------
+
+Stage times
+~~~~~~~~~~~
+
+From ``build/flow_runs.txt`` of this build, in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis
+     - 43
+   * - floorplan, grid, scan flops
+     - 38
+   * - global placement to placement gate
+     - 125
+   * - clock tree and its repair
+     - 88
+   * - early timing views, three corners
+     - 40
+   * - global route
+     - 183
+   * - detailed route (7 threads)
+     - 3,099
+   * - ECO
+     - 604
+   * - final, GDS, three timing views
+     - 39 + 5 + 64
+
+The detailed route took 52 min on 7 threads, against 46 min on 14 in the
+build of ``closure_second_pass.rst``: the top's stages ran beside it. The
+partition took 74 min from synthesis to its final timing views.
+
+ECO
+~~~
+
+The ECO stage now reads the extracted wires again after every change. A trial
+on the tree stage's database showed why: swapping a cell's master drops the
+parasitics of every net on its pins, so a delay cell swapped to another
+flavor and back read 17.9 ps of hold at FF where it had read 20.9 ps. The
+ECO had timed every swapped or rewired net without its wire, which is how it
+predicted +12.8 ps of setup for the delay cell that sign-off then read at
+-34.0 ps.
+
+The lines of this build's ECO (``build/hzm_bank/route_eco.log``):
+
+::
+
+   5_2_route SS setup WNS 12.8 ps hold WNS 11.1 ps
+   5_2_route FF setup WNS 254.4 ps hold WNS -1.6 ps
+   eco: 5 nets split with 18 buffers
+   mend_hold: 1 delay cells named mend_eco_*
+   5_3_mended SS setup WNS 6.9 ps hold WNS 11.1 ps
+   eco: 1 delay cell steps taken on mend_eco_*, 1 cells changed, 0 undone for hold
+   5_3_tuned FF setup WNS 254.4 ps hold WNS 0.2 ps
+   eco: 1 delay cells moved to the memory pins they drive
+   eco: 311 markers around the changed nets, 0 of them on a rewired net
+   5_3_eco SS setup WNS 11.9 ps hold WNS 11.2 ps
+   5_3_eco FF setup WNS 254.5 ps hold WNS 1.6 ps
+
+The delay cell on the tag memory's write data (``mend_eco_1``) went from
+HB4xp67_R to HB4xp67_L, which gave back the 5.9 ps that it cost at SS, and it
+stands at the memory's pin.
+
+A trial of the tuning step on the tree stage's 589 hold buffers found that
+a step which holds its own paths can still break a neighbour's: the smaller
+input load speeds up the shared driver, and -17.3 ps of hold at FF appeared
+on a sibling path. The step also read the pin's ``slack_min`` property,
+which gives one corner only. The committed step times the cell's paths at
+SS and FF and undoes its steps, last first, while either corner's worst hold
+falls below its value before tuning.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/hzm_bank.toml --record -j 6`` (8 min, beside the
+top's placement):
+
+::
+
+   SIGNOFF PASS hzm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``closure_second_pass.rst``
+     - this build
+   * - setup WNS, SS
+     - -2.5 ps
+     - +11.9 ps
+   * - hold WNS
+     - +2.8 ps
+     - +2.8 ps
+   * - die
+     - 10,354 um2
+     - 10,354.1 um2
+   * - cell area
+     - 4,080.8 um2
+     - 4,080.75 um2
+   * - wire length
+     - 206,690 um
+     - 206,693 um
+   * - power
+     - 52.0 mW
+     - 52.01 mW
+   * - static IR drop, VDD
+     - 0.308%
+     - 0.308%
+   * - synthesized cells
+     - 25,759
+     - 25,759
+
+The figures are recorded in ``runs/signoff.csv``.
+
+.. image:: hzm_bank_final.png
+
+Early views for the top
+-----------------------
+
+The top's stages up to its detailed route read views written from the
+partition's tree stage (``build/hzm_bank/early``), so the top starts once the
+partition has its tree, 8 min after synthesis. Their clock latency at SS is
+205.0 ps to 294.7 ps (min and max clock tree path), against 200.2 ps to
+288.4 ps in the routed partition's views, and 122.2 ps to 176.1 ps against
+119.9 ps to 172.3 ps at FF.
+
+The first comparison of the two layout views failed in ``check/same_views.sh``:
+``write_abstract_lef -bloat_occupied_layers`` gives every occupied layer one
+box around the block's shapes, which ended at x = 144.456 um on the tree
+stage and at 144.467 um once routed and filled. The abstract now widens every
+obstruction to the die, and the two views are equal (2,735 lines).

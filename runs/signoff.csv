@@ -1,0 +1,19 @@
+name,figure,value
+hzm_bank,bench_accepted_tests_per_cycle,3.3639
+hzm_bank,bench_cycles,6182
+hzm_bank,bench_hit_latency_cycles,14
+hzm_bank,bench_hit_tests_per_cycle,4
+hzm_bank,bench_workload_end_ns,5172.5
+hzm_bank,bench_workload_start_ns,701.5
+hzm_bank,cell_area_um2,4080.75
+hzm_bank,core_area_um2,9891.07
+hzm_bank,die_area_um2,10354.1
+hzm_bank,excepted_endpoints,0
+hzm_bank,exceptions,2
+hzm_bank,hold_slack_ns,0.002848
+hzm_bank,period_ns,1
+hzm_bank,power_mw,52.0122
+hzm_bank,setup_slack_ns,0.011867
+hzm_bank,synth_cells,25759
+hzm_bank,timed_endpoints,22650
+hzm_bank,wire_length_um,206693

@@ -12,17 +12,14 @@ SS, 0.63 V and 100 C.
 
 ![Routed partition](runs/hzm_bank_final.png)
 
-**Status: not signed off.** Both levels sit on the outline of about 9:1
-that the floorplan page derives: a partition of 145.26 x 71.28 um and a top
-die of 815.94 x 91.26 um (8.94:1). The partition (`hzm_bank`) was rebuilt
-from RTL with the flow of commit 0148306 and the ECO change of the commit
-that lands `runs/closure_second_pass.rst`. Its sign-off run on the build
-before that ECO change gave SIGNOFF FAIL with 27 checks passed: slack alone
-failed, at -34.0 ps on one endpoint, and record stayed open. With the ECO
-change its sign-off run reads -2.5 ps at SS on that endpoint, again with 27
-checks passed, so slack and record stay open. The top (`hzm_top`) was taken to its clock tree on these partition
-views and not routed; its last whole sign-off run is still the build of
-commit e036e4d on the old outline of 951.48 x 80.46 um
+**Status: partition signed off, top open.** Both levels sit on the outline of
+about 9:1 that the floorplan page derives: a partition of 145.26 x 71.28 um
+and a top die of 815.94 x 91.26 um (8.94:1). The partition (`hzm_bank`),
+built from RTL with the flow of commit e0363ad, gives SIGNOFF PASS with 28
+checks passed (`signoff run signoff/hzm_bank.toml --record`, recorded in
+`runs/signoff.csv`, `runs/closure_third_pass.rst`). The top (`hzm_top`) is
+being rebuilt on that partition; its last whole sign-off run is still the
+build of commit e036e4d on the old outline of 951.48 x 80.46 um
 (`runs/top_second_pass.rst`), and its figures below are marked so.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
@@ -36,8 +33,8 @@ small register arrays and state registers (commit 73c932e).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2 (sign-off run); top 815.94 x 91.26 um, 74,463 um2, 8.94:1 (trial placement) | `runs/closure_first_pass.rst` |
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition -2.5 ps in `func` (sign-off run of the rebuild, `runs/closure_second_pass.rst`); top -116.0 ps in `func`, -84.1 ps in `bank_off` (sign-off, old outline, e036e4d) | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition +16.2 ps at SS and +0.6 ps at FF (sign-off); top -66.7 ps at SS and -52.4 ps at FF (sign-off, old outline, e036e4d) | same |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition +11.9 ps in `func` (sign-off, `runs/closure_third_pass.rst`); top -116.0 ps in `func`, -84.1 ps in `bank_off` (sign-off, old outline, e036e4d) | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition +2.8 ps (sign-off, `runs/closure_third_pass.rst`); top -66.7 ps at SS and -52.4 ps at FF (sign-off, old outline, e036e4d) | same |
 | Flat timing across the hierarchy | passes | FAIL in all six runs of the build of e036e4d (old outline); not run on the new outline | `check/flat_timing.sh`, `runs/top_second_pass.rst` |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.1% top region (trial placement) | `check/targets.sh`, `runs/closure_first_pass.rst` |
@@ -60,9 +57,6 @@ small register arrays and state registers (commit 73c932e).
 
 These are the open items at this commit, each with its record:
 
-* The partition's setup at SS: -2.5 ps on one endpoint, a tag memory's
-  write data behind a hold delay cell (`runs/closure_second_pass.rst`). Its
-  slew now passes in sign-off after the ECO's net splitting.
 * The top has not yet been taken through routing and sign-off on the new
   outline. Its trial reached the global route, and its next run takes the
   partition's routed views and the new grid.
@@ -85,9 +79,9 @@ These are the open items at this commit, each with its record:
   grid and bump plan. Neither has been signed off on a final netlist yet.
 * The hold mending cell (HB4xp67) adds up to 115 ps at SS, so endpoints
   with less than 165 ps of setup slack are left to the ECO stage.
-* The partition's detailed route took 46 min on 14 threads in the rebuild
-  of `runs/closure_second_pass.rst`, and the partition about 75 min from
-  synthesis to its timing views.
+* The partition's detailed route took 52 min on 7 threads beside the top's
+  stages, and the partition 74 min from synthesis to its timing views
+  (`runs/closure_third_pass.rst`).
 * `make -j2 signoff` has not yet been run from a clean checkout on this
   flow, so its wall time is not known.
 
