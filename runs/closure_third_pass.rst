@@ -139,5 +139,35 @@ partition has its tree, 8 min after synthesis. Their clock latency at SS is
 The first comparison of the two layout views failed in ``check/same_views.sh``:
 ``write_abstract_lef -bloat_occupied_layers`` gives every occupied layer one
 box around the block's shapes, which ended at x = 144.456 um on the tree
-stage and at 144.467 um once routed and filled. The abstract now widens every
-obstruction to the die, and the two views are equal (2,735 lines).
+stage and at 144.467 um once routed and filled. Widening every box to the
+die made the views equal, but the top's global route then overflowed by 125
+and stopped (GRT-0232): its nets from the north channel to the south channel
+cross the partitions on M3 and M5 in the strips that the partition leaves
+free at its west and east edges, and over the first partition they had no
+track left (``net12659`` at x = 25.7 um, capacity 0). The abstract now sets
+every box to the outline less 0.72 um at the west and east edges, and stops
+if the block's own box enters that margin. Both views then read
+``RECT 0.72 0 144.54 71.28`` on every occupied layer and are equal.
+
+Top
+---
+
+The top was rebuilt from its floorplan on these views (8 threads a stage,
+flow of the commit that adds this paragraph). Its lines up to the global
+route:
+
+::
+
+   4_cts SS setup WNS 7.2 ps hold WNS 16.6 ps
+   4_cts FF setup WNS 211.4 ps hold WNS 6.0 ps
+   Total          4477409       1101869           24.61%             0 /  0 /  0
+   5_1_routed SS setup WNS -53.4 ps hold WNS 10.5 ps
+   mend_hold: 297 delay cells named mend_route_*
+   5_1_global_route SS setup WNS -29.0 ps hold WNS 16.9 ps
+   5_1_global_route FF setup WNS 142.8 ps hold WNS -5.9 ps
+   5_1_global_route setup TNS -29.0 ps hold TNS -7.2 ps
+
+The global route ended without overflow, with one setup endpoint and two FF
+hold endpoints open for the ECO stage. Stage times: floorplan, grid and scan flops 204 s,
+placement to its gate 220 s, clock tree 227 s and its repair 782 s, global
+route 760 s.

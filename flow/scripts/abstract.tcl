@@ -47,15 +47,22 @@ puts "wrote $view_dir/${design}_$corner.lib"
 # Write the layout view once
 # write_abstract_lef bloats every occupied layer to one box around the block's shapes, which the routed block's
 # filler and wires widen: the early view's box ended at x = 144.456 um and the routed one's at 144.467 um. The top is
-# placed and routed against the early view, so each obstruction is widened here to the die, which no later stage of
-# the block can change. Its pins stay reachable as before, where the box already covered the north and south pins.
+# placed and routed against the early view, so each box is set here to the outline less a margin at the west and
+# east edges, which no later stage of the block can change. The margin is routing space that the partition leaves
+# free: the top's nets from the north channel to the south channel cross there on M3 and M5 (with no margin, the
+# top's global route overflowed by 125 over the first partition). The stage stops if the block's own box enters
+# the margin.
+set edge_margin 0.72
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set unit [$block getDbUnitsPerMicron]
-  set die_rect [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $unit}] [expr {double([$die yMin]) / $unit}] \
-                  [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
+  set x_min [expr {double([$die xMin]) / $unit + $edge_margin}]
+  set x_max [expr {double([$die xMax]) / $unit - $edge_margin}]
+  set y_min [expr {double([$die yMin]) / $unit}]
+  set y_max [expr {double([$die yMax]) / $unit}]
+  set box [format "RECT  %g %g %g %g ;" $x_min $y_min $x_max $y_max]
   set file [open $view_dir/$design.lef]
   set lines [split [read $file] \n]
   close $file
@@ -67,8 +74,11 @@ if {$corner eq "SS"} {
       set obs 1
     } elseif {$obs && [regexp {^\s*END\s*$} $line]} {
       set obs 0
-    } elseif {$obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
-      set line $indent$die_rect
+    } elseif {$obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      if {$x1 < $x_min - 1e-6 || $x2 > $x_max + 1e-6 || $y1 < $y_min - 1e-6 || $y2 > $y_max + 1e-6} {
+        error "abstract: obstruction $x1 $y1 $x2 $y2 enters the edge margin of $edge_margin um"
+      }
+      set line $indent$box
       incr widened
     }
     lappend out $line
@@ -79,5 +89,5 @@ if {$corner eq "SS"} {
   set file [open $view_dir/$design.lef w]
   puts -nonewline $file [join $out \n]
   close $file
-  puts "wrote $view_dir/$design.lef, $widened obstructions widened to the die"
+  puts "wrote $view_dir/$design.lef, $widened obstructions set to $box"
 }
