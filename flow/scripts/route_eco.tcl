@@ -201,7 +201,9 @@ report_corner_slack 5_3_mended
 # memory's pin. Each new delay cell whose setup slack lies under the margin steps down its ladder of faster flavors
 # and smaller cells, keeping each step that gains setup slack and holds every hold slack positive.
 # The pin's slack_min property reads one corner only: a trial that trusted it left -26.2 ps of hold at FF. Each
-# step is therefore timed through the pin at SS for setup and at both corners for hold.
+# step's hold is therefore timed through the pin at both corners. That search starts afresh for each pin (on the
+# top, 184 cells had not been judged after 15 minutes), so setup, which binds at SS alone, is read from the pin's
+# slack_max property, and only the cells that take a step are searched.
 proc pin_slack {pin delay scene} {
   set worst 1e9
   foreach path [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1] {
@@ -228,7 +230,7 @@ proc tune_delay_cells {prefix ladder margin} {
     }
     set pin [get_pins [$inst getName]/Y]
     set best [$inst getMaster]
-    set best_slack [pin_slack $pin max SS]
+    set best_slack [get_property $pin slack_max]
     set first $best
     set rung [lsearch -exact $ladder [string map {_ASAP7_75t_ _} [$best getName]]]
     foreach step [lrange $ladder [expr {$rung + 1}] end] {
@@ -243,7 +245,7 @@ proc tune_delay_cells {prefix ladder margin} {
         refresh_routed_parasitics
         break
       }
-      set slack [pin_slack $pin max SS]
+      set slack [get_property $pin slack_max]
       if {$slack > $best_slack} {
         set best [$inst getMaster]
         set best_slack $slack
@@ -269,7 +271,10 @@ proc tune_delay_cells {prefix ladder margin} {
   }
   puts "eco: $tuned delay cell steps taken on ${prefix}_*, [llength $steps] cells changed, $undone undone for hold"
 }
-set tune_margin 25.0
+# The margin is 25 ps unless the level sets ECO_TUNE_MARGIN. Each step re-reads the extracted wires and times the
+# design again, which takes long on the top: with 25 ps there, its 184 delay cells were still being judged after
+# 10 minutes, so the top tunes only the cells on a failing setup path (margin 0).
+set tune_margin [expr {[info exists ::env(ECO_TUNE_MARGIN)] ? $::env(ECO_TUNE_MARGIN) : 25.0}]
 tune_delay_cells mend_eco {HB4xp67_R HB4xp67_L HB4xp67_SL HB1xp67_R HB1xp67_L HB1xp67_SL} $tune_margin
 report_corner_slack 5_3_tuned
 

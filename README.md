@@ -104,11 +104,12 @@ ea135c9 in a clean clone with an empty HOME (992 s).
 | `make place-bank` | synthesizes and places the partition |
 | `make final-bank` | the partition's clock tree, routing, fill, netlist, SPEF and GDS |
 | `make abstract-bank` | the partition's LEF and Liberty for SS, TT and FF, each in a session of its own |
-| `make place-top` | synthesizes and places the top with the partition's views |
-| `make final-top` | the top's clock tree, routing and GDS |
+| `make early-bank` | the same views from the partition's clock tree stage, in `build/hzm_bank/early/`, which the top's stages read up to its detailed route |
+| `make place-top` | synthesizes and places the top with the partition's early views |
+| `make final-top` | the top's clock tree and routing on the early views, then its ECO and GDS on the routed partition's views, once `check/same_views.sh` finds the two layout views equal |
 | `make groute-top` | the top's channel report at its global route |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, one pin-order file per edge) in `build/views/` |
-| `make -j2 signoff` | every level to GDS, `signoff` on each (the partition's beside the top's flow), and the project's own checks |
+| `make -j2 signoff` | every level to GDS, the top's stages beside the partition's routing, `signoff` on each, and the project's own checks |
 | `make ir-maps` | drop maps of every supply from the last sign-off runs, in `build/views/ir/` |
 | `check/scan_shift.sh`, `check/reset_sim.sh`, `check/power_sim.sh`, `check/flat_timing.sh`, `check/targets.sh` | the project's own checks: scan shift, reset, power sequence, flat timing, and the targets that `signoff` does not measure |
 | `make model` | the two Murphi models (outside CI) |
