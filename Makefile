@@ -306,10 +306,12 @@ $(1)/5_2_route.inputs: $(1)/5_1_global_route.odb $(FLOW)/scripts/route_detail.tc
 $(1)/5_2_route.odb: $(1)/5_2_route.inputs
 	$$(call run_stage,route_detail,$(2),$(3),,$(if $(filter hzm_bank,$(2)),$(BANK_ROUTE_THREADS),$(ROUTE_THREADS)))
 
-$(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) FORCE
+$(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl \
+  $(FLOW)/scripts/eco_check.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(6))
 $(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
 	$$(call run_stage,route_eco,$(2),$(6))
+	$$(call run_stage,eco_check,$(2),$(6))
 
 $(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(6) FINAL_SOURCE=$(5))

@@ -122,7 +122,10 @@ top's placement):
      - 25,759
      - 25,759
 
-The figures are recorded in ``runs/signoff.csv``.
+The figures are recorded in ``runs/signoff.csv``. ``TARGETS_LEVELS=hzm_bank
+check/targets.sh`` on the same build passed all six of its targets: clock
+skew 57.6 ps over 5,324 registers, SLVT 19.6% of 26,879 cells, drop at the
+named workload 0.318% against 0.4%, starting utilization 53.0%.
 
 .. image:: hzm_bank_final.png
 
@@ -171,3 +174,31 @@ The global route ended without overflow, with one setup endpoint and two FF
 hold endpoints open for the ECO stage. Stage times: floorplan, grid and scan flops 204 s,
 placement to its gate 220 s, clock tree 227 s and its repair 782 s, global
 route 760 s.
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed top read -43.4 ps of setup at SS (TNS -448.9 ps) and -36.5 ps of
+hold at FF (TNS -2,890.7 ps) on the routed partition's views. Its ECO split
+43 nets whose extracted slew passed 250 ps (worst ``net11896``, 102 loads,
+419.9 ps) with 229 buffers, swapped 196 cells to faster flavors and mended
+hold with 184 delay cells:
+
+::
+
+   5_3_swapped SS setup WNS 4.5 ps hold WNS 9.5 ps
+   5_3_mended FF setup WNS 178.3 ps hold WNS -1.7 ps
+   5_3_fine FF setup WNS 178.3 ps hold WNS 0.0 ps
+   eco: 196 flavor swaps, 414 cells added, 638 nets to reroute
+   eco: first pass 2318 violations, 836 s
+   eco: pass 3 0 violations, 1588 s
+   eco: no violation on rewired nets, 0 between unchanged nets
+
+Three attempts stopped before the stage's end. In the first two, the tuning
+step searched the paths through each of the 184 delay cells afresh with a
+margin of 25 ps, and had not ended after 15 and 10 minutes; the top now tunes
+only cells on a failing setup path. In the third, the route ended clean, but
+the second session that checks the saved layout around the changed nets
+(18 GB) ran beside the stage's own (30 GB), and the kernel stopped the stage
+for want of memory. That check is now a stage of its own,
+``flow/scripts/eco_check.tcl``, which runs once the ECO session has ended.

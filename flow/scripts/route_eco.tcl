@@ -356,6 +356,9 @@ puts "eco: $swapped flavor swaps, $added cells added, [dict size $changed] nets 
 if {[dict size $changed] == 0} {
   global_connect
   save_stage 5_3_eco
+  set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
+  puts $file "none"
+  close $file
 } else {
   # Route the changed nets alone
   # Their wires are dropped. A plain global route skips every net that still has wires, so it routes the changed
@@ -561,12 +564,10 @@ if {[dict size $changed] == 0} {
   global_connect
   save_stage 5_3_eco
 
-  # Check the changed nets against every wire
-  # The router never saw the detached wires, so a second session checks the saved layout around the changed nets.
-  # Its checker also marks pairs of wires that the router passed: about 300 pairs of unchanged wires on the top,
-  # and on the partition one corner spacing on M3 between a split net and a kept one that the router counted
-  # clean. Every marker is listed here, those on rewired nets by name, and the layout is judged by sign-off's DRC,
-  # which reads the streamed layout.
+  # Hand the changed nets to the check stage
+  # The router never saw the detached wires, so eco_check.tcl checks the saved layout around the changed nets in a
+  # session of its own, once this one has ended: run beside it, the check's 18 GB and this session's 30 GB on the top
+  # passed the machine's 47 GB, and the kernel stopped this session.
   set x1 [lindex $regions 0 0]
   set y1 [lindex $regions 0 1]
   set x2 [lindex $regions 0 2]
@@ -578,29 +579,12 @@ if {[dict size $changed] == 0} {
     set x2 [expr {max($x2, $u2)}]
     set y2 [expr {max($y2, $v2)}]
   }
-  set commands [list \
-    "source $::env(FLOW_DIR)/scripts/common.tcl" \
-    "read_db $::env(BUILD_DIR)/5_3_eco.odb" \
-    "drt::check_drc -box {$x1 $y1 $x2 $y2} -output_file $::env(BUILD_DIR)/5_3_eco_check.rpt"]
-  exec openroad -threads [ord::thread_count] -no_splash -exit << [join $commands \n] >@ stdout 2>@ stderr
-  set report [open $::env(BUILD_DIR)/5_3_eco_check.rpt]
-  set markers 0
-  set on_changed 0
-  foreach line [split [read $report] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    incr markers
-    foreach source [split [string trim $sources]] {
-      if {[string match net:* $source] && [dict exists $rewired [string map {\\ {}} [string range $source 4 end]]]} {
-        incr on_changed
-        puts "eco: check marker on a rewired net, left to sign-off's DRC: [string trim $sources]"
-        break
-      }
-    }
+  set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
+  puts $file "box $x1 $y1 $x2 $y2"
+  foreach name [dict keys $rewired] {
+    puts $file "net $name"
   }
-  close $report
-  puts "eco: $markers markers around the changed nets, $on_changed of them on a rewired net"
+  close $file
 }
 
 # Time the new wires
