@@ -202,3 +202,23 @@ the second session that checks the saved layout around the changed nets
 (18 GB) ran beside the stage's own (30 GB), and the kernel stopped the stage
 for want of memory. That check is now a stage of its own,
 ``flow/scripts/eco_check.tcl``, which runs once the ECO session has ended.
+
+The fourth attempt ended (1,709 s, its check stage 165 s):
+
+::
+
+   5_3_eco SS setup WNS 3.8 ps hold WNS 9.3 ps
+   5_3_eco FF setup WNS 178.3 ps hold WNS -0.1 ps
+   5_3_eco setup TNS 0.0 ps hold TNS -0.1 ps
+   eco_check: 731 markers around the 638 changed nets, 18 of them on a rewired net
+   6_final SS setup WNS 3.8 ps hold WNS 9.3 ps
+   6_final FF setup WNS 178.3 ps hold WNS -0.1 ps
+
+One FF hold endpoint stays 0.1 ps short in the flow's own timing, and the
+check's 18 markers on rewired nets are left to sign-off's DRC. On the final
+netlists ``check/scan_shift.sh`` shifted all 28 chains (216 s) and
+``check/reset_sim.sh`` passed both levels (20 s).
+
+.. image:: hzm_top_final.png
+
+The picture still shows the top's outlines alone, not its cells.
