@@ -85,6 +85,9 @@ TOP_EARLY_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$
   MACRO_LEFS="$(TOP_EARLY_LEFS)" MACRO_LIBS="$(TOP_EARLY_LIBS)"
 BANK_EARLY_VIEWS := $(BANK_EARLY)/hzm_bank.lef $(BANK_EARLY)/hzm_bank_SS.lib $(BANK_EARLY)/hzm_bank_TT.lib \
   $(BANK_EARLY)/hzm_bank_FF.lib
+# The top region between the second and third partitions, with the channels and the two staging memories, drawn
+# at a larger scale beside the top's picture
+TOP_REGION := 290 0 526 91.26
 BANK_VIEWS := $(BANK)/hzm_bank.lef $(BANK)/hzm_bank_SS.lib $(BANK)/hzm_bank_TT.lib $(BANK)/hzm_bank_FF.lib
 
 COMMON := $(FLOW)/scripts/common.tcl
@@ -322,7 +325,7 @@ $(1)/6_final.gds: $(1)/6_final.def $(FLOW)/scripts/gds.py $(4)
 	$$(call stream_gds,$(1),$(2),$(4))
 
 $(RUNS)/$(2)_final.png: $(1)/6_final.def $(FLOW)/scripts/layout_image.py
-	$$(call layout_image,$(1)/6_final.def,$(if $(filter hzm_bank,$(2)),$(BANK_LEFS),$(TOP_LEFS)),$$@)
+	$$(call layout_image,$(1)/6_final.def,$(if $(filter hzm_bank,$(2)),$(BANK_LEFS),$(TOP_LEFS)),$$@,$(if $(filter hzm_top,$(2)),$(TOP_REGION)),$(if $(filter hzm_top,$(2)),$(RUNS)/hzm_top_region.png))
 endef
 
 # Detailed route input from the guides of a stopped global route, out of the chain
@@ -369,10 +372,11 @@ define stream_gds
 endef
 
 # Layout pictures
+# $(4) and $(5), if given, name a region in microns and its picture at a larger scale.
 define layout_image
 	@echo "drawing $(3)"
 	@LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2)" \
-	  DEF=$(1) PNG=$(3) klayout -zz -r $(FLOW)/scripts/layout_image.py
+	  DEF=$(1) PNG=$(3) REGION="$(4)" REGION_PNG=$(5) klayout -zz -r $(FLOW)/scripts/layout_image.py
 endef
 
 # Models and bench

@@ -221,4 +221,10 @@ netlists ``check/scan_shift.sh`` shifted all 28 chains (216 s) and
 
 .. image:: hzm_top_final.png
 
-The picture still shows the top's outlines alone, not its cells.
+At the die's full width a pixel spans a third of a micron, and the top
+region's cells merge into one grey field. The flow therefore also draws the
+top region from x = 290 um to 526 um at a larger scale: the second and third
+partitions' edges, the two staging memories, the top region's cells and the
+channel rows along both long edges.
+
+.. image:: hzm_top_region.png

@@ -79,3 +79,12 @@ width = 2400
 height = max(300, int(width * box.height() / box.width()))
 view.save_image(os.environ["PNG"], width, height)
 print("wrote", os.environ["PNG"])
+
+# Draw one region at a larger scale
+# At the top's full width a pixel spans a third of a micron, so the top region's cells merge into one grey field.
+# REGION names a box in microns and REGION_PNG the picture of it.
+if os.environ.get("REGION"):
+    left, bottom, right, top = (float(value) for value in os.environ["REGION"].split())
+    view.zoom_box(pya.DBox(left, bottom, right, top))
+    height = max(300, int(width * (top - bottom) / (right - left)))
+    view.save_image(os.environ["REGION_PNG"], width, height)
