@@ -228,3 +228,98 @@ partitions' edges, the two staging memories, the top region's cells and the
 channel rows along both long edges.
 
 .. image:: hzm_top_region.png
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/hzm_top.toml --record -j 8`` on the final database of
+this build (30 min):
+
+::
+
+   FAIL  slack        51 of 54 items passed
+   fail hold/func/FF: -0.003018 ns (at least 0), u_bank3/lb_data[56] to g_bank[3].u_port/line_data[56]$_DFF_P_/D; 20 of 23385 endpoints miss
+   fail hold/shift/TT: -0.004406 ns (at least 0), axi_bresp[1] to u_axi_wr/response_error$_DFF_P_/D; 4 of 23399 endpoints miss
+   fail hold/shift/FF: -0.010915 ns (at least 0), axi_bresp[1] to u_axi_wr/response_error$_DFF_P_/D; 66 of 23399 endpoints miss
+   FAIL  clocks       18 of 21 items passed
+   fail slew/func/TT: 129.73 ps (at most 60), u_pm_ctrl/u_sync_clock/first$_DFF_P_/CLK; 2 of 11059 pins over
+   SIGNOFF FAIL hzm_top (not signed off): 28 passed; failed: slack, clocks; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - build of e036e4d (old outline)
+     - this build
+   * - setup WNS, SS
+     - -116.0 ps
+     - +3.8 ps, every mode
+   * - hold WNS
+     - -66.7 ps at SS
+     - -10.9 ps (shift, FF), -3.0 ps (func, FF)
+   * - slew over 320 ps
+     - 699 pins, worst 812 ps
+     - none (electrical passes)
+   * - clock-pin slew at TT
+     - 114.4 ps on 37 pins
+     - 129.7 ps on 2 pins
+   * - rtl
+     - 381 of 448 outputs differ
+     - passes
+   * - static IR drop, worst supply
+     - 3.265%
+     - 1.409%
+   * - drop at the named workload (``check/targets.sh``)
+     - 3.705%
+     - 1.592%
+   * - die
+     - 951.48 x 80.46 um
+     - 815.94 x 91.26 um, 74,463 um2, 8.94:1
+   * - synthesized cells
+     - 42,574
+     - 42,482
+   * - cell area
+     -
+     - 7,766.4 um2
+   * - power
+     -
+     - 241.9 mW
+
+DRC, LVS, routing, electrical, ir, rtl, gatesim, crossings, bench, mutants
+and the rest pass. The hold misses in shift mode sit on AXI input ports,
+whose shift-mode budget the flow's ECO does not time: it mends hold on the
+flow's constraints. The clock-slew miss is on the two flops of the power
+controller's clock synchronizer, which the tree stage hangs on the trunk net
+of the third partition's clock gate.
+
+Project checks on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``check/power_sim.sh``: PASS, 2 runs, 5,864 results, 0 failures (314 s).
+* ``check/scan_shift.sh``: PASS, 28 chains (216 s).
+* ``check/reset_sim.sh``: PASS, 2 of 2 levels (20 s).
+* ``check/flat_timing.sh``: FAIL in 4 of 6 runs (502 s):
+
+  ::
+
+     mode      corner setup WNS, TNS (ps)    hold WNS, TNS (ps)
+     func      SS     -25.8, -503.7          9.3, 0.0
+     func      FF     175.5, 0.0             -9.4, -258.0
+     bank_off  SS     -25.8, -503.7          9.3, 0.0
+     bank_off  FF     175.5, 0.0             0.5, 0.0
+     shift     SS     899.8, 0.0             9.3, 0.0
+     shift     FF     944.8, 0.0             -9.4, -258.0
+
+  The setup miss is ``axi_rdata[242]`` into ``u_axi_rd/response_data[242]``:
+  the port's budget counts from a partition register's clock, which lies
+  705 ps deep in the flat tree, and the path carries two hold delay cells
+  (128.7 and 132.1 ps). The hold miss is ``u_bank3/u_evict/lb_data[56]`` to
+  ``g_bank[3].u_port/line_data[56]``.
+* ``TARGETS_LEVELS=hzm_top check/targets.sh``: FAIL on 2 of 8 (43 s). It
+  passes starting utilization (50.2% of the top region), channel width
+  (9.99 um), SLVT share (19.9%), clock tree (skew 334.4 ps over 11,036
+  registers) and the drop at the named workload (1.592% against 2.0%). It
+  fails clock alignment (the partitions' registers +80.7 to +97.8 ps after
+  the top's mean, limit 50 ps, the four within 17.1 ps of each other) and
+  upf (the isolation control ``g_bank[N].u_port/clamp_pass`` is on no signal
+  net of the final database).

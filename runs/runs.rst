@@ -509,6 +509,16 @@ the detailed router's count of violations. The top's rows after commit
      - 0
      - 4,080.75
      - ``closure_third_pass.rst``
+   * - third closure pass, top on the 9:1 outline
+     - hzm_top
+     - sign-off
+     - 3.8
+     - 0
+     - -10.9 (shift FF)
+     - 0
+     - 0
+     - 7,766.4
+     - ``closure_third_pass.rst``
 
 Placed slack by mode
 --------------------

@@ -15,75 +15,74 @@ SS, 0.63 V and 100 C.
 **Status: partition signed off, top open.** Both levels sit on the outline of
 about 9:1 that the floorplan page derives: a partition of 145.26 x 71.28 um
 and a top die of 815.94 x 91.26 um (8.94:1). The partition (`hzm_bank`),
-built from RTL with the flow of commit e0363ad, gives SIGNOFF PASS with 28
-checks passed (`signoff run signoff/hzm_bank.toml --record`, recorded in
-`runs/signoff.csv`, `runs/closure_third_pass.rst`). The top (`hzm_top`) is
-being rebuilt on that partition; its last whole sign-off run is still the
-build of commit e036e4d on the old outline of 951.48 x 80.46 um
-(`runs/top_second_pass.rst`), and its figures below are marked so.
+built from RTL with the flow of commit e0363ad (its final database unchanged
+by the flow up to commit 0603e48), gives SIGNOFF PASS with 28 checks passed
+(`signoff run signoff/hzm_bank.toml --record`, recorded in
+`runs/signoff.csv`). The top (`hzm_top`), built with the flow of commit
+0603e48 on that partition, gives SIGNOFF FAIL with 28 checks passed: hold
+misses by up to 10.9 ps (shift mode, FF) and two clock pins exceed the slew
+limit at TT. Every figure below for either level comes from these two builds
+(`runs/closure_third_pass.rst`) unless it names another run.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. A later RTL change needs a reason from a
 report, a review or a failing test. The sign-off comparison of the top with
 its RTL was fixed in synthesis instead, which now keeps the names of the top's
-small register arrays and state registers (commit 73c932e).
+small register arrays and state registers (commit 73c932e), and the top's rtl check passes in its sign-off run of `runs/closure_third_pass.rst`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2 (sign-off run); top 815.94 x 91.26 um, 74,463 um2, 8.94:1 (trial placement) | `runs/closure_first_pass.rst` |
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition +11.9 ps in `func` (sign-off, `runs/closure_third_pass.rst`); top -116.0 ps in `func`, -84.1 ps in `bank_off` (sign-off, old outline, e036e4d) | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition +2.8 ps (sign-off, `runs/closure_third_pass.rst`); top -66.7 ps at SS and -52.4 ps at FF (sign-off, old outline, e036e4d) | same |
-| Flat timing across the hierarchy | passes | FAIL in all six runs of the build of e036e4d (old outline); not run on the new outline | `check/flat_timing.sh`, `runs/top_second_pass.rst` |
+| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 815.94 x 91.26 um, 74,463 um2, 8.94:1 (sign-off runs) | `runs/closure_third_pass.rst` |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition +11.9 ps; top +3.8 ps in every mode (sign-off runs) | `runs/closure_third_pass.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition +2.8 ps; top -3.0 ps at FF in `func` (20 endpoints), -4.4 ps at TT and -10.9 ps at FF in `shift` (66 endpoints) (sign-off runs) | `runs/closure_third_pass.rst` |
+| Flat timing across the hierarchy | passes | FAIL in 4 of 6 runs: SS setup -25.8 ps in `func` and `bank_off`, FF hold -9.4 ps in `func` and `shift` | `check/flat_timing.sh`, `runs/closure_third_pass.rst` |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
-| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.1% top region (trial placement) | `check/targets.sh`, `runs/closure_first_pass.rst` |
-| SLVT share | at most 35% of cells | 18.2% partition (routed), 21.0% top (trial placement) | `check/targets.sh` |
+| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh`, `runs/closure_third_pass.rst` |
+| SLVT share | at most 35% of cells | 19.6% partition, 19.9% top (final databases) | `check/targets.sh` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
-| Channel track use | under about 60% | 20.0% to 52.5% of M2, M4 and M6 (global route of e036e4d, old outline) | `make groute-top`, `runs/top_second_pass.rst` |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in the sign-off run); top 3.705% at the named workload (3.265% VDD, 2.936% VSS in the sign-off run, old outline, e036e4d); the new grid reads 1.04% and 1.20% in an offline evaluation after the tree, an estimate | `runs/closure_first_pass.rst`, `runs/top_second_pass.rst` |
-| Clock-pin slew | 60 ps at TT | partition 31.2 ps (sign-off); top 114.4 ps (old outline, e036e4d) | same |
+| Channel track use | under about 60% | 20.0% to 52.5% of M2, M4 and M6 (global route of e036e4d, old outline); not measured on the new outline | `make groute-top`, `runs/top_second_pass.rst` |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.592% at the named workload (1.409% in sign-off) | `check/targets.sh`, `runs/closure_third_pass.rst` |
+| Clock-pin slew | 60 ps at TT | partition passes in sign-off; top 129.7 ps on 2 of 11,059 pins (the power controller's clock synchronizer) | `runs/closure_third_pass.rst` |
+| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers +80.7 to +97.8 ps after the top's mean, the four within 17.1 ps of each other | `check/targets.sh` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
 | Peak workload rate | at least 3.34 (derived with the starvation hold) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
-| Power-sequence simulation on the final netlist | passes | passes on the final netlists of the build of e036e4d (5,864 results); not run on the new outline | `check/power_sim.sh` |
-| Scan shift through every chain | passes | 28 chains on the final netlists of e036e4d; the chains reordered along the clock tree shift in simulation on the tree stage's netlists of both levels | `check/scan_shift.sh` |
-| No control output unknown after reset | passes | both levels pass on the build of e036e4d | `check/reset_sim.sh` |
-| Cells | about 24,000 partition, 15,000 top | partition 25,759 synthesized, 28,966 routed (4,293.4 um2); top 42,488 synthesized, 44,602 placed (trial) | `runs/closure_first_pass.rst` |
+| Power-sequence simulation on the final netlist | passes | passes (2 runs, 5,864 results) | `check/power_sim.sh` |
+| Scan shift through every chain | passes | 28 chains on the final netlists | `check/scan_shift.sh` |
+| No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` |
+| Cells | about 24,000 partition, 15,000 top | partition 25,759 synthesized (4,080.8 um2 placed); top 42,482 synthesized (7,766.4 um2 placed), under the size bar of 45,000 | `runs/closure_third_pass.rst` |
 | Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20, top 28/30 and 18/20 (function checks) | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | partition passes (sign-off); top passes | `signoff --only coverage` |
 
 ## Open items
 
-These are the open items at this commit, each with its record:
+These are the open items at this commit, each with its record
+(`runs/closure_third_pass.rst`) and its row in `signoff/pending`:
 
-* The top has not yet been taken through routing and sign-off on the new
-  outline. Its trial reached the global route, and its next run takes the
-  partition's routed views and the new grid.
-* The top's global route stage ends on the new outline only since commit
-  ade27d8, in 28 min. The router's callback crashed
-  (`grt::GlobalRouter::addDirtyNet`) when the
-  legalizer moved delay cells that had been created before the incremental
-  route began, so every change to the netlist is now made inside one. The
-  slew repair after the hold mending then stopped on EST-0104, and at the
-  top it now judges on placement estimates. The trial's stage of commit
-  ade27d8 then ended at -23.2 ps of setup at SS and -7.7 ps of hold at FF,
-  one endpoint each, against -99.8 ps and -44.7 ps in the build of commit
-  e036e4d. The trial was not routed in detail.
-* The top's clock reaches the partitions' pins at about 437 ps and its
-  registers at about 690 ps at SS. With 5% OCV on each side of paths that
-  share only the stretch up to the clock mux, the top's input ports need
-  about 100 ps of hold delay (`axi_rdata`, `req_data`). A faster trunk would
-  cut that.
-* The rtl check's cause is fixed in synthesis, and the IR drop's in the
-  grid and bump plan. Neither has been signed off on a final netlist yet.
-* The hold mending cell (HB4xp67) adds up to 115 ps at SS, so endpoints
-  with less than 165 ps of setup slack are left to the ECO stage.
-* The partition's detailed route took 52 min on 7 threads beside the top's
-  stages, and the partition 74 min from synthesis to its timing views
-  (`runs/closure_third_pass.rst`).
-* `make -j2 signoff` has not yet been run from a clean checkout on this
-  flow, so its wall time is not known.
+* The top's hold: -3.0 ps at FF in `func` on 20 endpoints (worst
+  `u_bank3/lb_data[56]` into the third bank port), and -10.9 ps at FF in
+  `shift` on 66 endpoints (worst `axi_bresp[1]`), since the ECO mends hold on
+  the flow's constraints, not on the shift mode's port budget.
+* The top's clock-pin slew: 129.7 ps at TT on the two flops of
+  `u_pm_ctrl/u_sync_clock`, hung on a trunk net by the tree stage.
+* Flat timing fails in 4 of 6 runs (SS setup -25.8 ps on `axi_rdata` into
+  `u_axi_rd`, FF hold -9.4 ps out of the fourth partition).
+* Clock alignment: the partitions' registers sit 81 to 98 ps after the top's
+  mean, against 50 ps. The top's tree was balanced to the early partition
+  views, whose latency is 6.3 ps above the routed views' at SS.
+* `check/targets.sh` finds the UPF's isolation control nets
+  (`g_bank[N].u_port/clamp_pass`) on no signal net of the top's final
+  database; the cause is not traced yet.
+* The top's picture at its full width shows outlines only; the top region is
+  drawn at a larger scale beside it (`runs/hzm_top_region.png`).
+* Channel track use has not been measured on the new outline, so
+  design-review R7 stays open.
+* `make -j2 signoff` has not been run from a clean checkout in one go. This
+  build's stages, started by hand in the same order from an empty build
+  folder, took about 6 h 25 min with five restarts of the top's stages; the
+  stage times are in the record.
 
 ## Using the repository
 
