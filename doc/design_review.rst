@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Every finding below was shown with a concrete
 failing case. The fix is in the specification, and the last column names the
-test or run that covers it. One finding (R8) is still open. Runs
-marked as planned do not exist yet.
+test or run that covers it. Runs marked as planned do not exist yet.
 
 Findings on the plan
 --------------------
@@ -88,12 +87,15 @@ Findings on the plan
        bumps at one point each, needs about 2.25% at the top against a share
        of 1.6%.
      - serious
-     - Open. The split is 2.0% top and 0.4% partition, fed at the M9 strap
-       segments under each pad. The partition's first routed run drops
-       2.47% at its east tag SRAM, whose supply reaches the M7 pins only
-       over 0.12 um M5 straps (``runs/bank_route.rst``).
-     - sign-off IR of ``hzm_bank``: 2.47% against 0.4%, open; of
-       ``hzm_top`` (planned)
+     - Closed. The split is 2.0% top and 0.4% partition, fed at the M9
+       strap segments under each pad. The partition's first routed run
+       dropped 2.47% at its east tag SRAM, whose supply reached the M7 pins
+       only over 0.12 um M5 straps (``runs/bank_route.rst``); its grid was
+       rebuilt. In the builds of ``runs/closure_third_pass.rst`` the
+       partition drops 0.308% in sign-off and 0.318% at the named workload,
+       and the top 1.409% in sign-off and 1.592% at the named workload.
+     - sign-off IR of ``hzm_bank`` and ``hzm_top`` and ``check/targets.sh``
+       ``ir_scaled`` (``runs/closure_third_pass.rst``)
    * - R9
      - A 284 um M8 strap feeding 1 to 2 mA of channel logic drops 1.0% to 2.1%
        of VDD on its own.
