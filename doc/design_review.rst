@@ -280,7 +280,10 @@ Channel use
 R7 is closed. The global route of the build of commit e036e4d, which the
 detailed route followed, uses 20.0% to 52.5% of the channels' M2, M4 and M6
 tracks at their busiest cut, against the limit of 60%, with no overflow
-(``make groute-top``, ``runs/top_second_pass.rst``). The first global route of
+(``make groute-top``, ``runs/top_second_pass.rst``). On the 9:1 outline, the
+global route of the build of ``runs/closure_third_pass.rst`` uses 24.5% to
+49.8% of the channels' M2, M4 and M6 tracks (18.9% to 52.5% of M4 and M6
+alone), with no overflow and no congestion marker. The first global route of
 the top had measured, at the cut nearest the top region, the following share
 (``runs/top_groute.rst``).
 

@@ -323,3 +323,21 @@ Project checks on the final netlists
   the top's mean, limit 50 ps, the four within 17.1 ps of each other) and
   upf (the isolation control ``g_bank[N].u_port/clamp_pass`` is on no signal
   net of the final database).
+
+Channel use
+~~~~~~~~~~~
+
+``make groute-top`` on this build's global route (``build/hzm_top/5_1_channels.txt``):
+
+::
+
+   channel                       cut_x     M2     M4     M6   tracks  use_all use_M4M6
+   u_bank0 north                  82.5    109     84     17    607    34.6%    28.5%
+   u_bank0 south                  77.5     58     72     28    606    26.1%    28.2%
+   u_bank1 north                 230.9    122    117     38    607    45.6%    43.7%
+   u_bank1 south                 230.9    130    116     54    606    49.5%    48.0%
+   u_bank2 north                 579.9    116     91     28    607    38.7%    33.5%
+   u_bank2 south                 584.9    116    125     61    606    49.8%    52.5%
+   u_bank3 north                 713.1     82     61      6    607    24.5%    18.9%
+   u_bank3 south                 738.1     55     80     21    606    25.7%    28.5%
+   congestion markers: 0

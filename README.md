@@ -42,7 +42,7 @@ small register arrays and state registers (commit 73c932e), and the top's rtl ch
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh`, `runs/closure_third_pass.rst` |
 | SLVT share | at most 35% of cells | 19.6% partition, 19.9% top (final databases) | `check/targets.sh` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
-| Channel track use | under about 60% | 20.0% to 52.5% of M2, M4 and M6 (global route of e036e4d, old outline); not measured on the new outline | `make groute-top`, `runs/top_second_pass.rst` |
+| Channel track use | under about 60% | 24.5% to 49.8% of M2, M4 and M6 at each channel's busiest cut, no overflow (global route) | `make groute-top`, `runs/closure_third_pass.rst` |
 | Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.592% at the named workload (1.409% in sign-off) | `check/targets.sh`, `runs/closure_third_pass.rst` |
 | Clock-pin slew | 60 ps at TT | partition passes in sign-off; top 129.7 ps on 2 of 11,059 pins (the power controller's clock synchronizer) | `runs/closure_third_pass.rst` |
 | Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers +80.7 to +97.8 ps after the top's mean, the four within 17.1 ps of each other | `check/targets.sh` |
@@ -77,8 +77,6 @@ These are the open items at this commit, each with its record
   database; the cause is not traced yet.
 * The top's picture at its full width shows outlines only; the top region is
   drawn at a larger scale beside it (`runs/hzm_top_region.png`).
-* Channel track use has not been measured on the new outline, so
-  design-review R7 stays open.
 * `make -j2 signoff` has not been run from a clean checkout in one go. This
   build's stages, started by hand in the same order from an empty build
   folder, took about 6 h 25 min with five restarts of the top's stages; the
