@@ -78,7 +78,7 @@ BANK_EARLY := $(BANK)/early
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK)/hzm_bank.lef
 TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK)/hzm_bank_SS.lib
 TOP_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
-  MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)" ECO_TUNE_MARGIN=0
+  MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)" ECO_TUNE_MARGIN=0 ECO_HOLD_MARGIN=12
 TOP_EARLY_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_EARLY)/hzm_bank.lef
 TOP_EARLY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_EARLY)/hzm_bank_SS.lib
 TOP_EARLY_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
@@ -310,11 +310,12 @@ $(1)/5_2_route.odb: $(1)/5_2_route.inputs
 	$$(call run_stage,route_detail,$(2),$(3),,$(if $(filter hzm_bank,$(2)),$(BANK_ROUTE_THREADS),$(ROUTE_THREADS)))
 
 $(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl \
-  $(FLOW)/scripts/eco_check.tcl $(ROUTED) FORCE
+  $(FLOW)/scripts/eco_timing.tcl $(FLOW)/scripts/eco_check.tcl $(FLOW)/scripts/eco_tune.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(6))
 $(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
 	$$(call run_stage,route_eco,$(2),$(6))
 	$$(call run_stage,eco_check,$(2),$(6))
+	$$(call run_stage,eco_tune,$(2),$(6))
 
 $(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
 	$$(call hash_inputs,$(6) FINAL_SOURCE=$(5))
@@ -378,6 +379,15 @@ define layout_image
 	@LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2)" \
 	  DEF=$(1) PNG=$(3) REGION="$(4)" REGION_PNG=$(5) klayout -zz -r $(FLOW)/scripts/layout_image.py
 endef
+
+# Picture of the routed top with each partition's own cells, for the README
+# It reads the final DEFs as they stand and builds nothing, so it runs after final-top.
+.PHONY: block-image
+block-image:
+	@echo "drawing $(RUNS)/hzm_top_block.png"
+	@LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LEFS) $(BANK_LEFS)" \
+	  TOP_DEF=$(TOP)/6_final.def BANK_DEF=$(BANK)/6_final.def PNG=$(RUNS)/hzm_top_block.png \
+	  RUN="build of commit $(shell git rev-parse --short HEAD)" klayout -zz -r $(FLOW)/scripts/block_image.py
 
 # Models and bench
 .PHONY: model bench

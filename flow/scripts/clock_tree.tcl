@@ -382,9 +382,13 @@ if {[llength $channel_registers] > 0} {
 }
 
 # Delay the top's own tree to meet the partitions' flops
-# A partition's flops are clocked its insertion delay (the mean of the view's clock tree paths) after its clock
-# pin. Buffers are added ahead of the top's tree, on every root load that is not on a partition's path, until the
-# top's mean flop latency is within one buffer of the partitions' mean flop latency.
+# A partition's flops are clocked its insertion delay after its clock pin. The view gives only the shortest and the
+# longest clock tree path, and most flops lie near the longest: on the routed partition the flops' mean insertion at
+# SS was 284.7 ps against 200.2 and 288.4 ps in its view. Taken as the middle of the two (249.9 ps from the early
+# view), the estimate clocked the partitions' flops 81 to 98 ps after the top's mean on the routed top, against a
+# bar of 50 ps. The longest path is taken instead. Buffers are added ahead of the top's tree, on every root load that
+# is not on a partition's path, until the top's mean flop latency is within half a buffer of the partitions' mean
+# flop latency.
 proc flop_clock_pins {} {
   set pins {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -408,15 +412,11 @@ proc insertion_delay {library_file} {
   set view [open $library_file]
   set text [read $view]
   close $view
-  set delays {}
-  foreach kind {min max} {
-    set start [string first "${kind}_clock_tree_path" $text]
-    if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> delay]} {
-      error "no ${kind}_clock_tree_path in $library_file"
-    }
-    lappend delays $delay
+  set start [string first "max_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> delay]} {
+    error "no max_clock_tree_path in $library_file"
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+  return $delay
 }
 
 if {[llength $bank_gates] > 0} {
@@ -492,7 +492,7 @@ if {[llength $bank_gates] > 0} {
     set missing [expr {$bank_mean - $top_mean}]
     puts [format "top flops %.1f ps, partition flops %.1f ps (insertion %.1f ps), %d buffers added" \
       $top_mean $bank_mean $insertion $::delay_buffers]
-    set count [expr {int(floor($missing / 25.0))}]
+    set count [expr {int(round($missing / 25.0))}]
     if {$count < 1} {
       break
     }
@@ -535,7 +535,7 @@ if {[llength $bank_gates] > 0} {
       estimate_parasitics -placement
       set target [expr {[get_property [get_pins u_bank$bank/clk] arrival_max_rise] + $insertion}]
       set missing [expr {$target - [mean_arrival $registers]}]
-      set count [expr {int(floor($missing / 25.0))}]
+      set count [expr {int(round($missing / 25.0))}]
       puts [format "bank %d channel registers %.1f ps, partition flops %.1f ps, %d buffers added" \
         $bank [mean_arrival $registers] $target [expr {max($count, 0)}]]
       if {$count < 1} {
@@ -603,7 +603,9 @@ if {[llength $bank_gates] > 0} {
 # Clock the bank clock enable with the bank clock gates
 # The partitions' clock gates are clocked from the root, ahead of the top's flops, because the partitions' own trees
 # follow them. The synchronizer that drives their enables is hung on the net that clocks the nearest gate, so the
-# enable has a whole cycle to cross the die. Its input comes from pm_clk and is not timed.
+# enable has a whole cycle to cross the die. Its input comes from pm_clk and is not timed. The placer left it by the
+# power controller, 165 um from that gate, and the trunk buffer's wire to it gave its clock pins 129.7 ps of
+# transition at TT against 60 ps: its flops are moved beside the gate, where the legalizer below seats them.
 if {$::env(DESIGN_NAME) eq "hzm_top"} {
   set gates {}
   foreach inst [$block getInsts] {
@@ -632,9 +634,14 @@ if {$::env(DESIGN_NAME) eq "hzm_top"} {
     }
   }
   set gate_clock [[$nearest findITerm CLK] getNet]
+  lassign [$nearest getLocation] gate_x gate_y
+  set offset 0
   foreach flop $sync_flops {
     [$flop findITerm CLK] connect $gate_clock
-    puts "clocked [$flop getName] from [$gate_clock getName], the clock of [$nearest getName]"
+    incr offset [expr {[[$flop getMaster] getWidth] + 540}]
+    $flop setLocation [expr {$gate_x - $offset}] $gate_y
+    puts [format "clocked %s from %s, the clock of %s, and moved it to x = %.2f um" [$flop getName] \
+      [$gate_clock getName] [$nearest getName] [expr {($gate_x - $offset) / 1000.0}]]
   }
 }
 

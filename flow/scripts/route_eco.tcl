@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/routed.tcl
 source $::env(FLOW_DIR)/scripts/mend_hold.tcl
+source $::env(FLOW_DIR)/scripts/eco_timing.tcl
 load_routed_stage 5_2_route
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -191,6 +192,21 @@ for {set round 0} {$round < 4} {incr round} {
 report_corner_slack 5_3_swapped
 
 # Mend the hold misses with delay cells
+# A level may ask for a hold margin (ECO_HOLD_MARGIN, in ps), which is added to the hold uncertainty that its SDC
+# sets for as long as the delay cells are placed and tuned. The top asks for 12 ps: there sign-off read 2.9 ps less
+# hold slack than this stage at FF, and flat timing 6.4 ps less again on the partitions' outputs into the registers
+# beside the clamps, where the partition's own clock tree adds on-chip variation that its timing view leaves out.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+if {$hold_margin > 0} {
+  set sdc [open $::env(SDC_FILE)]
+  set sdc_text [read $sdc]
+  close $sdc
+  if {![regexp -line {^\s*set_clock_uncertainty -hold (\S+) \[all_clocks\]} $sdc_text -> hold_uncertainty]} {
+    error "eco: no hold uncertainty for all clocks in $::env(SDC_FILE)"
+  }
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] [all_clocks]
+  puts "eco: hold uncertainty [expr {$hold_uncertainty + $hold_margin}] ps while mending, $hold_uncertainty in the SDC"
+}
 mend_hold refresh_routed_parasitics mend_eco
 report_corner_slack 5_3_mended
 
@@ -284,6 +300,97 @@ report_corner_slack 5_3_tuned
 mend_hold refresh_routed_parasitics mend_fine HB1xp67_ASAP7_75t_R 35.0 18.0 50.0
 tune_delay_cells mend_fine {HB1xp67_R HB1xp67_L HB1xp67_SL} $tune_margin
 report_corner_slack 5_3_fine
+
+# Mend what is left with checked cells
+# mend_hold keeps 50 ps of setup slack in reserve and counts an HB1xp67_R at 50 ps of late delay, so it leaves an
+# endpoint with under 100 ps of setup slack. On the top that left 76 endpoints, most of them the AXI inputs into
+# the read and write units, whose shift-mode hold from the port budget on scan_clk met their functional setup from
+# the 550 ps budget on clk within 50 to 98 ps: the first build with those inputs timed on scan_clk ended at -10.0 ps
+# of hold at FF. Each such endpoint here gets the largest cell of the ladder whose late delay at SS, as the kit's
+# tables give it for a light load with the 5% derate, fits in its setup slack less the reserve. The wires are then
+# read again, and a cell is taken out if its endpoint's setup slack fell under the reserve or its hold slack did not
+# improve; its endpoint tries the next smaller cell in the next round.
+proc mend_checked {prefix ladder reserve} {
+  set block [ord::get_db_block]
+  set added 0
+  set kept 0
+  set rungs [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set endpoints [dict create]
+    foreach corner {SS FF} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        dict set endpoints [get_full_name $pin] $pin
+      }
+    }
+    set trials {}
+    dict for {name pin} $endpoints {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set first [expr {[dict exists $rungs $name] ? [dict get $rungs $name] : 0}]
+      set chosen -1
+      for {set rung $first} {$rung < [llength $ladder]} {incr rung} {
+        if {$setup - [lindex $ladder $rung 1] >= $reserve} {
+          set chosen $rung
+          break
+        }
+      }
+      if {$chosen < 0} {
+        continue
+      }
+      set master [[ord::get_db] findMaster [lindex $ladder $chosen 0]]
+      set hold [endpoint_hold_slack $pin]
+      set net [$iterm getNet]
+      set cell [odb::dbInst_create $block $master ${prefix}_[incr added]]
+      set output [odb::dbNet_create $block [$cell getName]_net]
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $output
+      $iterm connect $output
+      lassign [[$iterm getInst] getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend trials [list $name $pin $iterm $net $cell $output $hold $chosen]
+    }
+    if {[llength $trials] == 0} {
+      break
+    }
+    refresh_routed_parasitics
+    set removed 0
+    foreach trial $trials {
+      lassign $trial name pin iterm net cell output hold chosen
+      if {[get_property $pin slack_max] >= $reserve && [endpoint_hold_slack $pin] > $hold} {
+        incr kept
+        dict set rungs $name $chosen
+        continue
+      }
+      $iterm connect $net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      dict set rungs $name [expr {$chosen + 1}]
+      incr removed
+    }
+    if {$removed > 0} {
+      refresh_routed_parasitics
+    }
+    puts "mend_checked: round $round kept [expr {[llength $trials] - $removed}] of [llength $trials] cells"
+  }
+  if {$kept > 0} {
+    global_connect
+  }
+  puts "mend_checked: $kept delay cells named ${prefix}_*"
+}
+# Late delays at SS: 60, 45, 32 and 24 ps; early delays at FF: 26, 19, 13 and 10.5 ps.
+mend_checked mend_check {{HB3xp67_ASAP7_75t_R 60.0} {HB2xp67_ASAP7_75t_R 45.0} {HB1xp67_ASAP7_75t_R 32.0}
+  {HB1xp67_ASAP7_75t_L 24.0}} 5.0
+report_corner_slack 5_3_checked
+if {$hold_margin > 0} {
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+  report_corner_slack 5_3_fine_without_margin
+}
 
 # Put each delay chain that drives a memory beside the memory's pin
 # mend_hold places its cells at the load cell's origin, which for a memory lies far from the pin: on the partition

@@ -105,15 +105,19 @@ if {$functional} {
 
 # Ports on scan_clk
 # While shifting, the tester reaches the ports through the chip's test access logic, which is given 4 ns of the
-# 10 ns shift period on each side. Shift mode times every data port to scan_clk, and place and route, which also
-# has the functional clocks, only the scan ports and the test controls.
+# 10 ns shift period on each side. Shift mode times every data port to scan_clk. Place and route, which also has
+# the functional clocks, times every data input, the scan ports and the test controls on scan_clk. It once left the
+# data inputs out: repair then never saw their hold in shift, where the reference register is clocked through the
+# scan clock's own buffers ahead of the mux, and sign-off read -10.9 ps at FF from axi_bresp[1] into the write
+# unit. Its data outputs stay on clk alone, since the resets reach some of them within a 1 ns bound that a 4 ns
+# output delay would break.
 if {$shifting} {
     set outside [at_mean_arrival scan_clk]
+    set test_inputs [get_ports -filter "direction == input" {req_* res_* axi_* pm_off_req scan_in*}]
     if {$functional} {
-        set test_inputs [get_ports {scan_in* scan_en test_mode}]
+        set test_inputs [concat $test_inputs [get_ports {scan_en test_mode}]]
         set test_outputs [get_ports scan_out*]
     } else {
-        set test_inputs [get_ports -filter "direction == input" {req_* res_* axi_* pm_off_req scan_in*}]
         set test_outputs [all_outputs]
     }
     set_input_delay {*}$outside -max 4000 -add_delay $test_inputs
