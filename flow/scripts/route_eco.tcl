@@ -83,11 +83,14 @@ proc load_groups {loads size} {
             [load_groups [lrange $sorted $half end] $size]]
 }
 
+# A net with up to 24 loads gets one buffer midway between its driver and its loads' centre instead: on the top a
+# BUFx3 at x = 560 um drove the fourth partition's scan input 111 um away on one wire, and sign-off read 354 ps of
+# transition at the pin.
 set buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set split 0
 set split_buffers 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 9} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 2} {
     continue
   }
   set driver NULL
@@ -99,7 +102,7 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength $loads] <= 24} {
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
     continue
   }
   if {[[[$driver getInst] getMaster] getType] ne "CORE" || [[$driver getInst] isDoNotTouch]} {
@@ -120,6 +123,11 @@ foreach net [$block getNets] {
       lassign [[$load getInst] getLocation] x y
       incr sx $x
       incr sy $y
+    }
+    if {[llength $loads] <= 24} {
+      lassign [[$driver getInst] getLocation] x y
+      set sx [expr {($sx + $x * [llength $group]) / 2}]
+      set sy [expr {($sy + $y * [llength $group]) / 2}]
     }
     set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
     set output [odb::dbNet_create $block [$cell getName]_net]
