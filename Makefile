@@ -124,34 +124,34 @@ $(BANK)/2_2_pdn.inputs: $(BANK)/2_1_floorplan.odb $(FLOW)/scripts/bank_pdn.tcl $
 $(BANK)/2_2_pdn.odb: $(BANK)/2_2_pdn.inputs
 	$(call run_stage,bank_pdn,hzm_bank,$(BANK_ENV))
 
-$(BANK)/2_3_scan.inputs: $(BANK)/2_2_pdn.odb $(FLOW)/scripts/scan_swap.tcl $(COMMON) FORCE
+$(BANK)/2_3_scan.inputs: $(BANK)/2_2_pdn.odb $(FLOW)/scripts/scan_swap.tcl $(COMMON) $(BANK_SDC) FORCE
 	$(call hash_inputs,$(BANK_ENV))
 $(BANK)/2_3_scan.odb: $(BANK)/2_3_scan.inputs
 	$(call run_stage,scan_swap,hzm_bank,$(BANK_ENV))
 
 # Partition placement
-$(BANK)/3_1_global_place.inputs: $(BANK)/2_3_scan.odb $(FLOW)/scripts/global_place.tcl $(COMMON) FORCE
+$(BANK)/3_1_global_place.inputs: $(BANK)/2_3_scan.odb $(FLOW)/scripts/global_place.tcl $(COMMON) $(BANK_SDC) FORCE
 	$(call hash_inputs,$(BANK_ENV))
 $(BANK)/3_1_global_place.odb: $(BANK)/3_1_global_place.inputs
 	$(call run_stage,global_place,hzm_bank,$(BANK_ENV))
 
-$(BANK)/3_2_scan_chain.inputs: $(BANK)/3_1_global_place.odb $(FLOW)/scripts/scan_stitch.tcl $(COMMON) FORCE
+$(BANK)/3_2_scan_chain.inputs: $(BANK)/3_1_global_place.odb $(FLOW)/scripts/scan_stitch.tcl $(COMMON) $(BANK_SDC) FORCE
 	$(call hash_inputs,$(BANK_ENV))
 $(BANK)/3_2_scan_chain.odb: $(BANK)/3_2_scan_chain.inputs
 	$(call run_stage,scan_stitch,hzm_bank,$(BANK_ENV))
 
-$(BANK)/3_3_resize.inputs: $(BANK)/3_2_scan_chain.odb $(FLOW)/scripts/resize.tcl $(COMMON) FORCE
+$(BANK)/3_3_resize.inputs: $(BANK)/3_2_scan_chain.odb $(FLOW)/scripts/resize.tcl $(COMMON) $(BANK_SDC) FORCE
 	$(call hash_inputs,$(BANK_ENV))
 $(BANK)/3_3_resize.odb: $(BANK)/3_3_resize.inputs
 	$(call run_stage,resize,hzm_bank,$(BANK_ENV))
 
-$(BANK)/3_place.inputs: $(BANK)/3_3_resize.odb $(FLOW)/scripts/detail_place.tcl $(COMMON) FORCE
+$(BANK)/3_place.inputs: $(BANK)/3_3_resize.odb $(FLOW)/scripts/detail_place.tcl $(COMMON) $(BANK_SDC) FORCE
 	$(call hash_inputs,$(BANK_ENV))
 $(BANK)/3_place.odb: $(BANK)/3_place.inputs
 	$(call run_stage,detail_place,hzm_bank,$(BANK_ENV))
 
 $(BANK)/3_place_report.inputs: $(BANK)/3_place.odb $(FLOW)/scripts/report_place.tcl \
-  $(FLOW)/scripts/layout_image.py $(COMMON) FORCE
+  $(FLOW)/scripts/layout_image.py $(COMMON) $(BANK_SDC) FORCE
 	$(call hash_inputs,$(BANK_ENV))
 $(BANK)/3_place_report.txt: $(BANK)/3_place_report.inputs
 	$(call run_stage,report_place,hzm_bank,$(BANK_ENV))
@@ -215,34 +215,34 @@ $(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.inputs
 	$(call run_stage,top_pdn,hzm_top,$(TOP_EARLY_ENV))
 	@cp $(TOP)/bumps.toml signoff/hzm_top.bumps.toml
 
-$(TOP)/2_3_scan.inputs: $(TOP)/2_2_pdn.odb $(FLOW)/scripts/scan_swap.tcl $(COMMON) FORCE
+$(TOP)/2_3_scan.inputs: $(TOP)/2_2_pdn.odb $(FLOW)/scripts/scan_swap.tcl $(COMMON) $(TOP_SDC) FORCE
 	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/2_3_scan.odb: $(TOP)/2_3_scan.inputs
 	$(call run_stage,scan_swap,hzm_top,$(TOP_EARLY_ENV))
 
 # Top placement
-$(TOP)/3_1_global_place.inputs: $(TOP)/2_3_scan.odb $(FLOW)/scripts/global_place.tcl $(COMMON) FORCE
+$(TOP)/3_1_global_place.inputs: $(TOP)/2_3_scan.odb $(FLOW)/scripts/global_place.tcl $(COMMON) $(TOP_SDC) FORCE
 	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.inputs
 	$(call run_stage,global_place,hzm_top,$(TOP_EARLY_ENV))
 
-$(TOP)/3_2_scan_chain.inputs: $(TOP)/3_1_global_place.odb $(FLOW)/scripts/scan_stitch.tcl $(COMMON) FORCE
+$(TOP)/3_2_scan_chain.inputs: $(TOP)/3_1_global_place.odb $(FLOW)/scripts/scan_stitch.tcl $(COMMON) $(TOP_SDC) FORCE
 	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_2_scan_chain.odb: $(TOP)/3_2_scan_chain.inputs
 	$(call run_stage,scan_stitch,hzm_top,$(TOP_EARLY_ENV))
 
-$(TOP)/3_3_resize.inputs: $(TOP)/3_2_scan_chain.odb $(FLOW)/scripts/resize.tcl $(COMMON) FORCE
+$(TOP)/3_3_resize.inputs: $(TOP)/3_2_scan_chain.odb $(FLOW)/scripts/resize.tcl $(COMMON) $(TOP_SDC) FORCE
 	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_3_resize.odb: $(TOP)/3_3_resize.inputs
 	$(call run_stage,resize,hzm_top,$(TOP_EARLY_ENV))
 
-$(TOP)/3_place.inputs: $(TOP)/3_3_resize.odb $(FLOW)/scripts/detail_place.tcl $(COMMON) FORCE
+$(TOP)/3_place.inputs: $(TOP)/3_3_resize.odb $(FLOW)/scripts/detail_place.tcl $(COMMON) $(TOP_SDC) FORCE
 	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_place.odb: $(TOP)/3_place.inputs
 	$(call run_stage,detail_place,hzm_top,$(TOP_EARLY_ENV))
 
 $(TOP)/3_place_report.inputs: $(TOP)/3_place.odb $(FLOW)/scripts/report_place.tcl \
-  $(FLOW)/scripts/layout_image.py $(COMMON) FORCE
+  $(FLOW)/scripts/layout_image.py $(COMMON) $(TOP_SDC) FORCE
 	$(call hash_inputs,$(TOP_EARLY_ENV))
 $(TOP)/3_place_report.txt: $(TOP)/3_place_report.inputs
 	$(call run_stage,report_place,hzm_top,$(TOP_EARLY_ENV))
@@ -294,12 +294,12 @@ $(1)/4_1_clock_tree.odb: $(1)/4_1_clock_tree.inputs
 	$$(call run_stage,clock_tree,$(2),$(3))
 
 $(1)/4_cts.inputs: $(1)/4_1_clock_tree.odb $(FLOW)/scripts/clock_repair.tcl $(FLOW)/scripts/mend_hold.tcl \
-  $(FLOW)/scripts/scan_order.tcl $(ROUTED) FORCE
+  $(FLOW)/scripts/scan_order.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE
 	$$(call hash_inputs,$(3))
 $(1)/4_cts.odb: $(1)/4_cts.inputs
 	$$(call run_stage,clock_repair,$(2),$(3))
 
-$(1)/5_1_global_route.inputs: $(1)/4_cts.odb $(FLOW)/scripts/route_global.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) FORCE
+$(1)/5_1_global_route.inputs: $(1)/4_cts.odb $(FLOW)/scripts/route_global.tcl $(FLOW)/scripts/mend_hold.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE
 	$$(call hash_inputs,$(3))
 $(1)/5_1_global_route.odb: $(1)/5_1_global_route.inputs
 	$$(call run_stage,route_global,$(2),$(3))
@@ -310,14 +310,14 @@ $(1)/5_2_route.odb: $(1)/5_2_route.inputs
 	$$(call run_stage,route_detail,$(2),$(3),,$(if $(filter hzm_bank,$(2)),$(BANK_ROUTE_THREADS),$(ROUTE_THREADS)))
 
 $(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/scripts/mend_hold.tcl \
-  $(FLOW)/scripts/eco_timing.tcl $(FLOW)/scripts/eco_check.tcl $(FLOW)/scripts/eco_tune.tcl $(ROUTED) FORCE
+  $(FLOW)/scripts/eco_timing.tcl $(FLOW)/scripts/eco_check.tcl $(FLOW)/scripts/eco_tune.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE
 	$$(call hash_inputs,$(6))
 $(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
 	$$(call run_stage,route_eco,$(2),$(6))
 	$$(call run_stage,eco_check,$(2),$(6))
 	$$(call run_stage,eco_tune,$(2),$(6))
 
-$(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) FORCE
+$(1)/6_final.inputs: $(1)/$(5).odb $(FLOW)/scripts/final.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE
 	$$(call hash_inputs,$(6) FINAL_SOURCE=$(5))
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(1)/6_final.inputs
 	$$(call run_stage,final,$(2),$(6) FINAL_SOURCE=$(5))

@@ -225,8 +225,14 @@ Clock distribution
 
 Every register of ``clk`` is meant to see one arrival, whichever level it
 sits in. A partition's flops are clocked its insertion delay after its clock
-pin, about 250 ps at SS by the partition's timing view, so the top delays
-everything else by that much:
+pin, so the top delays everything else by that much. The insertion delay is
+taken as the longest clock tree path of the partition's timing view at SS
+(294.7 ps in the view from the partition's tree stage, 288.4 ps in the
+routed one), since most of the partition's flops lie near it: the routed
+partition's 5,324 flops have a mean of 284.7 ps (``check/targets.sh``). The
+middle of the view's shortest and longest paths, 249.9 ps, which the tree
+stage used before, left the partitions' registers 81 to 98 ps after the
+top's on the routed top (``runs/closure_fourth_pass.rst``).
 
 * ``clk`` enters at the middle of the top region's north edge, next to the
   clock mux.
@@ -241,26 +247,31 @@ everything else by that much:
   buffers at the mux that brings its mean flop latency to the partitions'.
 
 The clock pins of all four partitions must arrive within 50 ps of one
-another, and the top's registers within one buffer (25 ps) of the
-partitions' flops. A path between two levels shares only the stretch up to
-the mux, so every other part of both clock paths is uncommon and takes 5% of
-OCV on either side. With about 690 ps of latency, that costs such a path
-about 70 ps of setup and hold on every path between the levels and on the
+another, the top's registers within half a buffer (12.5 ps) of the
+partitions' flops at the tree stage, and, on the routed top, the partitions'
+registers within 50 ps (5% of the period) of the top's mean. A path between
+two levels shares only the stretch up to the mux, so every other part of both
+clock paths is uncommon and takes 5% of OCV on either side. With about 700 ps
+of latency, that costs such a path about 70 ps of setup and hold on every path between the levels and on the
 top's port paths.
 
-The figures below are placement estimates of the top's tree stage in the
-build of commit 73c932e, which took the partition's views from its own tree
-stage (``runs/closure_first_pass.rst``).
+The figures below come from the top's rebuild of ``runs/closure_fourth_pass.rst``
+(flow of commit 85fe1e5): the tree stage's placement estimates, on the views
+from the partition's tree stage, and ``check/targets.sh`` on the final
+database.
 
-===============================================  =======  =================
-Clock figure at SS                               Limit    Measured
-===============================================  =======  =================
-spread of the four partition clock pins          50 ps    2.6 ps
-partition clock pin arrival                               436.5 to 439.1 ps
-partition insertion delay (its timing view)               249.9 ps
-top registers against the partitions' flops      25 ps    20.4 ps
-channel registers against the partitions' flops  25 ps    8.7 to 16.5 ps
-===============================================  =======  =================
+=================================================  =======  =================
+Clock figure at SS                                 Limit    Measured
+=================================================  =======  =================
+partition insertion delay (longest path, view)              294.7 ps
+top registers' mean latency, tree stage                     734.7 ps
+partitions' flops, tree stage (pins + insertion)            732.5 ps
+channel registers against the partitions' flops    25 ps    -6.6 to +10.2 ps
+partition clock pins, routed                                413.0 to 425.2 ps
+spread of the four partition clock pins, routed    50 ps    12.2 ps
+top registers, routed: min, mean, max                       365.4, 698.8, 781.9 ps
+partitions' registers against the top's mean       50 ps    -1.1 to +11.1 ps
+=================================================  =======  =================
 
 Power management
 ----------------

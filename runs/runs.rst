@@ -9,7 +9,7 @@ routing, its IR drop and clock-pin slew (``bank_ir.rst``,
 top's clock tree and global route, the top's first and second full
 passes (``top_first_pass.rst``, ``top_second_pass.rst``), and the closure pass
 on the 9:1 outline (``closure_first_pass.rst``, ``closure_second_pass.rst``,
-``closure_third_pass.rst``). Slack is setup at
+``closure_third_pass.rst``, ``closure_fourth_pass.rst``). Slack is setup at
 SS in ``func`` with 5% derates and 30 ps of uncertainty; before the clock
 tree the clocks are ideal. Hold
 is at SS unless marked FF. Overflow is the global router's total, and DRC
@@ -519,6 +519,46 @@ the detailed router's count of violations. The top's rows after commit
      - 0
      - 7,766.4
      - ``closure_third_pass.rst``
+   * - fourth closure pass, top's tree and global route
+     - hzm_top
+     - global route
+     - -28.5
+     - 
+     - -18.9 (FF)
+     - 0
+     - 
+     - 
+     - ``closure_fourth_pass.rst``
+   * - fourth closure pass, second ECO attempt
+     - hzm_top
+     - ECO
+     - -18.7
+     - -187.6
+     - 10.9 (FF)
+     - 
+     - 0
+     - 
+     - ``closure_fourth_pass.rst``
+   * - fourth closure pass, third ECO attempt with the tune stage
+     - hzm_top
+     - sign-off
+     - 7.2
+     - 0
+     - 8.4
+     - 
+     - 0
+     - 7,888.8
+     - ``closure_fourth_pass.rst``
+   * - fourth closure pass, fourth ECO attempt
+     - hzm_top
+     - sign-off
+     - 7.1
+     - 0
+     - 10.8
+     - 
+     - 0
+     - 7,897.8
+     - ``closure_fourth_pass.rst``
 
 Placed slack by mode
 --------------------

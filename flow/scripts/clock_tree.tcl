@@ -360,8 +360,22 @@ foreach entry $bank_gates {
   dict set trunks $bank [clock_buffer clkbuf_channel_$bank BUFx12_ASAP7_75t_L [[$gate findITerm CLK] getNet] $x $y]
   lappend trunk_cells [$block findInst clkbuf_channel_$bank]
 }
+# A leaf drives at most 32 registers. One 40 um column of the second partition's north channel held 67, and its
+# pins saw 60.004 ps of transition at TT in sign-off, against 60 ps: a longer column is cut into equal runs along x.
+set runs [dict create]
 dict for {key registers} $leaves {
-  lassign [split $key ,] bank north column
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $registers]
+  set parts [expr {([llength $sorted] + 31) / 32}]
+  set size [expr {([llength $sorted] + $parts - 1) / $parts}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set name [expr {$part == 0 ? $key : "$key.$part"}]
+    dict set runs $name [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  }
+}
+set leaves $runs
+dict for {key registers} $leaves {
+  lassign [split [string map {. _} $key] ,] bank north column
   set sum_x 0
   set sum_y 0
   foreach inst $registers {

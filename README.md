@@ -10,77 +10,85 @@ VDD_HZ. The top level (`hzm_top`) with its channels, clamps and two staging
 SRAMs runs on the always-on VDD. The design is built in ASAP7 for 1.0 GHz at
 SS, 0.63 V and 100 C.
 
-![Routed partition](runs/hzm_bank_final.png)
+![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: partition signed off, top open.** Both levels sit on the outline of
+**Status: partition signed off; the top passes every sign-off check but one clock pin's slew, 0.004 ps over its limit.** Both levels sit on the outline of
 about 9:1 that the floorplan page derives: a partition of 145.26 x 71.28 um
 and a top die of 815.94 x 91.26 um (8.94:1). The partition (`hzm_bank`),
-built from RTL with the flow of commit e0363ad (its final database unchanged
-by the flow up to commit 0603e48), gives SIGNOFF PASS with 28 checks passed
-(`signoff run signoff/hzm_bank.toml --record`, recorded in
-`runs/signoff.csv`). The top (`hzm_top`), built with the flow of commit
-0603e48 on that partition, gives SIGNOFF FAIL with 28 checks passed: hold
-misses by up to 10.9 ps (shift mode, FF) and two clock pins exceed the slew
-limit at TT. Every figure below for either level comes from these two builds
-(`runs/closure_third_pass.rst`) unless it names another run.
+built from RTL with the flow of commit e0363ad, whose final database the
+flow of commit 85fe1e5 leaves unchanged, gives SIGNOFF PASS with 28 checks
+passed (`signoff run signoff/hzm_bank.toml --record`, recorded in
+`runs/signoff.csv`). The top (`hzm_top`), rebuilt from its clock tree with
+the flow of commit 85fe1e5 on that partition, gives SIGNOFF FAIL with 29
+checks passed: one channel register's clock pin sees 60.004 ps of transition
+at TT against 60 ps.
+Every figure below for either level comes from these two builds
+(`runs/closure_third_pass.rst` for the partition,
+`runs/closure_fourth_pass.rst` for the top) unless it names another run.
+`make -j2 signoff` has not yet been run from a clean checkout in one go.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. A later RTL change needs a reason from a
 report, a review or a failing test. The sign-off comparison of the top with
 its RTL was fixed in synthesis instead, which now keeps the names of the top's
-small register arrays and state registers (commit 73c932e), and the top's rtl check passes in its sign-off run of `runs/closure_third_pass.rst`.
+small register arrays and state registers (commit 73c932e), and the top's rtl check passes in its sign-off run of `runs/closure_fourth_pass.rst`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 815.94 x 91.26 um, 74,463 um2, 8.94:1 (sign-off runs) | `runs/closure_third_pass.rst` |
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition +11.9 ps; top +3.8 ps in every mode (sign-off runs) | `runs/closure_third_pass.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition +2.8 ps; top -3.0 ps at FF in `func` (20 endpoints), -4.4 ps at TT and -10.9 ps at FF in `shift` (66 endpoints) (sign-off runs) | `runs/closure_third_pass.rst` |
-| Flat timing across the hierarchy | passes | FAIL in 4 of 6 runs: SS setup -25.8 ps in `func` and `bank_off`, FF hold -9.4 ps in `func` and `shift` | `check/flat_timing.sh`, `runs/closure_third_pass.rst` |
+| Setup closed at SS with OCV, every mode | WNS >= 0 | partition +11.9 ps; top +7.1 ps in every mode (sign-off runs) | `runs/closure_fourth_pass.rst` |
+| Hold closed at SS and FF | WNS >= 0 | partition +2.8 ps; top +10.8 ps in every mode (sign-off runs) | `runs/closure_fourth_pass.rst` |
+| Flat timing across the hierarchy | passes | FAIL in 1 of 6 runs: hold -2.5 ps at FF in `shift` on 5 AXI inputs; the other five pass (func SS setup +7.1 ps, FF hold +2.9 ps) | `check/flat_timing.sh`, `runs/closure_fourth_pass.rst` |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh`, `runs/closure_third_pass.rst` |
-| SLVT share | at most 35% of cells | 19.6% partition, 19.9% top (final databases) | `check/targets.sh` |
+| SLVT share | at most 35% of cells | 19.6% partition, 19.3% top (final databases) | `check/targets.sh` |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
 | Channel track use | under about 60% | 24.5% to 49.8% of M2, M4 and M6 at each channel's busiest cut, no overflow (global route) | `make groute-top`, `runs/closure_third_pass.rst` |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.592% at the named workload (1.409% in sign-off) | `check/targets.sh`, `runs/closure_third_pass.rst` |
-| Clock-pin slew | 60 ps at TT | partition passes in sign-off; top 129.7 ps on 2 of 11,059 pins (the power controller's clock synchronizer) | `runs/closure_third_pass.rst` |
-| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers +80.7 to +97.8 ps after the top's mean, the four within 17.1 ps of each other | `check/targets.sh` |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.611% at the named workload (1.426% in sign-off) | `check/targets.sh`, `runs/closure_fourth_pass.rst` |
+| Clock-pin slew | 60 ps at TT | partition passes in sign-off; top 60.004 ps on 1 of 11,059 pins (`g_bank[1].u_port/line_data[63]`), 0.004 ps over; every other pin within it | `runs/closure_fourth_pass.rst` |
+| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers -1.1 to +11.1 ps from the top's mean; their clock pins within 12.2 ps of each other | `check/targets.sh`, `runs/closure_fourth_pass.rst` |
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
 | Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
 | Peak workload rate | at least 3.34 (derived with the starvation hold) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
 | Power-sequence simulation on the final netlist | passes | passes (2 runs, 5,864 results) | `check/power_sim.sh` |
 | Scan shift through every chain | passes | 28 chains on the final netlists | `check/scan_shift.sh` |
 | No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` |
-| Cells | about 24,000 partition, 15,000 top | partition 25,759 synthesized (4,080.8 um2 placed); top 42,482 synthesized (7,766.4 um2 placed), under the size bar of 45,000 | `runs/closure_third_pass.rst` |
+| Cells | about 24,000 partition, 15,000 top | partition 25,759 synthesized (4,080.8 um2 placed); top 42,482 synthesized (7,897.8 um2 placed), under the size bar of 45,000 | `runs/closure_fourth_pass.rst` |
 | Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20, top 28/30 and 18/20 (function checks) | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | partition passes (sign-off); top passes | `signoff --only coverage` |
 
 ## Open items
 
-These are the open items at this commit, each with its record
-(`runs/closure_third_pass.rst`) and its row in `signoff/pending`:
+These are the open items at this commit, each with its record and, where a
+check or target misses, its row in `signoff/pending`:
 
-* The top's hold: -3.0 ps at FF in `func` on 20 endpoints (worst
-  `u_bank3/lb_data[56]` into the third bank port), and -10.9 ps at FF in
-  `shift` on 66 endpoints (worst `axi_bresp[1]`), since the ECO mends hold on
-  the flow's constraints, not on the shift mode's port budget.
-* The top's clock-pin slew: 129.7 ps at TT on the two flops of
-  `u_pm_ctrl/u_sync_clock`, hung on a trunk net by the tree stage.
-* Flat timing fails in 4 of 6 runs (SS setup -25.8 ps on `axi_rdata` into
-  `u_axi_rd`, FF hold -9.4 ps out of the fourth partition).
-* Clock alignment: the partitions' registers sit 81 to 98 ps after the top's
-  mean, against 50 ps. The top's tree was balanced to the early partition
-  views, whose latency is 6.3 ps above the routed views' at SS.
-* `check/targets.sh` finds the UPF's isolation control nets
-  (`g_bank[N].u_port/clamp_pass`) on no signal net of the top's final
-  database; the cause is not traced yet.
-* The top's picture at its full width shows outlines only; the top region is
-  drawn at a larger scale beside it (`runs/hzm_top_region.png`).
-* `make -j2 signoff` has not been run from a clean checkout in one go. This
-  build's stages, started by hand in the same order from an empty build
-  folder, took about 6 h 25 min with five restarts of the top's stages; the
-  stage times are in the record.
+* Flat timing fails in 1 of 6 runs: hold -2.5 ps at FF in `shift` on five
+  AXI inputs into `u_axi_rd` (worst `axi_rvalid`). Flat timing takes the
+  port budget's reference register at the mean over both levels' registers,
+  later than the top's own mean that sign-off times; the top's ECO leaves
+  these inputs 10.4 ps in its own view (`runs/closure_fourth_pass.rst`).
+* The top's clock-pin slew: 60.004 ps at TT on `g_bank[1].u_port/line_data[63]`
+  against 60 ps. Its leaf buffer in the second partition's north channel
+  drives 67 registers of one 40 um column. The tree stage now cuts a column
+  into leaves of at most 32 registers; that change is committed after the
+  build of these figures and is not yet built (`signoff/pending`).
+* `make -j2 signoff` has not been run from a clean checkout in one go, so
+  its wall time is not measured. The builds of this commit's figures ran
+  stage by stage: the partition's in `runs/closure_third_pass.rst`, the
+  top's from its tree stage in `runs/closure_fourth_pass.rst` (clock tree
+  296 s, its repair 855 s, global route 822 s, detailed route 1,593 s on 14
+  threads, ECO 2,110 s, its check 193 s, tune 122 s, final 106 s).
+* Until this commit the stages from scan insertion to placement and the
+  routed stages after the clock tree did not list the SDC among their inputs.
+  The top's placement stages, run again on the new SDC in a scratch folder,
+  gave byte-identical databases; this commit lists the SDC for every stage
+  that reads it, so the next `make` runs both levels again from scan
+  insertion.
+* The hand-off views, integration notes and release of the next milestone
+  are not yet done on this build: `doc/integration.rst` still gives the
+  figures of the build of commit 37164ee.
 
 ## Using the repository
 
