@@ -215,6 +215,48 @@ if {$hold_margin > 0} {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] [all_clocks]
   puts "eco: hold uncertainty [expr {$hold_uncertainty + $hold_margin}] ps while mending, $hold_uncertainty in the SDC"
 }
+# A level may also ask for more hold margin on the registers that its data inputs reach (ECO_PORT_HOLD_MARGIN, in
+# ps), set on their clock pins. Flat timing of the whole block takes the port budgets' reference register at the
+# mean arrival over both levels' registers, which lay 13.3 ps earlier at FF than the top's own mean that sign-off
+# takes: sign-off read +10.8 ps of hold in shift from axi_rvalid into the read unit, and flat timing -2.5 ps. The
+# registers are those with a hold path from a data input within twice the margin; a register further off is not
+# reached by the margin. The scan enable and test_mode are left out: they are held constant outside shift and
+# reach every scan flop or the clock muxes.
+set port_hold_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0.0}]
+set port_clock_pins {}
+if {$port_hold_margin > 0} {
+  if {$hold_margin <= 0} {
+    error "eco: ECO_PORT_HOLD_MARGIN needs ECO_HOLD_MARGIN"
+  }
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend data_inputs $port
+    }
+  }
+  set seen [dict create]
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -from $data_inputs -path_delay min -scenes $corner -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max [expr {2 * $port_hold_margin}]] {
+      set sta_inst [[get_property $path endpoint] instance]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach pin [get_pins -of_objects $sta_inst] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          lappend port_clock_pins $pin
+        }
+      }
+    }
+  }
+  if {[llength $port_clock_pins] > 0} {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin + $port_hold_margin}] $port_clock_pins
+  }
+  puts "eco: hold uncertainty [expr {$hold_uncertainty + $hold_margin + $port_hold_margin}] ps while mending on\
+    [llength $port_clock_pins] registers behind the data inputs"
+}
 mend_hold refresh_routed_parasitics mend_eco
 report_corner_slack 5_3_mended
 
@@ -395,6 +437,9 @@ proc mend_checked {prefix ladder reserve} {
 mend_checked mend_check {{HB3xp67_ASAP7_75t_R 60.0} {HB2xp67_ASAP7_75t_R 45.0} {HB1xp67_ASAP7_75t_R 32.0}
   {HB1xp67_ASAP7_75t_L 24.0}} 5.0
 report_corner_slack 5_3_checked
+if {[llength $port_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $port_clock_pins
+}
 if {$hold_margin > 0} {
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
   report_corner_slack 5_3_fine_without_margin
