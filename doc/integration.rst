@@ -9,12 +9,14 @@ the south. Every functional port is registered next to its pin. The port list,
 packet layouts and ordering rules are on the Interface page. This page gives
 what you need to place, power, clock, time and test the block.
 
-The block is not signed off yet. Figures of the top on this page come from
-the global route stage of the build of commit 37164ee, whose outline, pins and
-bumps were fixed at its floorplan. Its timing figures rest on the abstract of
-the partition and on the typical-only SRAM views of the kit, so they are
-estimates. Figures of the partition come from its sign-off run on the build of
-commit 00767f4 with the timing ECO of commit c040bec.
+The block's sign-off status is given in the README. Every figure on this page
+comes from the build of commit 85fe1e5. In that build the partition's final
+database was made by the flow of commit e0363ad, which the later flow commits
+leave unchanged, and the top was built with the flow of commit 85fe1e5. The
+figures are read from the final databases of both levels, their sign-off runs
+and the project's checks on them. A figure that rests on the partition's
+abstract (the LEF and Liberty views that the top reads) or on the kit's
+typical-only SRAM views is marked as an estimate.
 
 Outline
 -------
@@ -23,11 +25,12 @@ The die is 815.94 x 91.26 um (74,463 um\ :sup:`2`, 8.94:1). The partitions and
 the top region stand in one row, with a channel of 9.99 um (37 rows) along the
 north and the south of every partition. The gaps between ``u_bank0`` and
 ``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are 8.10 um and 7.96 um
-wide. ``u_bank2`` and ``u_bank3`` are mirrored, so the end of every
-partition that holds most of its pins faces the top region. The clock pin of
-each partition stands at the middle of its north edge in either orientation.
+wide. ``u_bank2`` and ``u_bank3`` are mirrored, so the east end of every
+partition faces the top region. The clock pin of each partition stands at the
+middle of its north edge (x = 72.59 um of 145.26 um) and keeps its place in
+either orientation.
 
-.. table:: Placement in the floorplan stage of the build of commit 37164ee
+.. table:: Placement in the final database of the build of commit 85fe1e5
 
    ==========================  ===========  ================  ===============
    Block                       Orientation  x (um)            y (um)
@@ -42,8 +45,12 @@ each partition stands at the middle of its north edge in either orientation.
    ==========================  ===========  ================  ===============
 
 Signals route on M1 to M7 in the top and on M1 to M6 in the partitions. M8
-and M9 carry only the supply grid. The LEF covers M1 to M9 as an obstruction
-over the whole die, so the chip routes nothing across the block.
+and M9 carry only the supply grid, and the partitions' grid ends on M7,
+where the top's M8 straps join it. The top's LEF obstructs every layer up to
+M9 over the whole die, so the chip routes nothing across the block. The
+partition's LEF, which only the top reads, leaves a strip of 0.72 um free along
+its west and east edges, where the top's nets cross from one channel to the
+other.
 
 Pins
 ----
@@ -53,7 +60,7 @@ mid-north on either side of the clock, the AXI pins mid-south, and the
 power-management and test pins on the west edge at the end of the north
 channel. The east edge has no pins.
 
-.. table:: Pin sides in the global route stage of the build of commit 37164ee
+.. table:: Pin sides in the final database of the build of commit 85fe1e5
 
    =====  ==========================================  ====  ====================  ======
    Edge   Ports                                       Pins  Span (um)             Layer
@@ -66,7 +73,10 @@ channel. The east edge has no pins.
 
 ``clk`` stands at x = 407.92 um and ``rst_n`` at x = 408.97 um. The tables
 under `Pin order`_ list every pin with its layer, position and width, and the
-pin-order files of the hand-off views hold the same data.
+pin-order files of the hand-off views hold the same data. Those tables name
+the final database of an earlier ECO attempt on the same build. Because the
+floorplan fixes every pin, they hold the same 1,041 pins, layers and positions
+as the final database of the build of commit 85fe1e5.
 
 Supplies and bumps
 ------------------
@@ -82,12 +92,13 @@ VSS     all logic and SRAMs                         13, between the supply bumps
 
 Bumps are on a 50 um grid of 15 columns and two rows, with 16 um pads. The
 layout of the block holds no bump or pad shapes. Each bump lands on the M9
-straps of its net, and the sign-off IR analysis feeds each of those straps
-at up to five points under the pad. In the LEF each supply pin is the ends of
+straps of its net, and the sign-off IR analysis feeds each of those straps at
+up to five points under the pad (95 points on VDD, 100 on VDD_HZ and 145 on
+VSS). In the final database, and so in the LEF, each supply pin is the ends of
 its straps at the die's west and east edges, on M1, M2, M6 and M8 for VDD and
 VSS and on M8 alone for VDD_HZ.
 
-.. table:: Bump map of the top's grid stage in the build of commit 37164ee
+.. table:: Bump map of the grid stage of the build of commit 85fe1e5
 
    ========  ============  ======================  ======================
    x (um)    Over          North row, y = 70.63    South row, y = 20.63
@@ -109,13 +120,42 @@ VSS and on M8 alone for VDD_HZ.
    757.99    ``u_bank3``   VDD_HZ                  VSS
    ========  ============  ======================  ======================
 
-Each partition draws 52.1 mW from VDD_HZ at TT under the peak workload, as its
-sign-off run measured. Of that, 43.4 mW is the SRAM power that
-the specification fixes for the IR analysis, so the figure is an estimate. The
-static drop limit of 3% at 1.25 times the peak workload's power is shared as
-2.0% for the top and 0.4% inside a partition. The sign-off run of the
-partition drops 0.308% on its VDD pin, which is VDD_HZ in the block. The drop
-of the top on this outline has not been signed off yet.
+The sign-off runs take their power from the testbench's workload run at TT,
+which accepts 3.364 tile tests per cycle. In it each partition draws 52.0 mW
+from VDD_HZ. Its eight SRAMs take 43.4 mW of that, 33.4 mW from their
+typical-only views and the 10.0 mW that the specification assigns them for
+the IR analysis. The block draws 242.1 mW, of which 208.0 mW is on VDD_HZ and
+34.0 mW on VDD, with 10.6 mW of the latter in the two staging SRAMs. These
+power figures are estimates, since they rest on the SRAMs' typical-only views
+and on the specification's figures.
+
+The static drop limit of 3% at 1.25 times the peak workload's power leaves
+2.4% at the workload's power, and the specification shares it out as 2.0%
+for the top and 0.4% inside a partition, since the drops of the two levels
+add. Sign-off measures each level at the power of the workload run. The
+targets check then scales the logic power to the four tests per cycle of the
+peak workload (a factor of 1.189, with the SRAM power unchanged) and adds the
+partition's drop to the top's on VDD_HZ and VSS.
+
+.. table:: Static IR drop in the build of commit 85fe1e5, from the sign-off
+   runs and the targets check, estimates
+
+   ============================  =================  ================  =====
+   Supply                        Signed off         At four tests     Limit
+                                                    per cycle
+   ============================  =================  ================  =====
+   VDD, top                      1.426% (9.98 mV)   1.611%            2.0%
+   VDD_HZ, top                   1.103% (7.72 mV)   1.137%            2.0%
+   VDD_HZ in a partition (its    0.308% (2.16 mV)   0.318%            0.4%
+   VDD pin)
+   VDD_HZ, both levels                              1.455%            2.4%
+   VSS, top                      1.126% (7.88 mV)   1.176%            2.0%
+   VSS in a partition            0.297% (2.08 mV)   0.307%            0.4%
+   VSS, both levels                                 1.483%            2.4%
+   ============================  =================  ================  =====
+
+``make ir-maps`` draws the drop of every supply of both levels from the last
+sign-off runs.
 
 Clocks
 ------
@@ -136,36 +176,66 @@ and derate cells and wires by 5% early and late (10% on the SRAMs). ``clk``
 enters beside the core clock mux. A trunk of buffers along the north channel
 feeds a clock gate over the clock pin of each partition. The top region's tree
 starts behind a chain of buffers that brings its registers to the partitions'
-flops.
+flops. The ``pm_clk`` tree has a chain of buffers that gives it the core
+tree's depth, which keeps the shift paths between the two trees from missing
+hold.
 
-.. table:: Clock arrival after the pin, estimates from the global route stage
-   of the build of commit 37164ee
+The table gives the clock's arrival after its pin. For ``clk`` and ``pm_clk``
+it was read in the ``func`` mode with OpenROAD from the top's final database
+and its extraction, one corner a session, and for ``scan_clk`` from the
+``shift`` timing of the top's sign-off run. Each arrival is the midpoint of
+the early and the late arrival, as the targets check takes it, and the mean
+over the top's registers equals the sign-off run's. The registers at the ports
+are those behind an input or ahead of an output, 1,557 in all, as many as
+sign-off holds to its port skew limit.
 
-   ================================================  ===================  ===================
-   Figure                                            SS (ps)              FF (ps)
-   ================================================  ===================  ===================
-   ``clk``, mean over the top's 11,036 registers     633.3                368.2
-   ``clk``, registers at the request and result      605.3 to 661.6       349.9 to 385.7
-   ports
-   ``clk``, registers at the AXI ports               633.8 to 683.9       370.5 to 399.5
-   ``clk`` at the four partition clock pins          402.3 to 421.6       231.5 to 240.8
-   ``pm_clk``, the sequencer's 23 registers          612.3 to 730.8,      362.8 to 438.3,
-                                                     mean 625.3           mean 372.4
-   ``scan_clk`` in shift, every register             648.8 to 1,091.4     not run
-   ================================================  ===================  ===================
+.. table:: Clock arrival after the pin in the build of commit 85fe1e5
 
-A partition clocks its flops 286.6 ps after its clock pin at SS on average
-(205.7 ps at TT and 160.3 ps at FF), and its port registers lie within
-33.6 ps of that mean, by its sign-off run. Its Liberty views carry the spread
-as clock tree paths of 199.9 to 288.2 ps at SS.
+   ================================================  ====================  ====================
+   Clock and registers                               SS (ps)               FF (ps)
+   ================================================  ====================  ====================
+   ``clk``, mean over the top's 11,036 registers     698.8                 407.0
+   ``clk``, the 550 registers at the request and     678.2 to 735.1        392.3 to 425.0
+   result ports
+   ``clk``, the 1,007 registers at the AXI ports     674.8 to 724.3        390.2 to 423.9
+   ``clk`` at the four partition clock pins          413.0 to 425.2        238.8 to 247.5
+   (estimate)
+   ``pm_clk``, the sequencer's 23 registers          703.7 to 830.4,       423.6 to 504.9,
+                                                     mean 717.7            mean 433.3
+   ``scan_clk`` in shift, all 11,059 registers       672.5 to 1,099.5,     395.9 to 666.1,
+                                                     mean 1,005.9          mean 587.5
+   ================================================  ====================  ====================
+
+Sign-off holds every register on a port path within 5% of its clock's period
+of that clock's mean arrival, at every corner.
+
+.. table:: Port registers' largest distance from the mean arrival in the
+   sign-off run of the top
+
+   ============  ==============  =======  =======  =======  =======
+   Clock         Port registers  SS (ps)  TT (ps)  FF (ps)  Limit
+   ============  ==============  =======  =======  =======  =======
+   ``clk``       1,557           36.3     24.9     18.1     50
+   ``pm_clk``    3               11.9     9.9      8.9      1,000
+   ``scan_clk``  1,572           333.3    242.6    191.6    500
+   ============  ==============  =======  =======  =======  =======
 
 The port budgets count from the mean arrival of the clock at the registers,
-not from the ``clk`` pin. The SDC takes the register nearest that mean as the
-reference of every port delay. At SS that register is clocked about 633 ps
-after the pin, and the port registers lie between 28 ps before and 51 ps after
-it. Your clock tree must therefore bring ``clk`` to the pin of the block about
-633 ps at SS (368 ps at FF) ahead of the neighbours' port registers, or the
-difference comes out of the budget outside.
+not from the ``clk`` pin. At SS that mean is 698.8 ps after the pin, and the
+port registers lie between 24.0 ps before and 36.3 ps after it (16.8 ps
+before and 18.1 ps after the mean of 407.0 ps at FF). Your clock tree must
+therefore bring ``clk`` to the pin of the block about 699 ps at SS (407 ps at
+FF) ahead of the neighbours' port registers, or the difference comes out of
+the budget outside.
+
+A partition clocks its 5,324 flops 284.7 ps after its clock pin at SS on
+average (204.5 ps at TT and 159.4 ps at FF), and its port registers lie within
+33.5 ps of that mean, by its sign-off run. The targets check finds its flops
+between 251.0 and 308.6 ps at SS, and its Liberty views carry the spread as
+clock tree paths of 200.2 to 288.4 ps at SS. In the top, the partitions'
+registers come out -1.1 to +11.1 ps from the mean of the top's registers at
+SS, by the targets check. That figure adds the partition's mean insertion to
+the arrival at its clock pin and is therefore an estimate.
 
 Port budgets
 ------------
@@ -217,9 +287,12 @@ register arrival. The top meets them inside the block, so you need them
 only to time the partition on its own.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off tool, whose
-``at_mean_arrival`` finds the reference register after the clock tree is
-built. Your timing run needs that file, or the reference register named in
-place of it, with ``-reference_pin``.
+``at_mean_arrival`` takes the register nearest the mean arrival as the
+reference of every port delay once the clock tree is built. Your timing run
+needs that file, or the reference register named in its place with
+``-reference_pin``. In the build of commit 85fe1e5 the reference of ``clk`` is
+``u_req_in/skid_data[88]`` at SS (698.8 ps) and ``u_axi_wr/assembly[0][137]``
+at FF (407.0 ps), each chosen in a session for that corner.
 
 The AXI master issues only single 32-byte beats (``axi_arlen`` and
 ``axi_awlen`` 0, size 5, INCR) with ``axi_wstrb`` all ones. It has no cache,
@@ -249,8 +322,11 @@ step is a request with an acknowledge that crosses a two-flop synchronizer, so
 a step takes three ``pm_clk`` edges and no step counts a delay.
 
 The table gives the port levels at each step and the time from the previous
-step, in rising edges of ``pm_clk``, as the testbench's ``+test=power`` run on
-the RTL of commit 37164ee shows them.
+step in rising edges of ``pm_clk``, as the sequencer (``u_pm_seq``) steps
+through them. In the build of commit 85fe1e5 the reset simulation shows the
+12 edges of step 7. The power-sequence simulation of the final netlists
+(``check/power_sim.sh``) shows the 2 edges of step 5, and it passed its two
+runs with 5,864 results checked.
 
 .. table:: Power sequence at the ports
 
@@ -273,11 +349,13 @@ the RTL of commit 37164ee shows them.
    ====  =======  =======  =======  =======  ==========================================  ===============================
 
 Step 1 lasts as long as the write-backs and their B responses take, so its
-length depends on the L2. In the testbench run the drain took 21 to 37
-``pm_clk`` edges from its start to the edge at which the sequencer saw it
-done, in one case with the B responses held back on purpose. While the
-partitions are not on, every test is answered ambiguous and a flush at once.
-Nothing is retained, so the partitions come back empty.
+length depends on the L2. In the power-sequence simulation of the final
+netlists of the build of commit 85fe1e5, which replays the testbench's power
+run, the drain took 21 to 37 ``pm_clk`` edges from its start to the edge at
+which the sequencer saw it done in the three power-downs, one of them with the
+B responses held back on purpose. While the partitions are not on, every test
+is answered ambiguous and a flush at once. Nothing is retained, so the
+partitions come back empty.
 
 The regulator of VDD_HZ has these obligations:
 
@@ -322,11 +400,12 @@ with it.
 The testbench starts the block with both resets low and every clock running.
 It holds ``pm_rst_n`` low for four ``pm_clk`` cycles, releases it, and
 releases ``rst_n`` about four ``clk`` cycles later. ``req_ready`` stays low
-for the two release edges of ``rst_n``, and the first packet is taken at the
-fourth edge. After ``pm_rst_n`` rises, ``pm_off_ack`` rises at the third
-``pm_clk`` edge, and with ``pm_off_req`` low ``pm_pwr_req`` rises at the
-fourth, after which the partitions come up as in steps 6 and 7. Either reset
-can also be asserted alone at any time.
+for the two release edges of ``rst_n``, and in the testbench's power run of
+the top's sign-off the first packet is taken at the fourth edge. In the reset
+simulation of the build of commit 85fe1e5, ``pm_off_ack`` rises at the third
+``pm_clk`` edge after ``pm_rst_n`` rises, and with ``pm_off_req`` low
+``pm_pwr_req`` rises at the fourth, after which the partitions come up as in
+steps 6 and 7. Either reset can also be asserted alone at any time.
 
 Scan
 ----
@@ -338,8 +417,7 @@ transparent and forces ``pm_pwr_req`` to 1. ``scan_en`` selects shift. Both
 must be 0 in functional operation, and ``scan_in`` must be held at 0 outside
 shift, because the ``func`` and ``bank_off`` timing modes assume it.
 
-.. table:: Chains of the top's global route stage in the build of commit
-   37164ee, with the routed partition
+.. table:: Chains of the final netlists of the build of commit 85fe1e5
 
    ==========================  ================================  ==============
    ``scan_in``, ``scan_out``   Flops                             Length (flops)
@@ -356,9 +434,8 @@ cycles, and the 32,355 scan flops are all on a chain. Each chain links its
 flops through their inverting outputs, so a chain with an odd number of flops
 inverts its data. Chain 23 (1,380 flops) passes data through unchanged and
 every other chain inverts it. The scan shift simulation
-(``check/scan_shift.sh``) shifted every chain without a mismatch, on the final
-netlist of the partition and on the netlist of the top's global route stage in
-the build of commit 37164ee.
+(``check/scan_shift.sh``) shifted every chain of both levels' final netlists
+without a mismatch (PASS, 28 chains).
 
 The ``shift`` mode (``flow/sdc/hzm_top_shift.sdc``) sets ``test_mode`` and
 ``scan_en`` to 1 and holds ``rst_n`` and ``pm_rst_n`` at 1, because the
@@ -388,29 +465,31 @@ Every partition output is clamped to 0 in the parent by an AND2 that the RTL
 already holds (``g_bank[N].u_port/u_clamp``, 85 per partition). The UPF
 describes them with one isolation strategy per partition instance. Its
 isolation signal is that partition's ``g_bank[N].u_port/clamp_pass``, active
-low, its clamps are on VDD and VSS, and no tool may insert others. Partition
-inputs are not clamped, because an unpowered input draws no current and the
-top holds every valid into a partition at 0 while it is not on. Both domains
-run at the same voltage, so there are no level shifters. Nothing is retained,
-and the block holds no power switch, since the board regulator switches
-VDD_HZ.
+low, its clamps are on VDD and VSS, and no tool may insert others. The
+targets check of the build of commit 85fe1e5 finds every one of the 340
+partition outputs feeding only these clamps. Partition inputs are not clamped,
+because an unpowered input draws no current and the top holds every valid
+into a partition at 0 while it is not on. Both domains run at the same
+voltage, so there are no level shifters. Nothing is retained, and the block
+holds no power switch, since the board regulator switches VDD_HZ.
 
 Hand-off views
 --------------
 
 ``make views`` collects the views in ``build/views/`` from the final
-databases, and first rebuilds whatever they depend on. None of them is
-committed.
+databases, and first rebuilds whatever they depend on. The table names the
+target that makes each view. None of them is committed, and no views have yet
+been collected from the build of commit 85fe1e5.
 
 .. table:: Hand-off views in ``build/views/``
 
    =================================  ==========================================  =============================
-   View                               Files                                       Written by
+   View                               Files                                       Made by
    =================================  ==========================================  =============================
    GDS                                ``hzm_top/hzm_top.gds``,                    ``make final-top``,
                                       ``hzm_bank/hzm_bank.gds``                   ``make final-bank``
-   LEF                                ``hzm_top/hzm_top.lef``,                    ``make views``,
-                                      ``hzm_bank/hzm_bank.lef``                   ``make abstract-bank``
+   LEF of the top                     ``hzm_top/hzm_top.lef``                     ``make views``
+   LEF of the partition               ``hzm_bank/hzm_bank.lef``                   ``make abstract-bank``
    Liberty of the top                 ``hzm_top/hzm_top_SS.lib``, ``_TT.lib``,    ``make views``
                                       ``_FF.lib``
    Liberty of the partition           ``hzm_bank/hzm_bank_SS.lib``, ``_TT.lib``,  ``make abstract-bank``
@@ -422,31 +501,34 @@ committed.
    SPEF by corner                     ``hzm_top/hzm_top_SS.spef``, ``_TT.spef``,  ``make final-top``,
                                       ``_FF.spef``, and the same for              ``make final-bank``
                                       ``hzm_bank``
-   SDC of the top by mode             ``hzm_top/hzm_top_func.sdc``,               copied from ``flow/sdc/``
-                                      ``_bank_off.sdc`` and ``_shift.sdc``, with
+   SDC of the top by mode             ``hzm_top/hzm_top_func.sdc``,               ``make views``, copied from
+                                      ``_bank_off.sdc`` and ``_shift.sdc``, with  ``flow/sdc/``
                                       ``hzm_top.sdc``, which they source
-   SDC of the partition by mode       ``hzm_bank/hzm_bank_func.sdc`` and          copied from ``flow/sdc/``
-                                      ``_shift.sdc``, with ``hzm_bank.sdc``
-   UPF                                ``hzm_top/hzm_top.upf``,                    copied from ``upf/``
-                                      ``hzm_bank/hzm_bank.upf``
+   SDC of the partition by mode       ``hzm_bank/hzm_bank_func.sdc`` and          ``make views``, copied from
+                                      ``_shift.sdc``, with ``hzm_bank.sdc``       ``flow/sdc/``
+   UPF                                ``hzm_top/hzm_top.upf``,                    ``make views``, copied from
+                                      ``hzm_bank/hzm_bank.upf``                   ``upf/``
    pin order                          ``hzm_top/hzm_top_pins_EDGE.csv``,          ``make views``
-                                      ``hzm_bank/hzm_bank_pins_EDGE.csv``         (``pin_order.tcl``)
-   IR drop maps of every supply       ``ir/``                                     ``make ir-maps``, from the
-                                                                                  last sign-off runs
+                                      ``hzm_bank/hzm_bank_pins_EDGE.csv``
+   IR drop maps of every supply       ``ir/hzm_top_NET_ir.png``,                  ``make ir-maps``, from the
+                                      ``ir/hzm_bank_NET_ir.png``                  last sign-off runs
    =================================  ==========================================  =============================
 
 The GDS holds the SRAMs as empty cells, because the kit's memories have no
 layout. ``make views`` writes the top's LEF and its Liberty views with
 ``flow/scripts/abstract.tcl``, the netlists with supply ports with
 ``flow/scripts/write_views.tcl`` and the pin-order files with
-``flow/pin_order/pin_order.tcl``, each from its level's final database. Every
-Liberty view, of either level, is written in a session of its own corner,
-from the extracted wires and without the clock port's driving cell. The top's
-views rest on the partition's views and on the typical-only SRAM views, so
-their arcs are estimates. The kit has one extraction rule set, so the SPEF
-files of the three corners hold the same extraction. The plain netlists leave
-out taps, fillers and decaps, and so do the netlists with supply ports, which
-connect every other cell to the supplies that the UPF names.
+``flow/pin_order/pin_order.tcl``, each from its level's final database.
+``make abstract-bank`` writes the partition's LEF and Liberty views with the
+same abstract script from the routed partition. Every Liberty view, of either
+level, is written in a session for its corner, from the extracted wires and
+without the SDC's driving cells. The top's views rest on the partition's views
+and on the typical-only SRAM views, so their arcs are estimates. The kit has
+one extraction rule set, so the SPEF files of the three corners hold the same
+extraction. The plain netlists leave out taps, fillers and decaps, and so do
+the netlists with supply ports, which connect every other cell to the supplies
+that the UPF names. The SDC files need ``/opt/signoff/sdc.tcl``, as given
+under `Port budgets`_.
 
 Pin order
 ---------
@@ -455,7 +537,8 @@ The pin-order files in ``flow/pin_order/``, one for each edge of each level,
 are generated by ``flow/pin_order/pin_order.tcl`` from the final databases,
 and the tables below by ``doc/pin_tables.py`` from those files. Both are
 committed. ``make pin-orders`` writes them again from the final databases of
-your build, and ``make views`` writes the same files among the views.
+your build and names that build in them (``PIN_ORDER_RUN``), and
+``make views`` writes the same files among the views.
 
 Top
 ~~~

@@ -51,8 +51,9 @@ puts "wrote $view_dir/${design}_$corner.lib"
 # east edges, which no later stage of the block can change. The margin is routing space that the partition leaves
 # free: the top's nets from the north channel to the south channel cross there on M3 and M5 (with no margin, the
 # top's global route overflowed by 125 over the first partition). The stage stops if the block's own box enters
-# the margin.
-set edge_margin 0.72
+# the margin. The top is the block that the chip receives, and its own wires run to its edges, so its boxes cover the
+# whole outline.
+set edge_margin [expr {$design eq "hzm_bank" ? 0.72 : 0.0}]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   set block [ord::get_db_block]
