@@ -31,6 +31,30 @@ global_route -guide_file $::env(BUILD_DIR)/5_1_global_route.guide -congestion_it
 estimate_parasitics -global_routing
 report_corner_slack 5_1_routed
 
+# Keep repair off the scan enable tree
+# The tree's trunk from placement has nets that run from one channel to the other round a partition. Repair on the
+# global route's wires split one of them beside the partition, and the router then stopped on the new net
+# (GRT-0183, heap underflow during 3D maze routing). The scan enable is held constant outside shift, which runs at
+# 100 MHz, so its nets wait for the routed ECO, which splits any net whose routed slew is still too slow.
+proc scan_enable_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set nets [concat $nets [scan_enable_nets [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $nets
+}
+set held_nets {}
+if {$top_level} {
+  set held_nets [scan_enable_nets [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  puts "holding [llength $held_nets] scan enable nets out of repair"
+}
+
 # Repair slew and capacitance on the routed wires
 # Every change to the netlist is made inside an incremental route: the legalizer's move of a delay cell created
 # before -start_incremental crashed the router's callback three times at the top (grt::GlobalRouter::addDirtyNet).
@@ -84,4 +108,7 @@ global_route -end_incremental {*}$resistance -allow_congestion -congestion_repor
 estimate_parasitics -global_routing
 report_corner_slack 5_1_global_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 save_stage 5_1_global_route
