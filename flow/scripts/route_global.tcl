@@ -46,14 +46,17 @@ proc scan_enable_nets {net} {
   }
   return $nets
 }
-set held_nets {}
-if {$top_level} {
-  set held_nets [scan_enable_nets [[[ord::get_db_block] findBTerm scan_en] getNet]]
-  foreach net $held_nets {
-    $net setDoNotTouch 1
+proc hold_scan_enable {held} {
+  if {$::env(DESIGN_NAME) ne "hzm_top"} {
+    return
   }
-  puts "holding [llength $held_nets] scan enable nets out of repair"
+  set nets [scan_enable_nets [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  foreach net $nets {
+    $net setDoNotTouch $held
+  }
+  puts "[expr {$held ? "holding" : "releasing"}] [llength $nets] scan enable nets"
 }
+hold_scan_enable 1
 
 # Repair slew and capacitance on the routed wires
 # Every change to the netlist is made inside an incremental route: the legalizer's move of a delay cell created
@@ -73,6 +76,9 @@ unset_dont_use [get_lib_cells */HB*]
 set setup_options [expr {$top_level ? {-repair_tns 20 -max_passes 20 -skip_pin_swap} : {-repair_tns 100}}]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 {*}$setup_options -verbose
+
+# Let hold mending reach the scan enable pins
+hold_scan_enable 0
 
 # Repair hold on the routed wires
 # A hold buffer may not take a path within 20 ps of its setup limit, which the detailed route still lowers. The
@@ -100,6 +106,7 @@ if {$top_level} {
 detailed_placement
 global_route -end_incremental {*}$resistance -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_timing.rpt
 estimate_parasitics [expr {$top_level ? "-placement" : "-global_routing"}]
+hold_scan_enable 1
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
@@ -108,7 +115,5 @@ global_route -end_incremental {*}$resistance -allow_congestion -congestion_repor
 estimate_parasitics -global_routing
 report_corner_slack 5_1_global_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+hold_scan_enable 0
 save_stage 5_1_global_route
