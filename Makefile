@@ -449,6 +449,8 @@ pin-orders: $(BANK)/6_final.odb $(TOP)/6_final.odb
 # afterwards if any part failed, so one miss hides no other.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 6
+# SIGNOFF_ARGS passes options to every sign-off run, such as --record to write its figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-bank
 signoff-bank: $(SIGNOFF_OUT)/hzm_bank.status
 
@@ -457,7 +459,7 @@ $(SIGNOFF_OUT)/hzm_bank.status: $(BANK)/6_final.gds $(BANK)/6_final.odb $(BANK)/
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "running bank"
 	@start=$$(date +%s); \
-	signoff run signoff/hzm_bank.toml --out $(SIGNOFF_OUT)/hzm_bank -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/bank.log 2>&1; \
+	signoff run signoff/hzm_bank.toml --out $(SIGNOFF_OUT)/hzm_bank -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/bank.log 2>&1; \
 	echo $$? > $@; \
 	echo "$$(date '+%Y-%m-%d %H:%M') hzm_bank signoff: $$(( $$(date +%s) - start )) s" >> $(BUILD)/flow_runs.txt; \
 	tail -1 $(SIGNOFF_OUT)/bank.log
@@ -477,7 +479,7 @@ signoff: $(SIGNOFF_OUT)/hzm_bank.status $(TOP)/6_final.gds $(TOP)/6_final.odb vi
 	  echo "running $$part"; \
 	  start=$$(date +%s); \
 	  case $$part in \
-	    top) signoff run signoff/hzm_top.toml --out $(SIGNOFF_OUT)/hzm_top -j $(THREADS) ;; \
+	    top) signoff run signoff/hzm_top.toml --out $(SIGNOFF_OUT)/hzm_top -j $(THREADS) $(SIGNOFF_ARGS) ;; \
 	    scan) check/scan_shift.sh ;; \
 	    reset) check/reset_sim.sh ;; \
 	    power) check/power_sim.sh ;; \
