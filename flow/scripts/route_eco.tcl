@@ -219,35 +219,36 @@ if {$hold_margin > 0} {
 # ps), set on their clock pins. Flat timing of the whole block takes the port budgets' reference register at the
 # mean arrival over both levels' registers, which lay 13.3 ps earlier at FF than the top's own mean that sign-off
 # takes: sign-off read +10.8 ps of hold in shift from axi_rvalid into the read unit, and flat timing -2.5 ps. The
-# registers are those with a hold path from a data input within twice the margin; a register further off is not
-# reached by the margin. The scan enable and test_mode are left out: they are held constant outside shift and
-# reach every scan flop or the clock muxes.
+# registers are those whose worst hold path starts at a data input, within twice the margin. The search runs over
+# every endpoint, since one from the 564 inputs alone had not ended after 20 minutes on the routed top. The scan
+# enable and test_mode are left out: they are held constant outside shift.
 set port_hold_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0.0}]
 set port_clock_pins {}
 if {$port_hold_margin > 0} {
   if {$hold_margin <= 0} {
     error "eco: ECO_PORT_HOLD_MARGIN needs ECO_HOLD_MARGIN"
   }
-  set data_inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en test_mode}} {
-      lappend data_inputs $port
+  set port_endpoints {}
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20000 -endpoint_path_count 1 \
+                    -slack_max [expr {2 * $port_hold_margin}]] {
+      set start [get_full_name [get_property $path startpoint]]
+      if {[string first / $start] < 0 && $start ni {scan_en test_mode}} {
+        lappend port_endpoints [get_property $path endpoint]
+      }
     }
   }
   set seen [dict create]
-  foreach corner {SS FF} {
-    foreach path [find_timing_paths -from $data_inputs -path_delay min -scenes $corner -group_path_count 5000 \
-                    -endpoint_path_count 1 -slack_max [expr {2 * $port_hold_margin}]] {
-      set sta_inst [[get_property $path endpoint] instance]
-      set inst [sta::sta_to_db_inst $sta_inst]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      foreach pin [get_pins -of_objects $sta_inst] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-          lappend port_clock_pins $pin
-        }
+  foreach pin $port_endpoints {
+    set sta_inst [$pin instance]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach clock_pin [get_pins -of_objects $sta_inst] {
+      if {[get_property $clock_pin lib_pin_name] eq "CLK"} {
+        lappend port_clock_pins $clock_pin
       }
     }
   }
