@@ -252,7 +252,13 @@ if {$port_hold_margin > 0} {
       }
     }
   }
+  # A clock pin's own uncertainty replaces its clock's for setup too, so the setup value is set again beside it:
+  # set alone, the hold value left these registers 30 ps of setup that they did not have (-25.0 ps once unset).
+  if {![regexp -line {^\s*set_clock_uncertainty -setup (\S+) \[all_clocks\]} $sdc_text -> setup_uncertainty]} {
+    error "eco: no setup uncertainty for all clocks in $::env(SDC_FILE)"
+  }
   if {[llength $port_clock_pins] > 0} {
+    set_clock_uncertainty -setup $setup_uncertainty $port_clock_pins
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin + $port_hold_margin}] $port_clock_pins
   }
   puts "eco: hold uncertainty [expr {$hold_uncertainty + $hold_margin + $port_hold_margin}] ps while mending on\
@@ -439,7 +445,7 @@ mend_checked mend_check {{HB3xp67_ASAP7_75t_R 60.0} {HB2xp67_ASAP7_75t_R 45.0} {
   {HB1xp67_ASAP7_75t_L 24.0}} 5.0
 report_corner_slack 5_3_checked
 if {[llength $port_clock_pins] > 0} {
-  unset_clock_uncertainty -hold $port_clock_pins
+  unset_clock_uncertainty -setup -hold $port_clock_pins
 }
 if {$hold_margin > 0} {
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
