@@ -661,7 +661,60 @@ if {[dict size $changed] == 0} {
   # left. step_dr takes the worker size in GCells, its offset, the maze iterations, the DRC, marker and fixed-shape
   # costs, the marker decay, the rip-up mode (3 routes only the nets without wires, 0 rips up around violations)
   # and whether guides bind.
-  detailed_route -single_step_dr -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1
+  #
+  # The router can stop at its start on a pin without an access point (DRT-1231), on the top at the scan enable pin
+  # of a register beside new split buffers. The wires of every net on that pin's cell are then destroyed, their
+  # guides given back, and the nets routed with the changed ones, and the route starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -single_step_dr -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt > 8 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell found for the pin $pin_name without access point"
+    }
+    set freed {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $changed [$net getName]]} {
+        continue
+      }
+      set kept {}
+      foreach entry $held {
+        lassign $entry held_net wire guides
+        if {$held_net ne $net} {
+          lappend kept $entry
+          continue
+        }
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        foreach guide $guides {
+          lassign $guide layer via_layer box congested jumper connected
+          set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+          $restored setIsJumper $jumper
+          $restored setIsConnectedToTerm $connected
+        }
+      }
+      set held $kept
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set changed [$net getName] $net
+      dict set rewired [$net getName] $net
+      lappend freed [$net getName]
+    }
+    if {[llength $freed] == 0} {
+      error "eco: $pin_name has no access point and no held net on its cell"
+    }
+    puts "eco: $pin_name has no access point, routing [join $freed { }] again"
+  }
   drt::step_dr 7 0 3 8 0 8 0.95 3 1
   puts "eco: first pass [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
   set last -1
