@@ -9,7 +9,8 @@ routing, its IR drop and clock-pin slew (``bank_ir.rst``,
 top's clock tree and global route, the top's first and second full
 passes (``top_first_pass.rst``, ``top_second_pass.rst``), and the closure pass
 on the 9:1 outline (``closure_first_pass.rst``, ``closure_second_pass.rst``,
-``closure_third_pass.rst``, ``closure_fourth_pass.rst``). Slack is setup at
+``closure_third_pass.rst``, ``closure_fourth_pass.rst``), and the release
+build (``release_build.rst``). Slack is setup at
 SS in ``func`` with 5% derates and 30 ps of uncertainty; before the clock
 tree the clocks are ideal. Hold
 is at SS unless marked FF. Overflow is the global router's total, and DRC
@@ -559,6 +560,16 @@ the detailed router's count of violations. The top's rows after commit
      - 0
      - 7,897.8
      - ``closure_fourth_pass.rst``
+   * - release build, partition
+     - hzm_bank
+     - sign-off
+     - 11.9
+     - 0
+     - 2.8 (FF)
+     - 
+     - 0
+     - 4,080.8
+     - ``release_build.rst``
 
 Placed slack by mode
 --------------------

@@ -1,0 +1,143 @@
+Release build
+=============
+
+This is the build that the release figures come from. ``make -j2 signoff``
+was started at 05:26 from a checkout of commit 56fe7ae with an empty build
+folder. It stopped twice in the top's global route stage. Each stop was
+fixed in the flow, committed, and the build went on from the stage that had
+stopped, with every finished stage kept. The figures below come from the
+flow of commit e59b82d, which the build reached in the end.
+
+Changes ahead of the build
+--------------------------
+
+Port hold margin in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the build of commit 85fe1e5 failed in ``shift`` at FF by
+-2.5 ps on five AXI inputs into ``u_axi_rd``, where sign-off read +10.8 ps.
+The flat run takes the port budgets' reference register at the mean arrival
+over both levels' registers (``u_addr/first_tiles[66]``, clocked at
+538.8 ps at FF), sign-off over the top's registers alone
+(``u_axi_rd/response_data[254]``, 552.1 ps). The reference therefore lies
+13.3 ps earlier in the flat run, and every input's hold path loses that
+much. The ECO now sets 8 ps more hold uncertainty on the clock pins of the
+registers that a data input reaches within twice that margin
+(``ECO_PORT_HOLD_MARGIN`` in the top's ECO environment), on top of the
+12 ps that every register gets while the delay cells are placed and tuned.
+The scan enable and ``test_mode`` are left out. In a trial on the routed
+database of that build, the setting reached 331 registers and moved the
+ECO's reading of ``axi_rvalid`` into ``u_axi_rd/response_valid`` from
+-0.3 ps to -8.3 ps, and back once it was unset. That trial found the
+registers by a hold search from the data inputs. In the build's ECO stage,
+before any delay cell, the same search had not ended after 20 minutes (the
+stage's log stood still after ``eco: hold uncertainty 20 ps while mending``),
+so the stage was stopped and the search now runs over every endpoint and
+keeps those whose worst hold path starts at a data input. On the routed top
+of the build of commit 85fe1e5 it took 14 s and found 307 endpoints.
+
+The next ECO run set the margin on 264 registers and ended its mending at
++4.8 ps of setup at SS, but read -25.0 ps once the margin was taken off:
+
+::
+
+   5_3_checked SS setup WNS 4.8 ps hold WNS 10.9 ps
+   5_3_fine_without_margin SS setup WNS -25.0 ps hold WNS 22.9 ps
+   5_3_fine_without_margin setup TNS -2513.1 ps hold TNS 0.0 ps
+
+In OpenSTA a clock pin's own uncertainty replaces its clock's for setup as
+well as hold, so the pins with only a hold value had lost the clock's 30 ps
+of setup uncertainty, and the delay cells on the AXI inputs were sized
+against 30 ps of setup slack that was not there. A trial on one AXI input
+register of the build of commit 85fe1e5 read +35.2 ps of setup with the hold
+value alone, +5.2 ps with the setup value set beside it, as without either.
+The ECO now sets both, and that run was stopped before its route.
+
+Obstruction of the top's LEF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract script left a margin of 0.72 um free of obstruction at the
+west and east edges of every LEF. The margin is routing space for the top's
+nets beside each partition, but the top is the block that the chip
+receives, and its own wires run to its edges. The top's LEF now obstructs
+its whole outline; a trial on the final database of the build of commit
+85fe1e5 wrote 15 boxes of 0 0 815.94 91.26.
+
+Stops in the top's global route
+-------------------------------
+
+First stop: router error in slew repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   5_1_routed SS setup WNS -29.4 ps hold WNS 2.5 ps
+   [ERROR GRT-0183] Net net14856: heap underflow during 3D maze routing.
+   Error: route_global.tcl, 38 GRT-0183
+
+The stage's first ``repair_design`` on the global route's wires had split
+``net11940``, which runs from ``load_slew11948`` in the south channel
+(x = 739.6 um) to the scan enable buffer ``scan_enable_18_2`` in the north
+channel, over the fourth partition. Its route goes round the partition, and
+the new buffer ``wire14865`` stood at x = 680.1 um in the south channel. The
+incremental router then stopped on the net from that buffer to the north
+channel. The resize stage's repair builds the scan enable trunk without
+regard to the partitions, and the placement of the build of commit 85fe1e5
+had the same four crossing nets, which that build's route had handled. The
+global route stage now keeps every net of the scan enable tree out of
+``repair_design`` and ``repair_timing`` (dont-touch), since the scan enable
+is constant outside shift and shift runs at 100 MHz. The routed ECO splits
+any net whose routed slew is still too slow.
+
+Second stop: dont-touch nets in hold mending
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net scan_enable_2_0_net
+
+``mend_hold`` connects its delay cells to the endpoint's net, and a scan
+enable pin needed one. The stage now releases the tree before hold mending
+and holds it again for the last slew repair.
+
+Partition stages run again
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed global route script ran the partition's stage again. Its log and
+route guides were the same as the first run's, and so were the detailed
+route's pass counts, but neither database came out byte for byte the same,
+so every later stage of the partition ran again on content that the flow
+could not tell apart from the first. The hash on the stages' inputs stops a
+chain only when a database repeats exactly, which OpenROAD's databases do
+not always do.
+
+Stage times
+-----------
+
+Wall times from ``build/flow_runs.txt``, 7 threads a partition stage and 8
+a top stage (14 in the top's detailed route), with the two levels side by
+side under ``make -j2`` up to the partition's views. The partition's
+detailed route ran beside the top's placement and tree stages and took
+3,003 s there; run again alone, with the same result, it took 2,573 s.
+
+.. table:: Stage wall times of the release build (s)
+
+   ====================  =========  =======
+   Stage                 Partition  Top
+   ====================  =========  =======
+   synthesis             46         137
+   floorplan and grid    26         208
+   scan, placement       135        229
+   clock tree            24         307
+   clock tree repair     67         1,014
+   global route          174        708
+   detailed route        3,003      1,245
+   ECO                   532        
+   ECO check and tune    95         
+   final and GDS         44         
+   views (three)         51         
+   sign-off              536        
+   ====================  =========  =======
+
+From an empty build folder to the partition's views took 74 minutes
+(05:26 to 06:40), and the partition's sign-off ended at 06:49.

@@ -12,20 +12,20 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: partition signed off; the top passes every sign-off check but one clock pin's slew, 0.004 ps over its limit.** Both levels sit on the outline of
-about 9:1 that the floorplan page derives: a partition of 145.26 x 71.28 um
-and a top die of 815.94 x 91.26 um (8.94:1). The partition (`hzm_bank`),
-built from RTL with the flow of commit e0363ad, whose final database the
-flow of commit 85fe1e5 leaves unchanged, gives SIGNOFF PASS with 28 checks
-passed (`signoff run signoff/hzm_bank.toml --record`, recorded in
-`runs/signoff.csv`). The top (`hzm_top`), rebuilt from its clock tree with
-the flow of commit 85fe1e5 on that partition, gives SIGNOFF FAIL with 29
-checks passed: one channel register's clock pin sees 60.004 ps of transition
-at TT against 60 ps.
-Every figure below for either level comes from these two builds
-(`runs/closure_third_pass.rst` for the partition,
-`runs/closure_fourth_pass.rst` for the top) unless it names another run.
-`make -j2 signoff` has not yet been run from a clean checkout in one go.
+**Status: partition signed off and released; the top is not yet signed off.**
+Both levels sit on the outline of about 9:1 that the floorplan page derives:
+a partition of 145.26 x 71.28 um and a top die of 815.94 x 91.26 um
+(8.94:1). The release build (`runs/release_build.rst`) started `make -j2
+signoff` from an empty build folder at commit 56fe7ae. The partition
+(`hzm_bank`) came out of it with the same figures as before and gives
+SIGNOFF PASS with 29 checks passed, also under the release bars
+(`signoff run signoff/hzm_bank.toml --release`, flow of commit 619e566). The
+top (`hzm_top`) stopped in that build's global route and ECO stages; each
+stop is fixed in the flow, and its run continues from the stage that
+stopped. Until it ends, the top's figures below come from the build of
+commit 85fe1e5 (`runs/closure_fourth_pass.rst`), which gave SIGNOFF FAIL
+with 29 checks passed: one channel register's clock pin saw 60.004 ps of
+transition at TT against 60 ps.
 
 **RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
 clamp control beside each bank. A later RTL change needs a reason from a
@@ -64,31 +64,24 @@ small register arrays and state registers (commit 73c932e), and the top's rtl ch
 These are the open items at this commit, each with its record and, where a
 check or target misses, its row in `signoff/pending`:
 
-* Flat timing fails in 1 of 6 runs: hold -2.5 ps at FF in `shift` on five
-  AXI inputs into `u_axi_rd` (worst `axi_rvalid`). Flat timing takes the
-  port budget's reference register at the mean over both levels' registers,
-  later than the top's own mean that sign-off times; the top's ECO leaves
-  these inputs 10.4 ps in its own view (`runs/closure_fourth_pass.rst`).
-* The top's clock-pin slew: 60.004 ps at TT on `g_bank[1].u_port/line_data[63]`
-  against 60 ps. Its leaf buffer in the second partition's north channel
-  drives 67 registers of one 40 um column. The tree stage now cuts a column
-  into leaves of at most 32 registers; that change is committed after the
-  build of these figures and is not yet built (`signoff/pending`).
-* `make -j2 signoff` has not been run from a clean checkout in one go, so
-  its wall time is not measured. The builds of this commit's figures ran
-  stage by stage: the partition's in `runs/closure_third_pass.rst`, the
-  top's from its tree stage in `runs/closure_fourth_pass.rst` (clock tree
-  296 s, its repair 855 s, global route 822 s, detailed route 1,593 s on 14
-  threads, ECO 2,110 s, its check 193 s, tune 122 s, final 106 s).
-* Until this commit the stages from scan insertion to placement and the
-  routed stages after the clock tree did not list the SDC among their inputs.
-  The top's placement stages, run again on the new SDC in a scratch folder,
-  gave byte-identical databases; this commit lists the SDC for every stage
-  that reads it, so the next `make` runs both levels again from scan
-  insertion.
-* The hand-off views, integration notes and release of the next milestone
-  are not yet done on this build: `doc/integration.rst` still gives the
-  figures of the build of commit 37164ee.
+* The top's release build has not ended. Its global route stage stopped on
+  a router error (GRT-0183) after repair split a scan enable net round a
+  partition, its ECO's search for the registers behind the data inputs did
+  not end, its port hold margin took away the clock's setup uncertainty on
+  those registers, and its ECO route stopped on a pin without an access
+  point (DRT-1231). Each is fixed in the flow (`runs/release_build.rst`).
+* Flat timing failed in 1 of 6 runs on the build of commit 85fe1e5: hold
+  -2.5 ps at FF in `shift` on five AXI inputs into `u_axi_rd`. The ECO now
+  gives the registers behind the data inputs 8 ps more hold margin, which
+  the release build will measure.
+* The top's clock-pin slew was 60.004 ps at TT against 60 ps on the build
+  of commit 85fe1e5; the tree stage now caps a channel leaf at 32 registers,
+  and the release build will measure it.
+* `make -j2 signoff` has not yet run through in one go: the release build
+  ran on from each stop. Stage times so far are in `runs/release_build.rst`.
+* The hand-off views, IR maps and pin orders are to be written again from
+  the top's release build; `doc/integration.rst` gives the figures of the
+  build of commit 85fe1e5.
 
 ## Using the repository
 
@@ -101,7 +94,7 @@ The test command is `bash .ci/run`. It runs the bench, the mutants and the
 coverage of both levels through `signoff`, the partition flow through placement with its
 gate, the floorplan and scan check, and the early sign-off runs, and ends
 with a line of passed and failed steps. It passed all 8 steps on commit
-5b9cbdf in a clean clone with an empty HOME (480 s).
+619e566 in a clean clone with an empty HOME (473 s).
 
 | Command | What it does |
 |---|---|
