@@ -662,16 +662,20 @@ if {[dict size $changed] == 0} {
   # costs, the marker decay, the rip-up mode (3 routes only the nets without wires, 0 rips up around violations)
   # and whether guides bind.
   #
-  # The router can stop at its start on a pin without an access point (DRT-1231), on the top at the scan enable pin
+  # The router can stop in its first sweep on a pin without an access point (DRT-1231), on the top at the scan enable pin
   # of a register beside new split buffers. The wires of every net on that pin's cell are then destroyed, their
   # guides given back, and the nets routed with the changed ones, and the route starts again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -single_step_dr -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1} message]
+    set failed [catch {
+      detailed_route -single_step_dr -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1
+      drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       break
     }
+    catch {drt::step_end}
     if {$attempt > 8 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
@@ -715,7 +719,6 @@ if {[dict size $changed] == 0} {
     }
     puts "eco: $pin_name has no access point, routing [join $freed { }] again"
   }
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
   puts "eco: first pass [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
   set last -1
   set still 0
