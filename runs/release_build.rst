@@ -111,6 +111,37 @@ could not tell apart from the first. The hash on the stages' inputs stops a
 chain only when a database repeats exactly, which OpenROAD's databases do
 not always do.
 
+Stop in the top's ECO route
+---------------------------
+
+With the setup value set beside the hold margin, the ECO ended its mending
+with setup kept and hold met without the margin:
+
+::
+
+   eco: hold uncertainty 28 ps while mending on 264 registers behind the data inputs
+   5_3_checked SS setup WNS 4.8 ps hold WNS 10.9 ps
+   5_3_checked FF setup WNS 182.0 ps hold WNS -8.8 ps
+   5_3_fine_without_margin SS setup WNS 4.8 ps hold WNS 22.9 ps
+   5_3_fine_without_margin FF setup WNS 182.0 ps hold WNS 11.2 ps
+   eco: 90 flavor swaps, 1539 cells added, 2719 nets to reroute
+   [ERROR DRT-1231] Pin u_rob/done\[60\]\[0\]$_SDFFE_PP1P_/SE does not have access point
+
+The -8.8 ps under the margin lies on registers that carry the port margin,
+so those endpoints stand at about +11 ps in the SDC's own terms, which
+would leave flat timing about 2 ps short again: their functional setup at SS
+(about 13 ps on the AXI read data) does not leave room for more delay.
+
+The route then stopped on a scan enable pin of the reorder buffer. Holding
+the scan enable tree out of the global route's repair leaves its slow nets
+to the ECO, which split 137 nets with 390 buffers (against 31 nets in the
+build of commit 85fe1e5), and the new buffers crowd the pins beside them.
+The ECO now catches the error in the route's first sweep, frees the nets of
+that pin's cell with their guides, and starts the route again. A first
+version caught it only around the router's set-up and did not see it, since
+the router finds pin access in its first sweep. The run with the second
+version had not reached its route when this record was written.
+
 Stage times
 -----------
 
@@ -132,7 +163,7 @@ detailed route ran beside the top's placement and tree stages and took
    clock tree repair     67         1,014
    global route          174        708
    detailed route        3,003      1,245
-   ECO                   532        
+   ECO                   532        about 1,300 to its route
    ECO check and tune    95         
    final and GDS         44         
    views (three)         51         
@@ -141,3 +172,15 @@ detailed route ran beside the top's placement and tree stages and took
 
 From an empty build folder to the partition's views took 74 minutes
 (05:26 to 06:40), and the partition's sign-off ended at 06:49.
+
+Open
+----
+
+* The top's ECO with the access-point retry has not ended, so the top has
+  no final database, sign-off, flat timing, hand-off views or IR maps from
+  this build. Its last complete figures are those of the build of commit
+  85fe1e5 (``closure_fourth_pass.rst``).
+* Every change to a script that both levels share runs the partition's
+  stages again, and their databases do not repeat byte for byte, so the
+  partition's later stages and its sign-off ran again each time. Its
+  figures did not change.

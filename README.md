@@ -69,7 +69,15 @@ check or target misses, its row in `signoff/pending`:
   partition, its ECO's search for the registers behind the data inputs did
   not end, its port hold margin took away the clock's setup uncertainty on
   those registers, and its ECO route stopped on a pin without an access
-  point (DRT-1231). Each is fixed in the flow (`runs/release_build.rst`).
+  point (DRT-1231). The first three are fixed in the flow and were seen to
+  work in that build. The fourth has a retry in the ECO that frees the nets
+  of that pin's cell, which has not yet run through
+  (`runs/release_build.rst`).
+* The top's ECO held hold at +11.2 ps at FF in its own terms, but the
+  registers behind the AXI inputs kept only about +11 ps against the 13.3 ps
+  that flat timing's earlier reference asks, because their functional setup
+  at SS leaves about 13 ps. The port margin is therefore not expected to
+  clear flat timing alone.
 * Flat timing failed in 1 of 6 runs on the build of commit 85fe1e5: hold
   -2.5 ps at FF in `shift` on five AXI inputs into `u_axi_rd`. The ECO now
   gives the registers behind the data inputs 8 ps more hold margin, which
