@@ -139,8 +139,20 @@ build of commit 85fe1e5), and the new buffers crowd the pins beside them.
 The ECO now catches the error in the route's first sweep, frees the nets of
 that pin's cell with their guides, and starts the route again. A first
 version caught it only around the router's set-up and did not see it, since
-the router finds pin access in its first sweep. The run with the second
-version had not reached its route when this record was written.
+the router finds pin access in its first sweep. The second version ran:
+
+::
+
+   eco: u_rob/done\[60\]\[0\]$_SDFFE_PP1P_/SE has no access point, routing u_rob/_01316_ u_rob/_02360_ u_rob/_00896_ again
+   [ERROR DRT-1231] Pin u_rob/done\[60\]\[0\]$_SDFFE_PP1P_/SE does not have access point
+   eco: u_rob/done\[60\]\[0\]$_SDFFE_PP1P_/SE has no access point and no held net on its cell
+
+Freeing the cell's other nets did not give the pin an access point, so the
+cause lies in the cells placed beside it, not in held wires. The next
+attempt is to keep the scan enable nets in the global route's slew repair
+and hold out only the few nets that cross a partition, so that the ECO no
+longer adds hundreds of split buffers, or to legalize the split buffers
+with a padding beside scan flops.
 
 Stage times
 -----------
@@ -176,7 +188,8 @@ From an empty build folder to the partition's views took 74 minutes
 Open
 ----
 
-* The top's ECO with the access-point retry has not ended, so the top has
+* The top's ECO stops on the pin without an access point even with the
+  retry, so the top has
   no final database, sign-off, flat timing, hand-off views or IR maps from
   this build. Its last complete figures are those of the build of commit
   85fe1e5 (``closure_fourth_pass.rst``).

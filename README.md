@@ -20,9 +20,9 @@ signoff` from an empty build folder at commit 56fe7ae. The partition
 (`hzm_bank`) came out of it with the same figures as before and gives
 SIGNOFF PASS with 29 checks passed, also under the release bars
 (`signoff run signoff/hzm_bank.toml --release`, flow of commit 619e566). The
-top (`hzm_top`) stopped in that build's global route and ECO stages; each
-stop is fixed in the flow, and its run continues from the stage that
-stopped. Until it ends, the top's figures below come from the build of
+top (`hzm_top`) stopped in that build's global route and ECO stages, and
+its ECO route still stops on one pin without an access point at commit
+f85d9c6, so the release build has no final top. The top's figures below come from the build of
 commit 85fe1e5 (`runs/closure_fourth_pass.rst`), which gave SIGNOFF FAIL
 with 29 checks passed: one channel register's clock pin saw 60.004 ps of
 transition at TT against 60 ps.
@@ -70,9 +70,9 @@ check or target misses, its row in `signoff/pending`:
   not end, its port hold margin took away the clock's setup uncertainty on
   those registers, and its ECO route stopped on a pin without an access
   point (DRT-1231). The first three are fixed in the flow and were seen to
-  work in that build. The fourth has a retry in the ECO that frees the nets
-  of that pin's cell, which has not yet run through
-  (`runs/release_build.rst`).
+  work in that build. The fourth stands: the ECO's retry, which frees the nets of that
+  pin's cell, ran and the pin still had no access point, so the cause lies
+  in the split buffers placed beside it (`runs/release_build.rst`).
 * The top's ECO held hold at +11.2 ps at FF in its own terms, but the
   registers behind the AXI inputs kept only about +11 ps against the 13.3 ps
   that flat timing's earlier reference asks, because their functional setup
