@@ -490,13 +490,26 @@ foreach inst [$block getInsts] {
 puts "eco: $moved delay cells moved to the memory pins they drive"
 
 # Place the new cells around the old ones
-# Every old cell is locked, so only the delay cells move.
+# Every old cell is locked, so only the new cells move. Each new cell keeps one free site on either side: on the
+# top, split buffers that the placer set against a scan register left its scan enable pin without an access point,
+# and the router stopped (DRT-1231).
+set new_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  if {[dict exists $cells_before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend new_cells $inst
   }
 }
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -31,11 +31,13 @@ global_route -guide_file $::env(BUILD_DIR)/5_1_global_route.guide -congestion_it
 estimate_parasitics -global_routing
 report_corner_slack 5_1_routed
 
-# Keep repair off the scan enable tree
+# Keep repair off the scan enable nets that cross a partition
 # The tree's trunk from placement has nets that run from one channel to the other round a partition. Repair on the
 # global route's wires split one of them beside the partition, and the router then stopped on the new net
-# (GRT-0183, heap underflow during 3D maze routing). The scan enable is held constant outside shift, which runs at
-# 100 MHz, so its nets wait for the routed ECO, which splits any net whose routed slew is still too slow.
+# (GRT-0183, heap underflow during 3D maze routing). Only the nets with pins both north and south of the partitions
+# are held: the scan enable is held constant outside shift, which runs at 100 MHz, so they wait for the routed ECO,
+# which splits any net whose routed slew is still too slow. Holding the whole tree left 94 of its nets to the ECO,
+# whose 390 split buffers crowded the scan registers until a scan enable pin had no access point (DRT-1231).
 proc scan_enable_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -46,15 +48,45 @@ proc scan_enable_nets {net} {
   }
   return $nets
 }
+proc crosses_partitions {net bottom top} {
+  set north 0
+  set south 0
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    if {[$box yMin] >= $top} {
+      set north 1
+    }
+    if {[$box yMax] <= $bottom} {
+      set south 1
+    }
+  }
+  return [expr {$north && $south}]
+}
 proc hold_scan_enable {held} {
   if {$::env(DESIGN_NAME) ne "hzm_top"} {
     return
   }
-  set nets [scan_enable_nets [[[ord::get_db_block] findBTerm scan_en] getNet]]
-  foreach net $nets {
-    $net setDoNotTouch $held
+  set block [ord::get_db_block]
+  set bottom {}
+  set top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "hzm_bank"} {
+      set box [$inst getBBox]
+      set bottom [expr {$bottom eq {} ? [$box yMin] : min($bottom, [$box yMin])}]
+      set top [expr {$top eq {} ? [$box yMax] : max($top, [$box yMax])}]
+    }
   }
-  puts "[expr {$held ? "holding" : "releasing"}] [llength $nets] scan enable nets"
+  if {$bottom eq {}} {
+    error "hold_scan_enable: no partition found"
+  }
+  set nets {}
+  foreach net [scan_enable_nets [[$block findBTerm scan_en] getNet]] {
+    if {[crosses_partitions $net $bottom $top]} {
+      $net setDoNotTouch $held
+      lappend nets [$net getName]
+    }
+  }
+  puts "[expr {$held ? "holding" : "releasing"}] [llength $nets] scan enable nets that cross a partition: [join $nets { }]"
 }
 hold_scan_enable 1
 
