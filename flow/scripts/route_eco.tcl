@@ -232,8 +232,8 @@ if {$port_hold_margin > 0} {
   foreach corner {SS FF} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20000 -endpoint_path_count 1 \
                     -slack_max [expr {2 * $port_hold_margin}]] {
-      set start [get_full_name [get_property $path startpoint]]
-      if {[string first / $start] < 0 && $start ni {scan_en test_mode}} {
+      set startpoint [get_full_name [get_property $path startpoint]]
+      if {[string first / $startpoint] < 0 && $startpoint ni {scan_en test_mode}} {
         lappend port_endpoints [get_property $path endpoint]
       }
     }
