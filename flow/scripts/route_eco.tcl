@@ -87,6 +87,59 @@ proc load_groups {loads size} {
 # BUFx3 at x = 560 um drove the fourth partition's scan input 111 um away on one wire, and sign-off read 354 ps of
 # transition at the pin.
 set buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+# Buffer the nets that run round a partition in the passage they take
+# At the top, a net whose driver lies in one channel and some loads in the other runs through a gap between two
+# partitions (8 um wide) or through the top region. A buffer midway between its pins lands inside a partition and
+# the legalizer takes it back to the driver's channel: on the top, the split buffer of the fourth partition's clamp
+# enable stood in the south channel, and sign-off read 436 ps of transition at the north clamp enable buffer, 75 um
+# of wire round the partition away. The loads on the far side therefore get a buffer of their own in the passage
+# nearest to them and the driver, at the partitions' mid height, and the loads on the driver's side are split as
+# any other net's. The passages are the spaces between the partitions, read from the database.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "hzm_bank"} {
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set passages {}
+if {[llength $partitions] > 0} {
+  set partitions [lsort -integer -index 0 $partitions]
+  set band_bottom [tcl::mathfunc::min {*}[lmap box $partitions {lindex $box 1}]]
+  set band_top [tcl::mathfunc::max {*}[lmap box $partitions {lindex $box 3}]]
+  for {set i 1} {$i < [llength $partitions]} {incr i} {
+    set left [lindex $partitions [expr {$i - 1}] 2]
+    set right [lindex $partitions $i 0]
+    if {$right > $left} {
+      lappend passages [list $left $right]
+    }
+  }
+}
+proc channel_side {iterm} {
+  global band_bottom band_top
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMin] >= $band_top} {
+    return north
+  } elseif {[$box yMax] <= $band_bottom} {
+    return south
+  }
+  return none
+}
+# The passage point nearest to x: x itself inside a passage, else 1 um inside the nearest passage's edge
+proc passage_point {x} {
+  global passages band_bottom band_top block
+  set margin [$block getDbUnitsPerMicron]
+  set best {}
+  foreach passage $passages {
+    lassign $passage left right
+    set px [expr {min(max($x, $left + $margin), $right - $margin)}]
+    if {$best eq {} || abs($px - $x) < abs([lindex $best 0] - $x)} {
+      set best [list $px [expr {($band_bottom + $band_top) / 2}]]
+    }
+  }
+  return $best
+}
 set split 0
 set split_buffers 0
 foreach net [$block getNets] {
@@ -116,7 +169,48 @@ foreach net [$block getNets] {
   if {$worst <= 250.0} {
     continue
   }
-  foreach group [load_groups $loads 24] {
+  set parts 0
+  set load_count [llength $loads]
+  set driver_side [expr {[llength $passages] > 0 ? [channel_side $driver] : "none"}]
+  if {$driver_side ne "none"} {
+    set near {}
+    set far {}
+    foreach load $loads {
+      set side [channel_side $load]
+      if {$side ne "none" && $side ne $driver_side} {
+        lappend far $load
+      } else {
+        lappend near $load
+      }
+    }
+    if {[llength $far] > 0} {
+      set sx 0
+      foreach load $far {
+        incr sx [lindex [[$load getInst] getLocation] 0]
+      }
+      set x [expr {($sx / [llength $far] + [lindex [[$driver getInst] getLocation] 0]) / 2}]
+      foreach group [load_groups $far 24] {
+        set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
+        set output [odb::dbNet_create $block [$cell getName]_net]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        foreach load $group {
+          $load connect $output
+        }
+        $cell setLocation {*}[passage_point $x]
+        $cell setPlacementStatus PLACED
+        incr parts
+      }
+      puts [format "eco: %d loads of %s across a partition from its driver, buffered in the passage at x = %.2f um" \
+              [llength $far] [$net getName] [expr {[lindex [passage_point $x] 0] / double([$block getDbUnitsPerMicron])}]]
+      set loads $near
+    }
+  }
+  set groups {}
+  if {[llength $loads] > 0} {
+    set groups [load_groups $loads 24]
+  }
+  foreach group $groups {
     set sx 0
     set sy 0
     foreach load $group {
@@ -138,9 +232,9 @@ foreach net [$block getNets] {
     }
     $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
     $cell setPlacementStatus PLACED
+    incr parts
   }
-  puts [format "eco: split %s, %d loads, slew %.1f ps, into %d parts" [$net getName] [llength $loads] $worst \
-          [llength [load_groups $loads 24]]]
+  puts [format "eco: split %s, %d loads, slew %.1f ps, into %d parts" [$net getName] $load_count $worst $parts]
   incr split
 }
 if {$split_buffers > 0} {
