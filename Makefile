@@ -465,12 +465,15 @@ $(SIGNOFF_OUT)/hzm_bank.status: $(BANK)/6_final.gds $(BANK)/6_final.odb $(BANK)/
 	tail -1 $(SIGNOFF_OUT)/bank.log
 
 # Drop maps of every supply from a sign-off run's voltage files
-# IR_RUN names the run in the pictures.
+# IR_RUN names the run in the pictures. Each net's drop is scaled to the named workload by the factor that
+# check/targets.sh derived from the same sign-off runs.
 IR_RUN ?= sign-off run of the build of commit $(shell git rev-parse --short HEAD)
 .PHONY: ir-maps
 ir-maps:
-	$(PYTHON_EXE) $(FLOW)/scripts/ir_map.py $(SIGNOFF_OUT)/hzm_bank $(VIEWS)/ir "$(IR_RUN)" --width 1000
-	$(PYTHON_EXE) $(FLOW)/scripts/ir_map.py $(SIGNOFF_OUT)/hzm_top $(VIEWS)/ir "$(IR_RUN)" --bumps $(TOP)/bumps.txt
+	$(PYTHON_EXE) $(FLOW)/scripts/ir_map.py $(SIGNOFF_OUT)/hzm_bank $(VIEWS)/ir "$(IR_RUN)" --width 1000 \
+	  --workload $(BUILD)/check/targets/hzm_bank.figures
+	$(PYTHON_EXE) $(FLOW)/scripts/ir_map.py $(SIGNOFF_OUT)/hzm_top $(VIEWS)/ir "$(IR_RUN)" --bumps $(TOP)/bumps.txt \
+	  --workload $(BUILD)/check/targets/hzm_top.figures
 
 signoff: $(SIGNOFF_OUT)/hzm_bank.status $(TOP)/6_final.gds $(TOP)/6_final.odb views
 	@failed=""; \

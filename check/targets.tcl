@@ -1116,6 +1116,7 @@ section ir_scaled {
     }
     set scaled [expr {$drop * [dict get $factors $net]}]
     set worst [expr {max($worst, $scaled)}]
+    dict set figures ir_factor_$net [format %.4f [dict get $factors $net]]
     note "IR scaling" [format "%s %.3f%% signed off, x %.4f, %.3f%% at the named workload" $net $drop [dict get $factors $net] $scaled]
     if {$scaled > $limit} {
       lappend over $net

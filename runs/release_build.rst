@@ -2,11 +2,13 @@ Release build
 =============
 
 This is the build that the release figures come from. ``make -j2 signoff``
-was started at 05:26 from a checkout of commit 56fe7ae with an empty build
-folder. It stopped twice in the top's global route stage. Each stop was
-fixed in the flow, committed, and the build went on from the stage that had
-stopped, with every finished stage kept. The figures below come from the
-flow of commit e59b82d, which the build reached in the end.
+was started at 05:26 on 2026-12-23 from a checkout of commit 56fe7ae with an
+empty build folder. It stopped twice in the top's global route stage and
+three times in the top's ECO stage. Each stop was fixed in the flow,
+committed, and the build went on from the stage that had changed, with every
+finished stage kept; its first run through sign-off failed one check, which
+was fixed in the ECO in the same way. The figures at the end come from the
+flow of commit 8c89cbf, which the build reached in the end.
 
 Changes ahead of the build
 --------------------------
@@ -148,11 +150,91 @@ the router finds pin access in its first sweep. The second version ran:
    eco: u_rob/done\[60\]\[0\]$_SDFFE_PP1P_/SE has no access point and no held net on its cell
 
 Freeing the cell's other nets did not give the pin an access point, so the
-cause lies in the cells placed beside it, not in held wires. The next
-attempt is to keep the scan enable nets in the global route's slew repair
-and hold out only the few nets that cross a partition, so that the ECO no
-longer adds hundreds of split buffers, or to legalize the split buffers
-with a padding beside scan flops.
+cause lies in the cells placed beside it, not in held wires.
+
+Fix of the ECO route stop
+-------------------------
+
+Two changes went into the flow of commit 4874336, and the top ran again from
+its global route:
+
+* The global route stage holds only the scan enable nets that cross a
+  partition (pins both north and south of the partitions) out of repair.
+  Four of the tree's 166 nets are held (``scan_en``, ``net11940``,
+  ``net11944``, ``net11954``); the rest are repaired with the other nets.
+* Each new cell of the ECO keeps one free site on either side of it when
+  the ECO legalizes it beside the locked old cells, so that no split buffer
+  or delay cell abuts a register's pins.
+
+The global route stage ended as before (SS +6.0 ps, FF hold -18.6 ps, no
+overflow) with no router error. The ECO still split 119 nets with 275
+buffers, since the scan enable tree's leaf nets, of about 100 loads each,
+read 253 to 385 ps on their routed wires where the global route's estimate
+had them under the repair's bar, but its route found an access point on
+every pin:
+
+::
+
+   eco: 113 flavor swaps, 1461 cells added, 2666 nets to reroute
+   eco: first pass 7880 violations, 953 s
+   eco: pass 5 0 violations, 1725 s
+   eco: no violation on rewired nets, 0 between unchanged nets
+
+That stage stopped just after its route on a script fault: the search for
+the registers behind the data inputs reused the variable that holds the
+stage's start time (``can't use non-numeric string as operand of "-"``),
+a path that no ECO had reached since the search was added. The variable was
+renamed (commit 068d53d) and the stage ran again with the same route.
+
+First sign-off of the top
+-------------------------
+
+The build of commit 068d53d went through ``make -j2 signoff
+SIGNOFF_ARGS=--record``. The ECO's own figures after the flavor tune were
+SS setup +5.4 ps, SS hold +20.2 ps and FF hold +11.3 ps. The partition gave
+SIGNOFF PASS (28 passed), the top SIGNOFF FAIL on one check:
+
+::
+
+   SIGNOFF PASS hzm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL hzm_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, faults, record
+   slew/func/SS: 4 pins over; worst clamp_enable_3_north/A 0.4361 ns (at most 0.32), scan_enable_5_2/A 0.4269 ns (at most 0.32)
+
+   clamp_enable_3_north/A   0.320000    0.436129   -0.116129 (VIOLATED)
+   scan_enable_5_2/A        0.320000    0.426915   -0.106915 (VIOLATED)
+   scan_enable_18_2/A       0.320000    0.377432   -0.057432 (VIOLATED)
+   scan_enable_14_2/A       0.320000    0.341968   -0.021968 (VIOLATED)
+
+Every other check of the top passed, among them slack (setup +7.9 ps at SS,
+hold +11.5 ps at FF in every mode), clocks (37.1 ps of clock-pin slew at
+TT, port skew 38.3 ps at SS against 50) and IR (VDD 1.415%, VDD_HZ 1.103%,
+VSS 1.118%). The project's checks all passed on that build: scan shift
+(28 chains), reset, the power sequence (2 runs, 5,864 results), targets
+(clock alignment +5.8 to +8.6 ps, IR scaled to the named workload 1.599%)
+and flat timing in all six runs (func SS setup +11.6 ps, FF hold +2.9 ps,
+shift FF hold +2.9 ps, inside the third partition's miss tracker), the
+first time flat timing has passed in full. On the build of commit 85fe1e5 it
+had failed by -2.5 ps at FF in ``shift`` on five AXI inputs, which the ECO's
+port hold margin was set for; none of the five worst hold paths of this
+run's ``shift`` at FF starts at an input.
+
+The four pins over the slew limit are the far loads of four of the twelve
+signal nets that run from one channel round a partition to the other. The
+three scan enable nets are the ones the global route now holds; their ECO
+split put one buffer at the load, which leaves the long wire on the driver.
+The fourth partition's clamp enable ``net9603`` runs from a placement
+buffer in the south channel (x = 745.6 um) to the clamp enable buffers of
+both channels; the ECO set its split buffer midway between the pins,
+inside the partition, and the legalizer took it back to the south channel
+(``split_eco_194`` at y = 7.0 um), so 75 um of wire round the partition
+stayed on one driver.
+
+The ECO now splits such a net by side (commit 8c89cbf): the loads in the
+channel across a partition from the driver get a buffer of their own in the
+nearest space between the partitions (the two 8 um gaps or the top region),
+at the partitions' mid height, and the loads on the driver's side are split
+as before. The partitions and passages are read from the database. The top
+ran again from its ECO with that change.
 
 Stage times
 -----------

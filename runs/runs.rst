@@ -570,6 +570,36 @@ the detailed router's count of violations. The top's rows after commit
      - 0
      - 4,080.8
      - ``release_build.rst``
+   * - release build, top's global route with the crossing scan enable nets held
+     - hzm_top
+     - global route
+     - +6.0
+     - 0
+     - -18.6 (FF)
+     - 0
+     - 
+     - 
+     - ``release_build.rst``
+   * - release build, partition after the shared scripts changed
+     - hzm_bank
+     - sign-off
+     - 11.8
+     - 0
+     - 2.9 (FF)
+     - 
+     - 0
+     - 4,080.8
+     - ``release_build.rst``
+   * - release build, top's first sign-off (electrical fails)
+     - hzm_top
+     - sign-off
+     - 7.9
+     - 0
+     - 11.5 (FF)
+     - 
+     - 0
+     - 7,921.5
+     - ``release_build.rst``
 
 Placed slack by mode
 --------------------

@@ -107,6 +107,8 @@ parser.add_argument("output", help="folder for the pictures")
 parser.add_argument("label", help="run named in every picture's title")
 parser.add_argument("--bumps", help="bump list from top_pdn.tcl (bumps.txt), with its bumps.toml beside it")
 parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+parser.add_argument("--workload", help="figures file of check/targets.sh for this level; its ir_factor_NET figures "
+                    "scale each net's drop from the sign-off run's power to the named workload's")
 args = parser.parse_args()
 
 # Read the run's report
@@ -192,6 +194,24 @@ if args.bumps:
                  "the bumps come from another build")
     print(f"bumps: {len(bumps)} from {bumps_path}, feed points matched with the run")
 
+# Read the scale factors to the named workload
+factors = {}
+if args.workload:
+    workload_path = Path(args.workload)
+    if not workload_path.is_file():
+        fail(f"{workload_path} is missing; check/targets.sh writes it")
+    for number, line in enumerate(workload_path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 2 and fields[0].startswith("ir_factor_"):
+            try:
+                factors[fields[0][len("ir_factor_"):]] = float(fields[1])
+            except ValueError:
+                fail(f"{workload_path}:{number} does not read: {line!r}")
+    for net in reported:
+        if net not in factors:
+            fail(f"{workload_path} has no ir_factor_{net}; run check/targets.sh on the same sign-off run")
+    print(f"scaled to the named workload: {', '.join(f'{net} x {factors[net]:.4f}' for net in sorted(reported))}")
+
 # Size the pictures
 margin_px = 16
 scale = die_width / (args.width - 2 * margin_px)
@@ -239,6 +259,14 @@ def read_pins(net):
         fail(f"{path} gives a worst drop of {worst_pct:.4f} %, {report_path} {reported[net][0]} %; "
              "the files come from different runs")
     print(f"read {path}: {len(drops)} pins, worst {worst_pct:.3f} % at {names[worst]}")
+
+    # Scale to the named workload
+    # The grid is linear, so a drop scales with its net's current. The factor scales the whole net at once, and
+    # the map is therefore an estimate of where the named workload's drop lies.
+    if net in factors:
+        drops = drops * factors[net]
+        worst_pct *= factors[net]
+        print(f"{net} at the named workload: worst {worst_pct:.3f} %")
     return names, xs, ys, drops, worst, worst_pct
 
 
@@ -292,7 +320,9 @@ for net, (names, xs, ys, drops, worst, worst_pct) in pins.items():
         picture.box(INK, x - pixels(1), y - pixels(9), x + pixels(1), y + pixels(9))
 
     # Write the title above the die
-    picture.text(f"{design} {net} static IR drop, {args.label}", 0, die_height + pixels(12), pixels(18), die_width)
+    scaled = f" at the named workload (x {factors[net]:.3f}, estimate)" if net in factors else ""
+    picture.text(f"{design} {net} static IR drop{scaled}, {args.label}", 0, die_height + pixels(12), pixels(18),
+                 die_width)
 
     # Draw the colour scale below the die
     bar_top = -pixels(14)
