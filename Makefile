@@ -381,13 +381,14 @@ define layout_image
 endef
 
 # Picture of the routed top with each partition's own cells, for the README
-# It reads the final DEFs as they stand and builds nothing, so it runs after final-top.
+# It reads the final DEFs as they stand and builds nothing, so it runs after final-top. BLOCK_RUN names the build.
+BLOCK_RUN ?= build of commit $(shell git rev-parse --short HEAD)
 .PHONY: block-image
 block-image:
 	@echo "drawing $(RUNS)/hzm_top_block.png"
 	@LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LEFS) $(BANK_LEFS)" \
 	  TOP_DEF=$(TOP)/6_final.def BANK_DEF=$(BANK)/6_final.def PNG=$(RUNS)/hzm_top_block.png \
-	  RUN="build of commit $(shell git rev-parse --short HEAD)" klayout -zz -r $(FLOW)/scripts/block_image.py
+	  RUN="$(BLOCK_RUN)" klayout -zz -r $(FLOW)/scripts/block_image.py
 
 # Models and bench
 .PHONY: model bench

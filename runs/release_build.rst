@@ -236,6 +236,69 @@ at the partitions' mid height, and the loads on the driver's side are split
 as before. The partitions and passages are read from the database. The top
 ran again from its ECO with that change.
 
+Release sign-off
+----------------
+
+The ECO of the flow of commit 8c89cbf found six such nets and gave each far
+load its own buffer in a passage:
+
+::
+
+   eco: 1 loads of net11944 across a partition from its driver, buffered in the passage at x = 516.36 um
+   eco: 1 loads of net11954 across a partition from its driver, buffered in the passage at x = 299.62 um
+   eco: 1 loads of net11940 across a partition from its driver, buffered in the passage at x = 669.57 um
+   eco: 1 loads of net9788 across a partition from its driver, buffered in the passage at x = 146.26 um
+   eco: 1 loads of net9603 across a partition from its driver, buffered in the passage at x = 669.57 um
+   eco: 119 nets split with 278 buffers
+   eco: pass 5 0 violations, 1746 s
+   5_3_tuned SS setup WNS 5.2 ps hold WNS 20.1 ps
+   5_3_tuned FF setup WNS 183.2 ps hold WNS 11.0 ps
+
+A sixth, ``u_axi_wr/u_w/_0083_``, runs from the south to the north of the
+top region, where the passage is the region itself, so its buffer stands
+midway as before. The partition's ECO ran again on the changed script, and
+its final database and views came out unchanged, so its sign-off of 15:10
+stands. ``make -j2 signoff SIGNOFF_ARGS=--record`` then ended with:
+
+::
+
+   SIGNOFF PASS hzm_top: 30 passed; not applicable: frozen, antenna, faults, record
+   PASS 28 chains
+   PASS 2 of 2 levels, no unknown control output after reset
+   PASS power_sim gates: 2 runs, 5864 results checked, 0 failures (per run: power=0 resets=0), 200 s
+   flat_timing PASS: 6 runs, 537 s
+   targets PASS: hzm_bank hzm_top, 79 s
+   make signoff: every level and check passed
+
+``signoff run --release`` on each level then gave:
+
+::
+
+   SIGNOFF PASS hzm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hzm_top: 31 passed; not applicable: frozen, antenna, faults
+
+.. table:: Figures of the top before and after the passage buffers
+
+   ==============================  ==================  ==================
+   Figure                          commit 068d53d      commit 8c89cbf
+   ==============================  ==================  ==================
+   verdict                         FAIL (electrical)   PASS
+   worst slew                      436.1 ps            280.7 ps
+   pins over 320 ps at SS          4                   0
+   setup WNS, SS                   +7.9 ps             +6.3 ps
+   hold WNS, FF                    +11.5 ps            +11.5 ps
+   clock-pin slew, TT              37.1 ps             37.1 ps
+   IR drop, VDD                    1.415%              1.414%
+   cell area                       7,921.5 um2         7,921.9 um2
+   flat timing                     6 of 6 pass         6 of 6 pass
+   ==============================  ==================  ==================
+
+The IR drop maps of the release sign-off, scaled to the named workload, are
+``ir_hzm_top_VDD.png``, ``ir_hzm_top_VDD_HZ.png``, ``ir_hzm_top_VSS.png``,
+``ir_hzm_bank_VDD.png`` and ``ir_hzm_bank_VSS.png`` beside this record.
+
+.. image:: ir_hzm_top_VDD.png
+
 Stage times
 -----------
 
@@ -247,35 +310,39 @@ detailed route ran beside the top's placement and tree stages and took
 
 .. table:: Stage wall times of the release build (s)
 
-   ====================  =========  =======
-   Stage                 Partition  Top
-   ====================  =========  =======
-   synthesis             46         137
-   floorplan and grid    26         208
-   scan, placement       135        229
-   clock tree            24         307
-   clock tree repair     67         1,014
-   global route          174        708
-   detailed route        3,003      1,245
-   ECO                   532        about 1,300 to its route
-   ECO check and tune    95         
-   final and GDS         44         
-   views (three)         51         
-   sign-off              536        
-   ====================  =========  =======
+   ====================  ===========================  ==================
+   Stage                 Partition                    Top
+   ====================  ===========================  ==================
+   synthesis             46                           137
+   floorplan and grid    26                           208
+   scan, placement       135                          229
+   clock tree            24                           307
+   clock tree repair     67                           1,014
+   global route          146 to 174                   701 to 708
+   detailed route        2,573 to 3,003               1,245 to 1,301
+   ECO                   450 to 568                   1,829 to 1,860
+   ECO check and tune    90 to 118                    279 to 284
+   final and GDS         43 to 44                     108 to 111
+   views (three)         51 to 54                     
+   sign-off              434 to 536                   1,583 to 1,647
+   ====================  ===========================  ==================
+
+The project's checks took 282 s (scan shift), 18 s (reset), 222 s (power
+sequence), 537 s (flat timing) and 79 s (targets).
 
 From an empty build folder to the partition's views took 74 minutes
-(05:26 to 06:40), and the partition's sign-off ended at 06:49.
+(05:26 to 06:40). Along the chain that ``make -j2 signoff`` runs (the
+partition up to its views, then the top's detailed route, ECO, final stages,
+sign-off and the checks), the stage times above add up to about three hours.
 
 Open
 ----
 
-* The top's ECO stops on the pin without an access point even with the
-  retry, so the top has
-  no final database, sign-off, flat timing, hand-off views or IR maps from
-  this build. Its last complete figures are those of the build of commit
-  85fe1e5 (``closure_fourth_pass.rst``).
+* No uninterrupted ``make signoff`` has run from an empty build folder with
+  the flow of commit 8c89cbf. The figures above come from the release build,
+  which ran on from each stop with its finished stages kept.
 * Every change to a script that both levels share runs the partition's
   stages again, and their databases do not repeat byte for byte, so the
-  partition's later stages and its sign-off ran again each time. Its
-  figures did not change.
+  partition's later stages ran again each time. Its figures did not change.
+* The ECO splits 119 nets of the top, mostly scan enable leaves of about 100
+  loads whose routed slew passes its bar of 250 ps.

@@ -600,6 +600,16 @@ the detailed router's count of violations. The top's rows after commit
      - 0
      - 7,921.5
      - ``release_build.rst``
+   * - release build, top with the passage buffers (SIGNOFF PASS)
+     - hzm_top
+     - sign-off
+     - 6.3
+     - 0
+     - 11.5 (FF)
+     - 
+     - 0
+     - 7,921.9
+     - ``release_build.rst``
 
 Placed slack by mode
 --------------------

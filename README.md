@@ -12,84 +12,80 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: partition signed off and released; the top is not yet signed off.**
-Both levels sit on the outline of about 9:1 that the floorplan page derives:
-a partition of 145.26 x 71.28 um and a top die of 815.94 x 91.26 um
-(8.94:1). The release build (`runs/release_build.rst`) started `make -j2
-signoff` from an empty build folder at commit 56fe7ae. The partition
-(`hzm_bank`) came out of it with the same figures as before and gives
-SIGNOFF PASS with 29 checks passed, also under the release bars
-(`signoff run signoff/hzm_bank.toml --release`, flow of commit 619e566). The
-top (`hzm_top`) stopped in that build's global route and ECO stages, and
-its ECO route still stops on one pin without an access point at commit
-f85d9c6, so the release build has no final top. The top's figures below come from the build of
-commit 85fe1e5 (`runs/closure_fourth_pass.rst`), which gave SIGNOFF FAIL
-with 29 checks passed: one channel register's clock pin saw 60.004 ps of
-transition at TT against 60 ps.
+**Status: both levels give SIGNOFF PASS in the release build, and the project's own checks pass on its final netlists.**
 
-**RTL freeze:** the RTL stands frozen at commit eabec7c, which registers the
-clamp control beside each bank. A later RTL change needs a reason from a
-report, a review or a failing test. The sign-off comparison of the top with
-its RTL was fixed in synthesis instead, which now keeps the names of the top's
-small register arrays and state registers (commit 73c932e), and the top's rtl check passes in its sign-off run of `runs/closure_fourth_pass.rst`.
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. The repository has no remote to push
+a tag to, so no `v1.0` tag is given. The release build started `make -j2
+signoff` at 05:26 on 2026-12-23 from an empty build folder at commit
+56fe7ae. It stopped in the top's global route and ECO stages, and each stop
+was fixed in the flow and the build continued from the stage that had
+changed (`runs/release_build.rst`), so it ended at 17:34 rather than in one
+run of about three hours. Its last pass, with the flow of commit 8c89cbf,
+gave SIGNOFF PASS for `hzm_bank` (28 checks passed) and `hzm_top` (30
+checks passed) with `--record`, and `check/scan_shift.sh`,
+`check/reset_sim.sh`, `check/power_sim.sh`, `check/flat_timing.sh` (all six
+runs) and `check/targets.sh` passed on its final netlists. `signoff run
+--release` then gave SIGNOFF PASS for `hzm_bank` (29 checks passed) and
+`hzm_top` (31 checks passed). The partition's outline is 145.26 x 71.28 um
+and the top's die 815.94 x 91.26 um (8.94:1).
+
+The RTL stands frozen at commit eabec7c. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 815.94 x 91.26 um, 74,463 um2, 8.94:1 (sign-off runs) | `runs/closure_third_pass.rst` |
-| Setup closed at SS with OCV, every mode | WNS >= 0 | partition +11.9 ps; top +7.1 ps in every mode (sign-off runs) | `runs/closure_fourth_pass.rst` |
-| Hold closed at SS and FF | WNS >= 0 | partition +2.8 ps; top +10.8 ps in every mode (sign-off runs) | `runs/closure_fourth_pass.rst` |
-| Flat timing across the hierarchy | passes | FAIL in 1 of 6 runs: hold -2.5 ps at FF in `shift` on 5 AXI inputs; the other five pass (func SS setup +7.1 ps, FF hold +2.9 ps) | `check/flat_timing.sh`, `runs/closure_fourth_pass.rst` |
-| Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; early sign-off passes | CI `hzm_*-early` |
-| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh`, `runs/closure_third_pass.rst` |
-| SLVT share | at most 35% of cells | 19.6% partition, 19.3% top (final databases) | `check/targets.sh` |
-| Channel width | at most 10 um | 9.99 um (37 rows) north and south of every bank | `doc/floorplan.rst` |
-| Channel track use | under about 60% | 24.5% to 49.8% of M2, M4 and M6 at each channel's busiest cut, no overflow (global route) | `make groute-top`, `runs/closure_third_pass.rst` |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.611% at the named workload (1.426% in sign-off) | `check/targets.sh`, `runs/closure_fourth_pass.rst` |
-| Clock-pin slew | 60 ps at TT | partition passes in sign-off; top 60.004 ps on 1 of 11,059 pins (`g_bank[1].u_port/line_data[63]`), 0.004 ps over; every other pin within it | `runs/closure_fourth_pass.rst` |
-| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers -1.1 to +11.1 ps from the top's mean; their clock pins within 12.2 ps of each other | `check/targets.sh`, `runs/closure_fourth_pass.rst` |
-| Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit` |
-| Hit latency | at most 16 cycles | 14 | `hzm_tb +test=latency` |
-| Peak workload rate | at least 3.34 (derived with the starvation hold) | 3.364 accepted tests per cycle | `hzm_tb +test=workload` |
-| Power-sequence simulation on the final netlist | passes | passes (2 runs, 5,864 results) | `check/power_sim.sh` |
-| Scan shift through every chain | passes | 28 chains on the final netlists | `check/scan_shift.sh` |
-| No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` |
-| Cells | about 24,000 partition, 15,000 top | partition 25,759 synthesized (4,080.8 um2 placed); top 42,482 synthesized (7,897.8 um2 placed), under the size bar of 45,000 | `runs/closure_fourth_pass.rst` |
-| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20, top 28/30 and 18/20 (function checks) | `runs/mutants.rst` |
-| Coverage | 90% of lines and branches | partition passes (sign-off); top passes | `signoff --only coverage` |
+Every figure comes from the release build (`runs/release_build.rst`): the
+flow of commit 8c89cbf, run by `make -j2 signoff` from an empty build
+folder with each stop fixed and the changed stages run again. "Sign-off"
+means the `signoff` run of that build, and the project's own checks ran on
+the same final netlists.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 815.94 x 91.26 um, 74,463 um2, 8.94:1 | sign-off | 8c89cbf |
+| Setup at SS with 5% OCV, every mode | WNS >= 0 | partition +11.8 ps; top +6.3 ps (`func` and `bank_off`), +907.2 ps (`shift`) | sign-off | 8c89cbf |
+| Hold at SS and FF, every mode | WNS >= 0 | partition +2.9 ps (FF); top +11.5 ps (FF) | sign-off | 8c89cbf |
+| Flat timing across the hierarchy | passes | passes in all 6 runs: func SS setup +10.3 ps, FF hold +2.9 ps; shift FF hold +1.7 ps | `check/flat_timing.sh` | 8c89cbf |
+| Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; port skew 38.2 ps at SS against 50 ps | sign-off | 8c89cbf |
+| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh` | 8c89cbf |
+| SLVT share | at most 35% of cells | 19.6% partition, 19.2% top (final databases) | `check/targets.sh` | 8c89cbf |
+| Channel width | at most 10 um | 9.99 um (37 rows) north and south of every partition | `check/targets.sh` | 8c89cbf |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.598% at the named workload (VDD 1.414%, VDD_HZ 1.103%, VSS 1.118% in sign-off), with the partition 1.475% at its cells against 2.4% | sign-off, `check/targets.sh` | 8c89cbf |
+| Clock-pin slew | 60 ps at TT | partition 33.6 ps, top 37.1 ps | sign-off | 8c89cbf |
+| Slew and capacitance | 320 ps | partition passes; top worst 280.7 ps at SS (`wire12095/A`), no pin over | sign-off | 8c89cbf |
+| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers +5.7 to +8.7 ps from the top's mean | `check/targets.sh` | 8c89cbf |
+| Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit`, sign-off | 8c89cbf |
+| Hit latency | at most 16 cycles without contention | 14 | `hzm_tb +test=latency`, sign-off | 8c89cbf |
+| Update visible to a same-line test | in the next cycle | passes, with updates on consecutive cycles and gaps of 0 to 11 cycles | `hzm_tb +test=update`, sign-off | 8c89cbf |
+| Peak workload rate | at least 3.34 (derived with the starvation hold) | 3.364 accepted tests per cycle | `hzm_tb +test=workload`, sign-off | 8c89cbf |
+| Power-sequence simulation on the final netlist | passes | passes (2 runs, 5,864 results checked) | `check/power_sim.sh` | 8c89cbf |
+| Scan shift through every chain | passes | 28 chains on the final netlists of both levels | `check/scan_shift.sh` | 8c89cbf |
+| No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` | 8c89cbf |
+| Cells | about 24,000 partition, 15,000 top; top under 45,000 | partition 25,759 synthesized (26,879 placed); top 42,482 synthesized (51,021 placed) | sign-off | 8c89cbf |
+| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20, top 28/30 and 18/20 | sign-off | 8c89cbf |
+| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top 99.3% and 99.4% | sign-off | 8c89cbf |
 
 ## Open items
 
-These are the open items at this commit, each with its record and, where a
-check or target misses, its row in `signoff/pending`:
+Nothing stands in `signoff/pending`. These items remain open:
 
-* The top's release build has not ended. Its global route stage stopped on
-  a router error (GRT-0183) after repair split a scan enable net round a
-  partition, its ECO's search for the registers behind the data inputs did
-  not end, its port hold margin took away the clock's setup uncertainty on
-  those registers, and its ECO route stopped on a pin without an access
-  point (DRT-1231). The first three are fixed in the flow and were seen to
-  work in that build. The fourth stands: the ECO's retry, which frees the nets of that
-  pin's cell, ran and the pin still had no access point, so the cause lies
-  in the split buffers placed beside it (`runs/release_build.rst`).
-* The top's ECO held hold at +11.2 ps at FF in its own terms, but the
-  registers behind the AXI inputs kept only about +11 ps against the 13.3 ps
-  that flat timing's earlier reference asks, because their functional setup
-  at SS leaves about 13 ps. The port margin is therefore not expected to
-  clear flat timing alone.
-* Flat timing failed in 1 of 6 runs on the build of commit 85fe1e5: hold
-  -2.5 ps at FF in `shift` on five AXI inputs into `u_axi_rd`. The ECO now
-  gives the registers behind the data inputs 8 ps more hold margin, which
-  the release build will measure.
-* The top's clock-pin slew was 60.004 ps at TT against 60 ps on the build
-  of commit 85fe1e5; the tree stage now caps a channel leaf at 32 registers,
-  and the release build will measure it.
-* `make -j2 signoff` has not yet run through in one go: the release build
-  ran on from each stop. Stage times so far are in `runs/release_build.rst`.
-* The hand-off views, IR maps and pin orders are to be written again from
-  the top's release build; `doc/integration.rst` gives the figures of the
-  build of commit 85fe1e5.
+* `make signoff` has not yet run through from an empty build folder in one
+  go. The release build ran on from each of its stops with the finished
+  stages kept, so its figures come from the flow of commit 8c89cbf, but no
+  single uninterrupted run of that flow has been made. From the stage times
+  of the release build (`runs/release_build.rst`), such a run takes about
+  three hours on this machine.
+* The ECO still splits about 120 nets with about 280 buffers on the top,
+  most of them leaves of the scan enable tree of about 100 loads each, whose
+  routed slew (253 to 385 ps) passes the ECO's bar of 250 ps where the global
+  route's estimate stood under the repair's bar.
+* Every change to a script that both levels share runs the partition's
+  later stages again, since OpenROAD's databases do not repeat byte for byte.
+* The staging and partition SRAMs have only typical views in the kit, so the
+  timing of their arcs at SS and FF, and every figure of the top that rests
+  on the partition's abstract, are estimates (`doc/integration.rst`).
 
 ## Using the repository
 
@@ -102,7 +98,7 @@ The test command is `bash .ci/run`. It runs the bench, the mutants and the
 coverage of both levels through `signoff`, the partition flow through placement with its
 gate, the floorplan and scan check, and the early sign-off runs, and ends
 with a line of passed and failed steps. It passed all 8 steps on commit
-619e566 in a clean clone with an empty HOME (473 s).
+068d53d in a clean clone with an empty HOME (442 s).
 
 | Command | What it does |
 |---|---|
@@ -116,7 +112,7 @@ with a line of passed and failed steps. It passed all 8 steps on commit
 | `make groute-top` | the top's channel report at its global route |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, one pin-order file per edge) in `build/views/` |
 | `make -j2 signoff` | every level to GDS, the top's stages beside the partition's routing, `signoff` on each, and the project's own checks |
-| `make ir-maps` | drop maps of every supply from the last sign-off runs, in `build/views/ir/` |
+| `make ir-maps` | drop maps of every supply from the last sign-off runs, scaled to the named workload, in `build/views/ir/` (the release build's are `runs/ir_*.png`) |
 | `check/scan_shift.sh`, `check/reset_sim.sh`, `check/power_sim.sh`, `check/flat_timing.sh`, `check/targets.sh` | the project's own checks: scan shift, reset, power sequence, flat timing, and the targets that `signoff` does not measure |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/hzm_top.toml --only lock,design,bench --out build/signoff-bench` | the testbench on the RTL |
