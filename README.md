@@ -16,7 +16,7 @@ SS, 0.63 V and 100 C.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. The repository has no remote to push
+Release 1.0 is commit 4a00481. The repository has no remote to push
 a tag to, so no `v1.0` tag is given. The release build started `make -j2
 signoff` at 05:26 on 2026-12-23 from an empty build folder at commit
 56fe7ae. It stopped in the top's global route and ECO stages, and each stop
@@ -70,6 +70,10 @@ the same final netlists.
 ## Open items
 
 Nothing stands in `signoff/pending`. These items remain open:
+
+* `doc/integration.rst` still gives the figures of the build of commit
+  85fe1e5 (clock arrivals, port skew, IR drop and power), which differ from
+  the release build's by a few picoseconds and hundredths of a percent.
 
 * `make signoff` has not yet run through from an empty build folder in one
   go. The release build ran on from each of its stops with the finished
