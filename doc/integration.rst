@@ -10,11 +10,9 @@ packet layouts and ordering rules are on the Interface page. This page gives
 what you need to place, power, clock, time and test the block.
 
 The block's sign-off status is given in the README. Every figure on this page
-comes from the build of commit 85fe1e5. In that build the partition's final
-database was made by the flow of commit e0363ad, which the later flow commits
-leave unchanged, and the top was built with the flow of commit 85fe1e5. The
-figures are read from the final databases of both levels, their sign-off runs
-and the project's checks on them. A figure that rests on the partition's
+comes from the release build, which the README and its run record describe,
+with the flow of commit 8c89cbf. The figures are read from the final databases
+of both levels, their sign-off runs and the project's checks on them. A figure that rests on the partition's
 abstract (the LEF and Liberty views that the top reads) or on the kit's
 typical-only SRAM views is marked as an estimate.
 
@@ -30,7 +28,7 @@ partition faces the top region. The clock pin of each partition stands at the
 middle of its north edge (x = 72.59 um of 145.26 um) and keeps its place in
 either orientation.
 
-.. table:: Placement in the final database of the build of commit 85fe1e5
+.. table:: Placement in the final database of the release build
 
    ==========================  ===========  ================  ===============
    Block                       Orientation  x (um)            y (um)
@@ -60,7 +58,7 @@ mid-north on either side of the clock, the AXI pins mid-south, and the
 power-management and test pins on the west edge at the end of the north
 channel. The east edge has no pins.
 
-.. table:: Pin sides in the final database of the build of commit 85fe1e5
+.. table:: Pin sides in the final database of the release build
 
    =====  ==========================================  ====  ====================  ======
    Edge   Ports                                       Pins  Span (um)             Layer
@@ -73,10 +71,8 @@ channel. The east edge has no pins.
 
 ``clk`` stands at x = 407.92 um and ``rst_n`` at x = 408.97 um. The tables
 under `Pin order`_ list every pin with its layer, position and width, and the
-pin-order files of the hand-off views hold the same data. Those tables name
-the final database of an earlier ECO attempt on the same build. Because the
-floorplan fixes every pin, they hold the same 1,041 pins, layers and positions
-as the final database of the build of commit 85fe1e5.
+pin-order files of the hand-off views hold the same data, written from the
+final databases of the release build.
 
 Supplies and bumps
 ------------------
@@ -98,7 +94,7 @@ VSS). In the final database, and so in the LEF, each supply pin is the ends of
 its straps at the die's west and east edges, on M1, M2, M6 and M8 for VDD and
 VSS and on M8 alone for VDD_HZ.
 
-.. table:: Bump map of the grid stage of the build of commit 85fe1e5
+.. table:: Bump map of the grid stage of the release build
 
    ========  ============  ======================  ======================
    x (um)    Over          North row, y = 70.63    South row, y = 20.63
@@ -124,8 +120,8 @@ The sign-off runs take their power from the testbench's workload run at TT,
 which accepts 3.364 tile tests per cycle. In it each partition draws 52.0 mW
 from VDD_HZ. Its eight SRAMs take 43.4 mW of that, 33.4 mW from their
 typical-only views and the 10.0 mW that the specification assigns them for
-the IR analysis. The block draws 242.1 mW, of which 208.0 mW is on VDD_HZ and
-34.0 mW on VDD, with 10.6 mW of the latter in the two staging SRAMs. These
+the IR analysis. The block draws 242.2 mW, of which 208.0 mW is on VDD_HZ and
+34.1 mW on VDD, with 10.6 mW of the latter in the two staging SRAMs. These
 power figures are estimates, since they rest on the SRAMs' typical-only views
 and on the specification's figures.
 
@@ -137,25 +133,27 @@ targets check then scales the logic power to the four tests per cycle of the
 peak workload (a factor of 1.189, with the SRAM power unchanged) and adds the
 partition's drop to the top's on VDD_HZ and VSS.
 
-.. table:: Static IR drop in the build of commit 85fe1e5, from the sign-off
+.. table:: Static IR drop in the release build, from the sign-off
    runs and the targets check, estimates
 
    ============================  =================  ================  =====
    Supply                        Signed off         At four tests     Limit
                                                     per cycle
    ============================  =================  ================  =====
-   VDD, top                      1.426% (9.98 mV)   1.611%            2.0%
+   VDD, top                      1.414% (9.90 mV)   1.598%            2.0%
    VDD_HZ, top                   1.103% (7.72 mV)   1.137%            2.0%
    VDD_HZ in a partition (its    0.308% (2.16 mV)   0.318%            0.4%
    VDD pin)
    VDD_HZ, both levels                              1.455%            2.4%
-   VSS, top                      1.126% (7.88 mV)   1.176%            2.0%
+   VSS, top                      1.118% (7.83 mV)   1.168%            2.0%
    VSS in a partition            0.297% (2.08 mV)   0.307%            0.4%
-   VSS, both levels                                 1.483%            2.4%
+   VSS, both levels                                 1.475%            2.4%
    ============================  =================  ================  =====
 
 ``make ir-maps`` draws the drop of every supply of both levels from the last
-sign-off runs.
+sign-off runs, scaled to the named workload by the targets check's factor for
+each net. The maps of the release build are in ``runs/`` (``ir_hzm_top_VDD.png``
+and the like).
 
 Clocks
 ------
@@ -189,21 +187,21 @@ over the top's registers equals the sign-off run's. The registers at the ports
 are those behind an input or ahead of an output, 1,557 in all, as many as
 sign-off holds to its port skew limit.
 
-.. table:: Clock arrival after the pin in the build of commit 85fe1e5
+.. table:: Clock arrival after the pin in the release build
 
    ================================================  ====================  ====================
    Clock and registers                               SS (ps)               FF (ps)
    ================================================  ====================  ====================
-   ``clk``, mean over the top's 11,036 registers     698.8                 407.0
-   ``clk``, the 550 registers at the request and     678.2 to 735.1        392.3 to 425.0
+   ``clk``, mean over the top's 11,036 registers     696.1                 405.6
+   ``clk``, the 550 registers at the request and     674.1 to 734.3        390.0 to 425.2
    result ports
-   ``clk``, the 1,007 registers at the AXI ports     674.8 to 724.3        390.2 to 423.9
-   ``clk`` at the four partition clock pins          413.0 to 425.2        238.8 to 247.5
+   ``clk``, the 1,007 registers at the AXI ports     677.0 to 724.7        390.1 to 424.3
+   ``clk`` at the four partition clock pins          417.1 to 420.2        241.4 to 245.3
    (estimate)
-   ``pm_clk``, the sequencer's 23 registers          703.7 to 830.4,       423.6 to 504.9,
-                                                     mean 717.7            mean 433.3
-   ``scan_clk`` in shift, all 11,059 registers       672.5 to 1,099.5,     395.9 to 666.1,
-                                                     mean 1,005.9          mean 587.5
+   ``pm_clk``, the sequencer's 23 registers          702.8 to 832.1,       420.5 to 502.6,
+                                                     mean 717.3            mean 430.6
+   ``scan_clk`` in shift, all 11,059 registers       659.7 to 1,097.1,     387.9 to 678.9,
+                                                     mean 993.3            mean 579.3
    ================================================  ====================  ====================
 
 Sign-off holds every register on a port path within 5% of its clock's period
@@ -215,16 +213,16 @@ of that clock's mean arrival, at every corner.
    ============  ==============  =======  =======  =======  =======
    Clock         Port registers  SS (ps)  TT (ps)  FF (ps)  Limit
    ============  ==============  =======  =======  =======  =======
-   ``clk``       1,557           36.3     24.9     18.1     50
-   ``pm_clk``    3               11.9     9.9      8.9      1,000
-   ``scan_clk``  1,572           333.3    242.6    191.6    500
+   ``clk``       1,557           38.2     26.6     19.6     50
+   ``pm_clk``    3               10.0     8.0      7.0      1,000
+   ``scan_clk``  1,572           333.6    242.8    191.4    500
    ============  ==============  =======  =======  =======  =======
 
 The port budgets count from the mean arrival of the clock at the registers,
-not from the ``clk`` pin. At SS that mean is 698.8 ps after the pin, and the
-port registers lie between 24.0 ps before and 36.3 ps after it (16.8 ps
-before and 18.1 ps after the mean of 407.0 ps at FF). Your clock tree must
-therefore bring ``clk`` to the pin of the block about 699 ps at SS (407 ps at
+not from the ``clk`` pin. At SS that mean is 696.1 ps after the pin, and the
+port registers lie between 22.0 ps before and 38.2 ps after it (15.6 ps
+before and 19.6 ps after the mean of 405.6 ps at FF). Your clock tree must
+therefore bring ``clk`` to the pin of the block about 696 ps at SS (406 ps at
 FF) ahead of the neighbours' port registers, or the difference comes out of
 the budget outside.
 
@@ -233,7 +231,7 @@ average (204.5 ps at TT and 159.4 ps at FF), and its port registers lie within
 33.5 ps of that mean, by its sign-off run. The targets check finds its flops
 between 251.0 and 308.6 ps at SS, and its Liberty views carry the spread as
 clock tree paths of 200.2 to 288.4 ps at SS. In the top, the partitions'
-registers come out -1.1 to +11.1 ps from the mean of the top's registers at
+registers come out +5.7 to +8.7 ps from the mean of the top's registers at
 SS, by the targets check. That figure adds the partition's mean insertion to
 the arrival at its clock pin and is therefore an estimate.
 
@@ -290,9 +288,9 @@ The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off tool, whose
 ``at_mean_arrival`` takes the register nearest the mean arrival as the
 reference of every port delay once the clock tree is built. Your timing run
 needs that file, or the reference register named in its place with
-``-reference_pin``. In the build of commit 85fe1e5 the reference of ``clk`` is
-``u_req_in/skid_data[88]`` at SS (698.8 ps) and ``u_axi_wr/assembly[0][137]``
-at FF (407.0 ps), each chosen in a session for that corner.
+``-reference_pin``. In the release build the reference of ``clk`` is
+``u_axi_wr/assembly[0][74]`` at SS (696.1 ps) and
+``u_axi_rd/response_data[78]`` at FF (405.6 ps), each chosen in a session for that corner.
 
 The AXI master issues only single 32-byte beats (``axi_arlen`` and
 ``axi_awlen`` 0, size 5, INCR) with ``axi_wstrb`` all ones. It has no cache,
@@ -323,7 +321,7 @@ a step takes three ``pm_clk`` edges and no step counts a delay.
 
 The table gives the port levels at each step and the time from the previous
 step in rising edges of ``pm_clk``, as the sequencer (``u_pm_seq``) steps
-through them. In the build of commit 85fe1e5 the reset simulation shows the
+through them. In the release build the reset simulation shows the
 12 edges of step 7. The power-sequence simulation of the final netlists
 (``check/power_sim.sh``) shows the 2 edges of step 5, and it passed its two
 runs with 5,864 results checked.
@@ -350,7 +348,7 @@ runs with 5,864 results checked.
 
 Step 1 lasts as long as the write-backs and their B responses take, so its
 length depends on the L2. In the power-sequence simulation of the final
-netlists of the build of commit 85fe1e5, which replays the testbench's power
+netlists of the release build, which replays the testbench's power
 run, the drain took 21 to 37 ``pm_clk`` edges from its start to the edge at
 which the sequencer saw it done in the three power-downs, one of them with the
 B responses held back on purpose. While the partitions are not on, every test
@@ -402,7 +400,7 @@ It holds ``pm_rst_n`` low for four ``pm_clk`` cycles, releases it, and
 releases ``rst_n`` about four ``clk`` cycles later. ``req_ready`` stays low
 for the two release edges of ``rst_n``, and in the testbench's power run of
 the top's sign-off the first packet is taken at the fourth edge. In the reset
-simulation of the build of commit 85fe1e5, ``pm_off_ack`` rises at the third
+simulation of the release build, ``pm_off_ack`` rises at the third
 ``pm_clk`` edge after ``pm_rst_n`` rises, and with ``pm_off_req`` low
 ``pm_pwr_req`` rises at the fourth, after which the partitions come up as in
 steps 6 and 7. Either reset can also be asserted alone at any time.
@@ -417,7 +415,7 @@ transparent and forces ``pm_pwr_req`` to 1. ``scan_en`` selects shift. Both
 must be 0 in functional operation, and ``scan_in`` must be held at 0 outside
 shift, because the ``func`` and ``bank_off`` timing modes assume it.
 
-.. table:: Chains of the final netlists of the build of commit 85fe1e5
+.. table:: Chains of the final netlists of the release build
 
    ==========================  ================================  ==============
    ``scan_in``, ``scan_out``   Flops                             Length (flops)
@@ -466,7 +464,7 @@ already holds (``g_bank[N].u_port/u_clamp``, 85 per partition). The UPF
 describes them with one isolation strategy per partition instance. Its
 isolation signal is that partition's ``g_bank[N].u_port/clamp_pass``, active
 low, its clamps are on VDD and VSS, and no tool may insert others. The
-targets check of the build of commit 85fe1e5 finds every one of the 340
+targets check of the release build finds every one of the 340
 partition outputs feeding only these clamps. Partition inputs are not clamped,
 because an unpowered input draws no current and the top holds every valid
 into a partition at 0 while it is not on. Both domains run at the same
@@ -478,8 +476,8 @@ Hand-off views
 
 ``make views`` collects the views in ``build/views/`` from the final
 databases, and first rebuilds whatever they depend on. The table names the
-target that makes each view. None of them is committed, and no views have yet
-been collected from the build of commit 85fe1e5.
+target that makes each view. None of them is committed. ``make -j2 signoff``
+collected them from the release build.
 
 .. table:: Hand-off views in ``build/views/``
 

@@ -71,10 +71,6 @@ the same final netlists.
 
 Nothing stands in `signoff/pending`. These items remain open:
 
-* `doc/integration.rst` still gives the figures of the build of commit
-  85fe1e5 (clock arrivals, port skew, IR drop and power), which differ from
-  the release build's by a few picoseconds and hundredths of a percent.
-
 * `make signoff` has not yet run through from an empty build folder in one
   go. The release build ran on from each of its stops with the finished
   stages kept, so its figures come from the flow of commit 8c89cbf, but no
