@@ -16,7 +16,7 @@ SS, 0.63 V and 100 C.
 
 ## Release 1.0
 
-Release 1.0 is commit 4a00481. The repository has no remote to push
+Release 1.0 is commit 7f2cece. The repository has no remote to push
 a tag to, so no `v1.0` tag is given. The release build started `make -j2
 signoff` at 05:26 on 2026-12-23 from an empty build folder at commit
 56fe7ae. It stopped in the top's global route and ECO stages, and each stop
