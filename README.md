@@ -46,13 +46,13 @@ the same final netlists.
 |---|---|---|---|---|
 | Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 815.94 x 91.26 um, 74,463 um2, 8.94:1 | sign-off | 8c89cbf |
 | Setup at SS with 5% OCV, every mode | WNS >= 0 | partition +11.8 ps; top +6.3 ps (`func` and `bank_off`), +907.2 ps (`shift`) | sign-off | 8c89cbf |
-| Hold at SS and FF, every mode | WNS >= 0 | partition +2.9 ps (FF); top +11.5 ps (FF) | sign-off | 8c89cbf |
+| Hold at SS and FF, every mode | WNS >= 0 | partition +15.5 ps (SS), +2.9 ps (FF); top +20.1 ps (SS), +11.5 ps (FF) | sign-off | 8c89cbf |
 | Flat timing across the hierarchy | passes | passes in all 6 runs: func SS setup +10.3 ps, FF hold +2.9 ps; shift FF hold +1.7 ps | `check/flat_timing.sh` | 8c89cbf |
 | Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; port skew 38.2 ps at SS against 50 ps | sign-off | 8c89cbf |
 | Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh` | 8c89cbf |
 | SLVT share | at most 35% of cells | 19.6% partition, 19.2% top (final databases) | `check/targets.sh` | 8c89cbf |
 | Channel width | at most 10 um | 9.99 um (37 rows) north and south of every partition | `check/targets.sh` | 8c89cbf |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.598% at the named workload (VDD 1.414%, VDD_HZ 1.103%, VSS 1.118% in sign-off), with the partition 1.475% at its cells against 2.4% | sign-off, `check/targets.sh` | 8c89cbf |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.598% at the named workload (VDD 1.414%, VDD_HZ 1.103%, VSS 1.118% in sign-off), with the partition's own drop added, at most 1.475% against 2.4% | sign-off, `check/targets.sh` | 8c89cbf |
 | Clock-pin slew | 60 ps at TT | partition 33.6 ps, top 37.1 ps | sign-off | 8c89cbf |
 | Slew and capacitance | 320 ps | partition passes; top worst 280.7 ps at SS (`wire12095/A`), no pin over | sign-off | 8c89cbf |
 | Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers +5.7 to +8.7 ps from the top's mean | `check/targets.sh` | 8c89cbf |
@@ -98,7 +98,7 @@ The test command is `bash .ci/run`. It runs the bench, the mutants and the
 coverage of both levels through `signoff`, the partition flow through placement with its
 gate, the floorplan and scan check, and the early sign-off runs, and ends
 with a line of passed and failed steps. It passed all 8 steps on commit
-068d53d in a clean clone with an empty HOME (442 s).
+2cec906 in a clean clone with an empty HOME (590 s).
 
 | Command | What it does |
 |---|---|
