@@ -156,7 +156,7 @@ reason = "the core reset is released through a synchronizer on clk"
 
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.lb_data"]
+from = ["u_bank*.lb_data[59]", "u_bank*.lb_data[60]", "u_bank*.lb_data[61]", "u_bank*.lb_data[62]", "u_bank*.lb_data[63]"]
 reason = "the partition ties bits 63:59 of its line bus low, so its timing view gives them no clock"
 
 # IR drop at the peak workload
