@@ -15,6 +15,7 @@ module hzm_addr
 
   output logic         next_valid,
   output logic [1:0]   next_type,
+  output logic [1:0]   count,
 
   output logic         out_valid,
   output logic [1:0]   out_type,
@@ -141,6 +142,9 @@ module hzm_addr
   // Show the next packet to the dispatch lookahead
   assign next_valid = advance ? second_valid : third_valid;
   assign next_type = advance ? second_info[15:14] : third_info[15:14];
+
+  // Count the packets in the stages
+  assign count = {1'b0, first_valid} + {1'b0, second_valid} + {1'b0, third_valid};
 
   assign out_valid = third_valid;
   assign out_type = third_info[15:14];

@@ -21,10 +21,11 @@ module hzm_dispatch
   input  logic [223:0] in_tiles,
   input  logic         next_valid,
   input  logic [1:0]   next_type,
+  input  logic [2:0]   front_count,
   output logic         advance,
 
-  input  logic         banks_on,
   input  logic         banks_alive,
+  input  logic         drain,
   input  logic [3:0]   stale,
   output logic [3:0]   stale_set,
   output logic [3:0]   stale_clear,
@@ -64,6 +65,12 @@ module hzm_dispatch
 
   logic       ready;
   logic       dispatch;
+  logic       cut_seen;
+  logic [2:0] before_cut;
+  logic [2:0] before_cut_next;
+  logic       past_cut;
+  logic       past_cut_next;
+  logic       banks_on;
   logic       is_test;
   logic       is_flush;
   logic       lookup;
@@ -77,6 +84,7 @@ module hzm_dispatch
   logic       credits_now;
   logic       credits_next;
   logic       flush_busy_next;
+  logic       drain_first_next;
 
   assign advance = ready;
   assign dispatch = in_valid && ready;
@@ -84,15 +92,45 @@ module hzm_dispatch
   assign is_flush = in_type == PKT_FLUSH;
   assign surface_bit = 4'b0001 << in_surface;
 
+  // Place the power-down cut in request order
+  // Every packet in the front end when the drain request is first seen was accepted before it, so it still goes
+  // to the banks. The drain flush follows the last of them, and every later packet is handled as banks-off.
+  always_comb begin
+    if (!drain) begin
+      before_cut_next = 3'd0;
+    end else if (!cut_seen) begin
+      before_cut_next = front_count - {2'd0, dispatch};
+    end else begin
+      before_cut_next = before_cut - {2'd0, dispatch && !past_cut};
+    end
+  end
+
+  assign past_cut_next = drain && before_cut_next == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_seen <= 1'b0;
+      before_cut <= 3'd0;
+      past_cut <= 1'b0;
+    end else begin
+      cut_seen <= drain;
+      before_cut <= before_cut_next;
+      past_cut <= past_cut_next;
+    end
+  end
+
+  assign banks_on = banks_alive && !past_cut;
+
   // Decide lookup or answer at once
   assign lookup = banks_on && in_enable && !stale[in_surface];
   assign send_test = dispatch && is_test && lookup;
   assign send_flush_packet = dispatch && is_flush && banks_on;
 
   // Issue the power-down flush
-  // It borrows the free reorder-buffer index as its own, and returns no result.
+  // It borrows the free reorder-buffer index as its own, and returns no result. No test goes to the banks after
+  // the cut, and a flush after the cut waits for it, so the drain has the bank bus to itself.
   assign credits_now = (credit[0] != 4'd0) && (credit[1] != 4'd0) && (credit[2] != 4'd0) && (credit[3] != 4'd0);
-  assign send_drain = drain_want && !flush_busy && !(dispatch && is_flush) && !send_test && credits_now;
+  assign send_drain = drain_want && past_cut && !flush_busy && credits_now;
   assign send_any = send_test || send_flush_packet || (send_drain && banks_alive);
 
   // Allocate a reorder-buffer entry for every packet
@@ -139,15 +177,18 @@ module hzm_dispatch
   end
 
   // Look one packet ahead
-  // The stall fans out to the whole front end, so it is computed a cycle early and taken from a flop.
+  // The stall fans out to the whole front end, so it is computed a cycle early and taken from a flop. A flush
+  // after the cut also waits until the drain flush has been issued, and then behind it until it finishes, so it
+  // is never answered while the banks may still hold dirty lines.
   assign credits_next = (credit_next[0] != 4'd0) && (credit_next[1] != 4'd0) && (credit_next[2] != 4'd0) && (credit_next[3] != 4'd0);
   assign flush_busy_next = (flush_busy && !flush_finishing) || flush_issue;
+  assign drain_first_next = drain_want && past_cut_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= rob_space_next && credits_next && !(next_valid && next_type == PKT_FLUSH && flush_busy_next);
+      ready <= rob_space_next && credits_next && !(next_valid && next_type == PKT_FLUSH && (flush_busy_next || drain_first_next));
     end
   end
 

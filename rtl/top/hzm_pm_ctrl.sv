@@ -21,7 +21,6 @@ module hzm_pm_ctrl (
   output logic clamp_open,
   output logic drain,
   output logic hold,
-  output logic banks_on,
   output logic banks_alive,
   output logic stale_all
 );
@@ -78,13 +77,13 @@ module hzm_pm_ctrl (
 
   assign hold = lost || reset_sync;
 
+  // Show when the banks can take requests
+  // The drain request leaves this high, because the dispatch places the power-down cut in request order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      banks_on <= 1'b0;
       banks_alive <= 1'b0;
     end else begin
       banks_alive <= clamp_applied && !hold;
-      banks_on <= clamp_applied && !hold && !drain_sync;
     end
   end
 

@@ -10,7 +10,8 @@ module hzm_req_in (
   input  logic         advance,
   output logic         head_valid,
   output logic [255:0] head_data,
-  output logic         head_take
+  output logic         head_take,
+  output logic [1:0]   count
 );
 
   logic [255:0] main_data;
@@ -26,6 +27,7 @@ module hzm_req_in (
   assign head_take = main_valid && advance;
   assign head_valid = main_valid;
   assign head_data = main_data;
+  assign count = {1'b0, main_valid} + {1'b0, skid_valid};
 
   // Track valid bits and ready
   always_ff @(posedge clk) begin

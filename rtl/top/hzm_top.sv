@@ -102,7 +102,6 @@ module hzm_top
   logic       clamp_open;
   logic       drain;
   logic       hold;
-  logic       banks_on;
   logic       banks_alive;
   logic       stale_all;
 
@@ -142,7 +141,6 @@ module hzm_top
     .clamp_open(clamp_open),
     .drain(drain),
     .hold(hold),
-    .banks_on(banks_on),
     .banks_alive(banks_alive),
     .stale_all(stale_all)
   );
@@ -152,6 +150,7 @@ module hzm_top
   logic [255:0] head_packet;
   logic         head_take;
   logic         advance;
+  logic [1:0]   request_count;
 
   hzm_req_in u_req_in (
     .clk(core_clk),
@@ -163,7 +162,8 @@ module hzm_top
     .advance(advance),
     .head_valid(head_valid),
     .head_data(head_packet),
-    .head_take(head_take)
+    .head_take(head_take),
+    .count(request_count)
   );
 
   // Descriptors, stale bits and error flag
@@ -203,6 +203,7 @@ module hzm_top
   // Address unit
   logic         next_valid;
   logic [1:0]   next_type;
+  logic [1:0]   address_count;
   logic         group_valid;
   logic [1:0]   group_type;
   logic [1:0]   group_surface;
@@ -228,6 +229,7 @@ module hzm_top
     .in_enable(read_enable),
     .next_valid(next_valid),
     .next_type(next_type),
+    .count(address_count),
     .out_valid(group_valid),
     .out_type(group_type),
     .out_surface(group_surface),
@@ -244,6 +246,7 @@ module hzm_top
   );
 
   // Dispatch
+  logic [2:0]   front_count;
   logic [3:0]   credit_return;
   logic [5:0]   rob_tail;
   logic         rob_space_next;
@@ -272,6 +275,8 @@ module hzm_top
   logic [3:0]   send_flush_mask;
   logic [223:0] send_tiles;
 
+  assign front_count = {1'b0, request_count} + {1'b0, address_count};
+
   hzm_dispatch u_dispatch (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -290,9 +295,10 @@ module hzm_top
     .in_tiles(group_tiles),
     .next_valid(next_valid),
     .next_type(next_type),
+    .front_count(front_count),
     .advance(advance),
-    .banks_on(banks_on),
     .banks_alive(banks_alive),
+    .drain(drain),
     .stale(stale),
     .stale_set(dispatch_stale_set),
     .stale_clear(stale_clear),
