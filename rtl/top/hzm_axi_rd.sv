@@ -17,6 +17,7 @@ module hzm_axi_rd
   output logic [35:0]  miss_tag [4],
   output logic [4:0]   miss_set [4],
   input  logic [3:0]   miss_blocked,
+  input  logic [3:0]   miss_failed,
 
   output logic [3:0]   fill_valid,
   output logic [3:0]   fill_slot [4],
@@ -49,6 +50,7 @@ module hzm_axi_rd
   // Miss request registers, one a bank
   logic [3:0]   miss_valid;
   logic [3:0]   miss_slot [4];
+  logic [3:0]   miss_poison;
   logic [3:0]   eligible;
 
   // Read IDs in flight
@@ -56,6 +58,7 @@ module hzm_axi_rd
   logic [IDS-1:0] id_drop;
   logic [IDS-1:0] staged;
   logic [IDS-1:0] staged_error;
+  logic [IDS-1:0] id_poison;
 
   // Fill registers
   logic [255:0] fill_line [4];
@@ -71,6 +74,7 @@ module hzm_axi_rd
   logic [5:0]   response_id;
   logic [255:0] response_data;
   logic         response_error;
+  logic         fill_error_in;
   logic         ready_r;
 
   // AR arbitration
@@ -121,6 +125,15 @@ module hzm_axi_rd
         miss_tag[b] <= line_data[b][LBA_TAG +: TAG_BITS];
         miss_set[b] <= line_data[b][LBA_SET +: SET_BITS];
         miss_slot[b] <= line_data[b][LBA_SLOT +: SLOT_BITS];
+      end
+    end
+
+    // Mark a miss whose line failed to write back while it waited
+    always_ff @(posedge clk) begin
+      if (line_pop[b]) begin
+        miss_poison[b] <= 1'b0;
+      end else if (miss_valid[b] && miss_failed[b]) begin
+        miss_poison[b] <= 1'b1;
       end
     end
   end
@@ -185,6 +198,17 @@ module hzm_axi_rd
 
   assign axi_rready = ready_r && port_rst_n;
   assign error_set = response_valid && response_error;
+
+  // Fill a marked read as an error line
+  // Its data predates the write that failed, so no test may be decided against it. The sticky error flag is
+  // left to the write's own response.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      id_poison[push_id] <= miss_poison[grant_bank];
+    end
+  end
+
+  assign fill_error_in = response_error || id_poison[response_id];
 
   // Route R beats
   assign response_bank = response_id[5:4];
@@ -283,7 +307,7 @@ module hzm_axi_rd
 
   always_ff @(posedge clk) begin
     if (to_ram) begin
-      staged_error[response_id] <= response_error;
+      staged_error[response_id] <= fill_error_in;
     end
   end
 
@@ -328,7 +352,7 @@ module hzm_axi_rd
       if (load_direct) begin
         fill_line[b] <= response_data;
         fill_line_slot[b] <= response_id[3:0];
-        fill_line_error[b] <= response_error;
+        fill_line_error[b] <= fill_error_in;
       end else if (load_ram) begin
         fill_line[b] <= ram_read_data;
         fill_line_slot[b] <= read_pending_id[3:0];

@@ -17,6 +17,7 @@ module hzm_axi_wr
   input  logic [35:0]  miss_tag [4],
   input  logic [4:0]   miss_set [4],
   output logic [3:0]   miss_blocked,
+  output logic [3:0]   miss_failed,
 
   output logic [3:0]   write_complete,
   output logic [3:0]   write_outstanding_next [4],
@@ -110,6 +111,7 @@ module hzm_axi_wr
   end
 
   // Hold a read of any line that has a write-back pending
+  // Tell the read unit when the write that holds its read fails, since memory then keeps the line from before it.
   for (genvar b = 0; b < 4; b++) begin : g_match
     logic [PENDING-1:0] hit;
 
@@ -118,6 +120,7 @@ module hzm_axi_wr
     end
 
     assign miss_blocked[b] = hit != '0;
+    assign miss_failed[b] = response_valid && response_error && response_bank == 2'(b) && hit[pending_head[b]];
   end
 
   // Pick the issue source

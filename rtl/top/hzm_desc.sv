@@ -21,6 +21,9 @@ module hzm_desc
   input  logic [3:0]  stale_clear,
   output logic [3:0]  stale,
 
+  input  logic [3:0]  write_failed_set,
+  output logic [3:0]  write_failed,
+
   input  logic        error_set,
   input  logic        error_clear,
   output logic        error_flag
@@ -56,6 +59,15 @@ module hzm_desc
       stale <= 4'b0000;
     end else begin
       stale <= (stale & ~stale_clear) | stale_set;
+    end
+  end
+
+  // Keep the surfaces whose write-back failed, cleared with their stale bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_failed <= 4'b0000;
+    end else begin
+      write_failed <= (write_failed & ~stale_clear) | write_failed_set;
     end
   end
 

@@ -24,6 +24,7 @@ module hzm_rob
   input  logic        finish_error,
 
   input  logic        recover,
+  input  logic [3:0]  write_failed,
 
   output logic        out_valid,
   output logic [15:0] out_data,
@@ -41,6 +42,7 @@ module hzm_rob
   logic [6:0]  count;
   logic [6:0]  count_next;
   logic        pop;
+  logic        forced;
 
   // Update entries
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -88,8 +90,13 @@ module hzm_rob
   // Return the head in request order
   assign pop = count != 7'd0 && done[head] == 4'b1111 && out_ready;
   assign out_valid = pop;
-  assign out_data = result[head];
+  assign out_data = forced ? {RES_TEST, 14'd0} : result[head];
   assign stale_set = (pop && skipped[head]) ? 4'b0001 << surface[head] : 4'b0000;
+
+  // Answer tests of a surface whose write-back failed as ambiguous
+  // A test accepted before the B response may have been decided in a bank against the line read again behind
+  // the failed write, and the stale bit turns away only later tests.
+  assign forced = result[head][15:14] == RES_TEST && write_failed[surface[head]];
 
   assign count_next = count + {6'd0, alloc} - {6'd0, pop};
   assign space_next = count_next != 7'(ENTRIES);

@@ -175,6 +175,7 @@ module hzm_top
   logic [3:0]  stale_clear;
   logic [3:0]  rob_stale_set;
   logic [3:0]  write_stale_set;
+  logic [3:0]  write_failed;
   logic        read_error;
   logic        write_error;
   logic        error_clear;
@@ -195,6 +196,8 @@ module hzm_top
     .stale_set(dispatch_stale_set | rob_stale_set | write_stale_set | {4{stale_all}}),
     .stale_clear(stale_clear),
     .stale(stale),
+    .write_failed_set(write_stale_set),
+    .write_failed(write_failed),
     .error_set(read_error || write_error),
     .error_clear(error_clear),
     .error_flag(error_flag)
@@ -361,6 +364,7 @@ module hzm_top
     .finish_seq(finish_seq),
     .finish_error(finish_error),
     .recover(hold),
+    .write_failed(write_failed),
     .out_valid(rob_out_valid),
     .out_data(rob_out_data),
     .out_ready(rob_out_ready),
@@ -734,6 +738,7 @@ module hzm_top
   logic [35:0] miss_tag [4];
   logic [4:0]  miss_set [4];
   logic [3:0]  miss_blocked;
+  logic [3:0]  miss_failed;
 
   hzm_axi_rd u_axi_rd (
     .clk(core_clk),
@@ -748,6 +753,7 @@ module hzm_top
     .miss_tag(miss_tag),
     .miss_set(miss_set),
     .miss_blocked(miss_blocked),
+    .miss_failed(miss_failed),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
     .fill_error(fill_error),
@@ -783,6 +789,7 @@ module hzm_top
     .miss_tag(miss_tag),
     .miss_set(miss_set),
     .miss_blocked(miss_blocked),
+    .miss_failed(miss_failed),
     .write_complete(write_complete),
     .write_outstanding_next(write_outstanding_next),
     .stale_set(write_stale_set),
