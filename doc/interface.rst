@@ -626,6 +626,16 @@ all four entries. Such a line answers ambiguous, is never updated or written
 back, and can be evicted. A write error (BRESP of 2 or 3) makes the line's
 surface stale. Both set the sticky error flag.
 
+Tests of that surface accepted before the write error's B response are past
+the stale check, and some of them can still meet the line in a bank after it
+has been read again from memory as it was before the failed write. None of
+them is decided against it. A read of the line that waited for the failed
+write installs the line as after a read error, without setting the sticky
+error flag again. From two cycles after the B response until you load the
+descriptor again, every test result of the surface that leaves the reorder
+buffer is ambiguous with all update flags 0, whether the test was looked
+up or not.
+
 Power management
 ----------------
 
@@ -721,7 +731,8 @@ Requests that meet
    * - A test of a line just chosen as a victim
      - it misses and fetches the line again after the victim's write-back
    * - A miss of a line whose write-back is pending
-     - its AXI read is issued only after that write's B response
+     - its AXI read is issued only after that write's B response, and after
+       an error response the line is installed with its error bit set
    * - Write-backs and reads of different lines
      - the order on AXI is free
    * - Fill beats of different misses
