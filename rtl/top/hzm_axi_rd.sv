@@ -59,6 +59,9 @@ module hzm_axi_rd
   logic [IDS-1:0] staged;
   logic [IDS-1:0] staged_error;
   logic [IDS-1:0] id_poison;
+  logic         poison_write;
+  logic [5:0]   poison_id;
+  logic         poison_value;
 
   // Fill registers
   logic [255:0] fill_line [4];
@@ -200,11 +203,25 @@ module hzm_axi_rd
   assign error_set = response_valid && response_error;
 
   // Fill a marked read as an error line
-  // Its data predates the write that failed, so no test may be decided against it. The sticky error flag is
-  // left to the write's own response.
+  // Its data predates the write that failed, so no test may be decided against it, and the sticky error flag is
+  // left to the write's own response. The mark is stored a cycle after the AR push to keep 64 flop enables off
+  // the push. No R beat of that ID can come earlier, because the AR leaves through a register.
   always_ff @(posedge clk) begin
-    if (push) begin
-      id_poison[push_id] <= miss_poison[grant_bank];
+    if (!rst_n) begin
+      poison_write <= 1'b0;
+    end else begin
+      poison_write <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    poison_id <= push_id;
+    poison_value <= miss_poison[grant_bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (poison_write) begin
+      id_poison[poison_id] <= poison_value;
     end
   end
 
