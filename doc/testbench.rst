@@ -21,7 +21,8 @@ nothing of the RTL. Each partition is tested where it stands in the top.
    * - ``tb/hzm_l2_slave.sv``
      - AXI4 slave with a memory of metadata lines, wait states, out-of-order
        read data, error injection and a stray B response in the reset
-       release
+       release. It also drops its transactions after an ``rst_n`` pulse that
+       no edge of ``clk`` samples
    * - ``tb/hzm_regulator.sv``
      - VDD_HZ regulator that follows ``pm_pwr_req`` after a switching time
    * - ``tb/hzm_result_checker.sv``
@@ -105,10 +106,17 @@ entry of every tile, and the outcome and update flag that were expected.
        a packet offered across the reset is taken within ten cycles. After
        every release the L2 model offers a SLVERR B response in each cycle in
        which ``axi_bready`` is still 0, so a unit that takes it shows an error
-       flag or a missing write response in a later flush
+       flag or a missing write response in a later flush. The same holds for
+       a pulse between two edges of ``clk`` and for pulses over one and two
+       edges, after which the other packet offered from inside the pulse is
+       answered and a surface loaded before the pulse answers as disabled
    * - ``pm_rst_n``
      - ``pm_pwr_req`` and ``pm_off_ack`` are 0 within 0.5 ns of ``pm_rst_n``
-       falling
+       falling. ``pm_pwr_req`` then stays 0 until two edges of ``pm_clk``
+       after ``pm_rst_n`` rises and two edges that see ``pm_pwr_ack`` low,
+       and the regulator model fails a rise while ``pm_pwr_ack`` is 1. After
+       a pulse over one or two edges of ``pm_clk``, or between two of them,
+       VDD_HZ goes down and the banks come back through the normal sequence
    * - power sequence
      - ``pm_pwr_req`` rises only with ``pm_off_req`` low and ``pm_pwr_ack``
        low, and falls only with ``pm_off_req`` high or in ``pm_rst_n``.
@@ -117,7 +125,15 @@ entry of every tile, and the outcome and update flag that were expected.
        When ``pm_pwr_req`` falls at a power-down, no AXI transaction is
        outstanding and every line in the L2 equals the model. When
        ``pm_off_ack`` answers ``pm_off_req``, no AXI transaction is
-       outstanding, and no AXI address is taken until ``pm_off_req`` falls
+       outstanding, and no AXI address is taken until ``pm_off_req`` falls.
+       A flush offered as ``pm_off_req`` rises has its result offered only
+       when every line of its surfaces in the L2 equals the model and has its
+       B response
+   * - failed write-back
+     - a test of a surface accepted while a failed write-back of that surface
+       waits for its error response is decided, tile by tile, against the
+       range that the unit wrote, or is ambiguous. A decision from the line as
+       memory held it before the failed write fails
    * - throughput and latency
      - at least 3.99 tile tests per cycle on hits and at most 16 cycles of
        hit latency
@@ -211,7 +227,13 @@ Runs
        while the banks are off, power-up, the stale-surface rule,
        ``pm_off_req`` while a flush of one surface waits for its held B
        responses and the other surfaces hold dirty lines, and a power-down
-       with misses in flight and slow write responses
+       with misses in flight and slow write responses. Then ``pm_off_req``
+       with accepted tests still waiting in the top, first for request
+       credits behind misses whose AR is held, then behind a full reorder
+       buffer with ``res_ready`` low, all of which must be looked up and
+       written back before ``pm_pwr_req`` falls. Last, a flush of one surface
+       and a flush of all surfaces offered as ``pm_off_req`` rises, behind a
+       flush that is still writing back
      -
    * - ``+test=resets``
      - ``rst_n`` alone while a write-back address waits for its data, while
@@ -219,12 +241,20 @@ Runs
        takes a packet every cycle. ``pm_rst_n`` alone with reads and
        write-backs in flight and a regulator that switches off in 400 ns
        against a pulse of about 70 ns, the stale surfaces that follow (one of
-       them only held clean lines), and ``pm_rst_n`` while the banks are off
+       them only held clean lines), and ``pm_rst_n`` while the banks are off.
+       Then ``rst_n`` pulses between two edges of ``clk`` and over one and two
+       edges, idle and in mid-traffic, and ``pm_rst_n`` pulses over one edge
+       of ``pm_clk`` in mid-traffic, over two edges while idle and from 4 ns to
+       10 ns after an edge, each with a regulator that switches off in 30 to
+       60 ns
      - R10, R11
    * - ``+test=errors``
      - SLVERR and DECERR read responses with waiting tests, the sticky flag
        in the next flush, an update of an error entry, a flush that drops
-       error lines, and a SLVERR write response on a flush
+       error lines, and a SLVERR write response on a flush. Then a dirty line
+       evicted into a write-back whose SLVERR response is held, and a LESS
+       test of that line whose read waits for the response. Memory still holds
+       a range behind the primitive, so a decision from the read would accept
      - R15
    * - ``+test=pitch``
      - region columns of surfaces with pitches of 64 and 96 regions, read
@@ -271,9 +301,15 @@ The Interface page leaves the moment free at which the top sees
 ``pm_off_req``, and which tests the banks still hold at ``pm_rst_n``. The
 bench keeps its checks exact around these moments as follows.
 
-* While ``pm_off_req`` takes effect, the bench offers only tests without
-  update on lines already fetched. A result may be the prediction or all
-  ambiguous, and once one is all ambiguous every later one must be.
+* Tests accepted before ``pm_off_req`` rises are checked exactly, and tests
+  accepted after ``pm_off_ack`` rises must be ambiguous. In between, the
+  bench offers only tests on lines already fetched, without update or with
+  the NEVER function, which changes no range. A result may be the
+  prediction or all ambiguous, and once one is all ambiguous every later one
+  must be. A NEVER test answered as ambiguous makes its surface stale.
+  Where the bench offers tests while ``pm_off_req`` rises, those without
+  update that are taken after it count as tests in between, and their reads
+  are not counted.
 * After ``pm_off_req`` falls, the same kind of tests may be ambiguous until
   eight cycles after ``pm_off_ack`` falls, and once one is decided every
   later one must be.
@@ -282,7 +318,11 @@ bench keeps its checks exact around these moments as follows.
   loaded again before exact checking resumes.
 * After an update of an error entry or a flush with a write error, the bench
   waits for the result before it tests that surface again, because the
-  moment at which the stale bit is set is not specified.
+  moment at which the stale bit is set is not specified. The model sets the
+  stale bit of a failed write-back when the bench sees the error response.
+  A test of the surface accepted before then may be looked up or not, so
+  each of its tiles may be the prediction or ambiguous, its reads are not
+  counted, and the bench sends no test with update in that time.
 * Results owed at ``rst_n`` are dropped, and the memory then becomes the
   true metadata.
 

@@ -80,6 +80,9 @@ package hzm_ref_model_pkg;
     logic [1:0] read_error [longint unsigned];
     logic [1:0] write_error [longint unsigned];
 
+    // Failed write-backs whose error response has not been seen yet, with the surface of each line
+    int failed_write [longint unsigned];
+
     // count expected AXI traffic
     int expected_reads [longint unsigned];
     int expected_writes [longint unsigned];
@@ -499,17 +502,34 @@ package hzm_ref_model_pkg;
       end
     endfunction
 
+    // The surface goes stale only when the error response arrives, see write_failed.
     local function void write_back(longint unsigned key);
       expected_writes[key] = writes_of(key) + 1;
       write_back_test[key] = number;
       dirty.delete(key);
       if (write_error.exists(key)) begin
         sticky_error = 1;
-        if (cached.exists(key))
-          stale[cached[key]] = 1;
+        failed_write[key] = cached.exists(key) ? cached[key] : -1;
         unknown[key] = 1;
         write_error.delete(key);
       end
+    endfunction
+
+    // Return 0 for an error response to a write-back that the model did not expect to fail.
+    function bit write_failed(longint unsigned key);
+      if (!failed_write.exists(key))
+        return 0;
+      if (failed_write[key] >= 0)
+        stale[failed_write[key]] = 1;
+      failed_write.delete(key);
+      return 1;
+    endfunction
+
+    function bit write_failure_owed(int surface);
+      foreach (failed_write[key])
+        if (failed_write[key] == surface)
+          return 1;
+      return 0;
     endfunction
 
     // predict packets
@@ -554,6 +574,13 @@ package hzm_ref_model_pkg;
       outcomes = '0;
       flags = '0;
       entries = '0;
+
+      // A test that updates may or may not be looked up before the error response makes the surface stale.
+      if (update && write_failure_owed(surface)) begin
+        fault = $sformatf("test with update of surface %0d sent while a failed write-back of it is owed its response",
+                          surface);
+        return '0;
+      end
 
       // answer without a lookup
       if (!banks_on || !enable[surface] || stale[surface]) begin
@@ -703,6 +730,7 @@ package hzm_ref_model_pkg;
         stale[s] = 0;
       end
       sticky_error = 0;
+      failed_write.delete();
       dirty.delete();
       cached.delete();
       error_line.delete();

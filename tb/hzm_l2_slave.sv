@@ -78,6 +78,9 @@ module hzm_l2_slave
   longint unsigned read_errors = 0;
   longint unsigned write_errors = 0;
 
+  // lines whose error write response the master has taken, for the bench to collect
+  longint unsigned failed_writes [$];
+
   // track transactions in flight
   address_beat_t aw_queue [$];
   logic [255:0] w_queue [$];
@@ -316,31 +319,47 @@ module hzm_l2_slave
       fail("AR valid dropped or its payload changed before AR ready");
   endtask
 
+  // reset the interface, keep the memory
+  task automatic reset_interface();
+    aw_queue.delete();
+    w_queue.delete();
+    b_list.delete();
+    r_list.delete();
+    pending_write.delete();
+    for (int i = 0; i < 64; i++)
+      read_busy[i] = 0;
+    axi_awready <= 0;
+    axi_wready <= 0;
+    axi_arready <= 0;
+    b_valid <= 0;
+    axi_rvalid <= 0;
+    previous_awvalid = 0;
+    previous_wvalid = 0;
+    previous_arvalid = 0;
+    was_in_reset = 1;
+    release_cycles = 0;
+  endtask
+
+  // note a pulse of rst_n that no edge of clk may see
+  bit reset_seen = 0;
+
+  always @(negedge rst_n)
+    reset_seen = 1;
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-
-      // reset the interface, keep the memory
       if (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready)
         fail("an AXI valid or ready of the master is high during rst_n");
-      aw_queue.delete();
-      w_queue.delete();
-      b_list.delete();
-      r_list.delete();
-      pending_write.delete();
-      for (int i = 0; i < 64; i++)
-        read_busy[i] = 0;
-      axi_awready <= 0;
-      axi_wready <= 0;
-      axi_arready <= 0;
-      b_valid <= 0;
-      axi_rvalid <= 0;
-      previous_awvalid = 0;
-      previous_wvalid = 0;
-      previous_arvalid = 0;
-      was_in_reset = 1;
-      release_cycles = 0;
+      reset_interface();
+      reset_seen = 0;
     end else begin
+
+      // The pulse ended between two edges, so this is the first release edge.
+      if (reset_seen) begin
+        reset_interface();
+        reset_seen = 0;
+      end
 
       // check the two release cycles
       if (was_in_reset) begin
@@ -367,6 +386,8 @@ module hzm_l2_slave
         longint unsigned key;
         key = key_of(b_current.address);
         pending_write[key] = pending_write[key] - 1;
+        if (b_current.response[1])
+          failed_writes.push_back(key);
         last_activity = cycle;
       end
       if (axi_arvalid && axi_arready) begin

@@ -35,6 +35,9 @@ module hzm_result_checker
   logic previous_ready = 0;
   logic [15:0] previous_data = '0;
 
+  // surfaces with an update answered without a lookup while the banks went off
+  logic [3:0] dropped_updates = '0;
+
   hzm_random random = new(64'h5E5);
 
   initial
@@ -124,6 +127,8 @@ module hzm_result_checker
             match = 1;
             offgoing_switched = 1;
           end
+        if (match && value == 16'h0000 && item.packet[HDR_UPDATE])
+          dropped_updates[item.packet[HDR_SURFACE +: 2]] = 1;
       end
       TOL_ONCOMING: begin
         if (oncoming_switched)
@@ -150,16 +155,23 @@ module hzm_result_checker
     received++;
   endtask
 
+  // drop what the reset lost
+  function automatic void lose_pending();
+    lost += expected.size();
+    expected.delete();
+    head_seen = 0;
+    previous_valid = 0;
+    waiting_since = cycle;
+  endfunction
+
+  // A pulse of rst_n between two edges of clk loses the results as well.
+  always @(negedge rst_n)
+    lose_pending();
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-
-      // drop what the reset lost
-      lost += expected.size();
-      expected.delete();
-      head_seen = 0;
-      previous_valid = 0;
-      waiting_since = cycle;
+      lose_pending();
     end else begin
 
       // check a result held against backpressure

@@ -31,6 +31,8 @@ module hzm_tb;
     bit measure_latency;
     bit uncertain;
     bit probe;
+    bit watch;
+    bit window_late;
     int range_min;
     int range_max;
   } step_t;
@@ -236,6 +238,17 @@ module hzm_tb;
   // enable the power-management checks
   bit pm_checks = 0;
 
+  // shape the next power-down: NEVER tests with update among the window tests, offers that go on while
+  // pm_off_req rises, and a flush offered with pm_off_req (a surface, 4 for all surfaces, -1 for none) whose
+  // result is checked against these areas
+  bit window_updates = 0;
+  bit offer_across_off = 0;
+  int drain_flush = -1;
+  area_t drain_flush_areas [$];
+  bit watching_flush = 0;
+  int unsigned watched_flush = 0;
+  int unsigned flushes_checked = 0;
+
   // bound the waits of write-back and fill beats refused their port
   localparam int WRITE_BACK_WAIT = 6;
   localparam int FILL_WAIT = 8;
@@ -376,17 +389,29 @@ module hzm_tb;
 
   task automatic accept_packet();
     hzm_expected_t item;
+    bit failure_owed;
+
+    // A test of a surface whose failed write-back has not been answered yet may be looked up or may find the
+    // surface stale. Each tile must then be decided against the range that the unit wrote, or be ambiguous,
+    // and never be decided from the line read again from memory.
+    failure_owed = req_data[1:0] == PKT_TEST && model.write_failure_owed(int'(req_data[HDR_SURFACE +: 2]));
+
+    // A test without update that the port takes only after pm_off_req has risen is a window test.
+    if (offered.window_late && pm_off_req) begin
+      offered.tolerance = TOL_OFFGOING;
+      offered.uncertain = 1;
+    end
 
     // tell the model which results are still owed
     // A probe repeated until the banks answer leaves the state of one lookup, so only other uncertain tests
     // leave the model unsure of the ways.
     model.number = accepted;
     model.answered_below = answered_below();
-    model.lookup_uncertain = offered.uncertain && !offered.probe;
+    model.lookup_uncertain = (offered.uncertain && !offered.probe) || failure_owed;
     item.value = model.predict(req_data, item.entries);
     if (model.fault != "")
       fail(model.fault);
-    item.tolerance = offered.tolerance;
+    item.tolerance = failure_owed ? TOL_TILE : offered.tolerance;
     item.number = accepted;
     item.accept_cycle = cycle;
     accept_cycles[accepted] = cycle;
@@ -394,9 +419,13 @@ module hzm_tb;
     item.measure_latency = offered.measure_latency;
     item.reason = model.reason;
     u_checker.push(item);
-    if (offered.uncertain && offered.kind == STEP_TEST)
+    if ((offered.uncertain || failure_owed) && offered.kind == STEP_TEST)
       for (int tile = 0; tile < 4; tile++)
         model.mark_uncertain(hzm_ref_model::key_of(model.line_address(offered.surface, offered.group_x, offered.group_y, tile)));
+    if (offered.watch) begin
+      watched_flush = accepted;
+      watching_flush = 1;
+    end
     accepted++;
     if (accepted == measure_from) begin
       measure_start_cycle = cycle;
@@ -459,6 +488,8 @@ module hzm_tb;
     step.measure_latency = 0;
     step.uncertain = 0;
     step.probe = 0;
+    step.watch = 0;
+    step.window_late = 0;
     step.range_min = -1;
     step.range_max = -1;
     return step;
@@ -749,19 +780,47 @@ module hzm_tb;
     step_t step;
     longint unsigned start;
     bit supply_requested;
-    drain_offer();
+    bit flush_offered;
+    int unsigned checked;
+    if (!offer_across_off)
+      drain_offer();
+    checked = flushes_checked;
     u_checker.open_window();
+    u_checker.dropped_updates = '0;
     @(negedge pm_clk);
     pm_off_req = 1;
     note("pm_off_req raised");
     start = cycle;
     supply_requested = pm_pwr_req;
+    flush_offered = drain_flush < 0;
     while (!pm_off_ack) begin
+
+      // offer the flush ahead of the window tests
+      if (!flush_offered) begin
+        step = test_step(drain_flush % 4, 0, 0);
+        step.kind = STEP_FLUSH;
+        step.flush_all = drain_flush == 4;
+        step.watch = 1;
+        steps.push_front(step);
+        flush_offered = 1;
+        note($sformatf("%s offered during the drain", drain_flush == 4 ? "flush of all surfaces" :
+                       $sformatf("flush of surface %0d", drain_flush)));
+      end
+
       if (steps.size() < 2 && groups_x.size() > 0) begin
         int pick;
         pick = random.below(groups_x.size());
         step = test_step(surface, groups_x[pick], groups_y[pick], 0);
         step.tolerance = TOL_OFFGOING;
+
+        // A NEVER test rejects every tile and changes no range, so only its result shows whether it was looked up.
+        if (window_updates && random.percent(30)) begin
+          step.update = 1;
+          step.depth_func = FUNC_NEVER;
+        end
+
+        // A flush in the window may invalidate these lines before or after the tests, so their reads are not counted.
+        step.uncertain = drain_flush >= 0;
         steps.push_back(step);
       end
       tick();
@@ -780,8 +839,20 @@ module hzm_tb;
     if (u_l2.outstanding() > 0)
       fail($sformatf("pm_off_ack rose with %0d AXI transactions outstanding", u_l2.outstanding()));
     note("pm_off_ack high, the banks are off");
+
+    // answer every test accepted from here on as ambiguous
+    model.banks_on = 0;
     steps.delete();
     drain();
+    if (drain_flush >= 0 && flushes_checked == checked)
+      fail("the flush offered during the drain was not taken, or its result was not checked");
+
+    // An update answered without a lookup leaves its surface stale.
+    for (int s = 0; s < 4; s++)
+      if (u_checker.dropped_updates[s]) begin
+        model.stale[s] = 1;
+        note($sformatf("surface %0d is stale from an update answered without a lookup", s));
+      end
     model.power_down();
     u_l2.forbid_traffic = 1;
     compare_memory();
@@ -842,6 +913,88 @@ module hzm_tb;
   always @(negedge pm_off_ack)
     if (pm_checks && pm_rst_n && (pm_off_req || !pm_pwr_req || !pm_pwr_ack))
       fail($sformatf("pm_off_ack fell with pm_off_req %0d pm_pwr_req %0d pm_pwr_ack %0d", pm_off_req, pm_pwr_req, pm_pwr_ack));
+
+  // hold pm_pwr_req low from pm_rst_n until the sequencer is released and has seen pm_pwr_ack low
+  // Both take two edges of pm_clk, through the release synchronizer and through that of pm_pwr_ack.
+  bit supply_held = 0;
+  int released_edges = 0;
+  int supply_low_edges = 0;
+  realtime pm_reset_fell_at = 0.0;
+
+  always @(negedge pm_rst_n)
+    if (pm_checks) begin
+      supply_held = 1;
+      released_edges = 0;
+      supply_low_edges = 0;
+      pm_reset_fell_at = $realtime;
+    end
+
+  always @(posedge pm_clk)
+    if (supply_held) begin
+      if (pm_rst_n)
+        released_edges++;
+      if (!pm_pwr_ack)
+        supply_low_edges++;
+      if (released_edges >= 2 && supply_low_edges >= 2)
+        supply_held = 0;
+    end
+
+  always @(posedge pm_pwr_req)
+    if (pm_checks && supply_held)
+      fail($sformatf("pm_pwr_req rose %0.1f ns after pm_rst_n fell, %0d edges of pm_clk after its release and %0d edges after pm_pwr_ack was seen low (pm_pwr_ack %0d)",
+                     $realtime - pm_reset_fell_at, released_edges, supply_low_edges, pm_pwr_ack));
+
+  // make a surface stale when the failed write-back of one of its lines is answered
+  always @(negedge clk)
+    while (u_l2.failed_writes.size() > 0) begin
+      longint unsigned key;
+      key = u_l2.failed_writes.pop_front();
+      if (!model.write_failed(key))
+        fail($sformatf("error response to a write of line 0x%012h, which the model did not expect to be written back",
+                       hzm_ref_model::address_of(key)));
+    end
+
+  // Check the flush offered during a drain as soon as its result is offered, before res_ready can take it.
+  always @(negedge clk)
+    if (watching_flush && res_valid && u_checker.expected.size() > 0 && u_checker.expected[0].number == watched_flush) begin
+      watching_flush = 0;
+      check_flushed_lines();
+      flushes_checked++;
+    end
+
+  task automatic check_flushed_line(longint unsigned key);
+    if (u_l2.pending_write.exists(key) && u_l2.pending_write[key] > 0)
+      fail($sformatf("the flush result is offered while the write-back of line 0x%012h waits for its B response",
+                     hzm_ref_model::address_of(key)));
+    if (model.unknown.exists(key))
+      return;
+    if (u_l2.memory[key] != model.truth[key]) begin
+      for (int e = 0; e < 4; e++)
+        $display("  entry %0d: memory 0x%016h, model 0x%016h", e, u_l2.memory[key][64 * e +: 64], model.truth[key][64 * e +: 64]);
+      fail($sformatf("the flush result is offered while line 0x%012h of a flushed surface lacks updates in the L2",
+                     hzm_ref_model::address_of(key)));
+    end
+  endtask
+
+  task automatic check_flushed_lines();
+    int lines;
+    lines = 0;
+    if (drain_flush == 4) begin
+      foreach (model.truth[key]) begin
+        check_flushed_line(key);
+        lines++;
+      end
+    end else begin
+      foreach (drain_flush_areas[i])
+        for (int y = drain_flush_areas[i].region_y; y < drain_flush_areas[i].region_y + drain_flush_areas[i].rows; y++)
+          for (int x = drain_flush_areas[i].region_x; x < drain_flush_areas[i].region_x + drain_flush_areas[i].columns; x++)
+            for (int bank = 0; bank < 4; bank++) begin
+              check_flushed_line(area_key(drain_flush_areas[i], x, y, bank));
+              lines++;
+            end
+    end
+    note($sformatf("flush result offered with all %0d lines of its surfaces written back and answered", lines));
+  endtask
 
   task automatic finish_run();
     note("final flush of all surfaces");
@@ -1760,6 +1913,244 @@ module hzm_tb;
     drain();
   endtask
 
+  // switch off with tests still waiting inside the unit
+
+  // Wait until the request port has refused the offered packet for 50 cycles.
+  task automatic wait_refused(string held);
+    longint unsigned start;
+    int refused;
+    start = cycle;
+    refused = 0;
+    while (refused < 50) begin
+      tick();
+      refused = req_valid && !req_ready ? refused + 1 : 0;
+      if (cycle - start > 2000)
+        fail($sformatf("the request port kept taking packets with %s", held));
+    end
+  endtask
+
+  // Count the packets that the unit takes while every result is held, with tests that change nothing.
+  task automatic measure_capacity(int surface, int groups_x [$], int groups_y [$], output int capacity);
+    for (int i = 0; i < 200; i++)
+      send_test(surface, groups_x[i % groups_x.size()], groups_y[i % groups_y.size()], 0);
+    wait_refused("every result held");
+    capacity = int'(accepted - answered_below());
+    steps.delete();
+  endtask
+
+  // Test a surface once more, then load its descriptor again, which ends a stale bit.
+  task automatic reload_after_power_up(area_t areas [2]);
+    for (int s = 0; s < 2; s++) begin
+      note($sformatf("surface %0d is %s after power-up", s, model.stale[s] ? "stale" : "not stale"));
+      for (int i = 0; i < 4; i++)
+        send_area_group(s, areas[s], 0);
+      send_descriptor(s, areas[s].base, areas[s].pitch);
+    end
+    drain();
+  endtask
+
+  task automatic run_power_cut();
+    area_t areas [2];
+    int order [$];
+    int cold_x [$];
+    int cold_y [$];
+    int warm_x [$];
+    int warm_y [$];
+    int spare_x [$];
+    int spare_y [$];
+    int capacity;
+    int unsigned taken;
+    longint unsigned start;
+    for (int s = 0; s < 2; s++) begin
+      areas[s] = make_area(48'h0000_8400_0000 + 48'h10_0000 * s, 16, 0, 16, 0, 8);
+      fill_area(areas[s]);
+      send_descriptor(s, areas[s].base, 16);
+    end
+    drain();
+    for (int i = 0; i < 8; i++) begin
+      spare_x.push_back(random.below(32));
+      spare_y.push_back(random.below(16));
+    end
+    window_updates = 1;
+    taken = accepted;
+
+    // list the regions in a random order, each one cold
+    for (int i = 0; i < 128; i++)
+      order.push_back(i);
+    for (int i = 127; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random.below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) begin
+      cold_x.push_back(2 * (order[i] % 16));
+      cold_y.push_back(2 * (order[i] / 16));
+    end
+
+    // wait for request credits
+    // With AR held, every bank fills its miss slots and its input queue, and the last packets wait in the top.
+    // The port then refuses a packet, and the tests from the 17th on have no update, so that any of them may be
+    // taken after pm_off_req.
+    note("pm_off_req with tests waiting for request credits behind misses whose reads are held");
+    u_l2.ar_stall = 100;
+    u_l2.read_delay = 20;
+    u_l2.read_spread = 100;
+    u_l2.reorder = 1;
+    for (int i = 0; i < 80; i++) begin
+      step_t step;
+      step = test_step(i % 2, cold_x[i], cold_y[i], i < 16 ? int'(random.percent(50)) : 0);
+      step.window_late = i >= 16;
+      steps.push_back(step);
+      if (i % 2 == 0) begin
+        warm_x.push_back(cold_x[i]);
+        warm_y.push_back(cold_y[i]);
+      end
+    end
+    wait_refused("AR held");
+    note($sformatf("%0d tests taken with AR held before the port refused", accepted - taken));
+    fork
+      begin
+        wait (pm_off_req);
+        tick(300);
+        note("AR ready again");
+        u_l2.ar_stall = 0;
+      end
+    join_none
+    offer_across_off = 1;
+    power_off(0, warm_x, warm_y);
+    offer_across_off = 0;
+    u_l2.read_delay = 2;
+    u_l2.read_spread = 0;
+    u_l2.reorder = 0;
+    power_on(0, spare_x, spare_y);
+    reload_after_power_up(areas);
+
+    // wait behind a full reorder buffer
+    note("pm_off_req with updates waiting behind a full reorder buffer and res_ready low");
+    warm_x.delete();
+    warm_y.delete();
+    for (int i = 0; i < 8; i++) begin
+      warm_x.push_back(random.below(32));
+      warm_y.push_back(random.below(16));
+    end
+    drain();
+    u_checker.ready_percent = 0;
+    measure_capacity(0, warm_x, warm_y, capacity);
+    u_checker.ready_percent = 100;
+    drain();
+    note($sformatf("the unit takes %0d packets with every result held", capacity));
+    u_checker.ready_percent = 0;
+    for (int i = 0; i < capacity - 2; i++) begin
+      step_t step;
+      int pick;
+      pick = random.below(warm_x.size());
+      step = test_step(i % 2, warm_x[pick], warm_y[pick], 1);
+      step.depth_func = FUNC_ALWAYS;
+      step.stencil_func = FUNC_ALWAYS;
+      step.full = 1;
+      step.range_min = 24'h100000 + int'(random.below(24'h400000));
+      step.range_max = step.range_min + int'(random.below(24'h200000));
+      steps.push_back(step);
+    end
+    start = cycle;
+    while (steps.size() > 0 || req_valid) begin
+      tick();
+      if (cycle - start > 2000)
+        fail($sformatf("the unit did not take %0d packets with every result held", capacity - 2));
+    end
+    fork
+      begin
+        wait (pm_off_req);
+        tick(1500);
+        note("res_ready raised again");
+        u_checker.ready_percent = 100;
+      end
+    join_none
+    power_off(0, warm_x, warm_y);
+    power_on(0, spare_x, spare_y);
+    reload_after_power_up(areas);
+
+    // flush behind a flush that waits for its B responses
+    note("flush of surface 1 offered during the drain, behind a flush of surface 0 that waits for its B responses");
+    warm_x.delete();
+    warm_y.delete();
+    for (int i = 0; i < 96; i++) begin
+      step_t step;
+      int x;
+      int y;
+      x = random.below(32);
+      y = random.below(16);
+      step = test_step(i % 2, x, y, 1);
+      step.depth_func = FUNC_ALWAYS;
+      step.stencil_func = FUNC_ALWAYS;
+      step.full = 1;
+      steps.push_back(step);
+      if (i % 2 == 1) begin
+        warm_x.push_back(x);
+        warm_y.push_back(y);
+      end
+    end
+    drain();
+    u_l2.hold_b = 1;
+    send_flush(0);
+    drain_offer();
+    start = cycle;
+    while (u_l2.b_list.size() == 0) begin
+      tick();
+      if (cycle - start > 4000)
+        fail("the flush of surface 0 wrote nothing back");
+    end
+    fork
+      begin
+        wait (pm_off_req);
+        tick(300);
+        note("B responses of the flush of surface 0 released");
+        u_l2.hold_b = 0;
+      end
+    join_none
+    drain_flush = 1;
+    drain_flush_areas.delete();
+    drain_flush_areas.push_back(areas[1]);
+    power_off(1, warm_x, warm_y);
+    power_on(1, spare_x, spare_y);
+    reload_after_power_up(areas);
+
+    // flush everything behind a flush that is still writing back
+    note("400 updating tests, B responses after 1 to 40 cycles, a flush of surface 0, and a flush of all surfaces during the drain");
+    u_l2.write_delay = 1;
+    u_l2.write_spread = 39;
+    warm_x.delete();
+    warm_y.delete();
+    for (int i = 0; i < 400; i++) begin
+      int x;
+      int y;
+      x = random.below(32);
+      y = random.below(16);
+      send_test(i % 2, x, y, 1);
+      if (i % 2 == 1) begin
+        warm_x.push_back(x);
+        warm_y.push_back(y);
+      end
+    end
+    drain();
+    send_flush(0);
+    drain_offer();
+    drain_flush = 4;
+    power_off(1, warm_x, warm_y);
+    u_l2.write_delay = 1;
+    u_l2.write_spread = 0;
+    drain_flush = -1;
+    window_updates = 0;
+    power_on(1, spare_x, spare_y);
+    reload_after_power_up(areas);
+    for (int i = 0; i < 100; i++)
+      send_area_group(i % 2, areas[i % 2]);
+    drain();
+  endtask
+
   // assert rst_n alone in mid-traffic
 
   task automatic core_reset(string reason, step_t first);
@@ -2005,6 +2396,249 @@ module hzm_tb;
     drain();
   endtask
 
+  // pulse each reset for less than its release takes
+
+  function automatic real fraction();
+    return real'(random.below(1001)) / 1000.0;
+  endfunction
+
+  task automatic check_release_ports(string when);
+    if (req_ready || axi_bready || axi_rready)
+      fail($sformatf("%s: req_ready %0d bready %0d rready %0d", when, req_ready, axi_bready, axi_rready));
+  endtask
+
+  // Drop rst_n 0.1 to 0.9 periods after an edge of clk, keep it low over the given number of edges, and raise it
+  // 0.1 to 0.9 periods after the last of them, or before the next edge when there is none.
+  task automatic pulse_core_reset(string reason, int edges, int unsigned enabled_surface, area_t enabled_area);
+    real fall_after;
+    real rise_after;
+    int first;
+    longint unsigned start;
+    if (edges == 0) begin
+      fall_after = period_ns * (0.1 + 0.4 * fraction());
+      rise_after = fall_after + period_ns * (0.1 + (0.7 - fall_after / period_ns) * fraction());
+    end else begin
+      fall_after = period_ns * (0.1 + 0.8 * fraction());
+      rise_after = period_ns * (0.1 + 0.8 * fraction());
+    end
+    @(posedge clk);
+    #(fall_after);
+    note($sformatf("rst_n low over %0d edges of clk: %s", edges, reason));
+    rst_n = 0;
+    #0.01;
+    check_core_ports_low("at once after rst_n fell");
+
+    // Dirty lines in the banks are lost, so the memory is now the metadata.
+    model.core_reset();
+    foreach (u_l2.memory[key])
+      model.set_line(key, u_l2.memory[key]);
+    u_l2.clear_counts();
+    model.clear_traffic();
+
+    // offer an other packet from inside the pulse on
+    steps.delete();
+    offered = test_step(0, 0, 0);
+    offered.kind = STEP_OTHER;
+    req_data = make_packet(offered);
+    req_valid = 1;
+    offered_since = cycle;
+    abandon_offer = 0;
+
+    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+      @(posedge clk);
+      check_release_ports($sformatf("edge %0d of clk inside the rst_n pulse", edge_count));
+      #0.01;
+      check_core_ports_low($sformatf("after edge %0d of clk inside the rst_n pulse", edge_count));
+    end
+    if (edges == 0)
+      #(rise_after - fall_after - 0.01);
+    else
+      #(rise_after - 0.01);
+
+    // count the release edges
+    u_l2.offer_stray = 1;
+    rst_n = 1;
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge clk);
+      check_release_ports($sformatf("release edge %0d of an rst_n pulse over %0d edges", edge_count, edges));
+    end
+    first = int'(accepted);
+    start = cycle;
+    while (int'(accepted) == first) begin
+      @(posedge clk);
+      #0.1;
+      if (cycle - start > 8)
+        fail("no packet accepted within 10 cycles after a short rst_n pulse");
+    end
+    note($sformatf("other packet taken at edge %0d after the release", 2 + int'(cycle - start)));
+    while (u_checker.expected.size() > 0) begin
+      tick();
+      if (cycle - start > 100)
+        fail("the other packet taken after a short rst_n pulse was not answered within 100 cycles");
+    end
+    note($sformatf("other packet answered 0x%04h", u_checker.last_value));
+    if (!pm_pwr_req || pm_off_ack)
+      fail("the power-management domain reacted to rst_n alone");
+
+    // The descriptor loaded before the pulse must be gone.
+    send_test(enabled_surface, 2 * enabled_area.region_x, 2 * enabled_area.region_y, 0);
+    drain();
+    note($sformatf("surface %0d is disabled after the pulse", enabled_surface));
+  endtask
+
+  // Drop pm_rst_n fall_after ns after an edge of pm_clk and raise it rise_after ns after the edge that comes
+  // the given number of edges later, or after that same edge when there is none.
+  task automatic pulse_power_reset(int edges, real fall_after, real rise_after);
+    @(posedge pm_clk);
+    #(fall_after);
+    note($sformatf("pm_rst_n low over %0d edges of pm_clk, for %0.1f ns after %0.1f ns, with pm_pwr_ack %0d, regulator off in %0.0f ns",
+                   edges, rise_after - fall_after + 20.0 * edges, fall_after, pm_pwr_ack, u_regulator.fall_ns));
+    pm_rst_n = 0;
+    #0.5;
+    if (pm_pwr_req || pm_off_ack)
+      fail($sformatf("pm_pwr_req %0d and pm_off_ack %0d did not fall at once with pm_rst_n", pm_pwr_req, pm_off_ack));
+    model.answered_below = answered_below();
+    model.power_reset();
+    if (edges == 0) begin
+      #(rise_after - fall_after - 0.5);
+    end else begin
+      repeat (edges)
+        @(posedge pm_clk);
+      #(rise_after);
+    end
+    pm_rst_n = 1;
+  endtask
+
+  // Wait until the supply has gone down and the banks are on again through the normal sequence.
+  task automatic wait_power_back(int unsigned falls);
+    longint unsigned start;
+    start = cycle;
+    while (u_regulator.falls == falls || !pm_pwr_req || !pm_pwr_ack || pm_off_ack) begin
+      tick();
+      if (cycle - start > 40000)
+        fail($sformatf("the banks did not come back after pm_rst_n (regulator falls %0d, pm_pwr_req %0d pm_pwr_ack %0d pm_off_ack %0d)",
+                       u_regulator.falls - falls, pm_pwr_req, pm_pwr_ack, pm_off_ack));
+    end
+    note("VDD_HZ went down and the banks came back up");
+  endtask
+
+  task automatic run_short_resets();
+    area_t areas [2];
+    int unsigned taken;
+    int unsigned falls;
+    longint unsigned start;
+    for (int s = 0; s < 2; s++)
+      areas[s] = make_area(48'h0000_A040_0000 + 48'h10_0000 * s, 8, 0, 8, 0, 4);
+
+    // pulse rst_n idle, and in mid-traffic
+    for (int edges = 0; edges < 3; edges++) begin
+      fill_area(areas[0]);
+      fill_area(areas[1]);
+      send_descriptor(0, areas[0].base, 8);
+      send_descriptor(1, areas[1].base, 8);
+      probe_until_on(0, 0, 0);
+      taken = accepted;
+      for (int i = 0; i < 200; i++)
+        send_area_group(i % 2, areas[i % 2]);
+      if (edges == 0) begin
+        drain();
+        pulse_core_reset("idle", 0, 1, areas[1]);
+      end else begin
+        start = cycle;
+        while (accepted < taken + 40 || u_l2.r_list.size() == 0) begin
+          tick();
+          if (cycle - start > 4000)
+            fail("no moment with reads outstanding in mid-traffic");
+        end
+        pulse_core_reset("reads outstanding and the request port busy", edges, 1, areas[1]);
+      end
+    end
+
+    // Surfaces 0 and 1 hold lines and updates, which a reset of the sequencer makes stale.
+    note("pm_rst_n over one edge of pm_clk in mid-traffic");
+    fill_area(areas[0]);
+    fill_area(areas[1]);
+    send_descriptor(0, areas[0].base, 8);
+    send_descriptor(1, areas[1].base, 8);
+    probe_until_on(0, 0, 0);
+    u_regulator.fall_ns = 30.0 + real'(random.below(31));
+    u_regulator.rise_ns = 150.0;
+    u_l2.read_delay = 20;
+    taken = accepted;
+    for (int i = 0; i < 300; i++)
+      send_area_group(i % 2, areas[i % 2], int'(random.percent(50)));
+    start = cycle;
+    while (accepted < taken + 60 || u_l2.r_list.size() == 0) begin
+      tick();
+      if (cycle - start > 4000)
+        fail("no moment with reads outstanding in mid-traffic");
+    end
+
+    // The supply comes back within a microsecond, so stop offering before then.
+    steps.delete();
+    offered.tolerance = TOL_TILE;
+    u_checker.relax_pending();
+    falls = u_regulator.falls;
+    pulse_power_reset(1, 2.0 + 16.0 * fraction(), 2.0 + 16.0 * fraction());
+    drain();
+    wait_quiet();
+    u_l2.read_delay = 2;
+    wait_power_back(falls);
+    check_traffic();
+    probe_after_power_reset(areas);
+
+    // pulse over two edges while idle
+    note("pm_rst_n over two edges of pm_clk while idle");
+    for (int i = 0; i < 40; i++)
+      send_area_group(i % 2, areas[i % 2]);
+    drain();
+    u_regulator.fall_ns = 30.0 + real'(random.below(31));
+    falls = u_regulator.falls;
+    pulse_power_reset(2, 2.0 + 16.0 * fraction(), 2.0 + 16.0 * fraction());
+    wait_power_back(falls);
+    probe_after_power_reset(areas);
+
+    // pulse that no edge of pm_clk samples, after a flush of all surfaces
+    note("pm_rst_n from 4 ns to 10 ns after an edge of pm_clk, after traffic and a flush of all surfaces");
+    for (int i = 0; i < 60; i++)
+      send_area_group(i % 2, areas[i % 2]);
+    send_flush(0, 1);
+    drain();
+    wait_quiet();
+    u_regulator.fall_ns = 30.0 + real'(random.below(31));
+    falls = u_regulator.falls;
+    pulse_power_reset(0, 4.0, 10.0);
+    wait_power_back(falls);
+    fill_area(areas[0]);
+    fill_area(areas[1]);
+    send_descriptor(0, areas[0].base, 8);
+    send_descriptor(1, areas[1].base, 8);
+    probe_until_on(1, 2, 2);
+    for (int i = 0; i < 100; i++)
+      send_area_group(i % 2, areas[i % 2]);
+    drain();
+  endtask
+
+  // Show every surface stale through a surface loaded again, then rewrite the metadata and load the others.
+  task automatic probe_after_power_reset(area_t areas [2]);
+    area_t spare;
+    spare = make_area(48'h0000_A060_0000, 8, 0, 2, 0, 2);
+    fill_area(spare);
+    send_descriptor(3, spare.base, 8);
+    probe_until_on(3, 0, 0);
+    for (int i = 0; i < 6; i++)
+      send_area_group(i % 2, areas[i % 2]);
+    drain();
+    note($sformatf("surfaces 0 and 1 tested with stale bits %0d and %0d", model.stale[0], model.stale[1]));
+    fill_area(areas[0]);
+    fill_area(areas[1]);
+    send_descriptor(0, areas[0].base, 8);
+    send_descriptor(1, areas[1].base, 8);
+    for (int i = 0; i < 100; i++)
+      send_area_group(i % 2, areas[i % 2]);
+    drain();
+  endtask
+
   // inject AXI error responses
 
   task automatic run_errors();
@@ -2096,6 +2730,108 @@ module hzm_tb;
     drain();
   endtask
 
+  // fail the write-back of a line that a waiting test reads again
+
+  task automatic run_failed_write_back();
+    area_t area;
+    int set;
+    int way;
+    int victim_line;
+    int unsigned victim_tries;
+    step_t step;
+    set = 5;
+    area = make_area(48'h0000_B020_0000, 32, 0, 8, 0, 32);
+    fill_area(area);
+
+    // store [0x800000, 0x900000] in entry 0 of line 0 of the set in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      longint unsigned key;
+      logic [255:0] line;
+      key = line_key(area, set, 0, bank);
+      line = u_l2.memory[key];
+      line[ENT_MIN +: 24] = 24'h800000;
+      line[ENT_MAX +: 24] = 24'h900000;
+      u_l2.memory[key] = line;
+      model.set_line(key, line);
+    end
+
+    // empty the banks, so that every way of the set is known
+    send_flush(0, 1);
+    send_descriptor(0, area.base, 32);
+    drain();
+    wait_quiet();
+    check_traffic();
+
+    // write [0x100000, 0x200000] into the line, then fill the other three ways
+    note("line 0 of a set made dirty with [0x100000, 0x200000] over [0x800000, 0x900000] in memory");
+    step = line_step(0, set, 0, 0, 1);
+    step.depth_func = FUNC_ALWAYS;
+    step.stencil_func = FUNC_ALWAYS;
+    step.full = 1;
+    step.range_min = 24'h100000;
+    step.range_max = 24'h200000;
+    steps.push_back(step);
+    drain();
+    for (int line = 1; line < 4; line++) begin
+      send_line(0, set, line, 0);
+      drain();
+    end
+
+    // touch the other lines until line 0 is the next victim
+    victim_tries = 0;
+    next_victim(area, set, way, victim_line);
+    while (victim_line != 0) begin
+      if (victim_tries++ > 12)
+        fail("line 0 never became the next victim of its set");
+      if (victim_line < 0)
+        for (int line = 0; line < 4; line++)
+          send_line(0, set, line, 0);
+      else
+        send_line(0, set, victim_line, 0);
+      drain();
+      next_victim(area, set, way, victim_line);
+    end
+    note($sformatf("line 0 is the next victim, in way %0d", way));
+
+    // evict the line into a write-back that fails with its B response held
+    for (int bank = 0; bank < 4; bank++)
+      arm_write_error(line_key(area, set, 0, bank), 2'b10);
+    u_l2.hold_b = 1;
+    send_line(0, set, 4, 0);
+    drain_offer();
+    tick(60);
+
+    // test the line again while its read waits for the write response
+    note("LESS test of [0x300000, 0x400000] on the line while its failed write-back waits for the B response");
+    step = line_step(0, set, 0, 0, 0);
+    step.depth_func = FUNC_LESS;
+    step.stencil_func = FUNC_ALWAYS;
+    step.full = 0;
+    step.range_min = 24'h300000;
+    step.range_max = 24'h400000;
+    steps.push_back(step);
+    drain_offer();
+    tick(40);
+    note("SLVERR responses given to the write-back");
+    u_l2.hold_b = 0;
+    drain();
+    wait_quiet();
+    tick(20);
+
+    // the surface is stale until its metadata is written again
+    for (int i = 0; i < 10; i++)
+      send_line(0, set, int'(random.below(5)), 0);
+    send_flush(0);
+    drain();
+    wait_quiet();
+    check_traffic();
+    fill_area(area);
+    send_descriptor(0, area.base, 32);
+    for (int i = 0; i < 40; i++)
+      send_line(0, set, int'(random.below(8)), 1);
+    drain();
+  endtask
+
   // offer the peak workload
 
   task automatic run_workload();
@@ -2156,12 +2892,19 @@ module hzm_tb;
       end
       "flush": run_flush();
       "backpressure": run_backpressure();
-      "power": run_power();
+      "power": begin
+        run_power();
+        run_power_cut();
+      end
       "resets": begin
         run_core_reset();
         run_pm_reset();
+        run_short_resets();
       end
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        run_failed_write_back();
+      end
       "pitch": run_pitch();
       "workload": run_workload();
       default: fail($sformatf("unknown test %s", test_name));
