@@ -13,6 +13,11 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QN(x[0-9])_ASAP7_75t_(L|R|SL)$} $name -> edge drive flavor]} {
+    # Keep the reset synchronizers' flops out of the chains
+    # Their asynchronous clear has no scan twin in the kit, and in test mode each synchronizer passes its reset pin.
+    if {[regexp {^DFFASRHQN} $name] && [string match *u_sync_*reset* [$inst getName]]} {
+      continue
+    }
     if {[regexp {^DFF} $name]} {
       error "[$inst getName] ($name) has no scan twin"
     }

@@ -85,8 +85,9 @@ if {$functional} {
 if {$functional} {
     # Power-management handshake
     # The chip's power controller may sit far off on its own branch of pm_clk, so pm_off_req gets half of the 20 ns
-    # period outside. pm_off_ack and pm_pwr_req also fall straight from pm_rst_n, and that path's 1 ns bound counts
-    # their output delay, so they leave 600 ps outside and 400 ps for the gate at the pins.
+    # period outside. pm_off_ack and pm_pwr_req also fall at once from pm_rst_n through the sequencer's reset
+    # synchronizer, and that path's 1 ns bound counts their output delay, so they leave 600 ps outside and 400 ps for
+    # the synchronizer's clear arc and the gates to the pins.
     set outside [at_mean_arrival pm_clk]
     set_input_delay {*}$outside -max 10000 [get_ports pm_off_req]
     set_input_delay {*}$outside -min 0 [get_ports pm_off_req]
@@ -135,8 +136,17 @@ if {$shifting} {
 }
 
 # Bound the asynchronous inputs
-# The resets and the supply acknowledge have no clock. Each enters a synchronizer, and the resets also clear the
-# port handshakes at once, so each is held to 1 ns of its own delay with no hold check.
+# The resets and the supply acknowledge have no clock, so each is held to 1 ns of its own delay with no hold check.
+# pm_pwr_ack enters a synchronizer. Each reset clears its synchronizers at once, and their outputs close the port
+# handshakes and the two power outputs, so the bound runs on through the synchronizers' clear arcs to those ports.
+# OpenSTA searches no path through a clear arc unless told to.
+set ::sta_preset_clear_arcs_enabled 1
 set asynchronous [get_ports {rst_n pm_rst_n pm_pwr_ack}]
 set_max_delay 1000 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
+
+# Leave reset assertion into registers untimed
+# Through the clear arcs the resets reach every register that the synchronized resets clear. A synchronizer holds
+# its output low for at least two edges of its clock after the input rises, so each register takes the reset at a
+# later edge whatever the assertion's delay, and the release is timed from the synchronizer's own clock.
+set_false_path -from [get_ports {rst_n pm_rst_n}] -to [all_registers -data_pins]

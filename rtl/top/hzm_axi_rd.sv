@@ -5,7 +5,6 @@ module hzm_axi_rd
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
   input  logic         hold,
   input  logic         credit_restore,
 
@@ -177,7 +176,7 @@ module hzm_axi_rd
     .out_ready(axi_arready)
   );
 
-  assign axi_arvalid = axi_arvalid_raw && port_rst_n;
+  assign axi_arvalid = axi_arvalid_raw && rst_n;
   assign axi_arlen = 8'd0;
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'd1;
@@ -199,7 +198,7 @@ module hzm_axi_rd
     response_error <= axi_rresp[1];
   end
 
-  assign axi_rready = ready_r && port_rst_n;
+  assign axi_rready = ready_r && rst_n;
   assign error_set = response_valid && response_error;
 
   // Fill a marked read as an error line

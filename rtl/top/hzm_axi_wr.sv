@@ -5,7 +5,6 @@ module hzm_axi_wr
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
   input  logic         hold,
 
   input  logic [3:0]   line_valid,
@@ -208,7 +207,7 @@ module hzm_axi_wr
     response_error <= axi_bresp[1];
   end
 
-  assign axi_bready = ready_b && port_rst_n;
+  assign axi_bready = ready_b && rst_n;
 
   // Update tables and assembly registers
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -326,9 +325,9 @@ module hzm_axi_wr
     .out_ready(axi_wready)
   );
 
-  // Drive the fixed fields and drop valid with the reset input
-  assign axi_awvalid = axi_awvalid_raw && port_rst_n;
-  assign axi_wvalid = axi_wvalid_raw && port_rst_n;
+  // Drive the fixed fields and drop valid in reset
+  assign axi_awvalid = axi_awvalid_raw && rst_n;
+  assign axi_wvalid = axi_wvalid_raw && rst_n;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd5;
   assign axi_awburst = 2'd1;

@@ -4,6 +4,8 @@ module hzm_pm_ctrl (
   input  logic clk,
   input  logic rst_n,
   input  logic pm_rst_n,
+  input  logic sequencer_rst_n,
+  input  logic test_mode,
 
   input  logic clock_request,
   input  logic reset_request,
@@ -35,12 +37,22 @@ module hzm_pm_ctrl (
   logic lost;
   logic lines_held;
 
-  // Synchronize the sequencer's requests and its reset
+  // Synchronize the sequencer's requests
   hzm_sync u_sync_clock (.clk(clk), .d(clock_request), .q(clock_sync));
   hzm_sync u_sync_reset (.clk(clk), .d(reset_request), .q(reset_sync));
   hzm_sync u_sync_clamp (.clk(clk), .d(clamp_request), .q(clamp_sync));
   hzm_sync u_sync_drain (.clk(clk), .d(drain_request), .q(drain_sync));
-  hzm_sync u_sync_pm_reset (.clk(clk), .d(pm_rst_n), .q(pm_rst_n_sync));
+
+  // Synchronize the power-management reset
+  // pm_rst_n clears this copy at once, and the copy is released only after the sequencer's own reset. By then the
+  // sequencer has dropped its clamp request, so the clamps cannot reopen on a request from before the reset.
+  hzm_reset_sync u_sync_pm_reset (
+    .clk(clk),
+    .reset_n(pm_rst_n),
+    .d(sequencer_rst_n),
+    .test_mode(test_mode),
+    .q(pm_rst_n_sync)
+  );
 
   // Apply each control and return it as the acknowledge
   assign bank_clock_enable = clock_sync;

@@ -4,6 +4,7 @@ module hzm_pm_seq (
   input  logic pm_clk,
   input  logic pm_rst_n,
   input  logic test_mode,
+  output logic sequencer_rst_n,
 
   input  logic pm_off_req,
   output logic pm_off_ack,
@@ -47,8 +48,8 @@ module hzm_pm_seq (
   logic   power_request;
   logic   off_ack;
 
-  // Synchronize the reset release and every acknowledge
-  hzm_sync u_sync_reset (.clk(pm_clk), .d(pm_rst_n), .q(rst_n));
+  // Synchronize the reset and every acknowledge
+  hzm_reset_sync u_sync_reset (.clk(pm_clk), .reset_n(pm_rst_n), .d(1'b1), .test_mode(test_mode), .q(rst_n));
   hzm_sync u_sync_power (.clk(pm_clk), .d(pm_pwr_ack), .q(power_ack));
   hzm_sync u_sync_clock (.clk(pm_clk), .d(clock_ack), .q(clock_done));
   hzm_sync u_sync_bank_reset (.clk(pm_clk), .d(reset_ack), .q(reset_done));
@@ -157,7 +158,8 @@ module hzm_pm_seq (
   end
 
   // Drive the outputs
-  assign pm_pwr_req = test_mode || (power_request && pm_rst_n);
-  assign pm_off_ack = off_ack && pm_rst_n;
+  assign pm_pwr_req = test_mode || (power_request && rst_n);
+  assign pm_off_ack = off_ack && rst_n;
+  assign sequencer_rst_n = rst_n;
 
 endmodule

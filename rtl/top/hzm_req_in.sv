@@ -3,7 +3,6 @@
 module hzm_req_in (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [255:0] req_data,
@@ -21,8 +20,8 @@ module hzm_req_in (
   logic         ready;
   logic         accept;
 
-  // Drop ready with the reset input itself
-  assign req_ready = ready && port_rst_n;
+  // Drop ready as soon as the reset is asserted
+  assign req_ready = ready && rst_n;
   assign accept = req_valid && req_ready;
   assign head_take = main_valid && advance;
   assign head_valid = main_valid;

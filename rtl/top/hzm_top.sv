@@ -80,9 +80,11 @@ module hzm_top
     .clk_out(core_pm_clk)
   );
 
-  hzm_sync u_sync_reset (
+  hzm_reset_sync u_sync_reset (
     .clk(core_clk),
-    .d(rst_n),
+    .reset_n(rst_n),
+    .d(1'b1),
+    .test_mode(test_mode),
     .q(core_rst_n)
   );
 
@@ -104,11 +106,13 @@ module hzm_top
   logic       hold;
   logic       banks_alive;
   logic       stale_all;
+  logic       sequencer_rst_n;
 
   hzm_pm_seq u_pm_seq (
     .pm_clk(core_pm_clk),
     .pm_rst_n(pm_rst_n),
     .test_mode(test_mode),
+    .sequencer_rst_n(sequencer_rst_n),
     .pm_off_req(pm_off_req),
     .pm_off_ack(pm_off_ack),
     .pm_pwr_req(pm_pwr_req),
@@ -127,6 +131,8 @@ module hzm_top
     .clk(core_clk),
     .rst_n(core_rst_n),
     .pm_rst_n(pm_rst_n),
+    .sequencer_rst_n(sequencer_rst_n),
+    .test_mode(test_mode),
     .clock_request(clock_request),
     .reset_request(reset_request),
     .clamp_request(clamp_request),
@@ -155,7 +161,6 @@ module hzm_top
   hzm_req_in u_req_in (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .port_rst_n(rst_n),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_data(req_data),
@@ -388,7 +393,7 @@ module hzm_top
     .out_ready(res_ready)
   );
 
-  assign res_valid = res_valid_raw && rst_n;
+  assign res_valid = res_valid_raw && core_rst_n;
 
   // Flush unit
   logic [3:0] flush_done;
@@ -749,7 +754,6 @@ module hzm_top
   hzm_axi_rd u_axi_rd (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .port_rst_n(rst_n),
     .hold(hold),
     .credit_restore(hold),
     .line_valid(head_line_valid),
@@ -785,7 +789,6 @@ module hzm_top
   hzm_axi_wr u_axi_wr (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .port_rst_n(rst_n),
     .hold(hold),
     .line_valid(head_line_valid),
     .line_kind(head_line_kind),
