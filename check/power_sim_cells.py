@@ -164,17 +164,39 @@ def cell_model(name, block):
             edge, active = "negedge", "1'b0"
         else:
             raise ValueError("%s: clock %s is not modelled" % (name, clock))
-        if attribute(own, "clear") or attribute(own, "preset"):
-            raise ValueError("%s: asynchronous clear and preset are not modelled" % name)
+        clear = attribute(own, "clear")
+        preset = attribute(own, "preset")
+        if clear and preset and attribute(own, "clear_preset_var1") not in (None, "L"):
+            raise ValueError("%s: state under clear and preset is not modelled" % name)
         lines += [
             "  reg state;",
             "  wire next = %s;" % expression(attribute(own, "next_state"), {}),
-            "  always @(%s CLK)" % edge,
-            "    if (CLK === %s)" % active,
-            "      state <= next;",
-            "    else if (state !== next)",
-            "      state <= 1'bx;",
         ]
+        if not clear and not preset:
+            lines += [
+                "  always @(%s CLK)" % edge,
+                "    if (CLK === %s)" % active,
+                "      state <= next;",
+                "    else if (state !== next)",
+                "      state <= 1'bx;",
+            ]
+        else:
+            # asynchronous clear and preset, clear first, unknown while either is unknown
+            lines += [
+                "  wire clear = %s;" % (expression(clear, {}) if clear else "1'b0"),
+                "  wire preset = %s;" % (expression(preset, {}) if preset else "1'b0"),
+                "  always @(%s CLK or posedge clear or posedge preset)" % edge,
+                "    if (clear === 1'b1)",
+                "      state <= 1'b0;",
+                "    else if (preset === 1'b1)",
+                "      state <= 1'b1;",
+                "    else if (clear !== 1'b0 || preset !== 1'b0)",
+                "      state <= 1'bx;",
+                "    else if (CLK === %s)" % active,
+                "      state <= next;",
+                "    else if (state !== next)",
+                "      state <= 1'bx;",
+            ]
 
     # latch, unknown when its enable is unknown
     for variables, group in latches:

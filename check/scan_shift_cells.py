@@ -125,15 +125,28 @@ def model(cell):
         storage = cell[kind]
         if storage is None:
             continue
-        if "clear" in storage or "preset" in storage:
-            raise ValueError(f"{name} has an asynchronous clear or preset")
+        asynchronous = [key for key in ("clear", "preset") if key in storage]
+        if asynchronous and kind == "latch":
+            raise ValueError(f"{name} is a latch with an asynchronous clear or preset")
+        if len(asynchronous) == 2 and storage.get("clear_preset_var1", "L") != "L":
+            raise ValueError(f"{name} gives its state as {storage['clear_preset_var1']} under clear and preset")
         state, inverse = storage["state"]
         lines.append(f"  reg {state};")
         lines.append(f"  wire {inverse} = ~{state};")
         if kind == "ff":
             clock = storage["clocked_on"].strip()
             edge = "negedge" if clock.startswith("!") else "posedge"
-            lines.append(f"  always @({edge} {clock.lstrip('!')})")
+            events = [f"{edge} {clock.lstrip('!')}"]
+
+            # Clear ahead of preset, as the Liberty's state under both asks
+            for key in asynchronous:
+                lines.append(f"  wire {key}_active = {verilog_expression(storage[key])};")
+                events.append(f"posedge {key}_active")
+            lines.append(f"  always @({' or '.join(events)})")
+            if "clear" in storage:
+                lines.append(f"    if (clear_active) {state} <= 1'b0; else")
+            if "preset" in storage:
+                lines.append(f"    if (preset_active) {state} <= 1'b1; else")
             lines.append(f"    {state} <= {verilog_expression(storage['next_state'])};")
         else:
             lines.append("  always @(*)")
