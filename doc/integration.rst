@@ -262,10 +262,11 @@ the pin.
 
 ``pm_off_req`` has half the ``pm_clk`` period outside, because the chip's power
 controller may sit far off on its own branch of ``pm_clk``. ``pm_off_ack`` and
-``pm_pwr_req`` also fall straight from ``pm_rst_n`` through one gate each
-beside their pins, and that path's bound of 1 ns includes their 600 ps
-outside. The resets and ``pm_pwr_ack`` have no clock, and each is held to 1 ns
-from its pin to its synchronizer and to the port gates that it clears.
+``pm_pwr_req`` also fall at once from ``pm_rst_n``, through the clear of the
+sequencer's reset synchronizer and one gate each, and that path's bound of
+1 ns includes their 600 ps outside. The resets and ``pm_pwr_ack`` have no
+clock, and each is held to 1 ns from its pin to its synchronizer and, through
+the synchronizers' clears, to the ports that they gate.
 
 In ``shift`` every data port is timed to ``scan_clk`` with 4,000 ps outside
 on each side (0 min), which leaves the chip's test access logic 4 ns of the
@@ -391,7 +392,7 @@ with it.
                    valid and ready fall                          unanswered packets are lost, while the
                                                                  sequencer goes on
    ``pm_rst_n``    ``pm_pwr_req`` and ``pm_off_ack`` fall, and   the sequencer returns to its off values
-                   the clamps close within five ``clk`` cycles   without a write-back and powers the
+                   the clamps close within two ``clk`` cycles    without a write-back and powers the
                                                                  partitions up again if ``pm_off_req`` is 0
    ==============  ============================================  ==========================================
 

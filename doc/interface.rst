@@ -692,7 +692,7 @@ synchronously, two cycles of its clock after the input rises.
        lost; the sequencer goes on
    * - ``pm_rst_n`` alone
      - ``pm_pwr_req`` and ``pm_off_ack`` fall; the clamps close at an edge of
-       ``clk`` within five cycles
+       ``clk`` within two cycles
      - the sequencer takes its off values (clamps closed, bank clocks
        stopped, bank reset, supply request low) with no write-back; see below
 

@@ -375,7 +375,15 @@ Resets
 ------
 
 Each reset is asserted at once at its domain's ports and released
-synchronously two cycles of its clock after the input rises. ``rst_n`` is also
+synchronously two cycles of its clock after the input rises. It enters a
+two-flop synchronizer that the input clears at once, and the synchronizer's
+output both resets the domain's registers and gates its ports, so a pulse of
+any length resets the domain and no port takes a transfer during the reset or
+its two release cycles. ``pm_rst_n`` has one synchronizer on ``pm_clk`` in
+the sequencer, which also gates ``pm_pwr_req`` and ``pm_off_ack``, and one on
+``clk`` in the core. The core's copy is released only after the sequencer's
+own, so every pulse that one side sees the other sees too, and the clamps
+cannot reopen on a request from before the reset. ``rst_n`` is also
 the reset of the AXI interface at both ends. A core reset alone empties the
 top and the banks while the sequencer goes on. A power-management reset
 alone returns the sequencer to its off values without a write-back. The core
@@ -388,9 +396,10 @@ keeps ``pm_pwr_req`` low and the clamps closed until the synchronized
 is 0. The effects at
 the ports are listed on the Interface page.
 
-The clamps close at most five cycles of ``clk`` after ``pm_rst_n`` falls,
-up to four through the input's delay and the synchronizer and one in the
-clamp registers. The banks are still powered then, because VDD_HZ must stay
+The clamps close at most two cycles of ``clk`` after ``pm_rst_n`` falls,
+because the core's synchronizer output falls at once and the clamp registers
+take it at the next edge, or at the one after it when the fall comes too
+late for setup. The banks are still powered then, because VDD_HZ must stay
 up for 10 ns after ``pm_pwr_req`` falls. The rest of the top takes the reset
 from ``pm_rst_n_applied``, at the same edge as the clamps. A channel register
 therefore captures the bank outputs for the last time at the edge at which
@@ -411,7 +420,10 @@ Test
 ----
 
 The design has full scan with synchronous resets, because the kit's scan flop
-has no reset pin. Yosys inserts the functional clock gates, whose test enables
+has no reset pin. The six flops of the three reset synchronizers are the
+exception: they need an asynchronous clear, which no scan flop of the kit has,
+so they stay out of the chains, and in ``test_mode`` each synchronizer passes
+its reset pin to the logic behind it. Yosys inserts the functional clock gates, whose test enables
 are tied to ``scan_en``. The bank clock gate's test enable is ``test_mode``,
 so that clock gates stay bypassed in test (section 7.3, part three, of the
 timing document cited above). Each partition has four chains ending at its
