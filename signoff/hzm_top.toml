@@ -26,7 +26,8 @@ name = "shift"
 sdc = ["flow/sdc/hzm_top_shift.sdc"]
 
 # Power-management handshake
-# pm_off_ack and pm_pwr_req fall straight from pm_rst_n, whose 1 ns bound counts their output delay.
+# pm_off_ack and pm_pwr_req fall at once from pm_rst_n through the sequencer's reset synchronizer, and that path's 1 ns bound
+# counts their output delay.
 [[timing.port]]
 name = "pm_*"
 modes = ["func", "bank_off"]
@@ -144,10 +145,9 @@ from = ["pm_rst_n"]
 reason = "the power-management reset is released through a synchronizer in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_req_in.ready", "u_req_in.skid_valid", "u_req_in.head_valid", "u_axi_rd.response_valid", "u_axi_wr.response_valid"]
-reason = "rst_n gates the request and AXI handshakes at the ports, so a transfer in the cycle where it falls may be half taken. The synchronized core reset clears these registers two cycles later, and none of them can take a transfer again before it is released."
+scheme = "synchroniser"
+from = ["u_pm_seq.u_sync_reset.second"]
+reason = "the core's copy of pm_rst_n is released through its own synchronizer on clk only after the sequencer's synchronized reset has risen, a level that then holds"
 
 [[crossing]]
 scheme = "reset"
