@@ -44,6 +44,7 @@
       "rtl/top/hzm_group_bus.sv",
       "rtl/top/hzm_line_in.sv",
       "rtl/top/hzm_bank_port.sv",
+      "rtl/top/hzm_reset_sync.sv",
       "rtl/top/hzm_pm_seq.sv",
       "rtl/top/hzm_pm_ctrl.sv",
       "rtl/top/hzm_axi_rd.sv",
