@@ -142,7 +142,7 @@ reason = "each sequencer request and each core acknowledge is a level that holds
 [[crossing]]
 scheme = "reset"
 from = ["pm_rst_n"]
-reason = "the power-management reset is released through a synchronizer in each clock domain"
+reason = "the power-management reset clears a synchronizer on pm_clk and one on clk at once, and each releases it on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,7 +152,7 @@ reason = "the core's copy of pm_rst_n is released through its own synchronizer o
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset is released through a synchronizer on clk"
+reason = "the core reset clears its synchronizer on clk at once and is released through it, and the ports are gated by the synchronizer's output alone"
 
 [[crossing]]
 scheme = "static"
