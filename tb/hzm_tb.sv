@@ -915,7 +915,8 @@ module hzm_tb;
       fail($sformatf("pm_off_ack fell with pm_off_req %0d pm_pwr_req %0d pm_pwr_ack %0d", pm_off_req, pm_pwr_req, pm_pwr_ack));
 
   // hold pm_pwr_req low from pm_rst_n until the sequencer is released and has seen pm_pwr_ack low
-  // Both take two edges of pm_clk, through the release synchronizer and through that of pm_pwr_ack.
+  // The sequencer stays in reset at the first two edges of pm_clk after the release, so it can act first at the
+  // third, and it sees pm_pwr_ack low two edges after the pin.
   bit supply_held = 0;
   int released_edges = 0;
   int supply_low_edges = 0;
@@ -935,9 +936,14 @@ module hzm_tb;
         released_edges++;
       if (!pm_pwr_ack)
         supply_low_edges++;
-      if (released_edges >= 2 && supply_low_edges >= 2)
+      if (released_edges >= 3 && supply_low_edges >= 2)
         supply_held = 0;
     end
+
+  always @(posedge pm_off_ack)
+    if (pm_checks && supply_held && released_edges < 3)
+      fail($sformatf("pm_off_ack rose %0d edges of pm_clk after pm_rst_n was released, while the sequencer is still in reset",
+                     released_edges));
 
   always @(posedge pm_pwr_req)
     if (pm_checks && supply_held)
