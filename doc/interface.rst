@@ -221,7 +221,8 @@ Descriptor packet
 Loading a descriptor applies to every later packet in request order and
 clears the surface's stale bit. It changes no cached line: lines of an old
 base stay cached under their own address, are still written back, and no
-later test matches them unless the new base maps onto them.
+later test matches them unless the new base maps onto them. Two enabled
+descriptors must not map onto the same line.
 
 Result port
 -----------
@@ -525,15 +526,20 @@ which bounds the wait.
      - write port of the filled way
      - 8 cycles
 
-The bank takes tests again only after the beat has gone, so the line's
-other three beats leave before any new test reaches B4. The fill goes into
-the victim's way. With no other miss of that bank in flight, tests that
-follow a miss in request order therefore delay the miss's AR and its
-victim's AW by at most 6 cycles, and its result by at most 6 + 8 = 14
-cycles, against the same tests on another way. When the miss takes an empty
-way, nothing is written back and the result is delayed by at most 8 cycles.
-The victim run measures these figures with all four banks missing together
-and AXI ready on every channel.
+The bound holds for each beat on its own. The hold ends as soon as its beat
+has gone, and the tests still in B2 to B6 can then refuse the line's next
+beat, which may start another hold. A line's four beats are therefore refused
+for at most 4 x 6 = 24 cycles for a write-back and 4 x 8 = 32 cycles for a
+fill. The miss's own request waits behind its victim's four data beats on the
+line bus, and the top issues the victim's AW once it holds all four, so with
+no other miss of that bank in flight, tests that follow a miss in request
+order delay the miss's AR and its victim's AW by at most 24 cycles against the
+same tests on another way. The fill goes into the victim's way, and the
+miss's result is delayed by at most 24 + 32 = 56 cycles. When the miss takes
+an empty way, nothing is written back and the result is delayed by at most 32
+cycles. The victim run measures these figures with all four banks missing
+together, AXI ready on every channel and the L2 answering each read six
+cycles after its AR.
 
 .. list-table:: Cycles from the miss accepted, victim run
    :header-rows: 1
@@ -573,7 +579,11 @@ After the result, you can rewrite the surface's metadata in memory and no old
 value stays cached. The flush result's error bit is the sticky error flag,
 which is then cleared. While the banks are not on, a flush does not visit
 the banks and is answered as soon as every write-back already under way has
-its B response. Its error bit is the sticky error flag as well.
+its B response. Its error bit is the sticky error flag as well. During the
+power-down drain the banks take no tests but may still hold dirty lines, so a
+flush accepted after the top has seen ``pm_off_req`` waits until the drain
+has finished, and its result follows the B responses of every write-back of
+the drain.
 
 Surface state
 -------------
@@ -602,10 +612,16 @@ A surface becomes stale when an update it asked for may not have been made:
 a test with update = 1 answered without a lookup while the banks are not on,
 a test with update = 1 of an entry whose error bit is set, a write-back whose
 B response is an error, and, for all four surfaces, a power-management reset
-while the banks held lines or while a write-back was being assembled. Every test of a stale surface is answered
-ambiguous without a lookup, so no test is decided against a range that may
-no longer contain the depths in memory. You clear the bit by loading the
-descriptor again after reinitializing the surface's metadata.
+while the banks held lines or while a write-back was being assembled. The
+banks count as holding lines from their first miss after power-up until the
+next power-down or ``rst_n``, a flush notwithstanding. Every test of a stale
+surface is answered ambiguous without a lookup, so no test is decided
+against a range that may no longer contain the depths in memory. The bit
+acts on every test accepted after the event that sets it, and a test
+accepted before it may be looked up or answered ambiguous. A skipped update
+that the banks report after a later descriptor load of the surface may set
+the bit again. You clear the bit by loading the descriptor again after
+reinitializing the surface's metadata.
 
 Metadata ownership
 ------------------
@@ -650,7 +666,9 @@ Power-down, after ``pm_off_req`` rises:
 1. The top stops sending tests to the banks and answers every later test as
    ambiguous.
 2. The banks finish every earlier test, write back every dirty line and
-   invalidate all lines, and the top waits for every write response.
+   invalidate all lines, and the top waits for every write response. An
+   earlier test that waits for a reorder-buffer entry still goes to the
+   banks, so the drain waits while ``res_ready`` holds results back.
 3. The bank clocks stop, the clamps close, the bank reset is asserted and
    ``pm_pwr_req`` falls.
 4. When ``pm_pwr_ack`` has fallen, ``pm_off_ack`` rises.
@@ -661,6 +679,9 @@ Power-up, after ``pm_off_req`` falls:
 2. When ``pm_pwr_ack`` has risen, the bank clocks start with reset held.
 3. The bank reset is released, then the clamps open.
 4. The banks are on and ``pm_off_ack`` falls.
+
+Tests accepted before ``pm_off_ack`` falls may be looked up or answered
+ambiguous, and every test accepted after it is looked up.
 
 The sequencer finishes a sequence that it has begun and then follows the
 current level of ``pm_off_req``, so you should hold ``pm_off_req`` until
@@ -677,7 +698,8 @@ Resets
 ------
 
 Each reset is asserted at once at its domain's ports and released
-synchronously, two cycles of its clock after the input rises.
+synchronously, two cycles of its clock after the input rises. A pulse of any
+length resets its domain.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +727,8 @@ waits for their B responses. A power-management reset during the power-down
 drain ends the drain. The sequencer then
 keeps ``pm_pwr_req`` low and the clamps closed until the synchronized
 ``pm_pwr_ack`` is 0, and powers the banks up through the normal sequence if
-``pm_off_req`` is 0.
+``pm_off_req`` is 0. ``pm_off_ack`` rises once the synchronized
+``pm_pwr_ack`` is 0.
 
 No port accepts a transfer while the logic behind it is in reset: the
 request port and the AXI responses are refused during ``rst_n`` and its two
@@ -750,8 +773,11 @@ Requests that meet
    * - A descriptor load and tests
      - tests before it use the old descriptor, tests after it the new one
    * - ``pm_off_req`` and tests
-     - tests accepted before the top sees the request complete in the
-       banks; later ones are answered ambiguous
+     - the top sees the request at the second rising edge of ``clk`` after
+       the second ``pm_clk`` edge that samples ``pm_off_req`` high, or at the
+       third when the crossing resolves late; packets accepted up to that
+       edge reach the banks in request order, and every later test is
+       answered ambiguous
    * - Results of different groups
      - always in request order
 
@@ -892,9 +918,11 @@ Performance
      - 4 (one group a cycle), at least 3.99 over a long run
    * - hit latency, request accepted to result valid, no contention
      - at most 16 cycles
-   * - tile tests accepted per cycle, peak workload (every test updating,
-       one line in eight missing, AXI without wait states)
-     - at least 3.34, because of the replay of each miss and the holds under
+   * - tile tests accepted per cycle, peak workload (every test updating
+       with full coverage and changing its entry, one line in eight missing
+       in the workload's order, R and B one cycle after their address, every
+       ready and ``res_ready`` at 1)
+     - at least 3.1, because of the replay of each miss and the holds under
        "Write-back and fill waits" (derived in the specification)
    * - in-flight misses per bank (MISS_SLOTS)
      - 12

@@ -202,3 +202,39 @@ run measures 3.364, because a replay that falls due during a hold costs no
 cycle of its own.
 
 Only the workload run was probed, and the copy was not kept.
+
+Streams that change every entry
+-------------------------------
+
+The figure of 3.34 rested on the holds counted in the workload run alone,
+whose tests draw their depth and stencil functions at random, cover the tile
+fully in 35% of cases and leave many entries unchanged. Streams that keep to
+the peak workload's description but make more victims dirty run slower. A
+copy of the bench of commit b79de6f took the workload run's stream and
+window and set every test's functions, coverage and range by plusarg. The L2
+answered R and B one cycle after the address, every ready and ``res_ready``
+stayed at 1, and the design files were unchanged.
+
+.. list-table:: Accepted tile tests per cycle, workload run's stream and window
+   :header-rows: 1
+
+   * - Tests (every one updating)
+     - Rate
+   * - random functions and coverage (the workload run)
+     - 3.364
+   * - ALWAYS, full coverage, the same range in every test
+     - 3.364
+   * - LEQUAL, full coverage, ranges drawn around the entry
+     - 3.322
+   * - ALWAYS, full coverage, ranges drawn around the entry
+     - 3.241
+   * - ALWAYS, full coverage, a new random range in every test
+     - 3.239
+
+A test that writes the range its entry already holds leaves the line clean,
+so the same range in every test runs as fast as the workload run. When every
+test changes its entry, every victim is dirty and the rate is 3.24, which
+gives f = (4 x 8 / 3.24 - 9) / 3 = 0.29 holds per miss. The specification now
+asks for at least 3.1 under the peak workload, with every test changing its
+entry, and leaves room for orders whose holds fall closer together. The copy
+was not kept.
