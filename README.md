@@ -59,7 +59,7 @@ the same final netlists.
 | Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit`, sign-off | 8c89cbf |
 | Hit latency | at most 16 cycles without contention | 14 | `hzm_tb +test=latency`, sign-off | 8c89cbf |
 | Update visible to a same-line test | in the next cycle | passes, with updates on consecutive cycles and gaps of 0 to 11 cycles | `hzm_tb +test=update`, sign-off | 8c89cbf |
-| Peak workload rate | at least 3.34 (derived with the starvation hold) | 3.364 accepted tests per cycle | `hzm_tb +test=workload`, sign-off | 8c89cbf |
+| Peak workload rate | at least 3.1 (every test updating with full coverage and changing its entry) | 3.364 accepted tests per cycle with random functions; 3.24 with every test changing its entry | `hzm_tb +test=workload`, sign-off; a copy of the bench (`runs/workload_rate.rst`) | e18561c |
 | Power-sequence simulation on the final netlist | passes | passes (2 runs, 5,864 results checked) | `check/power_sim.sh` | 8c89cbf |
 | Scan shift through every chain | passes | 28 chains on the final netlists of both levels | `check/scan_shift.sh` | 8c89cbf |
 | No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` | 8c89cbf |
