@@ -70,8 +70,17 @@ module hzm_tb;
       #5.0 scan_clk = ~scan_clk;
 
   // connect the design
-  logic rst_n = 0;
-  logic pm_rst_n = 0;
+  logic rst_n = 1;
+  logic pm_rst_n = 1;
+
+  // Assert both resets just after time 0
+  // The reset synchronizers clear on the falling edge of their input, so a reset that is low from time 0 would
+  // leave them as they start until the first clock edge.
+  initial begin
+    #0.1;
+    rst_n = 0;
+    pm_rst_n = 0;
+  end
   logic req_valid = 0;
   logic req_ready;
   logic [255:0] req_data = '0;
