@@ -9,8 +9,9 @@ routing, its IR drop and clock-pin slew (``bank_ir.rst``,
 top's clock tree and global route, the top's first and second full
 passes (``top_first_pass.rst``, ``top_second_pass.rst``), and the closure pass
 on the 9:1 outline (``closure_first_pass.rst``, ``closure_second_pass.rst``,
-``closure_third_pass.rst``, ``closure_fourth_pass.rst``), and the release
-build (``release_build.rst``). Slack is setup at
+``closure_third_pass.rst``, ``closure_fourth_pass.rst``), the release
+build (``release_build.rst``), and the build of the RTL repairs
+(``rtl_repair_build.rst``). Slack is setup at
 SS in ``func`` with 5% derates and 30 ps of uncertainty; before the clock
 tree the clocks are ideal. Hold
 is at SS unless marked FF. Overflow is the global router's total, and DRC
@@ -610,6 +611,46 @@ the detailed router's count of violations. The top's rows after commit
      - 0
      - 7,921.9
      - ``release_build.rst``
+   * - RTL repairs, partition with the repaired bench
+     - hzm_bank
+     - sign-off
+     - 11.8
+     - 0
+     - 2.9 (FF)
+     - 
+     - 0
+     - 4,080.8
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, top's global route
+     - hzm_top
+     - global route
+     - -31.3
+     - 
+     - -18.9 (FF)
+     - 0
+     - 
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, top's detailed route
+     - hzm_top
+     - detailed route
+     - -58.8
+     - -617.1
+     - -59.6 (FF)
+     - 
+     - 0
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, top's ECO after the hold mend (stage still running)
+     - hzm_top
+     - ECO
+     - -19.1
+     - -19.1
+     - -45.5 (FF)
+     - 
+     - 
+     - 
+     - ``rtl_repair_build.rst``
 
 Placed slack by mode
 --------------------

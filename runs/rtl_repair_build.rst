@@ -1,0 +1,161 @@
+RTL repair build
+================
+
+Three faults of the RTL broke rules of the Interface page. Each was mended at
+its cause, with a test in the testbench that failed on the design before the
+mend, and the design was laid out again by a new run of the flow from an
+empty build folder. The release layout was made by the flow alone, with no
+ECO script or patch outside it, so there is none to keep beside the new one.
+
+Faults and mends
+----------------
+
+Power-down cut
+~~~~~~~~~~~~~~
+
+``hzm_dispatch`` decided each packet from ``banks_on`` as it dispatched it,
+and ``hzm_pm_ctrl`` dropped ``banks_on`` as soon as the synchronized drain
+request arrived. Tests accepted long before, but still waiting for a bank
+credit or a reorder-buffer entry, were answered ambiguous, and a flush that
+reached dispatch in that window was answered while the banks still held
+dirty lines of its surfaces. The power run failed on the old design with::
+
+   BENCH FAIL: result port at cycle 7722: result 4213 is 0x0000, expected 0x0080 (tolerance TOL_EXACT)
+
+The dispatch now counts the packets in the request register and the address
+stages when it first sees the drain request. Those go to the banks, the
+drain flush follows the last of them, and every later packet is handled as
+banks-off. A flush after the cut waits for the drain flush to finish.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+The three reset synchronizers had no asynchronous clear, and the ports were
+gated by the raw inputs, so a short pulse left the request port and the AXI
+readies open in release cycles after which the core was reset, and a short
+``pm_rst_n`` let ``pm_pwr_req`` rise again while ``pm_pwr_ack`` was 1. The
+resets run failed with::
+
+   BENCH FAIL: release edge 1 of an rst_n pulse over 0 edges: req_ready 1 bready 1 rready 1
+
+``hzm_reset_sync`` clears both stages at once and releases through them. It
+serves ``rst_n`` on ``clk`` and ``pm_rst_n`` on ``pm_clk`` and on ``clk``,
+and its output gates the ports and the two power outputs.
+
+Tests behind a failed write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed B response freed the pending entry that held the AR of a miss of
+the same line, and the test waiting in the bank was decided against the old
+line that the re-read returned. The errors run failed with::
+
+   BENCH FAIL: result port at cycle 2491: result 140 is 0x0055, expected 0x00aa (tolerance TOL_TILE)
+
+A miss held behind the write that fails now fills with its error flag set,
+and the reorder buffer answers every test of a surface whose write-back
+failed as ambiguous until the descriptor is loaded again, which covers
+misses made after the response by tests accepted before it.
+
+The three runs that carry the new tests (``power``, ``resets`` and
+``errors``) pass on the repaired RTL, as do the other nine. The mutant check
+on the RTL of commit 499f469 kept a survivor in the new wrapper (the first
+stage of the sequencer's reset synchronizer held at 1, which releases the
+sequencer one ``pm_clk`` edge early). The bench now holds ``pm_pwr_req`` and
+``pm_off_ack`` low through the second edge after the release, and with that
+stage held at 1 by hand the resets run fails::
+
+   BENCH FAIL: pm_off_ack rose 2 edges of pm_clk after pm_rst_n was released, while the sequencer is still in reset
+
+On the bench of commit 18377e4 the top's mutant check catches 28 of 30 and
+18 of 20 (the same survivors as in ``runs/mutants.rst``), with 99.4% of lines
+and 99.3% of branches covered.
+
+The build
+---------
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` started at 03:49 on 2026-12-24 at
+commit e18561c, after the partition's stages had been built from an empty
+build folder with the same partition inputs. The new ``scan_swap.tcl``, which
+keeps the six synchronizer flops out of the chains, ran the partition's scan
+stage again, and its database came out byte for byte the same, so no later
+partition stage ran again.
+
+The partition's sign-off of that chain passed, but it ran before the new
+tests were merged. Run again with the repaired bench, its gate-level runs
+failed from an all-ones start::
+
+   fail synth/test=hit: fails from ones: BENCH FAIL: L2 at cycle 1: an AXI valid or ready of the master is high during rst_n
+
+The partition's bench simulates the top as RTL, and a reset that is low from
+time 0 gives the new synchronizers no falling edge, so they kept their start
+value until the first clock edge. The bench now starts both resets high and
+drops them at 0.1 ns (commit 18377e4), and the partition's sign-off then gave
+SIGNOFF PASS with 28 checks passed and ``--record``.
+
+The top synthesized to 42,705 cells (42,482 before). Its placement gate found
+no unmatched constraint and no unconstrained endpoint. The crossing check of
+the sign-off configuration, run on the placed database through a copy of the
+configuration that points at it, passed 10 of 10 items with bits 58:0 of the
+partitions' line bus searched.
+
+.. list-table:: Top stages, against the release build
+   :header-rows: 1
+
+   * - Stage
+     - Release build (8c89cbf)
+     - This build (e18561c)
+   * - global route, SS setup WNS
+     - +6.0 ps
+     - -31.3 ps
+   * - global route, FF hold WNS
+     - -18.6 ps
+     - -18.9 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - detailed route
+     - 0 violations
+     - 0 violations, 1,820 s
+   * - ECO after the flavor swaps, SS setup WNS
+     -
+     - +4.7 ps
+   * - ECO after the hold mend, SS setup WNS
+     -
+     - -19.1 ps (TNS -19.1 ps), 1,088 delay cells
+
+The ECO's lines were::
+
+   5_2_route SS setup WNS -58.8 ps hold WNS -12.7 ps
+   5_3_swapped SS setup WNS 4.7 ps hold WNS -12.7 ps
+   5_3_mended SS setup WNS -19.1 ps hold WNS -14.2 ps
+   5_3_mended FF setup WNS 178.3 ps hold WNS -45.5 ps
+
+The release build's ECO placed about 740 delay cells and ended its hold mend
+with setup met, so its step that trades each delay cell's speed between hold
+and setup had no cell to judge. Here one endpoint misses setup after the
+mend, and that step reads the whole extracted wiring again and times the
+design at each trial, about 42 s a trial on the top (18 s to read the SPEF
+and 24 s to time, measured in a separate session on the routed database).
+It had printed nothing for over 75 minutes when this record was written.
+
+Still open
+----------
+
+* The top has no layout or sign-off on the repaired RTL yet. Its ECO stage
+  was still running, and the project's own checks need its final netlist.
+  The last build that both levels signed off is the release build, with the
+  RTL before these repairs.
+* The false path that leaves reset assertion into registers untimed
+  (``-to [all_registers -data_pins]``) also takes the six synchronizers'
+  clear pins, so the 1 ns bound from each reset pin to its clear pins is not
+  timed there. The assertion is still bounded through the clear arcs at the
+  gated ports, and a recovery miss at release is absorbed by the
+  synchronizer's two stages. Taking the paths through a register output
+  instead keeps that bound, and needs a new layout.
+* The synchronizers' clear acts on the falling edge of the reset in RTL
+  simulation, so a bench must not hold a reset low from time 0.
+* A test of a surface whose write-back failed is answered ambiguous from two
+  cycles after the B response until the descriptor is loaded again, even
+  where the bank decided it against a line that was not read again.
+* The power-down drain waits for every packet accepted before the cut, so it
+  waits while ``res_ready`` holds results back.

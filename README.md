@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: both levels give SIGNOFF PASS in the release build, and the project's own checks pass on its final netlists.**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top's new layout has not yet reached sign-off, so the repaired design is not signed off.**
 
 ## Release 1.0
 
@@ -31,16 +31,22 @@ runs) and `check/targets.sh` passed on its final netlists. `signoff run
 `hzm_top` (31 checks passed). The partition's outline is 145.26 x 71.28 um
 and the top's die 815.94 x 91.26 um (8.94:1).
 
-The RTL stands frozen at commit eabec7c. A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit eabec7c. Three faults that
+failing tests showed were mended after it: the power-down cut, the
+assertion of both resets, and tests decided behind a failed write-back
+(`runs/rtl_repair_build.rst`). The RTL now stands at commit e18561c, and a
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Every figure comes from the release build (`runs/release_build.rst`): the
-flow of commit 8c89cbf, run by `make -j2 signoff` from an empty build
-folder with each stop fixed and the changed stages run again. "Sign-off"
-means the `signoff` run of that build, and the project's own checks ran on
-the same final netlists.
+The figures with commit 8c89cbf come from the release build
+(`runs/release_build.rst`), with the RTL before the repairs: the flow of
+commit 8c89cbf, run by `make -j2 signoff` from an empty build folder with
+each stop fixed and the changed stages run again. "Sign-off" means the
+`signoff` run of that build, and the project's own checks ran on the same
+final netlists. The partition's layout figures repeat exactly in its
+sign-off on the repaired RTL at commit 18377e4. The top's figures have not
+been measured on the repaired RTL.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -64,12 +70,33 @@ the same final netlists.
 | Scan shift through every chain | passes | 28 chains on the final netlists of both levels | `check/scan_shift.sh` | 8c89cbf |
 | No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` | 8c89cbf |
 | Cells | about 24,000 partition, 15,000 top; top under 45,000 | partition 25,759 synthesized (26,879 placed); top 42,482 synthesized (51,021 placed) | sign-off | 8c89cbf |
-| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20, top 28/30 and 18/20 | sign-off | 8c89cbf |
-| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top 99.3% and 99.4% | sign-off | 8c89cbf |
+| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20 (sign-off); top 28/30 and 18/20 (`signoff --only mutants`) | sign-off, `signoff --only` | 18377e4 |
+| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches (sign-off); top 99.4% and 99.3% (`signoff --only coverage`) | sign-off, `signoff --only` | 18377e4 |
 
 ## Open items
 
 Nothing stands in `signoff/pending`. These items remain open:
+
+* The top has not been laid out and signed off on the repaired RTL. Its
+  new run reached a detailed route with no violations, and its ECO stage,
+  one endpoint at -19.1 ps of setup after the hold mend, was still judging
+  delay cells when this was written (`runs/rtl_repair_build.rst`). The
+  project's own checks wait for its final netlist.
+* The top's crossing check now excuses only bits 63:59 of the partitions'
+  line bus. It passed (10 of 10 items) on the placed top of the repaired RTL
+  through a copy of the configuration that points at the placed database,
+  and has not yet run on a final netlist.
+* The false path that leaves reset assertion into registers untimed also
+  takes the six reset synchronizers' clear pins, so the 1 ns bound from
+  each reset pin to its clear pins is not timed there. The assertion stays
+  bounded through the clear arcs at the gated ports.
+* The synchronizers clear on the falling edge of the reset in RTL
+  simulation, so a bench must not hold a reset low from time 0.
+* A test of a surface whose write-back failed is answered ambiguous from two
+  cycles after the B response until the descriptor is loaded again, even
+  where the bank did not decide it against a line read again.
+* The power-down drain waits for every packet accepted before the cut, so it
+  waits while `res_ready` holds results back.
 
 * `make signoff` has not yet run through from an empty build folder in one
   go. The release build ran on from each of its stops with the finished
