@@ -74,11 +74,15 @@ BANK_ENV = DESIGN_NAME=hzm_bank BUILD_DIR=$(BANK) FLOW_DIR=$(FLOW) SDC_FILE=$(BA
 # The top's stages up to its detailed route read the partition's early views, written from the partition's clock
 # tree stage, so the top starts while the partition routes. Its ECO and final stages read the routed partition's
 # views, and check/same_views.sh first holds the two layout views equal.
+# The top's ECO judges no delay cell for speed (ECO_TUNE_MARGIN=-1000 leaves every cell under that much setup
+# slack, so none), because that step times hold through each cell's pin, a filtered search that had not ended
+# after 100 minutes on the top. The routed setup left by the hold mend is recovered by flow/scripts/eco_tune.tcl,
+# which checks hold at the endpoints.
 BANK_EARLY := $(BANK)/early
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK)/hzm_bank.lef
 TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK)/hzm_bank_SS.lib
 TOP_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
-  MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)" ECO_TUNE_MARGIN=0 ECO_HOLD_MARGIN=12 ECO_PORT_HOLD_MARGIN=8
+  MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)" ECO_TUNE_MARGIN=-1000 ECO_HOLD_MARGIN=12 ECO_PORT_HOLD_MARGIN=8
 TOP_EARLY_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_EARLY)/hzm_bank.lef
 TOP_EARLY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_EARLY)/hzm_bank_SS.lib
 TOP_EARLY_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
