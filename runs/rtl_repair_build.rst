@@ -132,19 +132,47 @@ The ECO's lines were::
 
 The release build's ECO placed about 740 delay cells and ended its hold mend
 with setup met, so its step that trades each delay cell's speed between hold
-and setup had no cell to judge. Here one endpoint misses setup after the
-mend, and that step reads the whole extracted wiring again and times the
-design at each trial, about 42 s a trial on the top (18 s to read the SPEF
-and 24 s to time, measured in a separate session on the routed database).
-It had printed nothing for over 75 minutes when this record was written.
+and setup had no cell to judge. Here one endpoint missed setup after the
+mend. That step times hold through each cell's pin with ``find_timing_paths
+-through``, a filtered search. It printed nothing for 100 minutes, and a
+backtrace of the process showed it in ``Search::findFilteredArrivals``. The
+stage was stopped, and the top now sets a tuning margin that no cell falls
+under (commit 4eab3ef), leaving the routed setup to ``eco_tune.tcl``, which
+swaps flavors on failing paths and checks hold at their endpoints. The
+partition's ECO keeps its margin of 25 ps.
+
+The ECO then ran again from the detailed route::
+
+   5_3_checked SS setup WNS -19.1 ps hold WNS 1.0 ps
+   5_3_fine_without_margin SS setup WNS -19.1 ps hold WNS 21.0 ps
+   5_3_fine_without_margin FF setup WNS 178.3 ps hold WNS -17.0 ps
+   5_3_fine_without_margin setup TNS -19.1 ps hold TNS -17.2 ps
+   eco: 292 flavor swaps, 1680 cells added, 2995 nets to reroute
+   Error: route_eco.tcl, 918 eco: u_rob/result\[44\]\[12\]$_DFFE_PP_/SI has no access point and no held net on its cell
+
+Its hold mend left one endpoint at -17.0 ps at FF and one at -19.1 ps of
+setup at SS, where the release build ended at +11.2 ps and +4.8 ps. Its
+route then stopped on a scan input of a reorder-buffer register that had no
+access point, with no held net on the cell to route again, so the stage
+failed and no final layout of the top was made. On the detailed route, read
+again in a separate session with its extracted wires, the worst setup paths
+at SS run from the partitions' line bus into the channel registers
+(``u_bank0/lb_data[2]`` to ``g_bank[0].u_port/line_data[2]``, -24.0 ps), and
+the worst hold paths at FF are the scan enable into the bank ports' scan
+flops (-59.6 ps), which the ECO mends.
 
 Still open
 ----------
 
-* The top has no layout or sign-off on the repaired RTL yet. Its ECO stage
-  was still running, and the project's own checks need its final netlist.
-  The last build that both levels signed off is the release build, with the
-  RTL before these repairs.
+* The top has no final layout or sign-off on the repaired RTL. Its ECO
+  stage failed on a pin without an access point, after a hold mend that
+  left -17.0 ps at FF and -19.1 ps of setup at SS. The project's own checks
+  need its final netlist and have not run on the repaired design. The last
+  build that both levels signed off is the release build, with the RTL
+  before these repairs.
+* The delay-cell tuning step of the ECO uses a filtered timing search that
+  does not end on the top. The top now skips that step, and the partition
+  still uses it.
 * The false path that leaves reset assertion into registers untimed
   (``-to [all_registers -data_pins]``) also takes the six synchronizers'
   clear pins, so the 1 ns bound from each reset pin to its clear pins is not

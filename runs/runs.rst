@@ -641,12 +641,22 @@ the detailed router's count of violations. The top's rows after commit
      - 0
      - 
      - ``rtl_repair_build.rst``
-   * - RTL repairs, top's ECO after the hold mend (stage still running)
+   * - RTL repairs, top's ECO after its hold mend (stopped in the tuning step)
      - hzm_top
      - ECO
      - -19.1
      - -19.1
      - -45.5 (FF)
+     - 
+     - 
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, top's ECO without the tuning step (failed in its route)
+     - hzm_top
+     - ECO
+     - -19.1
+     - -19.1
+     - -17.0 (FF)
      - 
      - 
      - 

@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top's new layout has not yet reached sign-off, so the repaired design is not signed off.**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS (commit 18377e4), and the top's new layout stopped in its ECO stage without a final database, so the repaired design is not signed off.**
 
 ## Release 1.0
 
@@ -78,10 +78,12 @@ been measured on the repaired RTL.
 Nothing stands in `signoff/pending`. These items remain open:
 
 * The top has not been laid out and signed off on the repaired RTL. Its
-  new run reached a detailed route with no violations, and its ECO stage,
-  one endpoint at -19.1 ps of setup after the hold mend, was still judging
-  delay cells when this was written (`runs/rtl_repair_build.rst`). The
-  project's own checks wait for its final netlist.
+  new run reached a detailed route with no violations, but its ECO stage
+  left one endpoint at -17.0 ps of hold at FF and one at -19.1 ps of setup
+  at SS, and then failed on a scan input without an access point
+  (`runs/rtl_repair_build.rst`). The project's own checks wait for its final
+  netlist. The ECO's delay-cell tuning step, whose filtered timing search
+  did not end on the top, is now skipped there.
 * The top's crossing check now excuses only bits 63:59 of the partitions'
   line bus. It passed (10 of 10 items) on the placed top of the repaired RTL
   through a copy of the configuration that points at the placed database,
