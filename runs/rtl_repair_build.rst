@@ -161,6 +161,22 @@ at SS run from the partitions' line bus into the channel registers
 the worst hold paths at FF are the scan enable into the bank ports' scan
 flops (-59.6 ps), which the ECO mends.
 
+The ECO's timing part was then run again in a separate session, on a copy
+of the detailed route with the top's ECO settings, up to the end of its hold
+mend, and gave the same lines. The two misses are::
+
+   -19.1 u_axi_wr/assembled[2]$_SDFFE_PP0P_/QN -> u_axi_wr/u_stage_ram/u_ram/wd_in[26]   (SS setup, clk)
+   -17.0 axi_arready -> u_axi_rd/u_ar/read_pointer$_SDFFE_PN0P_/D                        (FF hold, scan_clk)
+
+The setup miss ends on a write data pin of the staging SRAM, behind a delay
+cell of the mend at the memory's pin (``mend_eco_733``, an HB4xp67_R of
+190.4 ps) and one of the global route's hold repair (``hold15638``, 109.8
+ps). It is the case that the skipped tuning step steps down, and the
+routed-setup stage can take the delay cell to a faster flavor. The hold
+miss is the shift-mode hold of an AXI input timed on ``scan_clk``, which
+the release build met with its port hold margin. Neither stage was reached
+in this build.
+
 Still open
 ----------
 
