@@ -461,10 +461,43 @@ report_corner_slack 5_3_fine
 # tables give it for a light load with the 5% derate, fits in its setup slack less the reserve. The wires are then
 # read again, and a cell is taken out if its endpoint's setup slack fell under the reserve or its hold slack did not
 # improve; its endpoint tries the next smaller cell in the next round.
+# An endpoint whose setup slack takes no cell of the ladder gets its cell on a side input of its worst hold path
+# instead: the input nearest the endpoint whose own setup slack takes one. On the repaired top the read pointer of
+# the AR channel's buffer had 19.9 ps of setup slack at its D pin, through the AOI21 behind the port's hold buffer,
+# and -17.0 ps of hold in shift from axi_arready through the AND3 beside it, whose input to the OA21 in front of the
+# register had 120.3 ps of setup slack. A cell so placed is kept if that input's setup slack stays over the reserve
+# and the endpoint's hold slack improves. Register and clock-gate pins and the path's start are never chosen, nor an
+# input that another endpoint took in the same round.
+proc hold_path_inputs {path} {
+  set pins {}
+  set first 1
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$first} {
+      set first 0
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL)} [$master getName]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return [lreverse $pins]
+}
+
 proc mend_checked {prefix ladder reserve} {
   set block [ord::get_db_block]
   set added 0
   set kept 0
+  set branches 0
   set rungs [dict create]
   for {set round 0} {$round < 4} {incr round} {
     set endpoints [dict create]
@@ -472,29 +505,44 @@ proc mend_checked {prefix ladder reserve} {
       foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max 0] {
         set pin [get_property $path endpoint]
-        dict set endpoints [get_full_name $pin] $pin
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $endpoints $name] || $slack < [lindex [dict get $endpoints $name] 1]} {
+          dict set endpoints $name [list $pin $slack [hold_path_inputs $path]]
+        }
       }
     }
     set trials {}
-    dict for {name pin} $endpoints {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "" || $iterm eq "NULL"} {
-        continue
-      }
-      set setup [get_property $pin slack_max]
+    set taken [dict create]
+    dict for {name entry} $endpoints {
+      lassign $entry pin worst inputs
       set first [expr {[dict exists $rungs $name] ? [dict get $rungs $name] : 0}]
       set chosen -1
-      for {set rung $first} {$rung < [llength $ladder]} {incr rung} {
-        if {$setup - [lindex $ladder $rung 1] >= $reserve} {
-          set chosen $rung
+      set target ""
+      foreach candidate [concat [list $pin] $inputs] {
+        set iterm [sta::sta_to_db_pin $candidate]
+        if {$iterm eq "" || $iterm eq "NULL" || [dict exists $taken [get_full_name $candidate]]} {
+          continue
+        }
+        set setup [get_property $candidate slack_max]
+        for {set rung $first} {$rung < [llength $ladder]} {incr rung} {
+          if {$setup - [lindex $ladder $rung 1] >= $reserve} {
+            set chosen $rung
+            set target $candidate
+            break
+          }
+        }
+        if {$chosen >= 0} {
           break
         }
       }
       if {$chosen < 0} {
         continue
       }
+      dict set taken [get_full_name $target] 1
       set master [[ord::get_db] findMaster [lindex $ladder $chosen 0]]
       set hold [endpoint_hold_slack $pin]
+      set iterm [sta::sta_to_db_pin $target]
       set net [$iterm getNet]
       set cell [odb::dbInst_create $block $master ${prefix}_[incr added]]
       set output [odb::dbNet_create $block [$cell getName]_net]
@@ -504,7 +552,7 @@ proc mend_checked {prefix ladder reserve} {
       lassign [[$iterm getInst] getLocation] x y
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
-      lappend trials [list $name $pin $iterm $net $cell $output $hold $chosen]
+      lappend trials [list $name $pin $target $iterm $net $cell $output $hold $chosen]
     }
     if {[llength $trials] == 0} {
       break
@@ -512,9 +560,12 @@ proc mend_checked {prefix ladder reserve} {
     refresh_routed_parasitics
     set removed 0
     foreach trial $trials {
-      lassign $trial name pin iterm net cell output hold chosen
-      if {[get_property $pin slack_max] >= $reserve && [endpoint_hold_slack $pin] > $hold} {
+      lassign $trial name pin target iterm net cell output hold chosen
+      if {[get_property $target slack_max] >= $reserve && [endpoint_hold_slack $pin] > $hold} {
         incr kept
+        if {$target ne $pin} {
+          incr branches
+        }
         dict set rungs $name $chosen
         continue
       }
@@ -532,7 +583,7 @@ proc mend_checked {prefix ladder reserve} {
   if {$kept > 0} {
     global_connect
   }
-  puts "mend_checked: $kept delay cells named ${prefix}_*"
+  puts "mend_checked: $kept delay cells named ${prefix}_*, $branches of them on a side input"
 }
 # Late delays at SS: 60, 45, 32 and 24 ps; early delays at FF: 26, 19, 13 and 10.5 ps.
 mend_checked mend_check {{HB3xp67_ASAP7_75t_R 60.0} {HB2xp67_ASAP7_75t_R 45.0} {HB1xp67_ASAP7_75t_R 32.0}
@@ -771,7 +822,15 @@ if {[dict size $changed] == 0} {
   #
   # The router can stop in its first sweep on a pin without an access point (DRT-1231), on the top at the scan enable pin
   # of a register beside new split buffers. The wires of every net on that pin's cell are then destroyed, their
-  # guides given back, and the nets routed with the changed ones, and the route starts again.
+  # guides given back, and the nets routed with the changed ones, and the route starts again. The wires beside the
+  # cell can block the pin as well: on the top the scan input of u_rob/result[44][12], a load of a split net whose
+  # own wires were already gone, still had no access point. The nets whose guides come within 1 um of the cell are
+  # therefore freed in the same way, those held in place and the changed nets that kept their wires alike.
+  proc box_near {box window} {
+    lassign $box x1 y1 x2 y2
+    lassign $window u1 v1 u2 v2
+    return [expr {$x1 <= $u2 && $x2 >= $u1 && $y1 <= $v2 && $y2 >= $v1}]
+  }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -783,19 +842,47 @@ if {[dict size $changed] == 0} {
       break
     }
     catch {drt::step_end}
-    if {$attempt > 8 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    if {$attempt > 12 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
     set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
     if {$inst eq "NULL"} {
       error "eco: no cell found for the pin $pin_name without access point"
     }
-    set freed {}
+    set reach [$block getDbUnitsPerMicron]
+    set rect [$inst getBBox]
+    set window [list [expr {[$rect xMin] - $reach}] [expr {[$rect yMin] - $reach}] \
+      [expr {[$rect xMax] + $reach}] [expr {[$rect yMax] + $reach}]]
+    set near [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $changed [$net getName]]} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set near [$net getName] $net
+      }
+    }
+    foreach entry $held {
+      lassign $entry net wire guides
+      foreach guide $guides {
+        set box [lindex $guide 2]
+        if {[box_near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $window]} {
+          dict set near [$net getName] $net
+          break
+        }
+      }
+    }
+    dict for {name net} $changed {
+      if {[$net getWire] eq "NULL"} {
         continue
       }
+      foreach box [net_boxes $net] {
+        if {[box_near $box $window]} {
+          dict set near $name $net
+          break
+        }
+      }
+    }
+    set freed {}
+    dict for {name net} $near {
       set kept {}
       foreach entry $held {
         lassign $entry held_net wire guides
@@ -814,17 +901,21 @@ if {[dict size $changed] == 0} {
         }
       }
       set held $kept
+      if {[$net getWire] eq "NULL" && [dict exists $changed $name]} {
+        continue
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      dict set changed [$net getName] $net
-      dict set rewired [$net getName] $net
-      lappend freed [$net getName]
+      dict set changed $name $net
+      dict set rewired $name $net
+      lappend freed $name
     }
     if {[llength $freed] == 0} {
-      error "eco: $pin_name has no access point and no held net on its cell"
+      error "eco: $pin_name has no access point and no wired net within 1 um of its cell"
     }
-    puts "eco: $pin_name has no access point, routing [join $freed { }] again"
+    puts "eco: $pin_name has no access point, routing [llength $freed] nets on and beside its cell again:\
+      [join $freed { }]"
   }
   puts "eco: first pass [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
   set last -1
