@@ -831,6 +831,15 @@ if {[dict size $changed] == 0} {
     lassign $window u1 v1 u2 v2
     return [expr {$x1 <= $u2 && $x2 >= $u1 && $y1 <= $v2 && $y2 >= $v1}]
   }
+  # A pass that stops on such a pin still ends its other workers and writes their wires, opens included: on the top
+  # the third attempt found 886 nets broken from the second. Before each new attempt, every net that the route is to
+  # lay afresh therefore loses what the stopped pass wrote.
+  set fresh [dict create]
+  dict for {name net} $changed {
+    if {[$net getWire] eq "NULL"} {
+      dict set fresh $name $net
+    }
+  }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -848,6 +857,11 @@ if {[dict size $changed] == 0} {
     set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
     if {$inst eq "NULL"} {
       error "eco: no cell found for the pin $pin_name without access point"
+    }
+    dict for {name net} $fresh {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     set reach [$block getDbUnitsPerMicron]
     set rect [$inst getBBox]
@@ -909,6 +923,7 @@ if {[dict size $changed] == 0} {
       }
       dict set changed $name $net
       dict set rewired $name $net
+      dict set fresh $name $net
       lappend freed $name
     }
     if {[llength $freed] == 0} {
