@@ -342,12 +342,19 @@ guides-top:
 hzm_bank_SDC_FILE := $(BANK_SDC)
 hzm_top_SDC_FILE := $(TOP_SDC)
 $(eval $(call routed_stages,$(BANK),hzm_bank,$(BANK_ENV),,5_3_eco,$(BANK_ENV)))
-$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_EARLY_ENV),$(BANK)/6_final.gds,5_3_eco,$(TOP_ENV)))
+$(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_EARLY_ENV),$(BANK)/6_final.gds,5_4_hold,$(TOP_ENV)))
 
 # The top's ECO times the routed top against the routed partition's views, once their layout view is shown equal to
 # the early one. Its detailed route starts only once those views exist, so that it has the machine to itself.
 $(TOP)/5_3_eco.inputs: $(BANK_VIEWS) $(TOP)/same_views.txt
 $(TOP)/5_2_route.inputs: | $(BANK_VIEWS)
+
+# Hold recovery on the top's routed ECO by threshold flavor, to the ECO's hold margin, where the hold mend found no
+# input with the setup slack for a delay cell. The final stage takes its result.
+$(TOP)/5_4_hold.inputs: $(TOP)/5_3_eco.odb $(FLOW)/scripts/eco_hold.tcl $(FLOW)/scripts/eco_timing.tcl $(ROUTED) $(TOP_SDC) FORCE
+	$(call hash_inputs,$(TOP_ENV))
+$(TOP)/5_4_hold.odb: $(TOP)/5_4_hold.inputs
+	$(call run_stage,eco_hold,hzm_top,$(TOP_ENV))
 
 .PHONY: cts-bank route-bank eco-bank final-bank cts-top route-top eco-top final-top
 cts-bank: $(BANK)/4_cts.odb

@@ -22,15 +22,8 @@ report_corner_slack 5_3_routed
 # this flow's timing on the top.
 set setup_target 5.0
 set hold_floor 3.0
-set faster {_R _L _L _SL}
 proc faster_master {master} {
-  global faster
-  foreach {from to} $faster {
-    if {[string match *_ASAP7_75t$from $master]} {
-      return [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
-    }
-  }
-  return NULL
+  return [flavor_step $master {_R _L _L _SL}]
 }
 
 # The slowest cell on a path that can take a faster flavor
@@ -60,6 +53,13 @@ proc slowest_swappable {path fixed} {
   return $best
 }
 
+# A swap is kept unless its endpoint's hold slack fell under the floor and under its value before the swap.
+proc keeps_hold {trial} {
+  global hold_floor
+  lassign $trial inst master pin hold
+  return [expr {[endpoint_hold_slack $pin] >= min($hold, $hold_floor)}]
+}
+
 set hold_before [expr {min([corner_slack SS min], [corner_slack FF min])}]
 set fixed [dict create]
 set steps {}
@@ -84,25 +84,14 @@ for {set round 0} {$round < 8} {incr round} {
   if {[llength $trials] == 0} {
     break
   }
-  foreach trial $trials {
-    lassign $trial inst master
-    $inst swapMaster [faster_master [$master getName]]
+  lassign [swap_flavors $trials faster_master keeps_hold refresh_eco_parasitics] kept undone_trials
+  foreach trial $kept {
+    lappend steps [lrange $trial 0 1]
   }
-  refresh_eco_parasitics
-  set undone 0
-  foreach trial $trials {
-    lassign $trial inst master pin hold
-    if {[endpoint_hold_slack $pin] < min($hold, $hold_floor)} {
-      $inst swapMaster $master
-      dict set fixed [$inst getName] 1
-      incr undone
-    } else {
-      lappend steps [list $inst $master]
-    }
+  foreach trial $undone_trials {
+    dict set fixed [[lindex $trial 0] getName] 1
   }
-  if {$undone > 0} {
-    refresh_eco_parasitics
-  }
+  set undone [llength $undone_trials]
   puts "eco_tune: round $round swapped [llength $trials] cells, $undone undone for hold"
 }
 set undone 0

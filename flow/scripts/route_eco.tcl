@@ -270,16 +270,10 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set count 0
   dict for {name inst} $cells {
-    set master [[$inst getMaster] getName]
-    foreach {from to} $faster {
-      if {[string match *_ASAP7_75t$from $master]} {
-        set target [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
-        if {$target ne "NULL"} {
-          $inst swapMaster $target
-          incr count
-        }
-        break
-      }
+    set target [flavor_step [[$inst getMaster] getName] $faster]
+    if {$target ne "NULL"} {
+      $inst swapMaster $target
+      incr count
     }
   }
   puts "eco: flavor round $round swapped $count cells"
@@ -468,31 +462,6 @@ report_corner_slack 5_3_fine
 # register had 120.3 ps of setup slack. A cell so placed is kept if that input's setup slack stays over the reserve
 # and the endpoint's hold slack improves. Register and clock-gate pins and the path's start are never chosen, nor an
 # input that another endpoint took in the same round.
-proc hold_path_inputs {path} {
-  set pins {}
-  set first 1
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {$first} {
-      set first 0
-      continue
-    }
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL"} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL)} [$master getName]]} {
-      continue
-    }
-    lappend pins $pin
-  }
-  return [lreverse $pins]
-}
-
 proc mend_checked {prefix ladder reserve} {
   set block [ord::get_db_block]
   set added 0
@@ -508,7 +477,7 @@ proc mend_checked {prefix ladder reserve} {
         set name [get_full_name $pin]
         set slack [get_property $path slack]
         if {![dict exists $endpoints $name] || $slack < [lindex [dict get $endpoints $name] 1]} {
-          dict set endpoints $name [list $pin $slack [hold_path_inputs $path]]
+          dict set endpoints $name [list $pin $slack [path_cell_pins $path input]]
         }
       }
     }

@@ -1,0 +1,90 @@
+# Hold recovery on the routed ECO by threshold flavor
+
+source $::env(FLOW_DIR)/scripts/routed.tcl
+source $::env(FLOW_DIR)/scripts/eco_timing.tcl
+load_routed_stage 5_3_eco
+proc refresh_eco_parasitics {} {
+  read_spef $::env(BUILD_DIR)/5_3_eco.spef
+}
+refresh_eco_parasitics
+report_corner_slack 5_3_eco
+set setup_target 5.0
+# Recover hold by threshold flavor
+# The hold mend before the route works to a margin (ECO_HOLD_MARGIN, in ps) over the SDC's hold uncertainty, since
+# sign-off extracts the wires itself and flat timing reads the partitions' registers in place. Where an endpoint's
+# hold-path inputs lack the setup slack for the smallest delay cell, the mend leaves it under that margin. Each round
+# here takes every endpoint whose hold slack at SS or FF lies under the margin, and on its worst hold path the cell
+# nearest the endpoint that can take a slower flavor (SL to L to R) and has 10 ps of setup slack over the target at
+# its output. The wires are read again, and a swap is undone if its endpoint's hold slack did not improve or its
+# output fell under the setup target. A slower flavor keeps the layout and every wire.
+set hold_target [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+proc slower_master {master} {
+  return [flavor_step $master {_SL _L _L _R}]
+}
+
+# The cells of a hold path that can take a slower flavor, nearest the endpoint first
+# Clock tree cells are left as they are.
+proc hold_path_cells {path} {
+  set cells {}
+  foreach pin [path_cell_pins $path output] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[regexp {^clk} [$inst getName]] || [slower_master [[$inst getMaster] getName]] eq "NULL"} {
+      continue
+    }
+    lappend cells [list $inst $pin]
+  }
+  return $cells
+}
+
+# A swap is kept if its endpoint's hold slack improved and its output kept the setup target.
+proc gains_hold {trial} {
+  global setup_target
+  lassign $trial inst master output pin hold
+  return [expr {[endpoint_hold_slack $pin] > $hold && [get_property $output slack_max] >= $setup_target}]
+}
+
+set hold_fixed [dict create]
+set hold_steps 0
+for {set round 0} {$round < 8} {incr round} {
+  set endpoints [dict create]
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_target] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $endpoints $name] || $slack < [lindex [dict get $endpoints $name] 1]} {
+        dict set endpoints $name [list $pin $slack [hold_path_cells $path]]
+      }
+    }
+  }
+  set chosen [dict create]
+  set trials {}
+  dict for {name entry} $endpoints {
+    lassign $entry pin slack cells
+    foreach cell $cells {
+      lassign $cell inst output
+      if {[dict exists $hold_fixed [$inst getName]] || [dict exists $chosen [$inst getName]]} {
+        continue
+      }
+      if {[get_property $output slack_max] >= $setup_target + 10.0} {
+        dict set chosen [$inst getName] 1
+        lappend trials [list $inst [$inst getMaster] $output $pin [endpoint_hold_slack $pin]]
+        break
+      }
+    }
+  }
+  if {[llength $trials] == 0} {
+    break
+  }
+  lassign [swap_flavors $trials slower_master gains_hold refresh_eco_parasitics] kept undone_trials
+  incr hold_steps [llength $kept]
+  foreach trial $undone_trials {
+    dict set hold_fixed [[lindex $trial 0] getName] 1
+  }
+  set undone [llength $undone_trials]
+  puts "eco_hold: round $round swapped [llength $trials] cells, $undone undone"
+}
+puts "eco_hold: $hold_steps slower flavors kept for hold under $hold_target ps"
+report_corner_slack 5_3_held
+save_stage 5_4_hold
