@@ -78,11 +78,14 @@ BANK_ENV = DESIGN_NAME=hzm_bank BUILD_DIR=$(BANK) FLOW_DIR=$(FLOW) SDC_FILE=$(BA
 # slack, so none), because that step times hold through each cell's pin, a filtered search that had not ended
 # after 100 minutes on the top. The routed setup left by the hold mend is recovered by flow/scripts/eco_tune.tcl,
 # which checks hold at the endpoints.
+# The top's ECO routes the whole level again (ECO_FULL_ROUTE=1), with the thread count of its detailed route, since
+# its changed nets did not fit round the held wires of the others.
 BANK_EARLY := $(BANK)/early
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK)/hzm_bank.lef
 TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK)/hzm_bank_SS.lib
 TOP_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
-  MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)" ECO_TUNE_MARGIN=-1000 ECO_HOLD_MARGIN=12 ECO_PORT_HOLD_MARGIN=8
+  MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)" ECO_TUNE_MARGIN=-1000 ECO_HOLD_MARGIN=12 ECO_PORT_HOLD_MARGIN=8 \
+  ECO_FULL_ROUTE=1
 TOP_EARLY_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_EARLY)/hzm_bank.lef
 TOP_EARLY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_EARLY)/hzm_bank_SS.lib
 TOP_EARLY_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
@@ -317,7 +320,7 @@ $(1)/5_3_eco.inputs: $(1)/5_2_route.odb $(FLOW)/scripts/route_eco.tcl $(FLOW)/sc
   $(FLOW)/scripts/eco_timing.tcl $(FLOW)/scripts/eco_check.tcl $(FLOW)/scripts/eco_tune.tcl $(ROUTED) $$($(2)_SDC_FILE) FORCE
 	$$(call hash_inputs,$(6))
 $(1)/5_3_eco.odb: $(1)/5_3_eco.inputs
-	$$(call run_stage,route_eco,$(2),$(6))
+	$$(call run_stage,route_eco,$(2),$(6),,$(if $(filter hzm_top,$(2)),$(ROUTE_THREADS)))
 	$$(call run_stage,eco_check,$(2),$(6))
 	$$(call run_stage,eco_tune,$(2),$(6))
 

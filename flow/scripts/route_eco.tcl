@@ -653,6 +653,46 @@ if {[dict size $changed] == 0} {
   set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
   puts $file "none"
   close $file
+} elseif {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
+  # Route every net again
+  # On the top the changed nets did not fit round the held wires: with 1,683 new cells and 3,000 changed nets the
+  # stepped route ended at 4,854 violations, most of them shorts between two nets, and its later passes removed
+  # none. The top therefore drops every signal wire and routes the whole level again from a new global route, with
+  # the settings of its route stages, and fails on any violation that the detailed route leaves.
+  set rewired [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    dict set rewired [$net getName] $net
+  }
+  set top_layer [expr {$::env(DESIGN_NAME) eq "hzm_bank" ? "M6" : "M7"}]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD_DIR)/5_3_congestion.rpt \
+    -allow_congestion -resistance_aware -verbose
+  set start [clock seconds]
+  detailed_route -droute_end_iter 64 -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1
+  set count [drt::detailed_route_num_drvs]
+  puts "eco: full route $count violations, [expr {[clock seconds] - $start}] s"
+  if {$count > 0} {
+    error "eco: the full route ended with $count violations"
+  }
+  check_antennas -report_file $::env(BUILD_DIR)/5_3_antennas.rpt
+  global_connect
+  save_stage 5_3_eco
+  set die [$block getDieArea]
+  set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
+  puts $file "box [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  foreach name [dict keys $rewired] {
+    puts $file "net $name"
+  }
+  close $file
 } else {
   # Route the changed nets alone
   # Their wires are dropped. A plain global route skips every net that still has wires, so it routes the changed
