@@ -177,6 +177,65 @@ miss is the shift-mode hold of an AXI input timed on ``scan_clk``, which
 the release build met with its port hold margin. Neither stage was reached
 in this build.
 
+The second build
+----------------
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` started at 10:03 on 2026-12-24
+from an empty build folder at commit 91b043e. Its partition ECO and every
+later stage ran with the scripts of commit a6e16a9, which adds the top's
+stage ``eco_hold.tcl`` and keeps the path walk, the flavor step and the
+swap loop of the ECO scripts in ``eco_timing.tcl``. The ECO of commit 4e83786
+mends an endpoint without setup room for a delay cell on a side input of its
+worst hold path, and frees the wires near a pin without an access point.
+
+The partition's stages repeated the first build's figures. Its ECO added 19
+cells, rerouted 25 nets to 0 violations and ended at +11.8 ps of setup at SS
+and +1.6 ps of hold at FF. Its sign-off gave SIGNOFF PASS with 28 checks
+passed (857 s), setup WNS +11.8 ps and hold WNS +2.9 ps, the figures of the
+release build.
+
+The top synthesized to 42,705 cells. Its global route had no overflow and
+ended at -31.3 ps of setup at SS and -18.9 ps of hold at FF, and its detailed
+route took 2,138 s on 14 threads with 0 violations, as in the first build.
+The ECO's timing part gave::
+
+   5_3_fine SS setup WNS -19.1 ps hold WNS -6.8 ps
+   5_3_fine FF setup WNS 178.3 ps hold WNS -44.4 ps
+   mend_checked: 256 delay cells named mend_check_*, 3 of them on a side input
+   5_3_checked SS setup WNS -19.1 ps hold WNS 14.1 ps
+   5_3_checked FF setup WNS 178.3 ps hold WNS -20.2 ps
+   5_3_fine_without_margin FF setup WNS 178.3 ps hold WNS -0.2 ps
+   5_3_fine_without_margin setup TNS -19.1 ps hold TNS -0.2 ps
+   eco: 292 flavor swaps, 1683 cells added, 3000 nets to reroute
+   eco: 32808 kept nets free to move, 0 nets detached, 16874 held in place, 0 rules lifted
+
+The ``checked`` lines count the hold margins of the mend (12 ps, and 8 ps
+more behind the data inputs); without them one endpoint stayed at -0.2 ps
+at FF, so the read pointer of the AR channel's buffer, which the first build
+left at -17.0 ps, now lies at -0.2 ps or above. Three of the 256 cells went
+on a side input.
+
+The stepped route of the changed nets stopped once on a pin without an access
+point (``u_addr/first_tiles[152]``, scan enable), freed 100 nets on and beside
+that cell, and ran again::
+
+   eco: first pass 12397 violations, 2031 s
+   eco: pass 1 5005 violations, 2899 s
+   eco: pass 2 4877 violations, 2932 s
+   eco: pass 3 4854 violations, 2939 s
+   ...
+   eco: pass 9 4854 violations, 2939 s
+   Error: route_eco.tcl, 993 eco: the route ended with 3687 violations on rewired nets
+
+Of the 4,854 markers, 2,276 were shorts between two nets, 1,595 end-of-line
+keep-outs and 477 metal spacings, on M2 (993 of the shorts), M3 and M4. They
+lay along the whole die, most between x = 350 and 450 um in the top region,
+so the changed nets did not fit round the held wires of the others, and the
+repair passes after the third removed none. The top's ECO now drops every
+signal wire after its timing changes and routes the level again from a new
+global route with the settings of the route stages (``ECO_FULL_ROUTE=1``,
+commit e1b18c3). The stage ran again from the detailed route at 14:22.
+
 Still open
 ----------
 

@@ -661,6 +661,46 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 
      - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, partition's ECO
+     - hzm_bank
+     - ECO
+     - +11.8
+     - 0
+     - +1.6 (FF)
+     - 
+     - 0
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, top's global route
+     - hzm_top
+     - global route
+     - -31.3
+     - 
+     - -18.9 (FF)
+     - 0
+     - 
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, top's detailed route
+     - hzm_top
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, top's ECO with the stepped route (failed)
+     - hzm_top
+     - ECO, before the route
+     - -19.1
+     - -19.1
+     - -0.2 (FF)
+     - 
+     - 4,854
+     - 
+     - ``rtl_repair_build.rst``
 
 Placed slack by mode
 --------------------

@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS (commit 18377e4), and the top's new layout stopped in its ECO stage without a final database, so the repaired design is not signed off.**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS (second build, scripts of commit a6e16a9). The top is not signed off on the repaired RTL: the stepped route of its ECO failed in the second build, and its ECO now routes the whole level again (commit e1b18c3).**
 
 ## Release 1.0
 
@@ -77,21 +77,27 @@ been measured on the repaired RTL.
 
 Nothing stands in `signoff/pending`. These items remain open:
 
-* The top has not been laid out and signed off on the repaired RTL. Its
-  new run reached a detailed route with no violations, but its ECO stage
-  left one endpoint at -17.0 ps of hold at FF and one at -19.1 ps of setup
-  at SS, and then failed on a scan input without an access point
-  (`runs/rtl_repair_build.rst`). The project's own checks wait for its final
-  netlist. The ECO's delay-cell tuning step, whose filtered timing search
-  did not end on the top, is now skipped there.
+* The top has not been signed off on the repaired RTL. In the second build,
+  from an empty build folder, its detailed route had no violations, but the
+  stepped route of its ECO (1,683 new cells, 3,000 changed nets) ended with
+  4,854 violations, most of them shorts, and failed
+  (`runs/rtl_repair_build.rst`). The ECO now drops every signal wire after
+  its timing changes and routes the level again (commit e1b18c3); that stage
+  has not yet finished. Its hold mend left one endpoint at -0.2 ps at FF
+  without its margin and one at -19.1 ps of setup at SS, which the stages
+  `eco_tune.tcl` (setup) and `eco_hold.tcl` (hold) after the route are to
+  recover. The project's own checks wait for the top's final netlist.
 * The top's crossing check now excuses only bits 63:59 of the partitions'
   line bus. It passed (10 of 10 items) on the placed top of the repaired RTL
   through a copy of the configuration that points at the placed database,
   and has not yet run on a final netlist.
-* The false path that leaves reset assertion into registers untimed also
-  takes the six reset synchronizers' clear pins, so the 1 ns bound from
-  each reset pin to its clear pins is not timed there. The assertion stays
-  bounded through the clear arcs at the gated ports.
+* The 1 ns bound on each reset input is timed through the second stage of
+  each reset synchronizer, whose clear arc leads to the gated ports and the
+  two power outputs. The path from a reset pin to a first stage's clear pin
+  ends in a recovery check, which the false path on reset assertion into
+  registers leaves untimed, so nothing bounds how much later than the second
+  stage the first one clears. A first stage that cleared only after a short
+  pulse had ended would release its domain one edge early.
 * The synchronizers clear on the falling edge of the reset in RTL
   simulation, so a bench must not hold a reset low from time 0.
 * A test of a surface whose write-back failed is answered ambiguous from two
@@ -102,10 +108,8 @@ Nothing stands in `signoff/pending`. These items remain open:
 
 * `make signoff` has not yet run through from an empty build folder in one
   go. The release build ran on from each of its stops with the finished
-  stages kept, so its figures come from the flow of commit 8c89cbf, but no
-  single uninterrupted run of that flow has been made. From the stage times
-  of the release build (`runs/release_build.rst`), such a run takes about
-  three hours on this machine.
+  stages kept, and the second build of the repaired RTL stopped in the top's
+  ECO and ran on from that stage with the new route.
 * The ECO still splits about 120 nets with about 280 buffers on the top,
   most of them leaves of the scan enable tree of about 100 loads each, whose
   routed slew (253 to 385 ps) passes the ECO's bar of 250 ps where the global
