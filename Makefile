@@ -352,8 +352,9 @@ $(eval $(call routed_stages,$(TOP),hzm_top,$(TOP_EARLY_ENV),$(BANK)/6_final.gds,
 $(TOP)/5_3_eco.inputs: $(BANK_VIEWS) $(TOP)/same_views.txt
 $(TOP)/5_2_route.inputs: | $(BANK_VIEWS)
 
-# Hold recovery on the top's routed ECO by threshold flavor, to the ECO's hold margin, where the hold mend found no
-# input with the setup slack for a delay cell. The final stage takes its result.
+# Setup and hold recovery on the top's routed ECO by threshold flavor: setup where the ECO's own recovery ended
+# short, and hold to the ECO's hold margin where the hold mend found no input with the setup slack for a delay cell.
+# The final stage takes its result.
 $(TOP)/5_4_hold.inputs: $(TOP)/5_3_eco.odb $(FLOW)/scripts/eco_hold.tcl $(FLOW)/scripts/eco_timing.tcl $(ROUTED) $(TOP_SDC) FORCE
 	$(call hash_inputs,$(TOP_ENV))
 $(TOP)/5_4_hold.odb: $(TOP)/5_4_hold.inputs

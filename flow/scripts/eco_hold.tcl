@@ -1,4 +1,4 @@
-# Hold recovery on the routed ECO by threshold flavor
+# Setup and hold recovery on the routed ECO by threshold flavor
 
 source $::env(FLOW_DIR)/scripts/routed.tcl
 source $::env(FLOW_DIR)/scripts/eco_timing.tcl
@@ -9,6 +9,14 @@ proc refresh_eco_parasitics {} {
 refresh_eco_parasitics
 report_corner_slack 5_3_eco
 set setup_target 5.0
+
+# Recover setup first
+# eco_tune.tcl ends after 8 rounds, and a path that gains one faster cell a round can still be short of the target
+# then: on the top, after the whole level was routed again, three endpoints of the flush counters behind bank 0's
+# line bus were at -9.1 ps with four cells still in a slower flavor. Twelve more rounds run here, before the hold
+# recovery, which keeps the setup target at each cell that it slows.
+recover_setup 12 $setup_target 3.0 refresh_eco_parasitics eco_hold
+report_corner_slack 5_4_setup
 # Recover hold by threshold flavor
 # The hold mend before the route works to a margin (ECO_HOLD_MARGIN, in ps) over the SDC's hold uncertainty, since
 # sign-off extracts the wires itself and flat timing reads the partitions' registers in place. Where an endpoint's

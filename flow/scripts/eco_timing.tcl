@@ -75,3 +75,95 @@ proc swap_flavors {trials step judge refresh} {
   }
   return [list $kept $undone]
 }
+
+# Recover setup by threshold flavor
+# Each round takes the slowest cell of each path under the setup target at SS one flavor faster (R to L to SL), reads
+# the wires again with the proc refresh, and undoes a swap whose endpoint's hold slack at SS or FF fell under the
+# floor and under its value before the swap. Swaps are then undone, last first, while either corner's worst hold
+# slack lies below the floor and below its value before the recovery. A faster flavor keeps every wire. prefix
+# starts each line of the log.
+proc faster_master {master} {
+  return [flavor_step $master {_R _L _L _SL}]
+}
+
+# The slowest cell on a path that can take a faster flavor
+# Registers, clock gates and clock tree cells are left as they are, since they time other paths too.
+proc slowest_swappable {path fixed} {
+  set best ""
+  set best_delay -1.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "" && $iterm ne "NULL"} {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set delay [expr {$arrival - $previous}]
+        if {![dict exists $fixed [$inst getName]] && [faster_master $master] ne "NULL" &&
+            ![regexp {^(DFF|SDF|ICG|DLL)} $master] && ![regexp {^clk} [$inst getName]] && $delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+    }
+    set previous $arrival
+  }
+  return $best
+}
+
+# A swap is kept unless its endpoint's hold slack fell under the floor and under its value before the swap.
+proc keeps_hold {trial} {
+  lassign $trial inst master pin hold
+  return [expr {[endpoint_hold_slack $pin] >= min($hold, $::recover_hold_floor)}]
+}
+
+proc recover_setup {rounds setup_target hold_floor refresh prefix} {
+  set ::recover_hold_floor $hold_floor
+  set hold_before [expr {min([corner_slack SS min], [corner_slack FF min])}]
+  set fixed [dict create]
+  set steps {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The paths are read before any other search, which frees them.
+    set picks {}
+    set chosen [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
+                    -slack_max $setup_target] {
+      set inst [slowest_swappable $path $fixed]
+      if {$inst eq "" || [dict exists $chosen [$inst getName]]} {
+        continue
+      }
+      dict set chosen [$inst getName] 1
+      lappend picks [list $inst [get_property $path endpoint]]
+    }
+    set trials {}
+    foreach pick $picks {
+      lassign $pick inst pin
+      lappend trials [list $inst [$inst getMaster] $pin [endpoint_hold_slack $pin]]
+    }
+    if {[llength $trials] == 0} {
+      break
+    }
+    lassign [swap_flavors $trials faster_master keeps_hold $refresh] kept undone_trials
+    foreach trial $kept {
+      lappend steps [lrange $trial 0 1]
+    }
+    foreach trial $undone_trials {
+      dict set fixed [[lindex $trial 0] getName] 1
+    }
+    set undone [llength $undone_trials]
+    puts "$prefix: round $round swapped [llength $trials] cells, $undone undone for hold"
+  }
+  set undone 0
+  foreach step [lreverse $steps] {
+    if {min([corner_slack SS min], [corner_slack FF min]) >= min($hold_before, $hold_floor)} {
+      break
+    }
+    lassign $step inst master
+    $inst swapMaster $master
+    $refresh
+    incr undone
+  }
+  puts "$prefix: [llength $steps] flavor swaps kept, $undone undone for the worst hold"
+}
