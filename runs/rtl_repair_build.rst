@@ -234,7 +234,41 @@ so the changed nets did not fit round the held wires of the others, and the
 repair passes after the third removed none. The top's ECO now drops every
 signal wire after its timing changes and routes the level again from a new
 global route with the settings of the route stages (``ECO_FULL_ROUTE=1``,
-commit e1b18c3). The stage ran again from the detailed route at 14:22.
+commit e1b18c3). The stage ran again from the detailed route at 14:22, on
+14 threads, with the same timing lines up to the route. The new global route
+had no overflow, and the detailed route ended with 0 violations after 2,092 s
+(3,393 s for the whole stage)::
+
+   5_3_eco SS setup WNS -42.2 ps hold WNS 16.3 ps
+   5_3_eco FF setup WNS 178.3 ps hold WNS 4.2 ps
+   5_3_eco setup TNS -3019.2 ps hold TNS 0.0 ps
+
+The new wires cost setup: the stepped route would have kept the old wires
+of every net but the changed ones. ``eco_check.tcl``, which now checks the
+whole die, found 626 markers that the router had not counted, left to
+sign-off's DRC (241 s). ``eco_tune.tcl`` then swapped 232 cells to faster
+flavors in its 8 rounds::
+
+   5_3_tuned SS setup WNS -9.1 ps hold WNS 16.3 ps
+   5_3_tuned FF setup WNS 178.3 ps hold WNS 4.2 ps
+   5_3_tuned setup TNS -26.8 ps hold TNS 0.0 ps
+
+Its last four rounds swapped one cell each, on the path from
+``g_bank[0].u_port/line_kind[0]`` to the flush counters
+``u_flush/remaining[0][*]``, which crosses from bank 0's port to the centre
+and still had four cells in the L flavor. The setup recovery now continues
+for 12 more rounds in ``eco_hold.tcl`` before that stage recovers hold
+(commit 01786c9), and the stage ran from the tuned database::
+
+   5_4_setup SS setup WNS 2.2 ps hold WNS 16.3 ps
+   eco_hold: 18 slower flavors kept for hold under 12 ps
+   5_3_held SS setup WNS 2.2 ps hold WNS 16.3 ps
+   5_3_held FF setup WNS 178.3 ps hold WNS 5.1 ps
+   5_3_held setup TNS 0.0 ps hold TNS 0.0 ps
+
+The setup part swapped 8 cells and found none to swap after its eighth
+round, so it ended 2.8 ps under its target of 5 ps. The ``5_3_held`` lines
+are those of the stage's result, ``5_4_hold``.
 
 Still open
 ----------

@@ -78,15 +78,13 @@ been measured on the repaired RTL.
 Nothing stands in `signoff/pending`. These items remain open:
 
 * The top has not been signed off on the repaired RTL. In the second build,
-  from an empty build folder, its detailed route had no violations, but the
-  stepped route of its ECO (1,683 new cells, 3,000 changed nets) ended with
-  4,854 violations, most of them shorts, and failed
-  (`runs/rtl_repair_build.rst`). The ECO now drops every signal wire after
-  its timing changes and routes the level again (commit e1b18c3); that stage
-  has not yet finished. Its hold mend left one endpoint at -0.2 ps at FF
-  without its margin and one at -19.1 ps of setup at SS, which the stages
-  `eco_tune.tcl` (setup) and `eco_hold.tcl` (hold) after the route are to
-  recover. The project's own checks wait for the top's final netlist.
+  from an empty build folder, the stepped route of its ECO (1,683 new cells,
+  3,000 changed nets) ended with 4,854 violations and failed
+  (`runs/rtl_repair_build.rst`). The ECO now routes the whole level again
+  (commit e1b18c3), which gave 0 violations, and the recovery stages after
+  it ended at +2.2 ps of setup at SS, 2.8 ps under their target, and +5.1 ps
+  of hold at FF. The top's final stages and sign-off had not ended when this
+  was written, and the project's own checks wait for its final netlist.
 * The top's crossing check now excuses only bits 63:59 of the partitions'
   line bus. It passed (10 of 10 items) on the placed top of the repaired RTL
   through a copy of the configuration that points at the placed database,
