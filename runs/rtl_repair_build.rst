@@ -270,6 +270,41 @@ The setup part swapped 8 cells and found none to swap after its eighth
 round, so it ended 2.8 ps under its target of 5 ps. The ``5_3_held`` lines
 are those of the stage's result, ``5_4_hold``.
 
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+The final stage took ``5_4_hold`` (154 s), and the top's sign-off gave
+SIGNOFF FAIL on three checks. The crossing check passed 10 of 10 items, with
+only bits 63:59 of the partitions' line bus named in its static entry, and
+equivalence, LVS, routing, IR drop, the bench and gate-level simulation
+passed. The misses::
+
+   fail slew/func/SS: 30 pins over; worst g_bank[0].u_port/place10653/A 0.3883 ns (at most 0.32)
+   fail setup/func/SS: -0.008418 ns (at least 0), axi_rdata[81] to u_axi_rd/response_data[81]$_DFF_P_/D; 95 of 23562 endpoints miss, by 0.4078 ns in all
+   fail port_skew/func/SS/clk: 0.071165 ns (at most 0.05), u_axi_rd/response_id[0]$_DFF_P_/CLK at 0.7709, mean 0.6997; 7 of 1558 port registers over
+
+The same misses stand in ``bank_off`` and, for slew, in ``shift``; port skew
+also fails at TT (55.6 ps).
+
+* Slew: three buffers of the long wire from bank 0's port towards the flush
+  unit (``place10653``, ``place10626``, ``place10635``, 384 to 388 ps at
+  their inputs) and 27 scan enable pins of bank 0's line buffer and the read
+  unit (322 to 339 ps). Their wires are new: the full route chose their
+  layers afresh, and no stage after it repairs slew.
+* Port skew: the full route also dropped and routed again the clock tree's
+  wires, and seven port registers of the read unit now take the clock up to
+  71.2 ps after the mean of the port registers, against 38.2 ps in the
+  release build.
+* Setup: the input budgets count from the mean clock arrival at the port
+  registers, so the AXI inputs into the read unit, behind their hold cells,
+  lose what the skewed tree gives them. The flow's last stage read +2.2 ps
+  of setup; where the 10.6 ps between the two readings comes from was not
+  traced.
+
+A layout that keeps the clock nets' wires, routes only the signal nets
+again and repairs slew on the new wires before the hold recovery has not
+been run.
+
 Still open
 ----------
 

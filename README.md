@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS (second build, scripts of commit a6e16a9). The top is not signed off on the repaired RTL: the stepped route of its ECO failed in the second build, and its ECO now routes the whole level again (commit e1b18c3).**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top gives SIGNOFF FAIL on slew, setup and port skew (second build, flow of commit 01786c9), so the repaired design is not signed off.**
 
 ## Release 1.0
 
@@ -46,7 +46,8 @@ each stop fixed and the changed stages run again. "Sign-off" means the
 `signoff` run of that build, and the project's own checks ran on the same
 final netlists. The partition's layout figures repeat exactly in its
 sign-off on the repaired RTL at commit 18377e4. The top's figures have not
-been measured on the repaired RTL.
+been measured on a signed-off layout of the repaired RTL: its sign-off in the
+second build failed (Open items).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -77,18 +78,20 @@ been measured on the repaired RTL.
 
 Nothing stands in `signoff/pending`. These items remain open:
 
-* The top has not been signed off on the repaired RTL. In the second build,
-  from an empty build folder, the stepped route of its ECO (1,683 new cells,
-  3,000 changed nets) ended with 4,854 violations and failed
-  (`runs/rtl_repair_build.rst`). The ECO now routes the whole level again
-  (commit e1b18c3), which gave 0 violations, and the recovery stages after
-  it ended at +2.2 ps of setup at SS, 2.8 ps under their target, and +5.1 ps
-  of hold at FF. The top's final stages and sign-off had not ended when this
-  was written, and the project's own checks wait for its final netlist.
-* The top's crossing check now excuses only bits 63:59 of the partitions'
-  line bus. It passed (10 of 10 items) on the placed top of the repaired RTL
-  through a copy of the configuration that points at the placed database,
-  and has not yet run on a final netlist.
+* The top is not signed off on the repaired RTL. In the second build, from
+  an empty build folder (`runs/rtl_repair_build.rst`), the stepped route of
+  its ECO (1,683 new cells, 3,000 changed nets) ended with 4,854 violations,
+  so the ECO now routes the whole level again (commit e1b18c3), which gave
+  0 violations. The top's sign-off of that layout failed on three checks:
+  slew at SS (30 pins over 320 ps, worst 388.3 ps at
+  `g_bank[0].u_port/place10653/A`), setup at SS (-8.4 ps, 95 endpoints,
+  TNS -407.8 ps, from `axi_rdata[81]` into the read unit) and port skew
+  (71.2 ps at SS against 50 ps). The full route also routed the clock tree
+  again, which moved seven port registers of the read unit to 71.2 ps after
+  the mean. No layout has yet been run that keeps the clock nets' wires and
+  repairs slew on the new wires.
+* The top's crossing check excuses only bits 63:59 of the partitions' line
+  bus. It passed (10 of 10 items) in the top's sign-off of the second build.
 * The 1 ns bound on each reset input is timed through the second stage of
   each reset synchronizer, whose clear arc leads to the gated ports and the
   two power outputs. The path from a reset pin to a first stage's clear pin
