@@ -284,7 +284,13 @@ passed. The misses::
    fail port_skew/func/SS/clk: 0.071165 ns (at most 0.05), u_axi_rd/response_id[0]$_DFF_P_/CLK at 0.7709, mean 0.6997; 7 of 1558 port registers over
 
 The same misses stand in ``bank_off`` and, for slew, in ``shift``; port skew
-also fails at TT (55.6 ps).
+also fails at TT (55.6 ps). Sign-off read hold WNS +7.9 ps and a cell area
+of 8,034.5 um2; the run took 2,394 s.
+
+.. image:: hzm_top_final.png
+
+The final layout of the second build (``hzm_top_final.png``, and its top
+region at a larger scale in ``hzm_top_region.png``).
 
 * Slew: three buffers of the long wire from bank 0's port towards the flush
   unit (``place10653``, ``place10626``, ``place10635``, 384 to 388 ps at
@@ -300,6 +306,14 @@ also fails at TT (55.6 ps).
   lose what the skewed tree gives them. The flow's last stage read +2.2 ps
   of setup; where the 10.6 ps between the two readings comes from was not
   traced.
+
+The build ran on from each changed stage with ``make -o`` on the input
+records of the two ECO stages, so that the partition's ECO did not run again
+for a branch of ``route_eco.tcl`` that it does not take: the partition's ECO
+ran with the scripts of commit a6e16a9, the top's with those of commit
+e1b18c3, and the stages from ``eco_hold.tcl`` on with those of commit
+01786c9, which moves ``eco_tune.tcl``'s loop into ``eco_timing.tcl``. A
+``make`` at that commit runs both ECO stages again; that has not been run.
 
 A layout that keeps the clock nets' wires, routes only the signal nets
 again and repairs slew on the new wires before the hold recovery has not

@@ -701,6 +701,46 @@ the detailed router's count of violations. The top's rows after commit
      - 4,854
      - 
      - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, top's ECO with the whole level routed again
+     - hzm_top
+     - ECO
+     - -42.2
+     - -3,019.2
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, top's setup recovery (eco_tune)
+     - hzm_top
+     - ECO
+     - -9.1
+     - -26.8
+     - +4.2 (FF)
+     - 
+     - 
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, top's setup and hold recovery (eco_hold)
+     - hzm_top
+     - ECO
+     - +2.2
+     - 0
+     - +5.1 (FF)
+     - 
+     - 
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, second build, top's sign-off (FAIL: slew, setup, port skew)
+     - hzm_top
+     - sign-off
+     - -8.4
+     - -407.8
+     - +7.9 (FF)
+     - 
+     - 
+     - 8,034.5
+     - ``rtl_repair_build.rst``
 
 Placed slack by mode
 --------------------
