@@ -287,6 +287,23 @@ The same misses stand in ``bank_off`` and, for slew, in ``shift``; port skew
 also fails at TT (55.6 ps). Sign-off read hold WNS +7.9 ps and a cell area
 of 8,034.5 um2; the run took 2,394 s.
 
+The project's checks then ran on the final netlists of both levels: scan
+shift PASS (28 chains, 349 s), reset PASS (both levels, 28 s), power sequence
+PASS (2 runs, 11,546 results checked, 771 s), targets PASS (112 s) and flat
+timing PASS in all 6 runs. Flat timing, which reads the flow's SPEF of each
+level, gave::
+
+   RESULT func SS setup WNS 2.2 ps TNS 0.0 ps
+   RESULT func FF hold WNS 2.9 ps TNS 0.0 ps
+   RESULT shift FF hold WNS 1.5 ps TNS 0.0 ps
+
+The sign-off extracts the wires itself and read -8.4 ps of setup on the same
+netlist. The targets check read 20.1% SLVT cells on the top, channels of
+9.99 um, 1.634% of IR drop at the named workload and the partitions' clocks
+within 14.3 ps of the top's mean; the top's die is 817.02 x 91.26 um.
+Flat timing and targets ran by hand with the build's final files, beside the
+``make`` that was still in its power-sequence check.
+
 .. image:: hzm_top_final.png
 
 The final layout of the second build (``hzm_top_final.png``, and its top

@@ -90,6 +90,14 @@ Nothing stands in `signoff/pending`. These items remain open:
   again, which moved seven port registers of the read unit to 71.2 ps after
   the mean. No layout has yet been run that keeps the clock nets' wires and
   repairs slew on the new wires.
+  On that layout's final netlists the project's own checks passed: scan
+  shift (28 chains), reset (both levels), the power sequence (2 runs, 11,546
+  results checked), the targets (SLVT 20.1% of the top's cells, channels
+  9.99 um, IR drop 1.634% at the named workload, partition clocks within
+  14.3 ps of the top's mean) and flat timing in all 6 runs (func SS setup
+  +2.2 ps, FF hold +2.9 ps; shift FF hold +1.5 ps). Flat timing reads the
+  flow's SPEF, where the sign-off extracts its own wires and reads -8.4 ps of
+  setup.
 * The top's crossing check excuses only bits 63:59 of the partitions' line
   bus. It passed (10 of 10 items) in the top's sign-off of the second build.
 * The 1 ns bound on each reset input is timed through the second stage of
