@@ -78,8 +78,8 @@ BANK_ENV = DESIGN_NAME=hzm_bank BUILD_DIR=$(BANK) FLOW_DIR=$(FLOW) SDC_FILE=$(BA
 # slack, so none), because that step times hold through each cell's pin, a filtered search that had not ended
 # after 100 minutes on the top. The routed setup left by the hold mend is recovered by flow/scripts/eco_tune.tcl,
 # which checks hold at the endpoints.
-# The top's ECO routes the whole level again (ECO_FULL_ROUTE=1), with the thread count of its detailed route, since
-# its changed nets did not fit round the held wires of the others.
+# The top's ECO routes every signal net again (ECO_FULL_ROUTE=1), with the thread count of its detailed route,
+# since its changed nets did not fit round the held wires of the others; the clock tree keeps its wires.
 BANK_EARLY := $(BANK)/early
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK)/hzm_bank.lef
 TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK)/hzm_bank_SS.lib

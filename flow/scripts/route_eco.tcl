@@ -10,14 +10,18 @@ set start [clock seconds]
 # Time the extracted wires
 # extract_parasitics rewrites the wires of every net in the database (its RC ordering drops the router's patches),
 # and a detailed route after it found over 550,000 violations. The wires are therefore extracted in a second
-# session, and this one keeps them as routed.
-set commands [list \
-  "source $::env(FLOW_DIR)/scripts/common.tcl" \
-  "read_db $::env(BUILD_DIR)/5_2_route.odb" \
-  "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-  "write_spef $::env(BUILD_DIR)/5_2_route.spef"]
-exec openroad -threads [ord::thread_count] -no_splash -exit << [join $commands \n] >@ stdout 2>@ stderr
-read_spef $::env(BUILD_DIR)/5_2_route.spef
+# session from a saved database, and this one keeps them as routed.
+proc extract_in_session {stage} {
+  set commands [list \
+    "source $::env(FLOW_DIR)/scripts/common.tcl" \
+    "read_db $::env(BUILD_DIR)/$stage.odb" \
+    "extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules" \
+    "write_spef $::env(BUILD_DIR)/$stage.spef"]
+  exec openroad -threads [ord::thread_count] -no_splash -exit << [join $commands \n] >@ stdout 2>@ stderr
+  set ::routed_spef $::env(BUILD_DIR)/$stage.spef
+  read_spef $::routed_spef
+}
+extract_in_session 5_2_route
 report_corner_slack 5_2_route
 
 # Restore the extracted wires after the netlist changes
@@ -26,7 +30,7 @@ report_corner_slack 5_2_route
 # had read 20.9 ps, with no wire left on its input net. Each change below is therefore timed after the extracted
 # wires are read again. A net that the ECO created has no extracted wire and is timed on its pins alone.
 proc refresh_routed_parasitics {} {
-  read_spef $::env(BUILD_DIR)/5_2_route.spef
+  read_spef $::routed_spef
 }
 
 # Record every cell's master and place, and every net's pins
@@ -54,9 +58,9 @@ foreach net [$block getNets] {
 # Split the nets whose routed wires slow their edges
 # The global route's estimate read 220 ps at the far loads of a 98-load enable in the partition's miss tracker,
 # which its routed wires take to 306 ps at SS here and to 330.4 ps at FF in sign-off, against 320 ps. Every net
-# whose extracted slew passes 250 ps at a load has its loads cut in halves along the longer side of their box
-# until each part holds at most 24, and each part gets a buffer at its centre. The driver then sees only the
-# buffers' inputs.
+# whose extracted slew passes a threshold at a load (250 ps on the wires of the route before the ECO) has its loads
+# cut in halves along the longer side of their box until each part holds at most 24, and each part gets a buffer
+# at its centre. The driver then sees only the buffers' inputs.
 proc load_groups {loads size} {
   if {[llength $loads] <= $size} {
     return [list $loads]
@@ -140,108 +144,114 @@ proc passage_point {x} {
   }
   return $best
 }
-set split 0
 set split_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 2} {
-    continue
-  }
-  set driver NULL
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
+proc split_slow_nets {threshold} {
+  global block buffer passages split_buffers
+  set split 0
+  set first $split_buffers
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 2} {
+      continue
     }
-  }
-  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
-    continue
-  }
-  if {[[[$driver getInst] getMaster] getType] ne "CORE" || [[$driver getInst] isDoNotTouch]} {
-    continue
-  }
-  set worst 0
-  foreach load $loads {
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst <= 250.0} {
-    continue
-  }
-  set parts 0
-  set load_count [llength $loads]
-  set driver_side [expr {[llength $passages] > 0 ? [channel_side $driver] : "none"}]
-  if {$driver_side ne "none"} {
-    set near {}
-    set far {}
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+      continue
+    }
+    if {[[[$driver getInst] getMaster] getType] ne "CORE" || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    set worst 0
     foreach load $loads {
-      set side [channel_side $load]
-      if {$side ne "none" && $side ne $driver_side} {
-        lappend far $load
-      } else {
-        lappend near $load
-      }
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {[llength $far] > 0} {
-      set sx 0
-      foreach load $far {
-        incr sx [lindex [[$load getInst] getLocation] 0]
-      }
-      set x [expr {($sx / [llength $far] + [lindex [[$driver getInst] getLocation] 0]) / 2}]
-      foreach group [load_groups $far 24] {
-        set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
-        set output [odb::dbNet_create $block [$cell getName]_net]
-        [$cell findITerm A] connect $net
-        [$cell findITerm Y] connect $output
-        foreach load $group {
-          $load connect $output
+    if {$worst <= $threshold} {
+      continue
+    }
+    set parts 0
+    set load_count [llength $loads]
+    set driver_side [expr {[llength $passages] > 0 ? [channel_side $driver] : "none"}]
+    if {$driver_side ne "none"} {
+      set near {}
+      set far {}
+      foreach load $loads {
+        set side [channel_side $load]
+        if {$side ne "none" && $side ne $driver_side} {
+          lappend far $load
+        } else {
+          lappend near $load
         }
-        $cell setLocation {*}[passage_point $x]
-        $cell setPlacementStatus PLACED
-        incr parts
       }
-      puts [format "eco: %d loads of %s across a partition from its driver, buffered in the passage at x = %.2f um" \
-              [llength $far] [$net getName] [expr {[lindex [passage_point $x] 0] / double([$block getDbUnitsPerMicron])}]]
-      set loads $near
+      if {[llength $far] > 0} {
+        set sx 0
+        foreach load $far {
+          incr sx [lindex [[$load getInst] getLocation] 0]
+        }
+        set x [expr {($sx / [llength $far] + [lindex [[$driver getInst] getLocation] 0]) / 2}]
+        foreach group [load_groups $far 24] {
+          set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
+          set output [odb::dbNet_create $block [$cell getName]_net]
+          [$cell findITerm A] connect $net
+          [$cell findITerm Y] connect $output
+          foreach load $group {
+            $load connect $output
+          }
+          $cell setLocation {*}[passage_point $x]
+          $cell setPlacementStatus PLACED
+          incr parts
+        }
+        puts [format "eco: %d loads of %s across a partition from its driver, buffered in the passage at x = %.2f um" \
+                [llength $far] [$net getName] [expr {[lindex [passage_point $x] 0] / double([$block getDbUnitsPerMicron])}]]
+        set loads $near
+      }
     }
+    set groups {}
+    if {[llength $loads] > 0} {
+      set groups [load_groups $loads 24]
+    }
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign [[$load getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      if {[llength $loads] <= 24} {
+        lassign [[$driver getInst] getLocation] x y
+        set sx [expr {($sx + $x * [llength $group]) / 2}]
+        set sy [expr {($sy + $y * [llength $group]) / 2}]
+      }
+      set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
+      set output [odb::dbNet_create $block [$cell getName]_net]
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $output
+      foreach load $group {
+        $load connect $output
+      }
+      $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $cell setPlacementStatus PLACED
+      incr parts
+    }
+    puts [format "eco: split %s, %d loads, slew %.1f ps, into %d parts" [$net getName] $load_count $worst $parts]
+    incr split
   }
-  set groups {}
-  if {[llength $loads] > 0} {
-    set groups [load_groups $loads 24]
+  if {$split_buffers > $first} {
+    global_connect
+    refresh_routed_parasitics
   }
-  foreach group $groups {
-    set sx 0
-    set sy 0
-    foreach load $group {
-      lassign [[$load getInst] getLocation] x y
-      incr sx $x
-      incr sy $y
-    }
-    if {[llength $loads] <= 24} {
-      lassign [[$driver getInst] getLocation] x y
-      set sx [expr {($sx + $x * [llength $group]) / 2}]
-      set sy [expr {($sy + $y * [llength $group]) / 2}]
-    }
-    set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
-    set output [odb::dbNet_create $block [$cell getName]_net]
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output
-    foreach load $group {
-      $load connect $output
-    }
-    $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    $cell setPlacementStatus PLACED
-    incr parts
-  }
-  puts [format "eco: split %s, %d loads, slew %.1f ps, into %d parts" [$net getName] $load_count $worst $parts]
-  incr split
+  puts "eco: $split nets split with [expr {$split_buffers - $first}] buffers, slew threshold $threshold ps"
+  return [expr {$split_buffers - $first}]
 }
-if {$split_buffers > 0} {
-  global_connect
-  refresh_routed_parasitics
-}
-puts "eco: $split nets split with $split_buffers buffers"
+split_slow_nets 250.0
 report_corner_slack 5_3_split
 
 # Speed up the setup paths by threshold flavor
@@ -607,92 +617,198 @@ puts "eco: $moved delay cells moved to the memory pins they drive"
 # Every old cell is locked, so only the new cells move. Each new cell keeps one free site on either side: on the
 # top, split buffers that the placer set against a scan register left its scan enable pin without an access point,
 # and the router stopped (DRT-1231).
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+proc place_new_cells {cells_before} {
+  global block
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend new_cells $inst
     }
-  } elseif {![[$inst getMaster] isBlock]} {
-    lappend new_cells $inst
   }
-}
-foreach inst $new_cells {
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst $new_cells {
-  dpl::set_padding_inst $inst 0 0
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  foreach inst $new_cells {
+    dpl::set_padding_inst $inst 1 1
   }
+  detailed_placement
+  foreach inst $new_cells {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
 }
-check_placement
+place_new_cells $cells_before
 
 # Find the nets whose pins changed
-set changed [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
+proc changed_nets {pins_before} {
+  global block
+  set changed [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
   }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed $name $net
-  }
+  return $changed
 }
+set changed [changed_nets $pins_before]
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "eco: $swapped flavor swaps, $added cells added, [dict size $changed] nets to reroute"
 
-# Keep the routes when no pin changed
-# Flavor swaps alone change no pin, and the router stops without guides to route (DRT-0626).
-if {[dict size $changed] == 0} {
-  global_connect
-  save_stage 5_3_eco
-  set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
-  puts $file "none"
-  close $file
-} elseif {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
-  # Route every net again
-  # On the top the changed nets did not fit round the held wires: with 1,683 new cells and 3,000 changed nets the
-  # stepped route ended at 4,854 violations, most of them shorts between two nets, and its later passes removed
-  # none. The top therefore drops every signal wire and routes the whole level again from a new global route, with
-  # the settings of its route stages, and fails on any violation that the detailed route leaves.
-  set rewired [dict create]
+# Route every signal net again
+# On the top the changed nets did not fit round the held wires: with 1,683 new cells and 3,000 changed nets the
+# stepped route ended at 4,854 violations, most of them shorts between two nets, and its later passes removed
+# none. The top therefore drops every signal wire and routes the signal nets again from a new global route, with
+# the settings of its route stages.
+#
+# The clock tree keeps its wires. No clock pin moves in the ECO, since every old cell is locked, and a first full
+# route that also routed the clock nets again moved seven of the read unit's port registers 71 ps later at SS than
+# the tree had placed them, so that sign-off read 71.2 ps of port skew against 50 ps, and the inputs' hold delay
+# then cost setup at those registers. The clock nets lose their guides for the route, since the router rips up
+# only nets with guides, and any non-default rule, which the router would read back without the tapering at the
+# pins; both are given back after it.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) && [dict size $changed] > 0}]
+set routed_again [dict create]
+if {$full_route} {
+  set clock_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+          [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      lappend clock_nets [list $net $guides [$net getNonDefaultRule]]
+      $net setNonDefaultRule NULL
+      $net clearGuides
       continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     $net clearGuides
-    dict set rewired [$net getName] $net
+    dict set routed_again [$net getName] $net
   }
+  puts "eco: [dict size $routed_again] nets to route again, [llength $clock_nets] clock nets keep their wires"
   set top_layer [expr {$::env(DESIGN_NAME) eq "hzm_bank" ? "M6" : "M7"}]
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set_global_routing_layer_adjustment M2-$top_layer 0.25
   pin_access
   global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD_DIR)/5_3_congestion.rpt \
     -allow_congestion -resistance_aware -verbose
-  set start [clock seconds]
-  detailed_route -droute_end_iter 64 -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -verbose 1
-  set count [drt::detailed_route_num_drvs]
-  puts "eco: full route $count violations, [expr {[clock seconds] - $start}] s"
-  if {$count > 0} {
-    error "eco: the full route ended with $count violations"
+  set route_start [clock seconds]
+  detailed_route -droute_end_iter 64 -output_drc $::env(BUILD_DIR)/5_3_full_route_drc.rpt -verbose 1
+  puts "eco: full route [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $route_start}] s"
+  foreach entry $clock_nets {
+    lassign $entry net guides rule
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper connected
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $connected
+    }
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
   }
-  check_antennas -report_file $::env(BUILD_DIR)/5_3_antennas.rpt
-  global_connect
-  save_stage 5_3_eco
-  set die [$block getDieArea]
+
+  # Hand what the full route left to the stepped route
+  # Every net named in a marker of the full route, clock nets included, loses its wires and is routed again in
+  # steps below with the split nets.
+  set marked [dict create]
+  set report [open $::env(BUILD_DIR)/5_3_full_route_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {[string match net:* $source]} {
+        # The report escapes every bracket, and the database only those inside a name.
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          puts "eco: no net $name of a full route marker found, left to the check stage and sign-off's DRC"
+        } elseif {![$net isSpecial]} {
+          dict set marked [$net getName] $net
+        }
+      }
+    }
+  }
+  close $report
+  puts "eco: [dict size $marked] nets named in the full route's markers go to the stepped route"
+
+  # Split the nets that the new wires slow
+  # The split before the ECO judged the wires of the route before it. The full route lays other wires: on the top,
+  # sign-off then read up to 388.3 ps of transition on three of the first partition's port nets and 354.1 ps at FF
+  # on a 115-load scan enable net, against 320 ps, where the flow's extraction read the same 388.3 ps at SS. The
+  # new wires are therefore extracted, in a session of their own from a saved copy, and every net whose slew passes
+  # 280 ps at a load is split as above; the 40 ps margin covers the FF reading. The split nets are then routed in
+  # steps around the new wires.
+  write_db $::env(BUILD_DIR)/5_3_full_route.odb
+  extract_in_session 5_3_full_route
+  report_corner_slack 5_3_full_route
+  report_check_types -max_slew -max_capacitance -violators
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  set changed [dict create]
+  if {[split_slow_nets 280.0] > 0} {
+    place_new_cells $cells_before
+    set changed [changed_nets $pins_before]
+  }
+  dict for {name net} $marked {
+    dict set changed $name $net
+  }
+  puts "eco: [dict size $changed] nets to route in steps after the full route"
+}
+
+# Keep the routes when no pin changed
+# Flavor swaps alone change no pin, and the router stops without guides to route (DRT-0626).
+proc write_rewired {box nets} {
   set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
-  puts $file "box [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
-  foreach name [dict keys $rewired] {
+  puts $file "box $box"
+  foreach name $nets {
     puts $file "net $name"
   }
   close $file
+}
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {[dict size $changed] == 0} {
+  if {$full_route} {
+    check_antennas -report_file $::env(BUILD_DIR)/5_3_antennas.rpt
+  }
+  global_connect
+  save_stage 5_3_eco
+  if {$full_route} {
+    write_rewired $die_box [dict keys $routed_again]
+  } else {
+    set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
+    puts $file "none"
+    close $file
+  }
 } else {
   # Route the changed nets alone
   # Their wires are dropped. A plain global route skips every net that still has wires, so it routes the changed
@@ -1024,12 +1140,11 @@ if {[dict size $changed] == 0} {
     set x2 [expr {max($x2, $u2)}]
     set y2 [expr {max($y2, $v2)}]
   }
-  set file [open $::env(BUILD_DIR)/5_3_eco_rewired.txt w]
-  puts $file "box $x1 $y1 $x2 $y2"
-  foreach name [dict keys $rewired] {
-    puts $file "net $name"
+  if {$full_route} {
+    write_rewired $die_box [lsort -unique [concat [dict keys $routed_again] [dict keys $rewired]]]
+  } else {
+    write_rewired [list $x1 $y1 $x2 $y2] [dict keys $rewired]
   }
-  close $file
 }
 
 # Time the new wires
