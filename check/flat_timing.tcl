@@ -167,6 +167,10 @@ if {[catch {read_sdc $project_dir/flow/sdc/hzm_top_${mode}.sdc} message]} {
   fault "the $mode constraints can't be read: $message"
   conclude
 }
+# The SDC sets the output ports' loads, which are timed wrongly until the top's wires are read again.
+if {[catch {read_spef $::env(TOP_SPEF)} message]} {
+  fault "$::env(TOP_SPEF) can't be read again: $message"
+}
 
 # Time every path
 progress "timing"

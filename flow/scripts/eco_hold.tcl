@@ -8,6 +8,17 @@ proc refresh_eco_parasitics {} {
 }
 refresh_eco_parasitics
 report_corner_slack 5_3_eco
+
+# Choose the port budgets' reference registers on the extracted wires
+# The SDC's at_mean_arrival takes as each port budget's reference the register whose clock arrives nearest the mean,
+# as timed when the SDC is read. The stages read it before the extracted wires, so the reference was chosen on the
+# estimated clock wires: on the top's second build the final stage read +2.2 ps of setup at SS against a register
+# clocked at 734.1 ps, where sign-off, reading its own extraction, took one at 747.7 ps and read -8.4 ps at
+# axi_rdata[81]. Read again after the wires, the same database gave -10.0 ps. This stage therefore reads the SDC
+# again, and then the wires once more, since a load that the SDC sets is timed wrongly until they are read again.
+read_sdc $::env(SDC_FILE)
+refresh_eco_parasitics
+report_corner_slack 5_3_referenced
 set setup_target 5.0
 
 # Recover setup first
