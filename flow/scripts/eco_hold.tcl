@@ -28,6 +28,65 @@ set setup_target 5.0
 # recovery, which keeps the setup target at each cell that it slows.
 recover_setup 12 $setup_target 3.0 refresh_eco_parasitics eco_hold
 report_corner_slack 5_4_setup
+
+# Speed up the drivers of slow edges
+# The full route's wires are judged for slew before its split and the stepped route after it, and that route moves
+# other nets: on the top, the ECO's last extraction read 353.5 ps at a partition's scan input, against 320 ps, on
+# a net whose split buffer drives it from the passage between two partitions. Each round takes every net with a
+# load over 300 ps (sign-off read up to 15.5 ps more at FF than this flow on the scan enable leaves) and takes its
+# driver one flavor faster (R to L to SL), which keeps the layout and every wire. The hold recovery below leaves
+# those drivers as they are.
+proc slow_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver NULL
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      lappend nets [list $net $driver $worst]
+    }
+  }
+  return $nets
+}
+set slew_fixed [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set trials {}
+  set left 0
+  foreach entry [slow_nets 300.0] {
+    lassign $entry net driver slew
+    if {$driver eq "NULL" || [regexp {^clk} [$driver getName]] ||
+        [faster_master [[$driver getMaster] getName]] eq "NULL" || [dict exists $slew_fixed [$driver getName]]} {
+      puts [format "eco_hold: %s at %.1f ps has no driver that can take a faster flavor" [$net getName] $slew]
+      incr left
+      continue
+    }
+    dict set slew_fixed [$driver getName] 1
+    lappend trials [list $driver [$driver getMaster]]
+    puts [format "eco_hold: %s at %.1f ps, driver %s (%s) one flavor faster" [$net getName] $slew \
+      [$driver getName] [[$driver getMaster] getName]]
+  }
+  if {[llength $trials] == 0} {
+    break
+  }
+  foreach trial $trials {
+    lassign $trial inst master
+    $inst swapMaster [faster_master [$master getName]]
+  }
+  refresh_eco_parasitics
+  puts "eco_hold: slew round $round, [llength $trials] drivers faster, $left nets without one"
+}
+puts "eco_hold: [llength [slow_nets 320.0]] nets over 320 ps after the slew rounds"
+report_corner_slack 5_4_slew
 # Recover hold by threshold flavor
 # The hold mend before the route works to a margin (ECO_HOLD_MARGIN, in ps) over the SDC's hold uncertainty, since
 # sign-off extracts the wires itself and flat timing reads the partitions' registers in place. Where an endpoint's
@@ -62,7 +121,7 @@ proc gains_hold {trial} {
   return [expr {[endpoint_hold_slack $pin] > $hold && [get_property $output slack_max] >= $setup_target}]
 }
 
-set hold_fixed [dict create]
+set hold_fixed $slew_fixed
 set hold_steps 0
 for {set round 0} {$round < 8} {incr round} {
   set endpoints [dict create]
