@@ -44,16 +44,24 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    dict set pins_before [$net getName] [net_pins $net]
+proc cell_places {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  return $cells
 }
+proc signal_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+set cells_before [cell_places]
+set pins_before [signal_pins]
 
 # Split the nets whose routed wires slow their edges
 # The global route's estimate read 220 ps at the far loads of a 98-load enable in the partition's miss tracker,
@@ -61,6 +69,16 @@ foreach net [$block getNets] {
 # whose extracted slew passes a threshold at a load (250 ps on the wires of the route before the ECO) has its loads
 # cut in halves along the longer side of their box until each part holds at most 24, and each part gets a buffer
 # at its centre. The driver then sees only the buffers' inputs.
+# Where a pin lies: a partition's pin can lie 140 um from the instance's origin, so the split works from pin places.
+# On the top a split buffer set midway to the first partition's origin drove that partition's scan input at its
+# north-east corner over 150 um of wire, and the ECO's extraction read 353.5 ps there.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "eco: no place found for the pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
 proc load_groups {loads size} {
   if {[llength $loads] <= $size} {
     return [list $loads]
@@ -68,7 +86,7 @@ proc load_groups {loads size} {
   set xs {}
   set ys {}
   foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
+    lassign [pin_point $load] x y
     lappend xs $x
     lappend ys $y
   }
@@ -76,7 +94,7 @@ proc load_groups {loads size} {
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set keyed {}
   foreach load $loads {
-    lappend keyed [list [lindex [[$load getInst] getLocation] $axis] $load]
+    lappend keyed [list [lindex [pin_point $load] $axis] $load]
   }
   set sorted {}
   foreach entry [lsort -integer -index 0 $keyed] {
@@ -145,6 +163,18 @@ proc passage_point {x} {
   return $best
 }
 set split_buffers 0
+# A new buffer between net and the loads of group
+proc split_buffer {net group} {
+  global block buffer split_buffers
+  set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
+  set output [odb::dbNet_create $block [$cell getName]_net]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  foreach load $group {
+    $load connect $output
+  }
+  return $cell
+}
 proc split_slow_nets {threshold} {
   global block buffer passages split_buffers
   set split 0
@@ -193,17 +223,11 @@ proc split_slow_nets {threshold} {
       if {[llength $far] > 0} {
         set sx 0
         foreach load $far {
-          incr sx [lindex [[$load getInst] getLocation] 0]
+          incr sx [lindex [pin_point $load] 0]
         }
-        set x [expr {($sx / [llength $far] + [lindex [[$driver getInst] getLocation] 0]) / 2}]
+        set x [expr {($sx / [llength $far] + [lindex [pin_point $driver] 0]) / 2}]
         foreach group [load_groups $far 24] {
-          set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
-          set output [odb::dbNet_create $block [$cell getName]_net]
-          [$cell findITerm A] connect $net
-          [$cell findITerm Y] connect $output
-          foreach load $group {
-            $load connect $output
-          }
+          set cell [split_buffer $net $group]
           $cell setLocation {*}[passage_point $x]
           $cell setPlacementStatus PLACED
           incr parts
@@ -221,22 +245,16 @@ proc split_slow_nets {threshold} {
       set sx 0
       set sy 0
       foreach load $group {
-        lassign [[$load getInst] getLocation] x y
+        lassign [pin_point $load] x y
         incr sx $x
         incr sy $y
       }
       if {[llength $loads] <= 24} {
-        lassign [[$driver getInst] getLocation] x y
+        lassign [pin_point $driver] x y
         set sx [expr {($sx + $x * [llength $group]) / 2}]
         set sy [expr {($sy + $y * [llength $group]) / 2}]
       }
-      set cell [odb::dbInst_create $block $buffer split_eco_[incr split_buffers]]
-      set output [odb::dbNet_create $block [$cell getName]_net]
-      [$cell findITerm A] connect $net
-      [$cell findITerm Y] connect $output
-      foreach load $group {
-        $load connect $output
-      }
+      set cell [split_buffer $net $group]
       $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
       $cell setPlacementStatus PLACED
       incr parts
@@ -763,16 +781,8 @@ if {$full_route} {
   extract_in_session 5_3_full_route
   report_corner_slack 5_3_full_route
   report_check_types -max_slew -max_capacitance -violators
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
+  set cells_before [cell_places]
+  set pins_before [signal_pins]
   set changed [dict create]
   if {[split_slow_nets 280.0] > 0} {
     place_new_cells $cells_before
