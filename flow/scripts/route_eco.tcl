@@ -33,6 +33,43 @@ proc refresh_routed_parasitics {} {
   read_spef $::routed_spef
 }
 
+# Take late clock leaves from an earlier branch
+# ECO_CLOCK_MOVES lists pairs leaf:driver, each a clock buffer whose input moves to the output net of a buffer higher
+# in the same tree. On the top the tree ran from clkbuf_1_0_1_core_clk_regs, 5 um from the read unit's leaf
+# clkbuf_leaf_124_core_clk_regs, east to clkbuf_3_3_1 and clkbuf_4_6__f at x = 443 um and 435 um and back west
+# through two long-wire buffers (max_length12667, wire12666), 60.6 ps at SS. The leaf's 16 registers, six of them
+# port registers of axi_rid, took the clock 85.6 ps after the mean of all registers on the routed wires, and
+# sign-off read 71.2 ps of port skew against 50 ps on the previous layout. Driven from clkbuf_3_3_1, placement
+# estimates put them 12.9 ps after the mean (42.7 ps from clkbuf_4_6__f). The moved nets lose their wires and are
+# routed again in the full route below, which every pair needs.
+set clock_moved [dict create]
+if {[info exists ::env(ECO_CLOCK_MOVES)] && [llength $::env(ECO_CLOCK_MOVES)] > 0} {
+  if {!([info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE))} {
+    error "eco: ECO_CLOCK_MOVES needs ECO_FULL_ROUTE, which routes the moved clock nets again"
+  }
+  foreach move $::env(ECO_CLOCK_MOVES) {
+    lassign [split $move :] leaf_name driver_name
+    set leaf [$block findInst $leaf_name]
+    set driver [$block findInst $driver_name]
+    if {$leaf eq "NULL" || $driver eq "NULL"} {
+      error "eco: clock move $move names a cell that the database lacks"
+    }
+    set input [$leaf findITerm A]
+    set old [$input getNet]
+    set new [[$driver findITerm Y] getNet]
+    if {[$old getSigType] ne "CLOCK" || [$new getSigType] ne "CLOCK"} {
+      error "eco: clock move $move joins a net that is not a clock net"
+    }
+    $input disconnect
+    $input connect $new
+    dict set clock_moved [$old getName] $old
+    dict set clock_moved [$new getName] $new
+    puts "eco: clock leaf $leaf_name moved from [$old getName] to [$new getName]"
+  }
+  refresh_routed_parasitics
+  report_corner_slack 5_3_clock_moved
+}
+
 # Record every cell's master and place, and every net's pins
 proc net_pins {net} {
   set pins {}
@@ -688,12 +725,10 @@ puts "eco: $swapped flavor swaps, $added cells added, [dict size $changed] nets 
 # none. The top therefore drops every signal wire and routes the signal nets again from a new global route, with
 # the settings of its route stages.
 #
-# The clock tree keeps its wires. No clock pin moves in the ECO, since every old cell is locked, and a first full
-# route that also routed the clock nets again moved seven of the read unit's port registers 71 ps later at SS than
-# the tree had placed them, so that sign-off read 71.2 ps of port skew against 50 ps, and the inputs' hold delay
-# then cost setup at those registers. The clock nets lose their guides for the route, since the router rips up
-# only nets with guides, and any non-default rule, which the router would read back without the tapering at the
-# pins; both are given back after it.
+# The clock tree keeps its wires, but for the nets of the clock moves above: no other clock pin moves in the ECO,
+# since every old cell is locked, and the tree's latencies then stay those that the hold mend timed. The clock nets
+# lose their guides for the route, since the router rips up only nets with guides, and any non-default rule, which
+# the router would read back without the tapering at the pins; both are given back after it.
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) && [dict size $changed] > 0}]
 set routed_again [dict create]
 if {$full_route} {
@@ -702,7 +737,7 @@ if {$full_route} {
     if {[$net isSpecial]} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $clock_moved [$net getName]]} {
       set guides {}
       foreach guide [$net getGuides] {
         lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
