@@ -304,25 +304,25 @@ within 14.3 ps of the top's mean; the top's die is 817.02 x 91.26 um.
 Flat timing and targets ran by hand with the build's final files, beside the
 ``make`` that was still in its power-sequence check.
 
-.. image:: hzm_top_final.png
-
-The final layout of the second build (``hzm_top_final.png``, and its top
-region at a larger scale in ``hzm_top_region.png``).
+The pictures of that layout were replaced by those of the third layout below.
 
 * Slew: three buffers of the long wire from bank 0's port towards the flush
   unit (``place10653``, ``place10626``, ``place10635``, 384 to 388 ps at
   their inputs) and 27 scan enable pins of bank 0's line buffer and the read
   unit (322 to 339 ps). Their wires are new: the full route chose their
   layers afresh, and no stage after it repairs slew.
-* Port skew: the full route also dropped and routed again the clock tree's
-  wires, and seven port registers of the read unit now take the clock up to
+* Port skew: seven port registers of the read unit take the clock up to
   71.2 ps after the mean of the port registers, against 38.2 ps in the
-  release build.
+  release build. The full route had also routed the clock tree's wires
+  again, which was taken for the cause; the next layout kept those wires and
+  still read the same registers late, so the cause lies in the tree itself
+  (section "The third layout of the top").
 * Setup: the input budgets count from the mean clock arrival at the port
   registers, so the AXI inputs into the read unit, behind their hold cells,
   lose what the skewed tree gives them. The flow's last stage read +2.2 ps
-  of setup; where the 10.6 ps between the two readings comes from was not
-  traced.
+  of setup; the 10.6 ps between the two readings were traced later to the
+  reference register of the port budgets (section "The third layout of the
+  top").
 
 The build ran on from each changed stage with ``make -o`` on the input
 records of the two ECO stages, so that the partition's ECO did not run again
@@ -332,29 +332,157 @@ e1b18c3, and the stages from ``eco_hold.tcl`` on with those of commit
 01786c9, which moves ``eco_tune.tcl``'s loop into ``eco_timing.tcl``. A
 ``make`` at that commit runs both ECO stages again; that has not been run.
 
-A layout that keeps the clock nets' wires, routes only the signal nets
-again and repairs slew on the new wires before the hold recovery has not
-been run.
+The third layout of the top
+---------------------------
+
+The third layout continued the second build's folder with ``make -j2 -o
+build/hzm_bank/5_3_eco.inputs signoff SIGNOFF_ARGS=--record``, so that the
+partition's ECO and every later partition stage kept their results (the
+partition ECO's input record is stale against ``route_eco.tcl`` from commit
+e1b18c3 on, and a plain ``make`` runs it again). It took five changes and
+four starts from the top's ECO: the first start stopped in ``eco_hold.tcl``,
+whose script was edited while it ran, and the third was stopped 25 minutes
+into its ECO once the clock leaf below was found late.
+
+Keeping the clock wires and splitting after the full route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit f59e850 keeps every clock net's wires in the full route and, after
+it, extracts the new wires in a session of its own, splits every net with a
+load over 280 ps, and routes the split nets in steps. With the scripts of
+commit f59e850 the top's ECO gave::
+
+   eco: 50959 nets to route again, 1723 clock nets keep their wires
+   eco: full route 0 violations, 2387 s
+   eco: 27 nets split with 52 buffers, slew threshold 280.0 ps
+   eco: 3221 kept nets free to move, 2434 nets detached, 47000 held in place, 0 rules lifted
+   eco: first pass 1336 violations, 4253 s
+   eco: pass 2 0 violations, 4916 s
+   5_3_eco SS setup WNS -36.4 ps hold WNS 27.6 ps
+   5_3_eco FF setup WNS 170.9 ps hold WNS -5.2 ps
+
+One pin stayed over the slew limit, ``u_bank1/scan_in[1]`` at 353.5 ps: the
+split had set its buffer midway to the partition's origin, at its south-west
+corner, while the pin lies at its north-east corner, so the buffer drove
+about 150 um of wire from the west passage. Taking that driver to SLVT in
+``eco_hold.tcl`` (commit 32e780a) left 343.8 ps. Commit 055c9d8 makes the
+split work from the pins' places.
+
+Reference register of the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC's port budgets count from the register whose clock arrives nearest
+the mean, chosen when the SDC is read. The routed stages read the SDC before
+the extracted wires, so the flow chose it on estimated clock wires: on the
+second build's final database the flow took a register clocked at 734.1 ps
+at SS, and sign-off one at 747.7 ps. Read again after the wires, the same
+database read -10.0 ps of setup, against sign-off's -8.4 ps and the flow's
++2.2 ps. Commit 36da5d7 makes ``eco_hold.tcl`` read the SDC again after the
+wires; on the run above::
+
+   5_3_eco SS setup WNS 5.0 ps hold WNS 27.6 ps           (after eco_tune)
+   5_3_referenced SS setup WNS -12.9 ps hold WNS 27.6 ps
+   5_4_setup SS setup WNS 5.0 ps hold WNS 27.6 ps
+   5_3_held FF setup WNS 183.4 ps hold WNS 5.5 ps
+
+Flat timing now reads the top's wires again after the SDC, since a load that
+the SDC sets is timed wrongly until then.
+
+The tree's late leaf
+~~~~~~~~~~~~~~~~~~~~
+
+With the clock wires kept, that run's database still took the read unit's
+``response_id[0]`` register 85.6 ps after the mean of all the clock's
+registers at SS, so the port skew is the tree's own. The register tree runs
+from ``clkbuf_1_0_1_core_clk_regs``, 5 um from the read unit's leaf
+``clkbuf_leaf_124_core_clk_regs``, east to ``clkbuf_3_3_1`` and
+``clkbuf_4_6__f`` at x = 443 and 435 um, and back west through two long-wire
+buffers (``max_length12667``, ``wire12666``, 60.6 ps at SS). On placement
+estimates the leaf's registers stood 82.3 ps after the mean as built, 42.7 ps
+when driven from ``clkbuf_4_6__f`` and 12.9 ps from ``clkbuf_3_3_1``.
+Commit d4c2057 moves the leaf's input to ``clkbuf_3_3_1``'s net at the
+start of the ECO (``ECO_CLOCK_MOVES``), and the full route routes the two
+changed clock nets again.
+
+The run with the leaf moved
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the flow of commit d4c2057 the top's ECO took 5,276 s::
+
+   eco: clock leaf clkbuf_leaf_124_core_clk_regs moved from net12657 to clknet_3_3_1_core_clk_regs
+   5_3_fine_without_margin FF setup WNS 178.3 ps hold WNS 8.6 ps
+   eco: 320 flavor swaps, 1687 cells added, 3007 nets to reroute
+   eco: 50965 nets to route again, 1721 clock nets keep their wires
+   eco: full route 0 violations, 2591 s
+   eco: 27 nets split with 37 buffers, slew threshold 280.0 ps
+   eco: 2571 kept nets free to move, 2465 nets detached, 47623 held in place, 0 rules lifted
+   eco: first pass 1277 violations, 4573 s
+   eco: pass 2 0 violations, 5194 s
+   5_3_eco SS setup WNS -36.3 ps hold WNS 16.3 ps
+   5_3_eco FF setup WNS 169.5 ps hold WNS -7.9 ps
+
+No pin was over the slew limit after it. ``eco_tune.tcl`` took setup to
++5.1 ps (127 faster flavors), and ``eco_hold.tcl`` read -13.7 ps once the
+SDC was read after the wires, took setup back to +5.0 ps (153 faster
+flavors), found no net over 300 ps, and kept 91 slower flavors for hold::
+
+   5_3_held SS setup WNS 5.0 ps hold WNS 16.3 ps
+   5_3_held FF setup WNS 183.4 ps hold WNS -1.7 ps
+   5_3_held setup TNS 0.0 ps hold TNS -3.0 ps
+
+Its hold rounds ended with no cell left that had the setup room to slow, at
+-1.7 ps at FF. The final stage reported +6.2 ps of setup at SS, with the SDC
+read before the wires.
+
+The top's sign-off (2,847 s) gave SIGNOFF FAIL on one check, ``clocks``,
+with 29 checks passed::
+
+   fail port_skew/func/SS/clk: 0.056915 ns (at most 0.05), u_req_in/skid_data[226]$_DFF_P_/CLK at 0.7574, mean 0.7005; 45 of 1558 port registers over
+
+Setup WNS was +4.7 ps at SS, hold +2.1 ps at FF in ``func`` and +0.9 ps in
+``shift``; the worst slew was 279.6 ps (``place9565/A``) and the crossing
+check passed 10 of 10 items. The read unit's registers are no longer the
+latest; the request unit's port registers now stand 56.9 ps after the mean.
+Moving the leaf put it on ``clkbuf_3_3_1``'s net, which also drives the
+branches above other leaves, and the register tree had placed the request
+unit's port registers late already. Further leaf moves, or a tree built to
+the port registers' mean, need a new layout from the clock tree stage.
+
+The project's checks ran by hand on the final netlists beside the top's
+sign-off: scan shift PASS (28 chains, 389 s), reset PASS (both levels,
+26 s), power sequence PASS (2 runs, 11,546 results checked, 767 s) and flat
+timing FAIL in 2 of 6 runs (861 s)::
+
+   func      SS     6.2, 0.0               17.9, 0.0              454 s, PASS
+   func      FF     164.2, 0.0             -3.2, -13.8            433 s, FAIL
+   shift     FF     956.7, 0.0             -3.2, -13.8            366 s, FAIL
+   func FF u_bank2 out hold slack -3.2 ps from u_bank2/u_evict/lb_data[16]$_DFFE_PP_/QN to g_bank[2].u_port/line_data[16]$_DFF_P_/D
+
+The miss crosses the partition's boundary, which sign-off times by the
+partition's view. The targets check, run once the sign-off had ended,
+passed (112 s): SLVT 20.0% of the top's 51,804 cells, channels of 9.99 um,
+1.603% of IR drop at the named workload, and the partitions' registers
+within 24.5 ps of the top's mean. Sign-off read a cell area of 8,039.3 um2.
+
+.. image:: hzm_top_final.png
+
+The final layout of the third layout run (``hzm_top_final.png``, and its top
+region at a larger scale in ``hzm_top_region.png``).
 
 Still open
 ----------
 
-* The top has no final layout or sign-off on the repaired RTL. Its ECO
-  stage failed on a pin without an access point, after a hold mend that
-  left -17.0 ps at FF and -19.1 ps of setup at SS. The project's own checks
-  need its final netlist and have not run on the repaired design. The last
-  build that both levels signed off is the release build, with the RTL
-  before these repairs.
-* The delay-cell tuning step of the ECO uses a filtered timing search that
-  does not end on the top. The top now skips that step, and the partition
-  still uses it.
-* The false path that leaves reset assertion into registers untimed
-  (``-to [all_registers -data_pins]``) also takes the six synchronizers'
-  clear pins, so the 1 ns bound from each reset pin to its clear pins is not
-  timed there. The assertion is still bounded through the clear arcs at the
-  gated ports, and a recovery miss at release is absorbed by the
-  synchronizer's two stages. Taking the paths through a register output
-  instead keeps that bound, and needs a new layout.
+* The top is not signed off on the repaired RTL: its third layout fails
+  sign-off's port skew at SS (56.9 ps against 50 ps, 45 of 1,558 port
+  registers over), and flat timing reads -3.2 ps of hold at FF across the
+  third partition's boundary.
+* The ECO stages that both levels share read the SDC before the extracted
+  wires, so their port budgets count from a reference register chosen on
+  estimated clock wires.
+* The path from each reset pin to the first synchronizer stage's clear pin
+  is untimed: the false path on reset assertion into registers takes it,
+  since ``all_registers -data_pins`` includes the clear pins. The second
+  stage's clear arc to the gated ports and the two power outputs is timed.
 * The synchronizers' clear acts on the falling edge of the reset in RTL
   simulation, so a bench must not hold a reset low from time 0.
 * A test of a surface whose write-back failed is answered ambiguous from two

@@ -741,6 +741,56 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 8,034.5
      - ``rtl_repair_build.rst``
+   * - RTL repairs, third layout, top's ECO with the clock wires kept (commit 32e780a)
+     - hzm_top
+     - ECO
+     - -36.4
+     - -1,173.8
+     - -5.2 (FF)
+     - 0
+     - 0
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, third layout, top's setup and hold recovery (commit 32e780a)
+     - hzm_top
+     - ECO
+     - +5.0
+     - 0
+     - +5.5 (FF)
+     - 
+     - 
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, third layout, top's ECO with the clock leaf moved (commit d4c2057)
+     - hzm_top
+     - ECO
+     - -36.3
+     - -890.9
+     - -7.9 (FF)
+     - 0
+     - 0
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, third layout, top's setup and hold recovery (commit d4c2057)
+     - hzm_top
+     - ECO
+     - +5.0
+     - 0
+     - -1.7 (FF)
+     - 
+     - 
+     - 
+     - ``rtl_repair_build.rst``
+   * - RTL repairs, third layout, top's sign-off (FAIL: port skew)
+     - hzm_top
+     - sign-off
+     - +4.7
+     - 0
+     - +0.9 (FF)
+     - 
+     - 
+     - 8,039.3
+     - ``rtl_repair_build.rst``
 
 Placed slack by mode
 --------------------

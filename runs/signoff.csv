@@ -23,17 +23,17 @@ hzm_top,bench_hit_latency_cycles,14
 hzm_top,bench_hit_tests_per_cycle,4
 hzm_top,bench_workload_end_ns,5172.5
 hzm_top,bench_workload_start_ns,701.5
-hzm_top,cell_area_um2,8034.48
+hzm_top,cell_area_um2,8039.3
 hzm_top,core_area_um2,74120.1
 hzm_top,die_area_um2,74561.2
 hzm_top,die_aspect,8.95266
 hzm_top,excepted_endpoints,3212
 hzm_top,exceptions,19
-hzm_top,hold_slack_ns,0.007921
+hzm_top,hold_slack_ns,0.000864
 hzm_top,max_delays_ns,1
 hzm_top,period_ns,1
-hzm_top,power_mw,242.803
-hzm_top,setup_slack_ns,-0.008418
+hzm_top,power_mw,242.761
+hzm_top,setup_slack_ns,0.004674
 hzm_top,synth_cells,42699
 hzm_top,timed_endpoints,71570
-hzm_top,wire_length_um,655372
+hzm_top,wire_length_um,653327

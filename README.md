@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top gives SIGNOFF FAIL on slew, setup and port skew (second build, flow of commit 01786c9), so the repaired design is not signed off.**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top gives SIGNOFF FAIL on one check, port skew (56.9 ps at SS against 50 ps), in its third layout (flow of commit d4c2057); its setup, hold, slew and every other check pass. The repaired design is not signed off.**
 
 ## Release 1.0
 
@@ -46,8 +46,8 @@ each stop fixed and the changed stages run again. "Sign-off" means the
 `signoff` run of that build, and the project's own checks ran on the same
 final netlists. The partition's layout figures repeat exactly in its
 sign-off on the repaired RTL at commit 18377e4. The top's figures have not
-been measured on a signed-off layout of the repaired RTL: its sign-off in the
-second build failed (Open items).
+been measured on a signed-off layout of the repaired RTL: its sign-off on the
+third layout failed on port skew (Open items).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -78,28 +78,28 @@ second build failed (Open items).
 
 Nothing stands in `signoff/pending`. These items remain open:
 
-* The top is not signed off on the repaired RTL. In the second build, from
-  an empty build folder (`runs/rtl_repair_build.rst`), the stepped route of
-  its ECO (1,683 new cells, 3,000 changed nets) ended with 4,854 violations,
-  so the ECO now routes the whole level again (commit e1b18c3), which gave
-  0 violations. The top's sign-off of that layout failed on three checks:
-  slew at SS (30 pins over 320 ps, worst 388.3 ps at
-  `g_bank[0].u_port/place10653/A`), setup at SS (-8.4 ps, 95 endpoints,
-  TNS -407.8 ps, from `axi_rdata[81]` into the read unit) and port skew
-  (71.2 ps at SS against 50 ps); its crossing check, whose static entry
-  names only bits 63:59 of the partitions' line bus, passed 10 of 10 items.
-  The full route also routed the clock tree
-  again, which moved seven port registers of the read unit to 71.2 ps after
-  the mean. No layout has yet been run that keeps the clock nets' wires and
-  repairs slew on the new wires.
-  On that layout's final netlists the project's own checks passed: scan
-  shift (28 chains), reset (both levels), the power sequence (2 runs, 11,546
-  results checked), the targets (SLVT 20.1% of the top's cells, channels
-  9.99 um, IR drop 1.634% at the named workload, partition clocks within
-  14.3 ps of the top's mean) and flat timing in all 6 runs (func SS setup
-  +2.2 ps, FF hold +2.9 ps; shift FF hold +1.5 ps). Flat timing reads the
-  flow's SPEF, where the sign-off extracts its own wires and reads -8.4 ps of
-  setup.
+* The top is not signed off on the repaired RTL. Its third layout
+  (`runs/rtl_repair_build.rst`, section "The third layout of the top"; flow
+  of commit d4c2057) keeps the clock tree's wires in the ECO's full route,
+  splits the nets that the new wires slow, and drives the read unit's late
+  clock leaf from higher in the register tree. Its sign-off passed every
+  check but `clocks`: setup WNS +4.7 ps at SS, hold +2.1 ps at FF in `func`
+  and +0.9 ps in `shift`, slew at most 279.6 ps, crossings 10 of 10; port
+  skew failed at SS with 56.9 ps against 50 ps
+  (`u_req_in/skid_data[226]`, 45 of 1,558 port registers over). The
+  register tree itself places the request unit's port registers late, and
+  the moved leaf added load to the branch above them; a tree built to the
+  port registers' mean, or further leaf moves, needs a new layout from the
+  clock tree stage.
+  On that layout's final netlists the project's checks gave: scan shift PASS
+  (28 chains), reset PASS (both levels), power sequence PASS (2 runs, 11,546
+  results checked), flat timing FAIL in 2 of 6 runs (hold -3.2 ps at FF in
+  `func` and `shift`, from `u_bank2/u_evict/lb_data[16]` into
+  `g_bank[2].u_port/line_data[16]` across the partition's boundary, where
+  sign-off, which times the partition by its view, reads +2.1 ps), and the
+  targets PASS (SLVT 20.0% of the top's cells, channels 9.99 um, IR drop
+  1.603% at the named workload, partition clocks within 24.5 ps of the
+  top's mean).
 * The 1 ns bound on each reset input is timed through the second stage of
   each reset synchronizer, whose clear arc leads to the gated ports and the
   two power outputs. The path from a reset pin to a first stage's clear pin
@@ -117,12 +117,22 @@ Nothing stands in `signoff/pending`. These items remain open:
 
 * `make signoff` has not yet run through from an empty build folder in one
   go. The release build ran on from each of its stops with the finished
-  stages kept, and the second build of the repaired RTL stopped in the top's
-  ECO and ran on from that stage with the new route.
-* The ECO still splits about 120 nets with about 280 buffers on the top,
-  most of them leaves of the scan enable tree of about 100 loads each, whose
-  routed slew (253 to 385 ps) passes the ECO's bar of 250 ps where the global
-  route's estimate stood under the repair's bar.
+  stages kept; the second build of the repaired RTL ran on from the top's
+  ECO, and its third layout ran on with `make -o` on the partition ECO's
+  input record, which is stale against `route_eco.tcl` since commit
+  e1b18c3, so a plain `make` runs the partition's ECO and its later stages
+  again.
+* The ECO still splits about 120 nets with about 320 buffers on the top
+  before its route, most of them leaves of the scan enable tree of about 100
+  loads each, whose routed slew passes the ECO's bar of 250 ps where the
+  global route's estimate stood under the repair's bar, and 27 more nets
+  with 37 buffers after its full route.
+* The routed stages shared with the partition (`route_eco.tcl`,
+  `eco_tune.tcl`, `final.tcl`) still read the SDC before the extracted
+  wires, so the port budgets' reference register is chosen on estimated
+  clock wires there; only the top's `eco_hold.tcl` reads it again after the
+  wires. The final stage's report of the third layout read +6.2 ps of setup
+  at SS where sign-off read +4.7 ps.
 * Every change to a script that both levels share runs the partition's
   later stages again, since OpenROAD's databases do not repeat byte for byte.
 * The staging and partition SRAMs have only typical views in the kit, so the
