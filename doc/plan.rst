@@ -665,11 +665,9 @@ synthesis counts because it comes nearest the 24,000-cell estimate (see the
 partition sizing record in ``runs/``). At the peak miss rate of one per nine
 cycles, 12 slots cover a slot lifetime of 108 cycles. About 14 of them are
 spent in the bank and the top (line bus, AR, fill beats and replay), and a
-slot's own write-back and fill can wait up to 6 and 8 cycles more, which
-leaves about 80 cycles for the L2 read. Eight slots would leave 44. The
-starvation holds lower the miss rate to one per 9.58 cycles, which only adds
-margin. The
-reorder buffer has 64 groups, which at 8/9 group a cycle also covers 72 cycles
+line's write-back and fill beats can be held up to 24 and 32 cycles more,
+which leaves about 38 cycles for the L2 read at the peak rate. Eight slots
+cover 72 cycles and would leave about 2. The reorder buffer has 64 groups, which at 8/9 group a cycle also covers 72 cycles
 of head-of-line wait.
 
 The cell estimates rest on the register bits below, from the interface
