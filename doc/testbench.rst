@@ -246,7 +246,10 @@ Runs
        edges, idle and in mid-traffic, and ``pm_rst_n`` pulses over one edge
        of ``pm_clk`` in mid-traffic, over two edges while idle and from 4 ns to
        10 ns after an edge, each with a regulator that switches off in 30 to
-       60 ns
+       60 ns. Last, ``rst_n`` for four cycles 190 to 240 cycles after
+       ``pm_off_req`` rises behind 20 updating tests, at three phases of
+       ``pm_clk``, where the power-down must still end and the unit must
+       answer tests and a flush of all surfaces after power-up
      - R10, R11
    * - ``+test=errors``
      - SLVERR and DECERR read responses with waiting tests, the sticky flag

@@ -248,10 +248,12 @@ module hzm_tb;
   bit pm_checks = 0;
 
   // shape the next power-down: NEVER tests with update among the window tests, offers that go on while
-  // pm_off_req rises, and a flush offered with pm_off_req (a surface, 4 for all surfaces, -1 for none) whose
-  // result is checked against these areas
+  // pm_off_req rises, the time after a rising edge of pm_clk at which pm_off_req rises (negative for the falling
+  // edge), and a flush offered with pm_off_req (a surface, 4 for all surfaces, -1 for none) whose result is
+  // checked against these areas
   bit window_updates = 0;
   bit offer_across_off = 0;
+  real off_phase = -1.0;
   int drain_flush = -1;
   area_t drain_flush_areas [$];
   bit watching_flush = 0;
@@ -796,7 +798,12 @@ module hzm_tb;
     checked = flushes_checked;
     u_checker.open_window();
     u_checker.dropped_updates = '0;
-    @(negedge pm_clk);
+    if (off_phase < 0.0) begin
+      @(negedge pm_clk);
+    end else begin
+      @(posedge pm_clk);
+      #(off_phase);
+    end
     pm_off_req = 1;
     note("pm_off_req raised");
     start = cycle;
@@ -2168,7 +2175,7 @@ module hzm_tb;
 
   // assert rst_n alone in mid-traffic
 
-  task automatic core_reset(string reason, step_t first);
+  task automatic core_reset(string reason, step_t first, int low_cycles = 6);
     @(posedge clk);
     #0.3;
     note($sformatf("rst_n asserted: %s (req_ready %0d res_valid %0d arvalid %0d awvalid %0d wvalid %0d)",
@@ -2180,8 +2187,10 @@ module hzm_tb;
     steps.push_back(first);
     abandon_offer = 1;
     model.core_reset();
-    tick(6);
-    if (!pm_pwr_req || pm_off_ack)
+    tick(low_cycles);
+
+    // A power-down in progress moves the supply request on its own, so only a reset with pm_off_req low is checked.
+    if (!pm_off_req && (!pm_pwr_req || pm_off_ack))
       fail("the power-management domain reacted to rst_n alone");
     u_l2.hold_w = 0;
 
@@ -2654,6 +2663,87 @@ module hzm_tb;
     drain();
   endtask
 
+  // assert rst_n alone during a power-down
+
+  // Drop rst_n for four cycles 190 to 240 cycles after pm_off_req rises, with pm_off_req at three phases of pm_clk.
+  // The drain of 20 updating tests ends in this span, so some pulses meet the sequencer as it leaves its drain step.
+  task automatic run_reset_in_power_down();
+    area_t areas [2];
+    real phases [3];
+    int no_groups [$];
+    int spare_x [$];
+    int spare_y [$];
+    step_t first;
+    bit pulsed;
+    longint unsigned writes_before;
+    phases = '{0.5, 7.0, 13.5};
+    for (int s = 0; s < 2; s++) begin
+      areas[s] = make_area(48'h0000_A080_0000 + 48'h10_0000 * s, 8, 0, 8, 0, 4);
+      fill_area(areas[s]);
+      send_descriptor(s, areas[s].base, 8);
+    end
+    probe_until_on(0, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      spare_x.push_back(random.below(16));
+      spare_y.push_back(random.below(8));
+    end
+    first = test_step(0, 0, 0);
+    first.kind = STEP_OTHER;
+    u_l2.write_delay = 2;
+    u_l2.write_spread = 22;
+
+    foreach (phases[p])
+      for (int delay = 190; delay <= 240; delay += 10) begin
+        note($sformatf("rst_n %0d cycles after pm_off_req, which rises %0.1f ns after a rising edge of pm_clk", delay, phases[p]));
+        u_regulator.rise_ns = 20.0 + real'(random.below(21));
+        u_regulator.fall_ns = 20.0 + real'(random.below(21));
+
+        // make lines of both surfaces dirty
+        for (int i = 0; i < 20; i++)
+          send_area_group(i % 2, areas[i % 2], 1);
+        drain();
+
+        // pulse rst_n during the power-down
+        pulsed = 0;
+        writes_before = u_l2.writes_total;
+        fork
+          begin
+            wait (pm_off_req);
+            #(delay * period_ns);
+            note($sformatf("%0d write-backs since pm_off_req, %0d AXI transactions outstanding",
+                           u_l2.writes_total - writes_before, u_l2.outstanding()));
+            core_reset("during the power-down", first, 4);
+            pulsed = 1;
+          end
+        join_none
+        off_phase = phases[p];
+        power_off(0, no_groups, no_groups);
+        off_phase = -1.0;
+        if (!pulsed)
+          fail("pm_off_ack rose before the rst_n pulse");
+
+        // reload both surfaces while off
+        for (int s = 0; s < 2; s++) begin
+          fill_area(areas[s]);
+          send_descriptor(s, areas[s].base, 8);
+        end
+        drain();
+
+        // power up, then test and flush
+        power_on(0, spare_x, spare_y);
+        for (int i = 0; i < 40; i++)
+          send_area_group(i % 2, areas[i % 2]);
+        send_flush(0, 1);
+        drain();
+        wait_quiet();
+        compare_memory();
+        check_traffic();
+      end
+
+    u_l2.write_delay = 1;
+    u_l2.write_spread = 0;
+  endtask
+
   // inject AXI error responses
 
   task automatic run_errors();
@@ -2915,6 +3005,7 @@ module hzm_tb;
         run_core_reset();
         run_pm_reset();
         run_short_resets();
+        run_reset_in_power_down();
       end
       "errors": begin
         run_errors();

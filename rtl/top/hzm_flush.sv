@@ -95,17 +95,22 @@ module hzm_flush (
   end
 
   // Run the drain handshake
-  assign drain_want = drain_request && !drain_issued;
+  // The acknowledge falls only with the drain request. The sequencer may already have acted on it, so a core reset
+  // leaves it set, and no second drain flush is issued while it is set: the reset has emptied the banks in any case.
+  // A drain flush that a core reset cuts short is issued again after the reset.
+  assign drain_want = drain_request && !drain_issued && !drain_complete;
   assign drain_ack = drain_complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_issued <= 1'b0;
-      drain_complete <= 1'b0;
     end else begin
       drain_issued <= drain_request && (drain_issued || issue_drain);
-      drain_complete <= drain_request && (drain_complete || drain_finished);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_complete <= drain_request && (drain_complete || drain_finished);
   end
 
 endmodule
