@@ -148,5 +148,12 @@ set_false_path -hold -from $asynchronous
 # Leave reset assertion into registers untimed
 # Through the clear arcs the resets reach every register that the synchronized resets clear. A synchronizer holds
 # its output low for at least two edges of its clock after the input rises, so each register takes the reset at a
-# later edge whatever the assertion's delay, and the release is timed from the synchronizer's own clock.
-set_false_path -from [get_ports {rst_n pm_rst_n}] -to [all_registers -data_pins]
+# later edge whatever the assertion's delay, and the release is timed from the synchronizer's own clock. The clears
+# of the synchronizers' own stages keep the 1 ns bound, since a stage that cleared late after a short pulse would
+# release its domain an edge early.
+set synchronizer_clears [all_registers -async_pins]
+set reset_data_pins [lmap pin [all_registers -data_pins] {
+    if {[lsearch -exact $synchronizer_clears $pin] >= 0} continue
+    set pin
+}]
+set_false_path -from [get_ports {rst_n pm_rst_n}] -to $reset_data_pins
