@@ -79,15 +79,13 @@ BANK_ENV = DESIGN_NAME=hzm_bank BUILD_DIR=$(BANK) FLOW_DIR=$(FLOW) SDC_FILE=$(BA
 # after 100 minutes on the top. The routed setup left by the hold mend is recovered by flow/scripts/eco_tune.tcl,
 # which checks hold at the endpoints.
 # The top's ECO routes every signal net again (ECO_FULL_ROUTE=1), with the thread count of its detailed route,
-# since its changed nets did not fit round the held wires of the others; the clock tree keeps its wires. The ECO
-# also drives the read unit's clock leaf from higher in its tree (ECO_CLOCK_MOVES, names from this tree; the reason
-# stands in flow/scripts/route_eco.tcl), which the tree had taken 120 um east and back through two long-wire buffers.
+# since its changed nets did not fit round the held wires of the others; the clock tree keeps its wires.
 BANK_EARLY := $(BANK)/early
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK)/hzm_bank.lef
 TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK)/hzm_bank_SS.lib
 TOP_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \
   MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)" ECO_TUNE_MARGIN=-1000 ECO_HOLD_MARGIN=12 ECO_PORT_HOLD_MARGIN=8 \
-  ECO_FULL_ROUTE=1 ECO_CLOCK_MOVES=clkbuf_leaf_124_core_clk_regs:clkbuf_3_3_1_core_clk_regs
+  ECO_FULL_ROUTE=1
 TOP_EARLY_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_EARLY)/hzm_bank.lef
 TOP_EARLY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_EARLY)/hzm_bank_SS.lib
 TOP_EARLY_ENV = DESIGN_NAME=hzm_top BUILD_DIR=$(TOP) FLOW_DIR=$(FLOW) SDC_FILE=$(TOP_SDC) LIB_CORNER=SS \

@@ -608,6 +608,107 @@ if {[llength $bank_gates] > 0} {
   }
   estimate_parasitics -placement
   puts [format "pm_clk tree now %.1f ps deep" [tree_depth $pm_roots]]
+}
+
+# Bring the port registers' leaves to the mean
+# Sign-off holds every register on a port path within 50 ps of the mean clock arrival of the registers, and the tree
+# builder balances its sinks only coarsely: on a routed top the request unit's port registers came 57 ps late. A leaf
+# whose port registers lie over 15 ps from the mean on the estimated wires is fed from one level higher in the tree
+# when late, or through buffers ahead of it when early, if that brings it nearer the mean.
+proc port_clock_pins {} {
+  set inputs [get_ports -filter "direction == input" {req_* res_* axi_*}]
+  set outputs [get_ports -filter "direction == output" {req_* res_* axi_*}]
+  set flops [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    set cell [get_cells -of_objects $pin]
+    if {$cell ne ""} {
+      dict set flops [get_full_name $cell] 1
+    }
+  }
+  set pins {}
+  foreach pin [flop_clock_pins] {
+    if {[dict exists $flops [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc iterm_arrival {iterm} {
+  foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+    if {[sta::sta_to_db_pin $pin] eq $iterm} {
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+if {[llength $bank_gates] > 0} {
+  for {set round 0} {$round <= 3} {incr round} {
+    read_sdc $func_sdc
+    estimate_parasitics -placement
+    set mean [mean_arrival [flop_clock_pins]]
+    set leaves [dict create]
+    set worst 0.0
+    foreach pin [port_clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $arrival
+      set worst [expr {max($worst, abs($arrival - $mean))}]
+    }
+    puts [format "port registers on %d leaves, at most %.1f ps from the mean of %.1f ps" [dict size $leaves] $worst $mean]
+    if {$round == 3} {
+      break
+    }
+    set raised 0
+    set delayed 0
+    dict for {leaf arrivals} $leaves {
+      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      if {abs($offset) <= 15 || [net_driver $leaf] eq ""} {
+        continue
+      }
+      set driver [net_driver $leaf]
+      set input [clock_input [$driver getInst]]
+      if {$input eq ""} {
+        continue
+      }
+      if {$offset > 0} {
+        set upper [net_driver [$input getNet]]
+        if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+          continue
+        }
+        set upper_input [[$upper getInst] findITerm A]
+        if {[lsearch -exact $bank_cells [$upper getInst]] >= 0 || [lsearch -exact $bank_nets [$upper_input getNet]] >= 0} {
+          continue
+        }
+        set step [expr {[iterm_arrival $input] - [iterm_arrival $upper_input]}]
+        if {abs($offset - $step) < abs($offset)} {
+          $input connect [$upper_input getNet]
+          incr raised
+        }
+      } else {
+        set count [expr {int(round(-$offset / 25.0))}]
+        if {$count > 0} {
+          lassign [[$driver getInst] getLocation] x y
+          insert_delay_chain [$input getNet] [list $input] $count $x $y
+          incr delayed
+        }
+      }
+    }
+    puts "$raised leaves fed from a level higher, $delayed delayed"
+    if {$raised + $delayed == 0} {
+      break
+    }
+  }
 
   # Return to the flow's SDC
   unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
