@@ -29,6 +29,50 @@ set setup_target 5.0
 recover_setup 12 $setup_target 3.0 refresh_eco_parasitics eco_hold
 report_corner_slack 5_4_setup
 
+# Take the reset synchronizers' flops faster on a missed reset path
+# pm_off_ack and pm_pwr_req fall from pm_rst_n within 400 ps through the sequencer's synchronizer, whose clear-to-output
+# arc lies on that path. The setup recovery leaves registers alone, so a register that a path under the setup target
+# passes through by its clear or preset pin takes a faster flavor here. The swaps are undone if the worst hold slack
+# at either corner then falls under its value before them and under 3 ps.
+set hold_before [expr {min([corner_slack SS min], [corner_slack FF min])}]
+set trials {}
+foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
+                -slack_max $setup_target] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      set previous ""
+      continue
+    }
+    if {$previous ne "" && [$previous getInst] eq [$iterm getInst] && [$iterm isOutputSignal] &&
+        [lsearch -exact {RESETN SETN} [[$previous getMTerm] getName]] >= 0} {
+      set inst [$iterm getInst]
+      if {[faster_master [[$inst getMaster] getName]] ne "NULL" && [lsearch -exact -index 0 $trials $inst] < 0} {
+        lappend trials [list $inst [$inst getMaster]]
+      }
+    }
+    set previous $iterm
+  }
+}
+foreach trial $trials {
+  lassign $trial inst master
+  $inst swapMaster [faster_master [$master getName]]
+  puts "eco_hold: [$inst getName] on a reset path from [$master getName] to [[$inst getMaster] getName]"
+}
+if {[llength $trials] > 0} {
+  refresh_eco_parasitics
+  if {min([corner_slack SS min], [corner_slack FF min]) < min($hold_before, 3.0)} {
+    foreach trial $trials {
+      lassign $trial inst master
+      $inst swapMaster $master
+    }
+    refresh_eco_parasitics
+    puts "eco_hold: reset path swaps undone for hold"
+  }
+}
+report_corner_slack 5_4_reset
+
 # Speed up the drivers of slow edges
 # The full route's wires are judged for slew before its split and the stepped route after it, and that route moves
 # other nets: on the top, the ECO's last extraction read 353.5 ps at a partition's scan input, against 320 ps, on
