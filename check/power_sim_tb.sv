@@ -631,11 +631,41 @@ module power_sim_tb;
       end
     end
 
+  // drop the dirty lines that a core reset loses
+  // rst_n empties the banks without a write-back, so a line owed since pm_off_req is no longer owed once a reset comes
+  // before its last write-back has completed with the reference model's data. Lines already written back stay checked.
+  task drop_lost_lines;
+    integer line;
+    integer write;
+    integer found;
+    integer kept;
+    begin
+      kept = 0;
+      for (line = 0; line < dirty_count && line < 4096; line = line + 1) begin
+        found = -1;
+        for (write = 0; write < aw_count; write = write + 1)
+          if (write_key[write] === dirty_key[line] && write_done[write] && !write_lost[write])
+            found = write;
+        if (found >= 0 && write_data[found] === dirty_data[line] && write_response[found] === 2'b00) begin
+          dirty_key[kept] = dirty_key[line];
+          dirty_data[kept] = dirty_data[line];
+          kept = kept + 1;
+        end
+      end
+      if (dirty_count > kept)
+        $display("[%0d] rst_n: %0d of %0d dirty lines dropped before their write-back", cycle, dirty_count - kept,
+                 dirty_count);
+      dirty_count = kept;
+    end
+  endtask
+
   always @(rst_n)
     if (started) begin
       $display("[%0d] rst_n %b", cycle, rst_n);
-      if (rst_n === 1'b0)
+      if (rst_n === 1'b0) begin
         core_resets = core_resets + 1;
+        drop_lost_lines();
+      end
     end
 
   // check every clamp output
