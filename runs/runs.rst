@@ -10,8 +10,9 @@ top's clock tree and global route, the top's first and second full
 passes (``top_first_pass.rst``, ``top_second_pass.rst``), and the closure pass
 on the 9:1 outline (``closure_first_pass.rst``, ``closure_second_pass.rst``,
 ``closure_third_pass.rst``, ``closure_fourth_pass.rst``), the release
-build (``release_build.rst``), and the build of the RTL repairs
-(``rtl_repair_build.rst``). Slack is setup at
+build (``release_build.rst``), the build of the RTL repairs
+(``rtl_repair_build.rst``), and the drain acknowledge build
+(``drain_ack_build.rst``). Slack is setup at
 SS in ``func`` with 5% derates and 30 ps of uncertainty; before the clock
 tree the clocks are ideal. Hold
 is at SS unless marked FF. Overflow is the global router's total, and DRC
@@ -791,6 +792,66 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 8,039.3
      - ``rtl_repair_build.rst``
+   * - drain acknowledge build, partition ECO and sign-off again (SIGNOFF PASS)
+     - hzm_bank
+     - sign-off
+     - +11.9
+     - 0
+     - +2.8 (FF)
+     - 
+     - 0
+     - 
+     - ``drain_ack_build.rst``
+   * - drain acknowledge build, top's global route
+     - hzm_top
+     - global route
+     - +5.2
+     - 0
+     - -21.0 (FF)
+     - 0
+     - 
+     - 
+     - ``drain_ack_build.rst``
+   * - drain acknowledge build, top's detailed route
+     - hzm_top
+     - detailed route
+     - -57.8
+     - -290.8
+     - -38.4 (FF)
+     - 
+     - 0
+     - 
+     - ``drain_ack_build.rst``
+   * - drain acknowledge build, top's ECO
+     - hzm_top
+     - ECO
+     - -37.7
+     - -719.6
+     - +7.1 (FF)
+     - 
+     - 0
+     - 
+     - ``drain_ack_build.rst``
+   * - drain acknowledge build, top's hold stage (commit b32b99a)
+     - hzm_top
+     - ECO
+     - +6.0
+     - 0
+     - -2.4 (FF)
+     - 
+     - 
+     - 
+     - ``drain_ack_build.rst``
+   * - drain acknowledge build, top's sign-off (FAIL: hold in shift)
+     - hzm_top
+     - sign-off
+     - +6.0
+     - 0
+     - -0.6 (FF)
+     - 
+     - 
+     - 7,950.9
+     - ``drain_ack_build.rst``
 
 Placed slack by mode
 --------------------

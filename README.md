@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: release 1.0 gave SIGNOFF PASS at both levels. Three faults of its RTL have since been mended (`runs/rtl_repair_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top gives SIGNOFF FAIL on one check, port skew (56.9 ps at SS against 50 ps), in its third layout (flow of commit d4c2057); its setup, hold, slew and every other check pass. The repaired design is not signed off.**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Four faults of its RTL have since been mended (`runs/rtl_repair_build.rst`, `runs/drain_ack_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top, laid out again with the flow of commit b32b99a, gives SIGNOFF FAIL on one check, slack: hold misses by 0.6 ps at FF in `shift` on one input port's path. Port skew (19.9 ps against 50 ps), setup (+6.0 ps) and every other check pass. The repaired design is not signed off.**
 
 ## Release 1.0
 
@@ -31,11 +31,13 @@ runs) and `check/targets.sh` passed on its final netlists. `signoff run
 `hzm_top` (31 checks passed). The partition's outline is 145.26 x 71.28 um
 and the top's die 815.94 x 91.26 um (8.94:1).
 
-The RTL of release 1.0 was frozen at commit eabec7c. Three faults that
+The RTL of release 1.0 was frozen at commit eabec7c. Four faults that
 failing tests showed were mended after it: the power-down cut, the
-assertion of both resets, and tests decided behind a failed write-back
-(`runs/rtl_repair_build.rst`). The RTL now stands at commit e18561c, and a
-later RTL change needs a reason from a report, a review or a failing test.
+assertion of both resets, tests decided behind a failed write-back
+(`runs/rtl_repair_build.rst`), and the drain acknowledge that a core reset
+withdrew (`runs/drain_ack_build.rst`). The RTL now stands at commit
+4f9a626, and a later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets
 
@@ -47,7 +49,7 @@ each stop fixed and the changed stages run again. "Sign-off" means the
 final netlists. The partition's layout figures repeat exactly in its
 sign-off on the repaired RTL at commit 18377e4. The top's figures have not
 been measured on a signed-off layout of the repaired RTL: its sign-off on the
-third layout failed on port skew (Open items).
+layout of the flow of commit b32b99a failed on hold in `shift` (Open items).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -78,35 +80,31 @@ third layout failed on port skew (Open items).
 
 Nothing stands in `signoff/pending`. These items remain open:
 
-* The top is not signed off on the repaired RTL. Its third layout
-  (`runs/rtl_repair_build.rst`, section "The third layout of the top"; flow
-  of commit d4c2057) keeps the clock tree's wires in the ECO's full route,
-  splits the nets that the new wires slow, and drives the read unit's late
-  clock leaf from higher in the register tree. Its sign-off passed every
-  check but `clocks`: setup WNS +4.7 ps at SS, hold +2.1 ps at FF in `func`
-  and +0.9 ps in `shift`, slew at most 279.6 ps, crossings 10 of 10; port
-  skew failed at SS with 56.9 ps against 50 ps
-  (`u_req_in/skid_data[226]`, 45 of 1,558 port registers over). The
-  register tree itself places the request unit's port registers late, and
-  the moved leaf added load to the branch above them; a tree built to the
-  port registers' mean, or further leaf moves, needs a new layout from the
-  clock tree stage.
+* The top is not signed off on the repaired RTL. Its layout from the flow of
+  commit b32b99a (`runs/drain_ack_build.rst`) builds the register tree with
+  the port registers' leaves brought within 15 ps of the mean, and its
+  sign-off passed every check but `slack`: hold at FF in `shift` misses by
+  0.6 ps from `axi_rid[0]` into `u_axi_rd/response_id[0]`, whose path holds
+  only a delay cell and the input buffer, both RVT already. Setup WNS was
+  +6.0 ps at SS, hold +7.4 ps at FF in `func`, port skew 19.9 ps at SS
+  (none of the 1,558 port registers over 50 ps), slew at most 287.6 ps,
+  crossings 10 of 10, and the reset pins' path to every synchronizer stage's
+  clear is timed (+876.5 ps of recovery slack at SS).
   On that layout's final netlists the project's checks gave: scan shift PASS
-  (28 chains), reset PASS (both levels), power sequence PASS (2 runs, 11,546
-  results checked), flat timing FAIL in 2 of 6 runs (hold -3.2 ps at FF in
-  `func` and `shift`, from `u_bank2/u_evict/lb_data[16]` into
-  `g_bank[2].u_port/line_data[16]` across the partition's boundary, where
-  sign-off, which times the partition by its view, reads +2.1 ps), and the
-  targets PASS (SLVT 20.0% of the top's cells, channels 9.99 um, IR drop
-  1.603% at the named workload, partition clocks within 24.5 ps of the
-  top's mean).
-* The 1 ns bound on each reset input is timed through the second stage of
-  each reset synchronizer, whose clear arc leads to the gated ports and the
-  two power outputs. The path from a reset pin to a first stage's clear pin
-  ends in a recovery check, which the false path on reset assertion into
-  registers leaves untimed, so nothing bounds how much later than the second
-  stage the first one clears. A first stage that cleared only after a short
-  pulse had ended would release its domain one edge early.
+  (28 chains), reset PASS (both levels), targets PASS (SLVT 20.1% of the
+  top's cells, channels 9.99 um, IR drop 1.638% at the named workload,
+  partition clocks within 15.7 ps of the top's mean), and flat timing FAIL
+  in 3 of 6 runs: hold -8.0 ps at FF in `func` from
+  `u_bank1/u_evict/lb_data[28]` into `g_bank[1].u_port/line_data[28]`
+  across the partition's boundary (sign-off, which times the partition by
+  its view, reads +7.4 ps), and in `shift` -0.3 ps at SS and -22.8 ps at
+  FF on the input ports, where the flat run's port reference is a partition
+  register clocked 92.7 ps before the read unit's port register. The power
+  sequence check failed in its resets run with 72 write-back misses, all
+  lines that a core reset during the drain had dropped, which the check
+  still held as owed. The check now drops them at `rst_n`, and run again
+  on the same netlists it passed (2 runs, 17,647 results checked); its
+  bad-input cases were not run again after the change.
 * The synchronizers clear on the falling edge of the reset in RTL
   simulation, so a bench must not hold a reset low from time 0.
 * A test of a surface whose write-back failed is answered ambiguous from two
@@ -117,22 +115,20 @@ Nothing stands in `signoff/pending`. These items remain open:
 
 * `make signoff` has not yet run through from an empty build folder in one
   go. The release build ran on from each of its stops with the finished
-  stages kept; the second build of the repaired RTL ran on from the top's
-  ECO, and its third layout ran on with `make -o` on the partition ECO's
-  input record, which is stale against `route_eco.tcl` since commit
-  e1b18c3, so a plain `make` runs the partition's ECO and its later stages
-  again.
-* The ECO still splits about 120 nets with about 320 buffers on the top
+  stages kept. The latest build ran the partition's ECO and later stages
+  again with a plain `make` and the top from synthesis, and went on from
+  the top's hold stage after its change.
+* The ECO still splits about 100 nets with about 270 buffers on the top
   before its route, most of them leaves of the scan enable tree of about 100
   loads each, whose routed slew passes the ECO's bar of 250 ps where the
-  global route's estimate stood under the repair's bar, and 27 more nets
-  with 37 buffers after its full route.
+  global route's estimate stood under the repair's bar, and 24 more nets
+  with 52 buffers after its full route.
 * The routed stages shared with the partition (`route_eco.tcl`,
   `eco_tune.tcl`, `final.tcl`) still read the SDC before the extracted
   wires, so the port budgets' reference register is chosen on estimated
   clock wires there; only the top's `eco_hold.tcl` reads it again after the
-  wires. The final stage's report of the third layout read +6.2 ps of setup
-  at SS where sign-off read +4.7 ps.
+  wires. The final stage's report of the latest layout read -30.0 ps of
+  setup at SS where sign-off read +6.0 ps.
 * Every change to a script that both levels share runs the partition's
   later stages again, since OpenROAD's databases do not repeat byte for byte.
 * The staging and partition SRAMs have only typical views in the kit, so the
