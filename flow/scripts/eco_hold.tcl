@@ -208,5 +208,63 @@ for {set round 0} {$round < 8} {incr round} {
   puts "eco_hold: round $round swapped [llength $trials] cells, $undone undone"
 }
 puts "eco_hold: $hold_steps slower flavors kept for hold under $hold_target ps"
+
+# Take the clock leaf of a register that still misses hold faster
+# On an input port's hold path the delay cell and the input buffer can be at the slowest flavor already, so the rounds
+# above leave the miss. The leaf buffer that clocks such an endpoint then takes a faster flavor, which clocks its
+# registers a few picoseconds earlier. The swaps are undone unless each endpoint's hold slack improved, the worst hold
+# at either corner did not fall, and setup at SS kept its value or the target.
+set hold_before [expr {min([corner_slack SS min], [corner_slack FF min])}]
+set setup_before [corner_slack SS max]
+set trials {}
+foreach corner {SS FF} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+                  -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set endpoint [sta::sta_to_db_pin $pin]
+    if {$endpoint eq "" || $endpoint eq "NULL" || [[$endpoint getInst] findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_net [[[$endpoint getInst] findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$clock_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set leaf [$iterm getInst]
+      set master [$leaf getMaster]
+      if {[string match BUF* [$master getName]] && [faster_master [$master getName]] ne "NULL" &&
+          [lsearch -exact -index 0 $trials $leaf] < 0} {
+        lappend trials [list $leaf $master $pin [endpoint_hold_slack $pin]]
+      }
+    }
+  }
+}
+foreach trial $trials {
+  lassign $trial leaf master
+  $leaf swapMaster [faster_master [$master getName]]
+  puts "eco_hold: clock leaf [$leaf getName] from [$master getName] to [[$leaf getMaster] getName]"
+}
+if {[llength $trials] > 0} {
+  refresh_eco_parasitics
+  set improved 1
+  foreach trial $trials {
+    lassign $trial leaf master pin hold
+    if {[endpoint_hold_slack $pin] <= $hold} {
+      set improved 0
+    }
+  }
+  if {!$improved || min([corner_slack SS min], [corner_slack FF min]) < $hold_before ||
+      [corner_slack SS max] < min($setup_before, $setup_target)} {
+    foreach trial $trials {
+      lassign $trial leaf master
+      $leaf swapMaster $master
+    }
+    refresh_eco_parasitics
+    puts "eco_hold: clock leaf swaps undone"
+  }
+}
 report_corner_slack 5_3_held
 save_stage 5_4_hold
