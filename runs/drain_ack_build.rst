@@ -233,19 +233,58 @@ sign-off:
   check's bad-input cases in ``tests/cases`` were not run again after the
   change.
 
+The clock leaf of the missed register
+-------------------------------------
+
+The hold miss's path holds only a delay cell and the input buffer, both RVT
+already, and its register's leaf clocks it late in ``shift``. Commit 7fcddfd
+makes ``eco_hold.tcl`` take the leaf buffer of every endpoint still under
+0 ps one flavor faster, and undo the swaps unless each endpoint's hold
+improved, the worst hold at either corner did not fall and setup kept the
+target. The build went on from the hold stage
+(``make -j2 signoff SIGNOFF_ARGS=--record``)::
+
+   eco_hold: clock leaf clkbuf_leaf_12_core_clk_regs from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL
+   5_3_held SS setup WNS 6.0 ps hold WNS 26.9 ps
+   5_3_held FF setup WNS 137.6 ps hold WNS 0.2 ps
+
+The top's sign-off (2,602 s) gave SIGNOFF PASS with 30 checks::
+
+   pass hold/shift/FF: 0.00215 ns (at least 0), axi_rid[0] to u_axi_rd/response_id[0]$_DFF_P_/D
+   pass port_skew/func/SS/clk: 0.019955 ns (at most 0.05), u_axi_wr/u_w/entry[1][43]$_DFFE_PP_/CLK at 0.7418, mean 0.7218; 0 of 1558 port registers over
+
+Setup WNS is +6.0 ps at SS, hold +7.4 ps at FF in ``func``, +8.8 ps in
+``bank_off`` and +2.2 ps in ``shift``, clock-pin slew 42.8 ps at TT and the
+worst slew 287.6 ps at FF. The project's checks on these final netlists:
+
+* scan shift PASS (28 chains), reset PASS (both levels), power sequence
+  PASS (2 runs, 17,647 results checked, 1,032 s);
+* targets PASS: SLVT 20.1% of the top's 50,831 cells, channels 9.99 um,
+  IR drop 1.638% at the named workload, the partitions' registers +15.7 to
+  -2.5 ps from the top's mean;
+* flat timing FAIL in 2 of 6 runs (694 s)::
+
+     func      FF     133.1, 0.0             -8.0, -158.3     FAIL
+     shift     SS     955.4, 0.0             3.2, 0.0         PASS
+     shift     FF     977.1, 0.0             -19.9, -4213.5   FAIL
+
+  with the same causes as above: the boundary path into
+  ``g_bank[1].u_port/line_data[28]``, and in ``shift`` at FF the input
+  ports against a partition register as the port budgets' reference.
+
 .. image:: hzm_top_final.png
 
 The final layout (``hzm_top_final.png``, and its top region at a larger
-scale in ``hzm_top_region.png``).
+scale in ``hzm_top_region.png``); the leaf swap left every cell in place.
 
 Still open
 ----------
 
-* The top misses hold by 0.6 ps at FF in ``shift`` on ``axi_rid[0]`` into
-  ``u_axi_rd/response_id[0]``, whose hold path has no cell left to slow.
 * Flat timing misses hold at FF in ``func`` by 8.0 ps across the second
-  partition's boundary and in ``shift`` by up to 22.8 ps on the input ports,
-  where its reference register is a partition register.
+  partition's boundary, where sign-off, which times the partition by its
+  view, reads +7.4 ps, and in ``shift`` by up to 19.9 ps on the input ports,
+  where its reference register is a partition register. The design is not
+  signed off while this check fails.
 * The final stage and the other routed stages shared with the partition read
   the SDC before the extracted wires, so their reports take the port
   budgets' reference on estimated clock wires.

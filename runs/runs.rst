@@ -852,6 +852,26 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 7,950.9
      - ``drain_ack_build.rst``
+   * - drain acknowledge build, top's hold stage with the clock leaf (commit 7fcddfd)
+     - hzm_top
+     - ECO
+     - +6.0
+     - 0
+     - +0.2 (FF)
+     - 
+     - 
+     - 
+     - ``drain_ack_build.rst``
+   * - drain acknowledge build, top's sign-off (SIGNOFF PASS)
+     - hzm_top
+     - sign-off
+     - +6.0
+     - 0
+     - +2.2 (FF)
+     - 
+     - 
+     - 7,950.9
+     - ``drain_ack_build.rst``
 
 Placed slack by mode
 --------------------

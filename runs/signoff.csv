@@ -29,10 +29,10 @@ hzm_top,die_area_um2,74610.5
 hzm_top,die_aspect,8.95858
 hzm_top,excepted_endpoints,3194
 hzm_top,exceptions,19
-hzm_top,hold_slack_ns,-0.00059
+hzm_top,hold_slack_ns,0.00215
 hzm_top,max_delays_ns,1
 hzm_top,period_ns,1
-hzm_top,power_mw,242.686
+hzm_top,power_mw,242.688
 hzm_top,setup_slack_ns,0.006038
 hzm_top,synth_cells,42691
 hzm_top,timed_endpoints,71582

@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: release 1.0 gave SIGNOFF PASS at both levels. Four faults of its RTL have since been mended (`runs/rtl_repair_build.rst`, `runs/drain_ack_build.rst`). On the repaired RTL the partition gives SIGNOFF PASS, and the top, laid out again with the flow of commit b32b99a, gives SIGNOFF FAIL on one check, slack: hold misses by 0.6 ps at FF in `shift` on one input port's path. Port skew (19.9 ps against 50 ps), setup (+6.0 ps) and every other check pass. The repaired design is not signed off.**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Four faults of its RTL have since been mended (`runs/rtl_repair_build.rst`, `runs/drain_ack_build.rst`). On the repaired RTL both levels give SIGNOFF PASS (partition 28 checks, top 30 checks, flow of commit 7fcddfd), and the project's scan, reset, power-sequence and target checks pass on their final netlists. Flat timing, one of the project's checks, fails in 2 of 6 runs (hold -8.0 ps and -19.9 ps at FF) and stands in `signoff/pending`, so the repaired design is not signed off.**
 
 ## Release 1.0
 
@@ -39,72 +39,67 @@ withdrew (`runs/drain_ack_build.rst`). The RTL now stands at commit
 4f9a626, and a later RTL change needs a reason from a report, a review or a
 failing test.
 
+The third layout of the repaired RTL moved one clock leaf in the top's ECO
+(`ECO_CLOCK_MOVES` in `flow/scripts/route_eco.tcl`, set in the Makefile of
+commit d4c2057). The current clock tree stage balances the port registers'
+leaves itself, so the option stays in the script and the flow leaves it
+unset.
+
 ## Targets
 
-The figures with commit 8c89cbf come from the release build
-(`runs/release_build.rst`), with the RTL before the repairs: the flow of
-commit 8c89cbf, run by `make -j2 signoff` from an empty build folder with
-each stop fixed and the changed stages run again. "Sign-off" means the
-`signoff` run of that build, and the project's own checks ran on the same
-final netlists. The partition's layout figures repeat exactly in its
-sign-off on the repaired RTL at commit 18377e4. The top's figures have not
-been measured on a signed-off layout of the repaired RTL: its sign-off on the
-layout of the flow of commit b32b99a failed on hold in `shift` (Open items).
+The figures with commit 7fcddfd come from the drain acknowledge build
+(`runs/drain_ack_build.rst`) on the repaired RTL: the partition's ECO and
+later stages run again with `make signoff-bank SIGNOFF_ARGS=--record`, and
+the top from synthesis with `make route-top` and `make -j2 signoff
+SIGNOFF_ARGS=--record`, which went on from the top's hold stage after the
+changes of commits b32b99a and 7fcddfd. "Sign-off" means the `signoff` runs
+of that build, and the project's own checks ran by hand on the same final
+netlists. Figures with older commits come from runs named in `runs/`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 815.94 x 91.26 um, 74,463 um2, 8.94:1 | sign-off | 8c89cbf |
-| Setup at SS with 5% OCV, every mode | WNS >= 0 | partition +11.8 ps; top +6.3 ps (`func` and `bank_off`), +907.2 ps (`shift`) | sign-off | 8c89cbf |
-| Hold at SS and FF, every mode | WNS >= 0 | partition +15.5 ps (SS), +2.9 ps (FF); top +20.1 ps (SS), +11.5 ps (FF) | sign-off | 8c89cbf |
-| Flat timing across the hierarchy | passes | passes in all 6 runs: func SS setup +10.3 ps, FF hold +2.9 ps; shift FF hold +1.7 ps | `check/flat_timing.sh` | 8c89cbf |
-| Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; port skew 38.2 ps at SS against 50 ps | sign-off | 8c89cbf |
-| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh` | 8c89cbf |
-| SLVT share | at most 35% of cells | 19.6% partition, 19.2% top (final databases) | `check/targets.sh` | 8c89cbf |
-| Channel width | at most 10 um | 9.99 um (37 rows) north and south of every partition | `check/targets.sh` | 8c89cbf |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.598% at the named workload (VDD 1.414%, VDD_HZ 1.103%, VSS 1.118% in sign-off), with the partition's own drop added, at most 1.475% against 2.4% | sign-off, `check/targets.sh` | 8c89cbf |
-| Clock-pin slew | 60 ps at TT | partition 33.6 ps, top 37.1 ps | sign-off | 8c89cbf |
-| Slew and capacitance | 320 ps | partition passes; top worst 280.7 ps at SS (`wire12095/A`), no pin over | sign-off | 8c89cbf |
-| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers +5.7 to +8.7 ps from the top's mean | `check/targets.sh` | 8c89cbf |
-| Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit`, sign-off | 8c89cbf |
-| Hit latency | at most 16 cycles without contention | 14 | `hzm_tb +test=latency`, sign-off | 8c89cbf |
-| Update visible to a same-line test | in the next cycle | passes, with updates on consecutive cycles and gaps of 0 to 11 cycles | `hzm_tb +test=update`, sign-off | 8c89cbf |
-| Peak workload rate | at least 3.1 (every test updating with full coverage and changing its entry) | 3.364 accepted tests per cycle with random functions; 3.24 with every test changing its entry | `hzm_tb +test=workload`, sign-off; a copy of the bench (`runs/workload_rate.rst`) | e18561c |
-| Power-sequence simulation on the final netlist | passes | passes (2 runs, 5,864 results checked) | `check/power_sim.sh` | 8c89cbf |
-| Scan shift through every chain | passes | 28 chains on the final netlists of both levels | `check/scan_shift.sh` | 8c89cbf |
-| No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` | 8c89cbf |
-| Cells | about 24,000 partition, 15,000 top; top under 45,000 | partition 25,759 synthesized (26,879 placed); top 42,482 synthesized (51,021 placed) | sign-off | 8c89cbf |
-| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20 (sign-off); top 28/30 and 18/20 (`signoff --only mutants`) | sign-off, `signoff --only` | 18377e4 |
-| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches (sign-off); top 99.4% and 99.3% (`signoff --only coverage`) | sign-off, `signoff --only` | 18377e4 |
+| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 817.56 x 91.26 um, 74,611 um2, 8.96:1 | sign-off | 7fcddfd |
+| Setup at SS with 5% OCV, every mode | WNS >= 0 | partition +11.9 ps; top +6.0 ps (`func` and `bank_off`), +955.4 ps (`shift`) | sign-off | 7fcddfd |
+| Hold at SS and FF, every mode | WNS >= 0 | partition +15.5 ps (SS), +2.8 ps (FF); top +26.9 ps (SS), +7.4 ps (FF, `func`), +2.2 ps (FF, `shift`) | sign-off | 7fcddfd |
+| Flat timing across the hierarchy | passes | FAIL in 2 of 6 runs: func FF hold -8.0 ps across the second partition's boundary, shift FF hold -19.9 ps on the input ports; func SS setup +6.0 ps | `check/flat_timing.sh` | 7fcddfd |
+| Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; port skew 20.0 ps at SS against 50 ps | sign-off | 7fcddfd |
+| Reset pins to their synchronizers and gated ports | 1 ns | timed to both stages of each synchronizer (recovery +876.5 ps at SS) and on to the gated ports (+16.4 ps at SS to `pm_off_ack` within its 400 ps) | sign-off | b32b99a |
+| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh` | 7fcddfd |
+| SLVT share | at most 35% of cells | 19.6% partition, 20.1% top (final databases) | `check/targets.sh` | 7fcddfd |
+| Channel width | at most 10 um | 9.99 um (37 rows) north and south of every partition | `check/targets.sh` | 7fcddfd |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.638% at the named workload (VDD 1.449%, VDD_HZ 1.128%, VSS 1.185% in sign-off), with the partition's own drop added | sign-off, `check/targets.sh` | 7fcddfd |
+| Clock-pin slew | 60 ps at TT | partition 33.6 ps, top 42.8 ps | sign-off | 7fcddfd |
+| Slew and capacitance | 320 ps | partition worst 247.2 ps; top worst 287.6 ps at FF (`u_axi_rd/fill_line[0][53]/SE`), no pin over | sign-off | 7fcddfd |
+| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers -2.5 to +15.7 ps from the top's mean | `check/targets.sh` | 7fcddfd |
+| Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit`, sign-off | 7fcddfd |
+| Hit latency | at most 16 cycles without contention | 14 | `hzm_tb +test=latency`, sign-off | 7fcddfd |
+| Update visible to a same-line test | in the next cycle | passes, with updates on consecutive cycles and gaps of 0 to 11 cycles | `hzm_tb +test=update`, sign-off | 7fcddfd |
+| Peak workload rate | at least 3.1 (every test updating with full coverage and changing its entry) | 3.364 accepted tests per cycle with random functions; 3.24 with every test changing its entry | `hzm_tb +test=workload`, sign-off; a copy of the bench (`runs/workload_rate.rst`) | 7fcddfd, e18561c |
+| Power-sequence simulation on the final netlist | passes | passes (2 runs, 17,647 results checked) | `check/power_sim.sh` | 7fcddfd |
+| Scan shift through every chain | passes | 28 chains on the final netlists of both levels | `check/scan_shift.sh` | 7fcddfd |
+| No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` | 7fcddfd |
+| Cells | about 24,000 partition, 15,000 top; top under 45,000 | partition 25,759 synthesized (26,879 placed); top 42,691 synthesized (50,831 placed) | sign-off | 7fcddfd |
+| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20; top 28/30 and 18/20 | sign-off | 7fcddfd |
+| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top 99.4% and 99.3% | sign-off | 7fcddfd |
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These items remain open:
+`signoff/pending` lists flat timing. These items remain open:
 
-* The top is not signed off on the repaired RTL. Its layout from the flow of
-  commit b32b99a (`runs/drain_ack_build.rst`) builds the register tree with
-  the port registers' leaves brought within 15 ps of the mean, and its
-  sign-off passed every check but `slack`: hold at FF in `shift` misses by
-  0.6 ps from `axi_rid[0]` into `u_axi_rd/response_id[0]`, whose path holds
-  only a delay cell and the input buffer, both RVT already. Setup WNS was
-  +6.0 ps at SS, hold +7.4 ps at FF in `func`, port skew 19.9 ps at SS
-  (none of the 1,558 port registers over 50 ps), slew at most 287.6 ps,
-  crossings 10 of 10, and the reset pins' path to every synchronizer stage's
-  clear is timed (+876.5 ps of recovery slack at SS).
-  On that layout's final netlists the project's checks gave: scan shift PASS
-  (28 chains), reset PASS (both levels), targets PASS (SLVT 20.1% of the
-  top's cells, channels 9.99 um, IR drop 1.638% at the named workload,
-  partition clocks within 15.7 ps of the top's mean), and flat timing FAIL
-  in 3 of 6 runs: hold -8.0 ps at FF in `func` from
-  `u_bank1/u_evict/lb_data[28]` into `g_bank[1].u_port/line_data[28]`
-  across the partition's boundary (sign-off, which times the partition by
-  its view, reads +7.4 ps), and in `shift` -0.3 ps at SS and -22.8 ps at
-  FF on the input ports, where the flat run's port reference is a partition
-  register clocked 92.7 ps before the read unit's port register. The power
-  sequence check failed in its resets run with 72 write-back misses, all
-  lines that a core reset during the drain had dropped, which the check
-  still held as owed. The check now drops them at `rst_n`, and run again
-  on the same netlists it passed (2 runs, 17,647 results checked); its
-  bad-input cases were not run again after the change.
+* Flat timing (`check/flat_timing.sh`) fails in 2 of 6 runs on the final
+  netlists of the flow of commit 7fcddfd (`runs/drain_ack_build.rst`):
+  hold -8.0 ps at FF in `func` from `u_bank1/u_evict/lb_data[28]` into
+  `g_bank[1].u_port/line_data[28]` across the partition's boundary, where
+  sign-off, which times the partition by its view, reads +7.4 ps; and
+  -19.9 ps at FF in `shift` on the input ports, since the flat run takes the
+  port budgets' reference at the mean over both levels' registers, and at FF
+  it falls on a partition register clocked well before the top's port
+  registers. The top's hold stage works to a margin of 12 ps on the
+  partition's view, which the boundary path shows is not enough flat.
+* The power sequence check now drops, at `rst_n`, the lines that a core
+  reset during the drain loses. Run again it passed on the final netlists
+  of the flows of commits b32b99a and 7fcddfd; its bad-input cases in
+  `tests/cases` were not run again after the change.
 * The synchronizers clear on the falling edge of the reset in RTL
   simulation, so a bench must not hold a reset low from time 0.
 * A test of a surface whose write-back failed is answered ambiguous from two
