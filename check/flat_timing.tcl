@@ -163,9 +163,44 @@ set ::clock_tree_built [expr {!$::env(FLAT_IDEAL_CLOCKS)}]
 if {!$::clock_tree_built} {
   puts "NOTE  ideal clocks and placement estimates of the parasitics: the figures are for development only"
 }
-if {[catch {read_sdc $project_dir/flow/sdc/hzm_top_${mode}.sdc} message]} {
+# Take the port budgets' reference among the top's own registers
+# The SDC's at_mean_arrival takes the register nearest the mean clock arrival among the registers that the session
+# times. Sign-off and the flow time the top against the partitions' timing views, so they rank the top's registers
+# alone, and the integration notes give that register to the neighbours. Here the partitions' registers are linked
+# too: ranked with them, the reference at FF in shift was a partition register clocked well before the top's port
+# registers, and the input ports read -19.9 ps of hold where sign-off read +2.2. While the constraints are read,
+# the register list that at_mean_arrival asks for therefore leaves out every register inside a partition, so that
+# both runs time the ports from the same register.
+rename ::sta::all_registers ::sta::all_registers_linked
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_linked {*}$args]
+  if {[lindex [info level -1] 0] ne "::clock_arrival::latencies" && [lindex [info level -1] 0] ne "latencies"} {
+    return $found
+  }
+  set top [sta::top_instance]
+  return [lmap pin $found {expr {[[$pin instance] parent] eq $top ? $pin : [continue]}}]
+}
+set sdc_failed [catch {read_sdc $project_dir/flow/sdc/hzm_top_${mode}.sdc} message]
+rename ::sta::all_registers ""
+rename ::sta::all_registers_linked ::sta::all_registers
+if {$sdc_failed} {
   fault "the $mode constraints can't be read: $message"
   conclude
+}
+if {$::clock_tree_built} {
+  set references [lsort [array names ::clock_arrival::chosen]]
+  if {![llength $references]} {
+    fault "the $mode constraints took no reference register for the port budgets"
+  }
+  foreach key $references {
+    lassign [split $key ,] clock register
+    set pin $::clock_arrival::chosen($key)
+    if {[[$pin instance] parent] ne [sta::top_instance]} {
+      fault "the reference of $clock, $register, lies inside a partition"
+    }
+    puts "NOTE  port budgets on $clock count from $register, the top's register nearest the mean arrival of the\
+      top's registers, as sign-off takes it against the partitions' views"
+  }
 }
 # The SDC sets the output ports' loads, which are timed wrongly until the top's wires are read again.
 if {[catch {read_spef $::env(TOP_SPEF)} message]} {

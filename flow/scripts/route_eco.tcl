@@ -417,6 +417,57 @@ if {$port_hold_margin > 0} {
   puts "eco: hold uncertainty [expr {$hold_uncertainty + $hold_margin + $port_hold_margin}] ps while mending on\
     [llength $port_clock_pins] registers behind the data inputs"
 }
+# A level may ask for more hold margin again on the paths across its partitions' boundaries
+# (ECO_BOUNDARY_HOLD_MARGIN, in ps, on the masters named in ECO_PARTITIONS), set on the clock pins of the top's
+# registers that a partition's outputs reach and on the partitions' own clock pins, whose views hold the checks of
+# their inputs. The partition's view gives each output its earliest arrival at FF, and flat timing, which links the
+# partition's netlist and its wires in place, still read 7.9 ps less hold than the view did from bank 1's lb_data[28]
+# into the top's line register. The paths are those whose hold slack lies within twice the margin, in either
+# direction.
+set boundary_hold_margin [expr {[info exists ::env(ECO_BOUNDARY_HOLD_MARGIN)] ? $::env(ECO_BOUNDARY_HOLD_MARGIN) : 0.0}]
+set boundary_clock_pins {}
+if {$boundary_hold_margin > 0} {
+  if {$hold_margin <= 0 || ![info exists ::env(ECO_PARTITIONS)]} {
+    error "eco: ECO_BOUNDARY_HOLD_MARGIN needs ECO_HOLD_MARGIN and ECO_PARTITIONS"
+  }
+  proc partition_inst {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] in $::env(ECO_PARTITIONS)} {
+      return $inst
+    }
+    return NULL
+  }
+  set boundary_registers [dict create]
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20000 -endpoint_path_count 1 \
+                    -slack_max [expr {2 * $boundary_hold_margin}]] {
+      set endpoint [get_property $path endpoint]
+      if {[partition_inst $endpoint] ne "NULL"} {
+        dict set boundary_registers [get_full_name [$endpoint instance]] [$endpoint instance]
+      } elseif {[partition_inst [get_property $path startpoint]] ne "NULL"} {
+        dict set boundary_registers [get_full_name [$endpoint instance]] [$endpoint instance]
+      }
+    }
+  }
+  dict for {name sta_inst} $boundary_registers {
+    foreach clock_pin [get_pins -of_objects $sta_inst] {
+      if {[get_property $clock_pin lib_pin_name] in {CLK clk}} {
+        lappend boundary_clock_pins $clock_pin
+      }
+    }
+  }
+  set boundary_clock_pins [lsort -unique $boundary_clock_pins]
+  if {![regexp -line {^\s*set_clock_uncertainty -setup (\S+) \[all_clocks\]} $sdc_text -> setup_uncertainty]} {
+    error "eco: no setup uncertainty for all clocks in $::env(SDC_FILE)"
+  }
+  if {[llength $boundary_clock_pins] > 0} {
+    set extra [expr {$hold_margin + max($port_hold_margin, $boundary_hold_margin)}]
+    set_clock_uncertainty -setup $setup_uncertainty $boundary_clock_pins
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $boundary_clock_pins
+  }
+  puts "eco: hold uncertainty [expr {$hold_uncertainty + $hold_margin + max($port_hold_margin, $boundary_hold_margin)}]\
+    ps while mending on [llength $boundary_clock_pins] clock pins across the partitions' boundaries"
+}
 mend_hold refresh_routed_parasitics mend_eco
 report_corner_slack 5_3_mended
 
@@ -625,6 +676,9 @@ mend_checked mend_check {{HB3xp67_ASAP7_75t_R 60.0} {HB2xp67_ASAP7_75t_R 45.0} {
 report_corner_slack 5_3_checked
 if {[llength $port_clock_pins] > 0} {
   unset_clock_uncertainty -setup -hold $port_clock_pins
+}
+if {[llength $boundary_clock_pins] > 0} {
+  unset_clock_uncertainty -setup -hold $boundary_clock_pins
 }
 if {$hold_margin > 0} {
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
