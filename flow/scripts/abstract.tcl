@@ -51,8 +51,10 @@ puts "wrote $view_dir/${design}_$corner.lib"
 # hold slack through this view than flat timing did from the partition's register into the top's. The fast view's
 # output tables are therefore written again from the earliest arrival and its slew at each load of the table. The
 # derates are unset first, as write_timing_model leaves them out: the top derates the view's arcs itself. The fast
-# view is then optimistic for setup by the spread of those arrivals, and setup is a target at the slow corner.
-if {$corner eq "FF"} {
+# view is then optimistic for setup by the spread of those arrivals, and setup is a target at the slow corner. The
+# early views, which the top reads up to its detailed route, keep write_timing_model's tables: the top's ECO after
+# the route mends the paths across the boundaries against the routed partition's views.
+if {$corner eq "FF" && $::env(ABSTRACT_STAGE) eq "6_final"} {
   unset_timing_derate
   set lib_file $view_dir/${design}_$corner.lib
   set file [open $lib_file]
