@@ -118,7 +118,7 @@ if {$corner eq "FF" && $::env(ABSTRACT_STAGE) eq "6_final"} {
       } else {
         set value ""
         foreach clock [dict get $clocks_at $related] {
-          foreach path [find_timing_paths -from $clock -${edge}_to $port -path_delay min] {
+          foreach path [find_timing_paths -from $clock -${edge}_to $port -path_delay min -unconstrained] {
             set arrival [get_property [lindex [get_property $path points] end] arrival]
             if {$value eq "" || $arrival < $value} {
               set value $arrival
