@@ -369,12 +369,12 @@ if {$hold_margin > 0} {
   puts "eco: hold uncertainty [expr {$hold_uncertainty + $hold_margin}] ps while mending, $hold_uncertainty in the SDC"
 }
 # A level may also ask for more hold margin on the registers that its data inputs reach (ECO_PORT_HOLD_MARGIN, in
-# ps), set on their clock pins. Flat timing of the whole block takes the port budgets' reference register at the
-# mean arrival over both levels' registers, which lay 13.3 ps earlier at FF than the top's own mean that sign-off
-# takes: sign-off read +10.8 ps of hold in shift from axi_rvalid into the read unit, and flat timing -2.5 ps. The
-# registers are those whose worst hold path starts at a data input, within twice the margin. The search runs over
-# every endpoint, since one from the 564 inputs alone had not ended after 20 minutes on the routed top. The scan
-# enable and test_mode are left out: they are held constant outside shift.
+# ps), set on their clock pins. The port budgets count from the reference register that the SDC takes when it is read,
+# and sign-off, which extracts the wires itself, took one clocked some picoseconds apart from this stage's: on the top's
+# drain acknowledge build it read +2.2 ps in shift at FF from axi_rid[0] into the read unit, where the hold stage had
+# -2.4 ps before its last step. The registers are those whose worst hold path starts at a data input, within twice the
+# margin. The search runs over every endpoint, since one from the 564 inputs alone had not ended after 20 minutes on
+# the routed top. The scan enable and test_mode are left out: they are held constant outside shift.
 set port_hold_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0.0}]
 set port_clock_pins {}
 if {$port_hold_margin > 0} {
