@@ -9,9 +9,12 @@ the south. Every functional port is registered next to its pin. The port list,
 packet layouts and ordering rules are on the Interface page. This page gives
 what you need to place, power, clock, time and test the block.
 
-The block's sign-off status is given in the README. Every figure on this page
+The block's sign-off status is given in the README. The layout handed over is
+that of the boundary hold build (``runs/boundary_hold_build.rst``), with the
+flow of commit f6b9a3a, and the outline, placement, pins, bump map, clock figures,
+reference registers and views on this page are its figures. Every other figure
 comes from the release build, which the README and its run record describe,
-with the flow of commit 8c89cbf. The figures are read from the final databases
+with the flow of commit 8c89cbf, as each table names. The figures are read from the final databases
 of both levels, their sign-off runs and the project's checks on them. A figure that rests on the partition's
 abstract (the LEF and Liberty views that the top reads) or on the kit's
 typical-only SRAM views is marked as an estimate.
@@ -19,27 +22,27 @@ typical-only SRAM views is marked as an estimate.
 Outline
 -------
 
-The die is 815.94 x 91.26 um (74,463 um\ :sup:`2`, 8.94:1). The partitions and
+The die is 817.56 x 91.26 um (74,611 um\ :sup:`2`, 8.96:1). The partitions and
 the top region stand in one row, with a channel of 9.99 um (37 rows) along the
 north and the south of every partition. The gaps between ``u_bank0`` and
-``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are 8.10 um and 7.96 um
+``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are both 8.10 um
 wide. ``u_bank2`` and ``u_bank3`` are mirrored, so the east end of every
 partition faces the top region. The clock pin of each partition stands at the
 middle of its north edge (x = 72.59 um of 145.26 um) and keeps its place in
 either orientation.
 
-.. table:: Placement in the final database of the release build
+.. table:: Placement in the final database of the boundary hold build
 
    ==========================  ===========  ================  ===============
    Block                       Orientation  x (um)            y (um)
    ==========================  ===========  ================  ===============
    ``u_bank0``                 R0           0.00 to 145.26    9.99 to 81.27
    ``u_bank1``                 R0           153.36 to 298.62  9.99 to 81.27
-   top region                               298.62 to 517.36  0.00 to 91.26
-   ``u_bank2``                 MY           517.36 to 662.62  9.99 to 81.27
-   ``u_bank3``                 MY           670.57 to 815.83  9.99 to 81.27
-   fill staging SRAM           MY           324.70 to 357.95  0.29 to 47.09
-   write-back staging SRAM     R0           457.97 to 491.22  0.29 to 47.09
+   top region                               298.62 to 518.94  0.00 to 91.26
+   ``u_bank2``                 MY           518.94 to 664.20  9.99 to 81.27
+   ``u_bank3``                 MY           672.30 to 817.56  9.99 to 81.27
+   fill staging SRAM           MY           325.51 to 358.76  0.29 to 47.09
+   write-back staging SRAM     R0           458.78 to 492.03  0.29 to 47.09
    ==========================  ===========  ================  ===============
 
 Signals route on M1 to M7 in the top and on M1 to M6 in the partitions. M8
@@ -58,21 +61,21 @@ mid-north on either side of the clock, the AXI pins mid-south, and the
 power-management and test pins on the west edge at the end of the north
 channel. The east edge has no pins.
 
-.. table:: Pin sides in the final database of the release build
+.. table:: Pin sides in the final database of the boundary hold build
 
    =====  ==========================================  ====  ====================  ======
    Edge   Ports                                       Pins  Span (um)             Layer
    =====  ==========================================  ====  ====================  ======
-   north  ``req_*``, ``res_*``, ``clk``, ``rst_n``    278   x = 398.13 to 426.79  M3, M5
-   south  ``axi_ar*``, ``axi_r*``                     336   x = 359.11 to 407.39  M3, M5
-   south  ``axi_aw*``, ``axi_w*``, ``axi_b*``         370   x = 408.50 to 437.16  M3, M5
+   north  ``req_*``, ``res_*``, ``clk``, ``rst_n``    278   x = 399.76 to 428.41  M3, M5
+   south  ``axi_ar*``, ``axi_r*``                     336   x = 359.83 to 408.25  M3, M5
+   south  ``axi_aw*``, ``axi_w*``, ``axi_b*``         370   x = 409.37 to 438.02  M3, M5
    west   ``pm_*``, ``scan_*``, ``test_mode``         57    y = 81.80 to 90.44    M4
    =====  ==========================================  ====  ====================  ======
 
-``clk`` stands at x = 407.92 um and ``rst_n`` at x = 408.97 um. The tables
+``clk`` stands at x = 408.83 um and ``rst_n`` at x = 409.84 um. The tables
 under `Pin order`_ list every pin with its layer, position and width, and the
 pin-order files of the hand-off views hold the same data, written from the
-final databases of the release build.
+final databases of the boundary hold build.
 
 Supplies and bumps
 ------------------
@@ -94,26 +97,26 @@ VSS). In the final database, and so in the LEF, each supply pin is the ends of
 its straps at the die's west and east edges, on M1, M2, M6 and M8 for VDD and
 VSS and on M8 alone for VDD_HZ.
 
-.. table:: Bump map of the grid stage of the release build
+.. table:: Bump map of the grid stage of the boundary hold build
 
    ========  ============  ======================  ======================
    x (um)    Over          North row, y = 70.63    South row, y = 20.63
    ========  ============  ======================  ======================
-   57.99     ``u_bank0``   VDD_HZ                  VSS
-   107.99    ``u_bank0``   VSS                     VDD_HZ
-   157.99    ``u_bank1``   VDD_HZ                  VSS
-   207.99    ``u_bank1``   VSS                     VDD_HZ
-   257.99    ``u_bank1``   VDD_HZ                  VSS
-   307.99    top region    VDD                     VDD
-   357.99    top region    VDD                     VSS
-   407.99    top region    VSS                     VDD
-   457.99    top region    VDD                     VSS
-   507.99    top region    VDD                     VDD
-   557.99    ``u_bank2``   VDD_HZ                  VSS
-   607.99    ``u_bank2``   VSS                     VDD_HZ
-   657.99    ``u_bank2``   VDD_HZ                  VSS
-   707.99    ``u_bank3``   VSS                     VDD_HZ
-   757.99    ``u_bank3``   VDD_HZ                  VSS
+   58.78     ``u_bank0``   VDD_HZ                  VSS
+   108.78    ``u_bank0``   VSS                     VDD_HZ
+   158.78    ``u_bank1``   VDD_HZ                  VSS
+   208.78    ``u_bank1``   VSS                     VDD_HZ
+   258.78    ``u_bank1``   VDD_HZ                  VSS
+   308.78    top region    VDD                     VDD
+   358.78    top region    VDD                     VSS
+   408.78    top region    VSS                     VDD
+   458.78    top region    VDD                     VSS
+   508.78    top region    VDD                     VDD
+   558.78    ``u_bank2``   VDD_HZ                  VSS
+   608.78    ``u_bank2``   VSS                     VDD_HZ
+   658.78    ``u_bank2``   VDD_HZ                  VSS
+   708.78    ``u_bank3``   VSS                     VDD_HZ
+   758.78    ``u_bank3``   VDD_HZ                  VSS
    ========  ============  ======================  ======================
 
 The sign-off runs take their power from the testbench's workload run at TT,
@@ -178,30 +181,21 @@ flops. The ``pm_clk`` tree has a chain of buffers that gives it the core
 tree's depth, which keeps the shift paths between the two trees from missing
 hold.
 
-The table gives the clock's arrival after its pin. For ``clk`` and ``pm_clk``
-it was read in the ``func`` mode with OpenROAD from the top's final database
-and its extraction, one corner a session, and for ``scan_clk`` from the
-``shift`` timing of the top's sign-off run. Each arrival is the midpoint of
-the early and the late arrival, as the targets check takes it, and the mean
-over the top's registers equals the sign-off run's. The registers at the ports
-are those behind an input or ahead of an output, 1,557 in all, as many as
-sign-off holds to its port skew limit.
+The table gives the clock's arrival after its pin in the layout handed over,
+the boundary hold build (``runs/boundary_hold_build.rst``), from the top's
+sign-off run, one corner a session. Each arrival is the midpoint of the early
+and the late arrival, averaged over the top's registers as sign-off takes it.
+The partition clock pins are read by the targets check at SS.
 
-.. table:: Clock arrival after the pin in the release build
+.. table:: Clock arrival after the pin in the boundary hold build
 
    ================================================  ====================  ====================
    Clock and registers                               SS (ps)               FF (ps)
    ================================================  ====================  ====================
-   ``clk``, mean over the top's 11,036 registers     696.1                 405.6
-   ``clk``, the 550 registers at the request and     674.1 to 734.3        390.0 to 425.2
-   result ports
-   ``clk``, the 1,007 registers at the AXI ports     677.0 to 724.7        390.1 to 424.3
-   ``clk`` at the four partition clock pins          417.1 to 420.2        241.4 to 245.3
-   (estimate)
-   ``pm_clk``, the sequencer's 23 registers          702.8 to 832.1,       420.5 to 502.6,
-                                                     mean 717.3            mean 430.6
-   ``scan_clk`` in shift, all 11,059 registers       659.7 to 1,097.1,     387.9 to 678.9,
-                                                     mean 993.3            mean 579.3
+   ``clk``, mean over the top's registers            726.2                 418.8
+   ``clk`` at the four partition clock pins          440.0 to 460.3
+   ``pm_clk``, mean over the sequencer's registers   664.2                 398.3
+   ``scan_clk`` in shift, mean over all registers    1,032.8               599.9
    ================================================  ====================  ====================
 
 Sign-off holds every register on a port path within 5% of its clock's period
@@ -213,27 +207,27 @@ of that clock's mean arrival, at every corner.
    ============  ==============  =======  =======  =======  =======
    Clock         Port registers  SS (ps)  TT (ps)  FF (ps)  Limit
    ============  ==============  =======  =======  =======  =======
-   ``clk``       1,557           38.2     26.6     19.6     50
-   ``pm_clk``    3               10.0     8.0      7.0      1,000
-   ``scan_clk``  1,572           333.6    242.8    191.4    500
+   ``clk``       1,558           19.2     14.3     14.1     50
+   ``pm_clk``    4               62.6     47.9     40.1     1,000
+   ``scan_clk``  1,570           337.8    247.0    196.1    500
    ============  ==============  =======  =======  =======  =======
 
 The port budgets count from the mean arrival of the clock at the registers,
-not from the ``clk`` pin. At SS that mean is 696.1 ps after the pin, and the
-port registers lie between 22.0 ps before and 38.2 ps after it (15.6 ps
-before and 19.6 ps after the mean of 405.6 ps at FF). Your clock tree must
-therefore bring ``clk`` to the pin of the block about 696 ps at SS (406 ps at
-FF) ahead of the neighbours' port registers, or the difference comes out of
-the budget outside.
+not from the ``clk`` pin. At SS that mean is 726.2 ps after the pin, and the
+port registers lie within 19.2 ps of it (14.1 ps of the mean of 418.8 ps at
+FF). Your clock tree must therefore bring ``clk`` to the pin of the block
+about 726 ps at SS (419 ps at FF) ahead of the neighbours' port registers, or
+the difference comes out of the budget outside.
 
 A partition clocks its 5,324 flops 284.7 ps after its clock pin at SS on
 average (204.5 ps at TT and 159.4 ps at FF), and its port registers lie within
 33.5 ps of that mean, by its sign-off run. The targets check finds its flops
 between 251.0 and 308.6 ps at SS, and its Liberty views carry the spread as
 clock tree paths of 200.2 to 288.4 ps at SS. In the top, the partitions'
-registers come out +5.7 to +8.7 ps from the mean of the top's registers at
+registers come out -1.5 to +18.7 ps from the mean of the top's registers at
 SS, by the targets check. That figure adds the partition's mean insertion to
-the arrival at its clock pin and is therefore an estimate.
+the arrival at its clock pin and is therefore an estimate; flat timing, which
+links the partitions' netlists, times them in place.
 
 Port budgets
 ------------
@@ -289,9 +283,14 @@ The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off tool, whose
 ``at_mean_arrival`` takes the register nearest the mean arrival as the
 reference of every port delay once the clock tree is built. Your timing run
 needs that file, or the reference register named in its place with
-``-reference_pin``. In the release build the reference of ``clk`` is
-``u_axi_wr/assembly[0][74]`` at SS (696.1 ps) and
-``u_axi_rd/response_data[78]`` at FF (405.6 ps), each chosen in a session for that corner.
+``-reference_pin``. The register is taken among the top's own registers, as
+sign-off takes it against the partitions' views; a flat run that links the
+partitions' netlists must leave their registers out of that choice, as
+``check/flat_timing.sh`` does. In the boundary hold build sign-off takes, at
+SS and FF: ``u_axi_rd/fill_line[3][79]`` and ``u_axi_rd/fill_line[2][85]``
+for ``clk``, ``u_pm_seq/drain_request`` for ``pm_clk``, and in ``shift``
+``u_rob/result[11][13]`` and ``u_axi_rd/fill_line[2][86]`` for ``scan_clk``,
+each chosen in a session for that corner.
 
 The AXI master issues only single 32-byte beats (``axi_arlen`` and
 ``axi_awlen`` 0, size 5, INCR) with ``axi_wstrb`` all ones. It has no cache,
@@ -521,7 +520,13 @@ layout. ``make views`` writes the top's LEF and its Liberty views with
 ``make abstract-bank`` writes the partition's LEF and Liberty views with the
 same abstract script from the routed partition. Every Liberty view, of either
 level, is written in a session for its corner, from the extracted wires and
-without the SDC's driving cells. The top's views rest on the partition's views
+without the SDC's driving cells. The slow and typical views give each output
+the latest arrival from its clock pin, for setup. The fast view gives each
+output the earliest arrival and its slew, for hold, which is what the fast
+corner is timed for: its setup figures are optimistic by the spread between
+the two, 6.3 to 9.4 ps at the partition's outputs, and setup is a target at
+the slow corner alone. None of the views carries a derate, since your timing
+run derates their arcs as it does the cells'. The top's views rest on the partition's views
 and on the typical-only SRAM views, so their arcs are estimates. The kit has
 one extraction rule set, so the SPEF files of the three corners hold the same
 extraction. The plain netlists leave out taps, fillers and decaps, and so do

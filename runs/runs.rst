@@ -11,8 +11,9 @@ passes (``top_first_pass.rst``, ``top_second_pass.rst``), and the closure pass
 on the 9:1 outline (``closure_first_pass.rst``, ``closure_second_pass.rst``,
 ``closure_third_pass.rst``, ``closure_fourth_pass.rst``), the release
 build (``release_build.rst``), the build of the RTL repairs
-(``rtl_repair_build.rst``), and the drain acknowledge build
-(``drain_ack_build.rst``). Slack is setup at
+(``rtl_repair_build.rst``), the drain acknowledge build
+(``drain_ack_build.rst``), and the boundary hold build
+(``boundary_hold_build.rst``). Slack is setup at
 SS in ``func`` with 5% derates and 30 ps of uncertainty; before the clock
 tree the clocks are ideal. Hold
 is at SS unless marked FF. Overflow is the global router's total, and DRC
@@ -872,6 +873,46 @@ the detailed router's count of violations. The top's rows after commit
      - 
      - 7,950.9
      - ``drain_ack_build.rst``
+   * - boundary hold build, partition's sign-off (SIGNOFF PASS)
+     - hzm_bank
+     - sign-off
+     - +11.9
+     - 0
+     - +2.8 (FF)
+     - 
+     - 
+     - 
+     - ``boundary_hold_build.rst``
+   * - boundary hold build, top's ECO
+     - hzm_top
+     - ECO
+     - -28.1
+     - -521.8
+     - +7.9 (FF)
+     - 
+     - 0
+     - 
+     - ``boundary_hold_build.rst``
+   * - boundary hold build, top's hold stage
+     - hzm_top
+     - ECO
+     - +7.1
+     - 0
+     - +0.3 (FF)
+     - 
+     - 
+     - 
+     - ``boundary_hold_build.rst``
+   * - boundary hold build, top's sign-off (SIGNOFF PASS)
+     - hzm_top
+     - sign-off
+     - +7.1
+     - 0
+     - +1.4 (FF)
+     - 
+     - 
+     - 7,974.4
+     - ``boundary_hold_build.rst``
 
 Placed slack by mode
 --------------------

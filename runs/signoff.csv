@@ -23,17 +23,17 @@ hzm_top,bench_hit_latency_cycles,14
 hzm_top,bench_hit_tests_per_cycle,4
 hzm_top,bench_workload_end_ns,5172.5
 hzm_top,bench_workload_start_ns,701.5
-hzm_top,cell_area_um2,7950.87
+hzm_top,cell_area_um2,7974.36
 hzm_top,core_area_um2,74169
 hzm_top,die_area_um2,74610.5
 hzm_top,die_aspect,8.95858
 hzm_top,excepted_endpoints,3194
 hzm_top,exceptions,19
-hzm_top,hold_slack_ns,0.00215
+hzm_top,hold_slack_ns,0.001444
 hzm_top,max_delays_ns,1
 hzm_top,period_ns,1
-hzm_top,power_mw,242.688
-hzm_top,setup_slack_ns,0.006038
+hzm_top,power_mw,242.694
+hzm_top,setup_slack_ns,0.007071
 hzm_top,synth_cells,42691
 hzm_top,timed_endpoints,71582
-hzm_top,wire_length_um,646100
+hzm_top,wire_length_um,647140

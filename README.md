@@ -12,7 +12,7 @@ SS, 0.63 V and 100 C.
 
 ![The routed top with each partition's cells](runs/hzm_top_block.png)
 
-**Status: release 1.0 gave SIGNOFF PASS at both levels. Four faults of its RTL have since been mended (`runs/rtl_repair_build.rst`, `runs/drain_ack_build.rst`). On the repaired RTL both levels give SIGNOFF PASS (partition 28 checks, top 30 checks, flow of commit 7fcddfd), and the project's scan, reset, power-sequence and target checks pass on their final netlists. Flat timing, one of the project's checks, fails in 2 of 6 runs (hold -8.0 ps and -19.9 ps at FF) and stands in `signoff/pending`, so the repaired design is not signed off.**
+**Status: release 1.0 gave SIGNOFF PASS at both levels. Four faults of its RTL have since been mended (`runs/rtl_repair_build.rst`, `runs/drain_ack_build.rst`). On the repaired RTL, laid out again for hold across the partitions' boundaries (`runs/boundary_hold_build.rst`), both levels give SIGNOFF PASS (partition 28 checks, top 30 checks, flow of commit f6b9a3a), and the project's scan, reset, power-sequence, flat timing (all six runs) and target checks pass on their final netlists. `signoff/pending` is empty.**
 
 ## Release 1.0
 
@@ -47,59 +47,54 @@ unset.
 
 ## Targets
 
-The figures with commit 7fcddfd come from the drain acknowledge build
-(`runs/drain_ack_build.rst`) on the repaired RTL: the partition's ECO and
-later stages run again with `make signoff-bank SIGNOFF_ARGS=--record`, and
-the top from synthesis with `make route-top` and `make -j2 signoff
-SIGNOFF_ARGS=--record`, which went on from the top's hold stage after the
-changes of commits b32b99a and 7fcddfd. "Sign-off" means the `signoff` runs
-of that build, and the project's own checks ran by hand on the same final
-netlists. Figures with older commits come from runs named in `runs/`.
+The figures with commit f6b9a3a come from the boundary hold build
+(`runs/boundary_hold_build.rst`) on the repaired RTL: `make -j2 signoff
+SIGNOFF_ARGS=--record` ran the partition's ECO again (its database came out
+the same), wrote its views again and signed it off, and laid the top out
+again from its ECO stage. "Sign-off" means the `signoff` runs of that build,
+and the project's own checks ran by hand on the same final netlists. Figures
+with older commits come from runs named in `runs/`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 817.56 x 91.26 um, 74,611 um2, 8.96:1 | sign-off | 7fcddfd |
-| Setup at SS with 5% OCV, every mode | WNS >= 0 | partition +11.9 ps; top +6.0 ps (`func` and `bank_off`), +955.4 ps (`shift`) | sign-off | 7fcddfd |
-| Hold at SS and FF, every mode | WNS >= 0 | partition +15.5 ps (SS), +2.8 ps (FF); top +26.9 ps (SS), +7.4 ps (FF, `func`), +2.2 ps (FF, `shift`) | sign-off | 7fcddfd |
-| Flat timing across the hierarchy | passes | FAIL in 2 of 6 runs: func FF hold -8.0 ps across the second partition's boundary, shift FF hold -19.9 ps on the input ports; func SS setup +6.0 ps | `check/flat_timing.sh` | 7fcddfd |
-| Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; port skew 20.0 ps at SS against 50 ps | sign-off | 7fcddfd |
-| Reset pins to their synchronizers and gated ports | 1 ns | timed to both stages of each synchronizer (recovery +876.5 ps at SS) and on to the gated ports (+16.4 ps at SS to `pm_off_ack` within its 400 ps) | sign-off | b32b99a |
-| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh` | 7fcddfd |
-| SLVT share | at most 35% of cells | 19.6% partition, 20.1% top (final databases) | `check/targets.sh` | 7fcddfd |
-| Channel width | at most 10 um | 9.99 um (37 rows) north and south of every partition | `check/targets.sh` | 7fcddfd |
-| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.638% at the named workload (VDD 1.449%, VDD_HZ 1.128%, VSS 1.185% in sign-off), with the partition's own drop added | sign-off, `check/targets.sh` | 7fcddfd |
-| Clock-pin slew | 60 ps at TT | partition 33.6 ps, top 42.8 ps | sign-off | 7fcddfd |
-| Slew and capacitance | 320 ps | partition worst 247.2 ps; top worst 287.6 ps at FF (`u_axi_rd/fill_line[0][53]/SE`), no pin over | sign-off | 7fcddfd |
-| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers -2.5 to +15.7 ps from the top's mean | `check/targets.sh` | 7fcddfd |
-| Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit`, sign-off | 7fcddfd |
-| Hit latency | at most 16 cycles without contention | 14 | `hzm_tb +test=latency`, sign-off | 7fcddfd |
-| Update visible to a same-line test | in the next cycle | passes, with updates on consecutive cycles and gaps of 0 to 11 cycles | `hzm_tb +test=update`, sign-off | 7fcddfd |
-| Peak workload rate | at least 3.1 (every test updating with full coverage and changing its entry) | 3.364 accepted tests per cycle with random functions; 3.24 with every test changing its entry | `hzm_tb +test=workload`, sign-off; a copy of the bench (`runs/workload_rate.rst`) | 7fcddfd, e18561c |
-| Power-sequence simulation on the final netlist | passes | passes (2 runs, 17,647 results checked) | `check/power_sim.sh` | 7fcddfd |
-| Scan shift through every chain | passes | 28 chains on the final netlists of both levels | `check/scan_shift.sh` | 7fcddfd |
-| No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` | 7fcddfd |
-| Cells | about 24,000 partition, 15,000 top; top under 45,000 | partition 25,759 synthesized (26,879 placed); top 42,691 synthesized (50,831 placed) | sign-off | 7fcddfd |
-| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20; top 28/30 and 18/20 | sign-off | 7fcddfd |
-| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top 99.4% and 99.3% | sign-off | 7fcddfd |
+| Outline | about 9:1; at most 10,600 um2 partition, 76,000 um2 top, aspect 8.5 to 9.5 | partition 145.26 x 71.28 um, 10,354 um2; top 817.56 x 91.26 um, 74,611 um2, 8.96:1 | sign-off | f6b9a3a |
+| Setup at SS with 5% OCV, every mode | WNS >= 0 | partition +11.9 ps; top +7.1 ps (`func` and `bank_off`), +955.6 ps (`shift`) | sign-off | f6b9a3a |
+| Hold at SS and FF, every mode | WNS >= 0 | partition +15.5 ps (SS), +2.8 ps (FF); top +29.7 ps (SS), +9.9 ps (FF, `func`), +1.4 ps (FF, `shift`); across the partitions' boundaries +24.3 ps (FF) | sign-off | f6b9a3a |
+| Flat timing across the hierarchy | passes | PASS in all 6 runs: worst hold +2.9 ps at FF (inside the partitions), +1.4 ps in `shift` at FF on the input ports, +16.2 ps across the partitions' boundaries; func SS setup +7.1 ps | `check/flat_timing.sh` | f6b9a3a |
+| Port budgets | 400 ps request and result, 550 ps AXI | in the SDC of every mode; port skew 19.2 ps at SS against 50 ps | sign-off | f6b9a3a |
+| Reset pins to their synchronizers and gated ports | 1 ns | timed to both stages of each synchronizer (recovery +868.3 ps at SS) and on to the gated ports (+24.8 ps at SS to `pm_off_ack` within its 400 ps) | sign-off | f6b9a3a |
+| Starting utilization | 53% partition, 50% top region | 53.0% partition, 50.2% top region | `check/targets.sh` | f6b9a3a |
+| SLVT share | at most 35% of cells | 19.6% partition, 19.9% top (final databases) | `check/targets.sh` | f6b9a3a |
+| Channel width | at most 10 um | 9.99 um (37 rows) north and south of every partition | `check/targets.sh` | f6b9a3a |
+| Static IR drop at 1.25x peak | 3% (2.0% top, 0.4% partition) | partition 0.318% at the named workload (0.308% in sign-off); top 1.583% at the named workload (VDD 1.400%, VDD_HZ 1.128%, VSS 1.183% in sign-off), with the partition's own drop added | sign-off, `check/targets.sh` | f6b9a3a |
+| Clock-pin slew | 60 ps at TT | partition 33.6 ps, top 46.7 ps | sign-off | f6b9a3a |
+| Slew and capacitance | 320 ps | partition worst 247.2 ps; top worst 272.3 ps at SS (`u_bank3/req_tag[4]`), no pin over | sign-off | f6b9a3a |
+| Clock alignment of the partitions | within 50 ps of the top's registers | the partitions' registers -1.5 to +18.7 ps from the top's mean | `check/targets.sh` | f6b9a3a |
+| Hit throughput | at least 3.99 tile tests per cycle | 4.0 | `hzm_tb +test=hit`, sign-off | f6b9a3a |
+| Hit latency | at most 16 cycles without contention | 14 | `hzm_tb +test=latency`, sign-off | f6b9a3a |
+| Update visible to a same-line test | in the next cycle | passes, with updates on consecutive cycles and gaps of 0 to 11 cycles | `hzm_tb +test=update`, sign-off | f6b9a3a |
+| Peak workload rate | at least 3.1 (every test updating with full coverage and changing its entry) | 3.364 accepted tests per cycle with random functions; 3.24 with every test changing its entry | `hzm_tb +test=workload`, sign-off; a copy of the bench (`runs/workload_rate.rst`) | f6b9a3a, e18561c |
+| Power-sequence simulation on the final netlist | passes | passes (2 runs, 17,647 results checked) | `check/power_sim.sh` | f6b9a3a |
+| Scan shift through every chain | passes | 28 chains on the final netlists of both levels | `check/scan_shift.sh` | f6b9a3a |
+| No control output unknown after reset | passes | both levels pass on the final netlists | `check/reset_sim.sh` | f6b9a3a |
+| Cells | about 24,000 partition, 15,000 top; top under 45,000 | partition 25,759 synthesized (26,879 placed); top 42,691 synthesized (51,062 placed) | sign-off | f6b9a3a |
+| Mutants | 85% of 30, 70% of 20 | partition 28/30 and 20/20; top 28/30 and 18/20 | sign-off | f6b9a3a |
+| Coverage | 90% of lines and branches | partition 99.7% of lines, 99.6% of branches; top 99.4% and 99.3% | sign-off | f6b9a3a |
 
 ## Open items
 
-`signoff/pending` lists flat timing. These items remain open:
+`signoff/pending` is empty. These items remain open:
 
-* Flat timing (`check/flat_timing.sh`) fails in 2 of 6 runs on the final
-  netlists of the flow of commit 7fcddfd (`runs/drain_ack_build.rst`):
-  hold -8.0 ps at FF in `func` from `u_bank1/u_evict/lb_data[28]` into
-  `g_bank[1].u_port/line_data[28]` across the partition's boundary, where
-  sign-off, which times the partition by its view, reads +7.4 ps; and
-  -19.9 ps at FF in `shift` on the input ports, since the flat run takes the
-  port budgets' reference at the mean over both levels' registers, and at FF
-  it falls on a partition register clocked well before the top's port
-  registers. The top's hold stage works to a margin of 12 ps on the
-  partition's view, which the boundary path shows is not enough flat.
-* The power sequence check now drops, at `rst_n`, the lines that a core
-  reset during the drain loses. Run again it passed on the final netlists
-  of the flows of commits b32b99a and 7fcddfd; its bad-input cases in
-  `tests/cases` were not run again after the change.
+* Hold in `shift` at FF stands at +1.4 ps on the input ports (`axi_rid[0]`
+  into `u_axi_rd/response_id[0]`), in sign-off and in flat timing alike, and
+  flat timing reads +2.9 ps at FF inside the partitions, where the
+  partition's sign-off reads +2.8 ps.
+* The partition's fast Liberty view gives each output its earliest arrival,
+  for hold, so setup at FF through it is optimistic by 6.3 to 9.4 ps
+  (`doc/integration.rst`); setup is a target at SS. The early views, which
+  the top reads up to its detailed route, keep the latest arrival, so the
+  hold repair before the top's ECO sees the boundary paths that much
+  better than the ECO does.
 * The synchronizers clear on the falling edge of the reset in RTL
   simulation, so a bench must not hold a reset low from time 0.
 * A test of a surface whose write-back failed is answered ambiguous from two
@@ -111,8 +106,7 @@ netlists. Figures with older commits come from runs named in `runs/`.
 * `make signoff` has not yet run through from an empty build folder in one
   go. The release build ran on from each of its stops with the finished
   stages kept. The latest build ran the partition's ECO and later stages
-  again with a plain `make` and the top from synthesis, and went on from
-  the top's hold stage after its change.
+  again and the top from its ECO stage, with the earlier stages kept.
 * The ECO still splits about 100 nets with about 270 buffers on the top
   before its route, most of them leaves of the scan enable tree of about 100
   loads each, whose routed slew passes the ECO's bar of 250 ps where the
@@ -122,10 +116,13 @@ netlists. Figures with older commits come from runs named in `runs/`.
   `eco_tune.tcl`, `final.tcl`) still read the SDC before the extracted
   wires, so the port budgets' reference register is chosen on estimated
   clock wires there; only the top's `eco_hold.tcl` reads it again after the
-  wires. The final stage's report of the latest layout read -30.0 ps of
-  setup at SS where sign-off read +6.0 ps.
+  wires. The final stage's report of the latest layout read -24.6 ps of
+  setup at SS where sign-off read +7.1 ps.
 * Every change to a script that both levels share runs the partition's
-  later stages again, since OpenROAD's databases do not repeat byte for byte.
+  later stages again. Commit 4b324e0 changed only comments in
+  `flow/scripts/route_eco.tcl` after the latest layout, so a build at it
+  runs the ECO of both levels again; the partition's ECO ran once with
+  those comments and gave the same database.
 * The staging and partition SRAMs have only typical views in the kit, so the
   timing of their arcs at SS and FF, and every figure of the top that rests
   on the partition's abstract, are estimates (`doc/integration.rst`).
