@@ -138,7 +138,7 @@ The test command is `bash .ci/run`. It runs the bench, the mutants and the
 coverage of both levels through `signoff`, the partition flow through placement with its
 gate, the floorplan and scan check, and the early sign-off runs, and ends
 with a line of passed and failed steps. It passed all 8 steps on commit
-798f9ca in a clean clone with an empty HOME (584 s).
+7d67ced in a clean clone with an empty HOME (892 s).
 
 | Command | What it does |
 |---|---|
